@@ -1,0 +1,569 @@
+.. ==========================================================================
+.. specification.rst  Babol-PQS engine specification
+.. ==========================================================================
+
+=========================
+Babol-PQS specification
+=========================
+
+1. Function
+===========
+
+Babol-PQS scores one query at a time against an inverted list of
+product-quantized vectors and returns the 32 vectors nearest to the query.
+A vector holds 16 one-byte codes, one for each of 16 subspaces. A subspace
+has four signed 8-bit dimensions and 256 centroids, so a query has 64
+dimensions. Distance is squared L2, approximated by the sum of 16 table
+entries.
+
+For each query the engine builds a distance table of 16 x 256 entries,
+broadcasts it to four scan slices, streams the list's codes through the
+slices, and merges the four slices' sorted results into one list. The main
+clock ``core_clk`` runs at 1.1 GHz (909 ps). The codebook is loaded over a
+32-bit AHB-Lite slave on ``fabric_clk`` (500 MHz, asynchronous to
+``core_clk``).
+
+The ports, the register map and the transfer rules are given in the
+Babol-PQS interface specification. This document defines the behaviour
+behind them and the implementation plan.
+
+1.1 Levels
+----------
+
+The following table lists the levels and their fixed names.
+
+============================  ==============================================
+Item                          Name
+============================  ==============================================
+Top level                     ``pqs_engine``
+Hardened partition            ``pqs_slice``, instances ``u_slice_0`` to ``u_slice_3``
+Clocks                        ``core_clk``, ``fabric_clk``
+Resets at the top             ``core_rst_n``, ``fabric_rst_n`` (active low)
+Modes                         ``func``, ``shift``
+Lane count parameter          ``LANES`` (6 to 8)
+Throughput figures            ``slice_lookups_per_cycle``, ``engine_vectors_per_cycle``
+============================  ==============================================
+
+1.2 Operation sequence
+----------------------
+
+The engine runs one query at a time in the order below. The top-level
+sequencer is in exactly one of these states.
+
+=========  =================================================================
+State      Action
+=========  =================================================================
+IDLE       ``query_tready`` is high. Waits for the first query beat.
+QUERY      Takes query beats up to ``query_tlast``.
+BUILD      Computes and broadcasts the 4,096-entry table (1,024 writes).
+SCAN       Takes code beats up to ``code_tlast`` and sends vectors to the slices.
+DRAIN      Waits until every slice reports idle after the end of the list.
+MERGE      Sends the merged result list, then returns to IDLE.
+=========  =================================================================
+
+``query_tready`` is high only in IDLE and QUERY, so a query that arrives
+during a scan waits until the previous result has been sent in full.
+``code_tready`` can be high only in SCAN. This ordering means that the
+distance table is never rewritten while a list is scanned, and that the
+next list's codes never reach a slice before its previous list has been read.
+
+2. Table build
+==============
+
+2.1 Codebook
+------------
+
+The codebook is held in four ``fakeram_256x128`` SRAMs. SRAM k holds
+subspaces 4k to 4k+3. Word c of SRAM k holds centroid c of those four
+subspaces: subspace 4k+j in bits 32j+31:32j, dimension i of that subspace
+in byte i of that field. The AHB-Lite address map follows the same layout
+(interface specification, section 4).
+
+2.2 Query store
+---------------
+
+A query is four beats of 128 bits. Beat n holds dimensions 16n to 16n+15,
+dimension d in bits 8(d mod 16)+7 : 8(d mod 16). Subspace s therefore
+lies in beat s/4 (integer division), bytes 4(s mod 4) to 4(s mod 4)+3.
+
+A query whose ``query_tlast`` comes on beat 0, 1 or 2 is padded with zero
+dimensions and sets the sticky error bit QUERY_SHORT. Beats after the fourth
+are dropped up to and including the one with ``query_tlast``, and set
+QUERY_LONG. Either way the query is used, and it is paired with the next list.
+
+2.3 Distance units
+------------------
+
+There are four distance units. Unit k reads SRAM k once every four cycles
+and in each cycle computes one entry:
+
+.. code-block:: text
+
+   d(s, c)     = sum over i = 0..3 of (q[4s+i] - cb[s][c][i])^2      (18 bits)
+   entry(s, c) = min(d(s, c) >> shift, 65535)                        (16 bits)
+
+Both operands are signed 8-bit values, so a difference lies in -255..255,
+a square in 0..65,025 and the sum below 2^18. ``shift`` is the SHIFT field of
+the CONTROL register (0 to 3, reset value 2).
+
+The build runs through 1,024 write cycles. Write cycle w = 4c + j (c = 0..255,
+j = 0..3) produces the four entries (s, c) for s = j, 4+j, 8+j and 12+j, one
+from each unit, which form one table word:
+
+.. code-block:: text
+
+   bank    = c[2:0]
+   address = {j[1:0], c[7:3]}                (7 bits)
+   data    = {entry(12+j,c), entry(8+j,c), entry(4+j,c), entry(j,c)}
+
+The word is registered and sent on the ``tbl_`` port of all four slices in the
+same cycle. The build ends a fixed pipeline latency after the last write
+cycle, about 1,040 cycles after the query's last beat.
+
+2.4 Table layout in a slice
+---------------------------
+
+Entry (s, c) lies in bank c[2:0], word {s[1:0], c[7:3]}, slot s[3:2], where
+slot k occupies bits 16k+15 : 16k of the 64-bit word. A slice has one
+``fakeram7_128x64`` SRAM per bank.
+
+3. Distribution
+===============
+
+In SCAN the code stream is accepted. A beat carries two vectors: the low
+vector in ``code_tdata[127:0]`` with ID ``code_tuser``, and the high vector in
+``code_tdata[255:128]`` with ID ``code_tuser`` + 1 (modulo 2^24). Code s of a
+vector lies in bits 8s+7 : 8s of its half. ``code_tkeep`` selects the
+vectors:
+
+==========================  ================================================
+``code_tkeep``              Vectors taken
+==========================  ================================================
+all ones                    low and high
+``0x0000FFFF``              low only
+zero, with ``code_tlast``   none (ends the list; alone it is an empty list)
+any other value             low only, and sticky error bit CODE_KEEP is set
+==========================  ================================================
+
+Each vector is sent to one slice over its ``vec_`` link. The slices are
+chosen in rotating order among those whose link is ready. The order of
+assignment does not change any distance, only the order of equal distances
+in the result (section 6).
+
+After the beat with ``code_tlast`` has been accepted and all its vectors have
+been transferred, the top sends a one-cycle ``ctl_end`` to every slice and
+enters DRAIN. The number of vectors in the list is counted and given in the
+result (section 6).
+
+4. Scan slice
+=============
+
+A slice holds the table in eight banks and scores each vector by reading its
+16 entries, one per cycle per bank. Up to eight lookups per cycle are
+possible, one per bank. The slice has LANES lanes (planned 8), each of which
+works on one vector at a time and may visit its subspaces in any order.
+
+The slice pipeline has six stages. A grant in cycle t is handled by stage 3
+in cycle t+1.
+
+======  ================  ==================================================
+Stage   Name              Work
+======  ================  ==================================================
+1       Intake            Link register, intake queue, lane shadows
+2       Allocation        Match lanes to banks, one cycle
+3       Subspace select   Choose the subspace, form the bank address
+4       Bank read         SRAM read and 4:1 slot select
+5       Crossbar          8 x 16-bit crossbar, accumulation per lane
+6       Completion        One completion per cycle into the top-k list
+======  ================  ==================================================
+
+4.1 Cycle numbering
+-------------------
+
+Cycle 0 is the first cycle in which ``core_rst`` is low. Every register
+named below holds its reset value in cycle 0. "At the end of cycle t" means
+at the rising edge that ends cycle t.
+
+4.2 Intake
+----------
+
+A transfer on the ``vec_`` link happens in cycle n when ``vec_valid`` and
+``vec_ready`` are both high in cycle n. The vector is written into the
+intake queue at the end of cycle n+1. The queue is a FIFO of four entries,
+and ``vec_ready`` is lowered early enough that no transferred vector is
+ever lost. Each queue entry also holds the vector's per-bank code counts,
+which are computed before the vector enters a lane.
+
+Each lane has a shadow register with three states: FREE, FULL and LOADING.
+In each cycle t in which the queue is not empty at the start of the cycle
+and at least one shadow is FREE, the head of the queue moves to the shadow
+of the lowest-numbered lane whose shadow is FREE. The shadow is FULL from
+cycle t+1.
+
+A lane is either EMPTY or ACTIVE. A lane loads its shadow in cycle t when
+its shadow is FULL in cycle t and either
+
+- the lane is EMPTY in cycle t, or
+- the lane is ACTIVE, has exactly one code left, and is granted in cycle t.
+
+Loading has two steps:
+
+1. At the end of cycle t the lane's per-bank counts and flags take the
+   shadow's counts. The lane is ACTIVE and requests from cycle t+1.
+2. At the end of cycle t+1 the lane's codes, subspace mask (all 16 bits
+   set) and ID take the shadow's. The shadow is LOADING in cycle t+1 and
+   FREE from cycle t+2.
+
+The codes and mask move one cycle after the counts because stage 3 still
+uses the old vector's codes for the grant of cycle t. A lane that is granted
+its last code in cycle t while its shadow is not FULL becomes EMPTY at the
+end of cycle t, and keeps its codes until it next loads.
+
+When a lane is granted its last code, the vector's ID is copied into the
+lane's completion ID register at the end of that cycle.
+
+4.3 Allocation
+--------------
+
+For each lane l and bank b the slice keeps the number of codes of the lane's
+vector that are still to be read from bank b, cnt[l][b] (0 to 16). Lane l
+requests bank b in cycle t when it is ACTIVE and cnt[l][b] >= 1.
+
+Each lane has a pointer lp[l] over the eight banks, and each bank has a
+pointer bp[b] over the LANES lanes. "The first x in order from p" means the
+first x that satisfies the condition in the order p, p+1, ... taken modulo
+the number of items (8 banks, or LANES lanes).
+
+The allocator is input-first and separable, with two iterations in one cycle:
+
+1. Iteration 1. Each lane with at least one request picks the first bank in
+   order from lp[l] that it requests. Each bank that was picked grants the
+   first lane in order from bp[b] among the lanes that picked it.
+2. Iteration 2. Each lane that was not granted in iteration 1 picks the first
+   bank in order from lp[l] among the banks that it requests and that granted
+   no lane in iteration 1. Each such bank that was picked grants the first
+   lane in order from bp[b] among the lanes that picked it in iteration 2.
+
+A lane is granted at most one bank and a bank grants at most one lane in a
+cycle. A granted lane decrements cnt[l][b] at the end of the cycle. A lane
+that is not granted requests again in the next cycle.
+
+Pointer rules of the base revision:
+
+.. code-block:: text
+
+   lp[l] in cycle t = (l + t) mod 8
+   bp[b] in cycle t = (b + t) mod LANES
+
+Both are one-hot registers, advanced by one place every cycle from their
+reset values. For LANES = 8 every lane pointer equals the bank pointer of the
+same index in every cycle. Each pointer is still a register of its own,
+because the ECO revision (section 8) changes only the bank pointers.
+
+The grants of cycle t are shown on the ``trace_`` port in cycle t+1:
+``trace_valid[b]`` is high when bank b granted a lane, and
+``trace_lane[3b+2:3b]`` is that lane.
+
+4.4 Subspace select
+-------------------
+
+For a grant of bank b to lane l in cycle t, stage 3 chooses in cycle t+1 the
+lowest-numbered subspace s whose mask bit is set and whose code has
+c[2:0] = b, and clears that mask bit at the end of cycle t+1. It registers
+the bank address {s[1:0], c[7:3]}, the slot s[3:2], the lane, and the flags
+first (the vector's first grant) and last (its last grant).
+
+4.5 Bank read and crossbar
+--------------------------
+
+Each bank reads its SRAM with the registered address, selects the 16-bit
+entry of the registered slot, and registers it with the lane and the flags.
+The crossbar returns each bank's entry to its lane. A lane adds the entry to
+its 20-bit sum, or loads it when the first flag is set. When the last flag
+is set, the sum and the completion ID go to the lane's completion register.
+
+4.6 Completion and top-k list
+-----------------------------
+
+One completion register per cycle is taken, the first valid one in lane
+order from a rotating completion pointer, which then moves to one past the
+lane taken. A lane completes at most once every 16 cycles, so its
+completion register is always empty again before its next vector completes.
+
+The top-k list holds up to 32 entries (20-bit distance, 24-bit ID) sorted by
+ascending distance. A completion with distance d is inserted when the list
+holds fewer than 32 entries or d is strictly less than the distance of
+entry 31. It is inserted after every entry whose distance is less than or
+equal to d, and the last entry drops out of a full list. Among equal
+distances, the entry inserted earlier therefore stays ahead.
+
+4.7 Control and read-out
+------------------------
+
+``ctl_start`` clears the list and lowers ``ctl_idle`` from the next cycle.
+``ctl_idle`` rises again only after ``ctl_end`` has been received and every
+vector received before it has been inserted into the list or rejected: the
+queue and the shadows are empty, every lane is EMPTY, and no entry is left
+in stages 3 to 6. ``ctl_idle`` is high after reset.
+
+While ``ctl_idle`` is high, ``res_count`` gives the number of entries in the
+list, and the list is presented on the ``res_`` stream from entry 0 to the
+last, with ``res_last`` on the last. ``res_valid`` stays low when the list is
+empty and after the last entry has been read. The list and ``res_count`` are
+kept until the next ``ctl_start``.
+
+Table writes arrive only between ``ctl_start`` and the first vector of a list,
+so a bank never sees a write and a read in one cycle.
+
+5. The allocation loop
+======================
+
+The path from the count flags through both iterations and back to the counts
+closes in one cycle at SS. The RTL is structured for that:
+
+- the flags cnt >= 1 and cnt >= 2 are registers, so no count is compared in
+  the loop;
+- each lane has a registered one-code-left flag, so a lane's reload is one
+  gate after its grant;
+- lane and bank pointers are one-hot, and both arbiters are parallel-prefix
+  rotating priority selectors;
+- the subspace choice is in stage 3, outside the loop;
+- the loop registers hold their value through a 2:1 select and are not
+  clock-gated, because a clock gate's enable setup (about 45 ps at SS)
+  and its early clock would come out of the loop's budget.
+
+The allocator, the count flags and the lane arbiters are placed together in
+the middle of the slice. SLVT cells are used on the loop first. The base
+layout keeps at least 40 ps of setup slack at SS on every grant signal, so
+that the ECO of section 8 can feed the grants into the bank pointers.
+
+6. Merge and result
+===================
+
+In DRAIN the top waits until all four ``ctl_idle`` are high, which can happen
+only after the slices have received ``ctl_end``. In MERGE it reads the lists
+of the slices whose ``res_count`` is not zero, through a three-entry prefetch
+buffer per slice, and sends one entry per cycle: the smallest head distance,
+and the lowest slice number among equal distances. It sends
+min(32, sum of the four counts) entries, which equals min(32, vectors in the
+list), and marks the last with ``result_tlast``. A list with no vectors is
+answered with one beat that has ``result_tlast`` and the empty flag set.
+
+The set of distances in a result is fixed by the codes alone. The order of
+IDs among equal distances depends on the slice assignment and the order of
+completion, and is free.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The following table lists the clocks.
+
+==============  ===========  ============  =======================================
+Clock           ``func``     ``shift``     Contents
+==============  ===========  ============  =======================================
+``core_clk``    909 ps       10 ns         everything but the AHB-Lite slave
+``fabric_clk``  2.0 ns       10 ns         AHB-Lite slave, fabric side of the crossing
+==============  ===========  ============  =======================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
+modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+OCV derates on cells and nets and 10% on the SRAMs, whose views are typical
+only.
+
+7.2 Reset synchronizers
+-----------------------
+
+Each reset pin is sampled as data by two plain flip-flops in its own clock
+domain, so that both assertion and release are synchronous. Every register
+of the domain, the port gates included, is reset from the second flip-flop.
+An asynchronous assertion would change the reset inside the setup window of
+the registers that take it as data, and could then let a codebook write go to
+a half-reset address. These two flops are not scan flops and are kept out of
+the scan chains.
+
+The internal reset asserts at the second rising edge after the pin falls and
+releases at the second rising edge after it rises. A reset pulse must last at
+least four cycles of its clock, with the clock running. At power-up both
+resets must be asserted together for that time.
+
+The synchronized reset also gates ``code_tready``, ``query_tready``,
+``result_tvalid`` and ``ahb_hreadyout`` directly, so that no port takes a
+transfer in a cycle in which the logic behind it is in reset. In test mode
+(``test_mode`` = 1) each synchronizer is bypassed and the pin drives the
+internal reset directly.
+
+Every other register uses a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. The slices receive a registered copy of the core
+domain's reset on ``core_rst``.
+
+7.3 Reset of one domain alone
+-----------------------------
+
+``core_rst_n`` alone:
+
+- The sequencer returns to IDLE, and all stream ports refuse transfers while
+  the reset is asserted. A result in progress is abandoned.
+- The distance table is invalid until the next build. The codebook SRAMs keep
+  their contents. SHIFT returns to 2 and the sticky error bits clear.
+- A crossing request that was raised before the reset may or may not have
+  been performed. Both outcomes are legal.
+- After the reset the core side of the crossing holds its ready level low
+  until it has seen the request low. While that level is low the AHB-Lite
+  slave answers ERROR to every access that needs the core side, and clears
+  its request and its open codebook line.
+
+``fabric_rst_n`` alone:
+
+- The AHB-Lite slave drives HREADYOUT high with OKAY, and ignores the
+  address phases that it sees in reset. Its open codebook line is cleared.
+- A crossing request already raised is not withdrawn. It stays high until the
+  synchronized acknowledge rises, so the core completes that operation with
+  the held address and data. After its reset the fabric side starts no new
+  request until the synchronized acknowledge is low.
+- Scanning continues, because every configuration register is in the core
+  domain.
+
+7.4 Crossing
+------------
+
+The fabric-to-core crossing is a four-phase request and acknowledge
+handshake, with two-flop synchronizers on request, acknowledge and the core's
+ready level. All AHB-Lite accesses that need the core (codebook writes and
+reads, register accesses) use this one channel.
+
+==============  ===========  ================================================
+Signal          Domain       Rule
+==============  ===========  ================================================
+request         fabric       Rises only while request and synchronized
+                             acknowledge are low and the synchronized ready
+                             level is high. Falls when the synchronized
+                             acknowledge is high, or at once when the
+                             synchronized ready level is low. Not cleared by
+                             the fabric reset.
+held operation  fabric       Operation, address and 128-bit data. No reset.
+                             Loads only while request and synchronized
+                             acknowledge are both low.
+ready level     core         Cleared by the core reset. Set when the
+                             synchronized request is low.
+acknowledge     core         Cleared by the core reset. Rises after the
+                             operation is done, while ready is high and the
+                             synchronized request is high. Falls when the
+                             synchronized request is low.
+read data       core         32 bits, no reset, loaded with the operation's
+                             result before the acknowledge rises.
+==============  ===========  ================================================
+
+The ready level's synchronizer in the fabric domain is not reset by
+``fabric_rst_n``. If the request flop starts at 1 after power-up, the low
+ready level during the core reset clears it, so the handshake cannot wait
+for a request that never falls.
+
+Codebook writes, writes to CONTROL and codebook reads are held in wait states
+from a query's first beat until its table build ends. The core side performs
+such an operation only while the sequencer is in IDLE, SCAN, DRAIN or MERGE and
+no query beat is taken in that cycle, and does not acknowledge it before. A codebook read in the middle of a build
+would replace the SRAM output that a distance unit is still using.
+
+7.5 Scan and clock gating
+-------------------------
+
+Scan is full scan with clock gating. Scan flops replace every flop except the
+flops of the reset synchronizers and of the crossing's synchronizers. Clock gates are ASAP7 integrated clock gates behind the
+``pqs_clock_gate`` wrapper, with their test enable on ``scan_en``. The
+allocation loop registers are not gated.
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In
+``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+ASAP7 scan flops have only an inverted output, so each chain inverts at every
+flop, and the shift simulation expects that.
+
+The slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The engine
+has four chains of its own on ``scan_in[3:0]`` and ``scan_out[3:0]``, and chain j
+of slice i on bit 4 + 4i + j.
+
+8. ECO revision
+===============
+
+The ECO revision changes only the bank pointer rule:
+
+.. code-block:: text
+
+   bp[b] at the end of cycle t = (g + 1) mod LANES   if bank b granted lane g in cycle t
+                               = bp[b]                if bank b granted no lane
+
+The lane pointers keep the base rule. The next value of each bank pointer is
+a separate small block in the base RTL, so that the ECO changes that block
+alone. In the ECO revision each bank pointer depends on its own bank's grant,
+which closes a second loop through the same arbiters plus a 2:1 select; the
+base layout keeps the slack for it (section 5).
+
+9. Throughput
+=============
+
+A cycle model of the allocator with every lane always loaded gives 6.50 to
+6.59 lookups per cycle on uniformly random codes over six seeds of 4,000
+cycles. The model in this project reproduces that estimate (see the README for
+the run). The target is 6.4 lookups per cycle per slice and 1.6 vectors per
+cycle for the engine, scaled by LANES/8 for fewer lanes. The margin is about
+2%, so the intake never leaves a finishing lane a cycle without a vector: the
+counts of the next vector are loaded in the last grant's cycle.
+
+The testbenches measure both figures over the scan window of a long list of
+uniformly random codes: ``slice_lookups_per_cycle`` is the number of grants
+divided by the cycles from the first grant to the last, and
+``engine_vectors_per_cycle`` is the number of vectors divided by the cycles
+from the first accepted code beat to the last slice's ``ctl_idle``.
+
+10. Floorplan and sizes
+=======================
+
+10.1 Slice
+----------
+
+The eight banks stand in two rows of four along the slice's long edges, pins
+facing inward. Each bank's address register, slot select and output register
+are placed at its pins. The lanes, the allocator and the accumulators are in
+the middle. The intake queue, the table write register, the top-k list and
+the read-out are at the pin corner. All slice pins lie on the edge that faces
+the spine, near the die's horizontal centre line. The slice uses M1 to M6,
+and its supply pins are M6 straps.
+
+The slice is sized for 56% utilization (standard cells and macros over the
+core). The figures measured at the first synthesis and the resulting outline
+are given in the README and in the run records.
+
+10.2 Top
+--------
+
+The die is a rectangle of about 1.5:1, wider than tall. A spine runs from the
+south edge to the north edge in the middle. The slices sit two by two beside
+it, with at most 10 um between a north and a south slice: the west slices R0
+(south) and MX (north), the east ones MY (south) and R180 (north), so that
+every slice's pins face the spine near the centre line. Along the spine, from
+south to north: the stream input registers, distribution and the query store,
+the table broadcast and the merge at the centre line, the four codebook SRAMs
+in two back-to-back pairs just north of the centre line with the distance
+units at their pins, then the result output registers, the AHB-Lite slave and
+the crossing. The top routes over the slices only on M7.
+
+10.3 Power
+----------
+
+The static IR-drop limit of 3% per rail is split as 1.0% inside the slice and
+2.0% at the top. The SRAMs are counted at 2.0 mW each (128 x 64) and 4.5 mW
+each (256 x 128). The top's mesh is on M8 and M9, and its feed points model
+flip-chip bumps on M9 (integration notes).
+
+11. Verification
+================
+
+The reference model defines every grant of every cycle of a slice for both
+pointer rules, every table entry, every distance, the top-k insertion and
+the merged result. The slice testbench compares ``trace_`` with the model in
+every cycle, checks every result, and measures ``slice_lookups_per_cycle``.
+The engine testbench checks results against the model, tests each reset
+alone in mid-traffic with an access in the first cycle after it ends, and
+measures ``engine_vectors_per_cycle``.
