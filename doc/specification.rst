@@ -471,9 +471,12 @@ would replace the SRAM output that a distance unit is still using.
 -------------------------
 
 Scan is full scan with clock gating. Scan flops replace every flop except the
-flops of the reset synchronizers and of the crossing's synchronizers. Clock gates are ASAP7 integrated clock gates behind the
-``pqs_clock_gate`` wrapper, with their test enable on ``scan_en``. The
-allocation loop registers are not gated.
+flops of the reset synchronizers and of the crossing's synchronizers. Synthesis inserts ASAP7 integrated clock gates on
+registers that have a load enable (queue, shadows, lane codes, completion
+registers, the top-k list, the query store and the crossing's holding
+registers), and their test enable is connected to ``scan_en``. The allocation
+loop registers are excluded from clock gating (section 5). The RTL holds no
+clock gate of its own.
 
 In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In
 ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
