@@ -1,0 +1,154 @@
+.. ==========================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ==========================================================================
+
+=======================
+Babol-PQS design review
+=======================
+
+1. Scope
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who saw only the requirements and the plan. Each finding below was
+shown with a failing case. The first round gave R1 to R16 and the second
+round C1 to C5. The changes that the specification makes to the plan were
+reviewed in the same way, and gave S1 onwards. The cover column names the
+testbench run (``slice:NAME`` or ``engine:NAME``, the ``+test=`` plusarg) or
+the layout run that covers the finding.
+
+2. First round
+==============
+
+The following table lists the first round's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R1
+     - serious
+     - Reloading a lane whole after its last grant lets stage 3 pick the next vector's subspace, and the sum is reported under the next vector's ID.
+     - Counts and flags load from the shadow in the last grant's cycle, codes and mask one cycle later, and the ID is copied at the last grant.
+     - slice:back_to_back, slice:workload
+   * - R2
+     - serious
+     - A reset of one side of the crossing writes zeros to line 0, or ends a write with OKAY without performing it.
+     - Holding registers without reset, loaded only with request and acknowledge low. A raised request is held until acknowledged. The core holds its ready level low after its reset until the request is low.
+     - engine:fabric_reset, engine:core_reset, engine:both_resets
+   * - R3
+     - serious
+     - Stream ports take beats while the core reset is asserted, and the beats are dropped.
+     - Synchronizer flops are not scan flops, and the synchronized reset gates the port readies directly.
+     - engine:core_reset
+   * - R4
+     - serious
+     - A slice with no vectors hangs the merge, and an empty list cannot be expressed.
+     - Entry count valid while idle, empty lists skipped by the merge, an empty list answered by one beat with the empty flag.
+     - engine:lists
+   * - R5
+     - serious
+     - A WRAP4 burst, an interrupted line or a byte write leaves stale or shifted codebook words.
+     - A valid bit per word of one open line, written when all four are valid. ERROR and clear on a non-word write or a write to another line.
+     - engine:collector
+   * - R6
+     - serious
+     - A codebook or SHIFT write during a build mixes old and new values in one table.
+     - Such writes are held in wait states from the query's first beat to the end of the build.
+     - engine:build_hold
+   * - R7
+     - serious
+     - At 1.5:1 the spine is too narrow for four codebook macros placed two by two.
+     - Macros in two back-to-back pairs just north of the centre line, spine about 75 um, slice and die re-derived.
+     - floorplan check in CI, first placement run
+   * - R8
+     - serious
+     - The loop budget omits the lane swap and the clock-gate enable setup.
+     - The loop ends at the lane state, the one-code-left flag is registered, and loop registers hold through a 2:1 select and are not gated.
+     - placed timing of the loop endpoints, per run
+   * - R9
+     - minor
+     - With fewer than eight lanes, bank pointers that start at b name lanes that do not exist.
+     - Bank pointers start at b mod LANES.
+     - slice bench at LANES 6 (make test-lanes)
+   * - R10
+     - minor
+     - A two-entry intake queue does not cover the link's round trip.
+     - Four-entry intake queue.
+     - slice:workload figure
+   * - R11
+     - minor
+     - The planned area per cell is below what the scan flops need.
+     - 0.16 um2 per cell until synthesis, then the measured area.
+     - first synthesis, run records
+   * - R12
+     - minor
+     - Registered read-out handshakes give the merge one entry every two or three cycles.
+     - Three-entry prefetch buffer per slice.
+     - engine:lists (beat spacing)
+   * - R13
+     - minor
+     - Equal lane and bank pointers may be merged by synthesis, leaving the ECO no pointer.
+     - Pointer registers kept by name, and the 64 bank pointer flops counted in CI.
+     - floorplan and scan check in CI
+   * - R14
+     - minor
+     - SRAM inputs need about 50 ps of hold at FF, which is not in the cell budget.
+     - Hold buffers budgeted, table write data registered at the pin corner.
+     - hold at FF in the first routed run
+   * - R15
+     - minor
+     - A new list's codes enter the slices before the previous lists have been read.
+     - A list is cleared only at the next query's start, and the next query is taken only after the result has been sent.
+     - engine:backpressure
+   * - R16
+     - minor
+     - A query with the wrong beat count or an illegal code_tkeep has no defined outcome.
+     - Pad or drop, low half only, sticky error bits readable over AHB-Lite.
+     - engine:errors
+
+3. Second round
+===============
+
+The following table lists the second round's cases, each worked from the plan
+and checked against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - C1
+     - serious
+     - An asynchronously asserted reset changes inside the setup window of the registers that take it as data, so a codebook write can go to a half-reset address and a ready can fall mid-cycle.
+     - Each reset pin is sampled as data by two plain flops, so assertion is synchronous too (specification, section 7.2).
+     - engine:core_reset
+   * - C2
+     - serious
+     - A request flop that powers up at 1, or both resets during a pending request, leave the crossing waiting forever.
+     - The request is cleared while the synchronized ready level is low, and that synchronizer is not reset by the fabric reset.
+     - engine:both_resets
+   * - C3
+     - serious
+     - A query sent during a long scan rebuilds the table under the list that is being scanned.
+     - Queries are taken only in IDLE and QUERY.
+     - engine:backpressure
+   * - C4
+     - serious
+     - Slices that drain during a pause in the code stream look idle before the last vectors arrive, and the merge starts early.
+     - ctl_idle falls at ctl_start and rises only after ctl_end and all work are done.
+     - engine:lists (paused stream)
+   * - C5
+     - serious
+     - A codebook read during a build replaces the SRAM output that a distance unit still uses.
+     - Codebook reads are held like writes.
+     - engine:build_hold
