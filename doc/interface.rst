@@ -2,9 +2,9 @@
 .. interface.rst  Babol-PQS ports, registers and transfer rules
 .. ==========================================================================
 
-================================
+=================================
 Babol-PQS interface specification
-================================
+=================================
 
 1. Engine ports
 ===============
@@ -254,14 +254,14 @@ Bits  Field   Type  Reset  Meaning
 The following table gives the state of each port while a reset is asserted
 inside the engine (specification, section 7.2 gives the latency from the pin).
 
-==============================  ==========================  ==========================
-Port                            ``core_rst_n`` asserted     ``fabric_rst_n`` asserted
-==============================  ==========================  ==========================
-``code_tready``                 0                           unchanged
-``query_tready``                0                           unchanged
-``result_tvalid``               0                           unchanged
-``ahb_hreadyout``, ``ahb_hresp``  ERROR for core accesses   1, OKAY
-==============================  ==========================  ==========================
+==================================  ==========================  ==========================
+Port                                ``core_rst_n`` asserted     ``fabric_rst_n`` asserted
+==================================  ==========================  ==========================
+``code_tready``                     0                           unchanged
+``query_tready``                    0                           unchanged
+``result_tvalid``                   0                           unchanged
+``ahb_hreadyout``, ``ahb_hresp``    ERROR for core accesses     1, OKAY
+==================================  ==========================  ==========================
 
 After ``core_rst_n`` alone the engine is in IDLE and takes a query in the first
 cycle after the internal reset ends. After ``fabric_rst_n`` alone the slave
