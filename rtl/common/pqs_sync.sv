@@ -1,0 +1,22 @@
+// ============================================================================
+// pqs_sync.sv  Two-flop data synchronizer
+// ============================================================================
+
+module pqs_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // No reset, so the flops stay plain non-scan cells
+  always_ff @(posedge clk) begin
+    stage_1 <= data_in;
+    stage_2 <= stage_1;
+  end
+
+  assign data_out = stage_2;
+
+endmodule
