@@ -1,0 +1,23 @@
+// ============================================================================
+// pqs_codebook_ram.sv  Codebook SRAM wrapper, 256 x 128
+// ============================================================================
+
+module pqs_codebook_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_sram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

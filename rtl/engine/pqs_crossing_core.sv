@@ -1,0 +1,108 @@
+// ============================================================================
+// pqs_crossing_core.sv  Core side of the fabric-to-core crossing
+// ============================================================================
+
+module pqs_crossing_core (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              request,
+  input  logic [1:0]        hold_op,
+  input  logic [13:2]       hold_addr,
+  input  logic              allowed,
+  input  logic [3:0][127:0] sram_rd,
+  input  logic [31:0]       register_value,
+  output logic              ready,
+  output logic              acknowledge,
+  output logic [31:0]       read_data,
+  output logic              op_go,
+  output logic              op_write,
+  output logic [1:0]        op_sram,
+  output logic [7:0]        op_centroid,
+  output logic              register_write,
+  output logic [1:0]        register_index
+);
+
+  localparam logic [1:0] CODEBOOK_WRITE = 2'd0;
+  localparam logic [1:0] CODEBOOK_READ  = 2'd1;
+  localparam logic [1:0] REGISTER_WRITE = 2'd2;
+  localparam logic [1:0] REGISTER_READ  = 2'd3;
+
+  logic       request_sync;
+  logic       held;
+  logic       fire;
+  logic [4:1] stage;
+  logic [1:0] word;
+  logic [127:0] sram_word;
+
+  // --------------------------------------------------------------------------
+  // Request synchronizer
+  // --------------------------------------------------------------------------
+
+  pqs_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Ready level and acknowledge
+  // --------------------------------------------------------------------------
+
+  // After a core reset the ready level stays low until the request is seen
+  // low, so a request raised before the reset is never taken as new.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready       <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_sync) begin
+        ready <= 1'b1;
+      end
+      if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end else if (stage[4]) begin
+        acknowledge <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Operation
+  // --------------------------------------------------------------------------
+
+  // Codebook accesses and CONTROL writes wait while a query or its table
+  // build is in progress.
+  assign held = (hold_op == CODEBOOK_WRITE) || (hold_op == CODEBOOK_READ) || ((hold_op == REGISTER_WRITE) && (hold_addr[3:2] == 2'd0));
+  assign fire = ready && request_sync && !acknowledge && (stage == 4'd0) && (allowed || !held);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage <= 4'd0;
+    end else begin
+      stage <= {stage[3:1], fire};
+    end
+  end
+
+  assign op_go          = stage[1] && !hold_op[1];
+  assign op_write       = (hold_op == CODEBOOK_WRITE);
+  assign op_sram        = hold_addr[13:12];
+  assign op_centroid    = hold_addr[11:4];
+  assign register_write = stage[1] && (hold_op == REGISTER_WRITE);
+  assign register_index = hold_addr[3:2];
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  assign word      = hold_addr[3:2];
+  assign sram_word = sram_rd[hold_addr[13:12]];
+
+  always_ff @(posedge clk) begin
+    if (stage[1] && (hold_op == REGISTER_READ)) begin
+      read_data <= register_value;
+    end else if (stage[3] && (hold_op == CODEBOOK_READ)) begin
+      read_data <= sram_word[32*word +: 32];
+    end
+  end
+
+endmodule
