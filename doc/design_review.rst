@@ -152,3 +152,65 @@ and checked against the specification.
      - A codebook read during a build replaces the SRAM output that a distance unit still uses.
      - Codebook reads are held like writes.
      - engine:build_hold
+
+4. Review of the specification
+==============================
+
+The specification's changes to the plan (synchronous reset assertion, the
+crossing's request clear, the query and idle rules, held codebook reads, the
+intake rules) were given to a reviewer who had no part in them, with only the
+requirements and the plan. The reviewer worked the cases in small cycle
+models of the allocator, the intake and the crossing. The following table
+lists the faults shown and the fixes made in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - S1
+     - serious
+     - A core reset while the fabric raises a request: the fabric withdraws it with ERROR when it sees the low ready level, but the core has already re-armed, performs it and acknowledges, and the next access ends OKAY with the old read data (1,269 of 12,000 phase and length cases in a cycle model).
+     - The core's ready level stays low for at least 16 cycles after its reset and rises only once an echo of it from the fabric side is low, so every withdrawn request has been seen as withdrawn (specification, section 7.4).
+     - engine:core_reset (read raised during a short core reset, then a read of another address)
+   * - S2
+     - serious
+     - A core reset between the third and fourth word of a codebook line clears the open line, and the fourth write opens a new line with OKAY, so a line is lost with four OKAY responses.
+     - After a low ready level has cleared an open line, the next codebook write gets ERROR (interface specification, section 3.2).
+     - engine:core_reset (line interrupted by a core reset)
+   * - S3
+     - serious
+     - Ports registered at the boundary cannot lower a ready in the cycle after a TLAST beat, and an output register cannot move on in the cycle after its transfer, so the next query's first beat is taken during a build or a result entry is repeated.
+     - Registered at the boundary is defined as at most one gate between pin and register: a ready register may take TVALID and TLAST, and an output register may load on TREADY (interface specification, section 1).
+     - engine:backpressure, engine:lists, slice:small_lists
+   * - S4
+     - minor
+     - Both throughput figures depend on the list length. Lists of about 1,000 vectors miss 6.4 and 1.6 with an exact implementation.
+     - Workload lengths fixed at 4,096 vectors for the slice and 8,192 for the engine (specification, section 9).
+     - slice:workload, engine:workload
+   * - S5
+     - minor
+     - With LANES = 8 all pointer flops are copies of one ring, and synthesis may merge them, leaving the ECO without bank pointers.
+     - Bank pointer flops kept by name, and CI counts 8 x LANES of them in the netlist.
+     - floorplan and scan check in CI
+   * - S6
+     - minor
+     - Back-to-back codebook pairs put two SRAMs' pin edges about 4 um from the north slices' pins.
+     - The pairs face each other across shared pin channels, backs toward the slices, and the top routes over the SRAMs on M5 to M7.
+     - engine floorplan and first placement run
+   * - S7
+     - minor
+     - Interface section 2 said result_tvalid is never lowered before a transfer, but a core reset lowers it.
+     - The reset is stated as the exception, and an abandoned result is never resumed.
+     - engine:core_reset
+
+The reviewer also worked the following cases and found them to hold: the
+minimum reset pulse against the fabric sampling, the power-up request clear,
+the idle rule against stale idle levels for empty, one-vector and odd lists,
+the held codebook reads, the two-step lane load, the completion wait
+(at most LANES - 1 cycles), the 20-bit sum, the ECO rule's rate (6.52 to 6.61
+lookups per cycle), the sizes and pin counts, and LANES = 6 and 7.

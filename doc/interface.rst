@@ -9,8 +9,13 @@ Babol-PQS interface specification
 1. Engine ports
 ===============
 
-Every port of ``pqs_engine`` is registered at the boundary. The following
-table lists them. Edges refer to the die.
+Every port of ``pqs_engine`` is registered at the boundary: an input pin
+feeds registers through at most one gate, and an output pin is driven by a
+register, gated only by the synchronized reset. A ready register may take its
+stream's TVALID and TLAST through that gate, and an output register may load
+on its stream's TREADY. So the ready that follows a TLAST beat is already low,
+and an output entry moves on in the cycle after its transfer. The following
+table lists the ports. Edges refer to the die.
 
 =================  ===  =====  ======  ==========  =============================================
 Port               Dir  Width  Edge    Clock       Use
@@ -61,7 +66,8 @@ effect. In functional use ``scan_en`` and ``test_mode`` are held low.
 All three streams follow AXI4-Stream: a transfer happens in a cycle in which
 TVALID and TREADY are both high at the rising edge of ``core_clk``. The
 engine never lowers ``result_tvalid`` or changes ``result_tdata`` before the
-transfer.
+transfer, except when the core reset asserts inside the engine. The rest of a
+result abandoned by a reset is never sent.
 
 2.1 Query stream
 ----------------
@@ -149,8 +155,8 @@ An access gets ERROR, with no effect, when
 - ``ahb_hsize`` is not 2 (32 bits) or ``ahb_haddr[1:0]`` is not 0, or
 - it needs the core side while the core's ready level is low (specification,
   section 7.4), or
-- it is a codebook write that names another line than the open one
-  (section 3.2).
+- it is a codebook write that names another line than the open one, or the
+  first codebook write after a core reset cleared an open line (section 3.2).
 
 3.2 Codebook writes
 -------------------
@@ -172,8 +178,10 @@ codebook write of another size than 32 bits       ERROR, open line cleared
 The words may come in any order, and a word written twice keeps the later
 value. The data phase of the write that completes the line ends only when the
 line has been written to the SRAM. Either reset clears the open line, and so
-does a low core ready level. Reads and register accesses do not disturb the
-open line.
+does a low core ready level. When a low ready level clears a line that held at
+least one valid word, the next codebook write gets ERROR and has no effect,
+so that software learns that the line was lost. Reads and register accesses
+do not disturb the open line.
 
 3.3 Codebook reads
 ------------------
@@ -273,8 +281,8 @@ completed.
 ==============
 
 The slice ``pqs_slice`` is hardened once and placed four times. Its ports are
-all on ``core_clk`` and all registered inside the slice. The following table
-lists them.
+all on ``core_clk`` and all registered inside the slice in the same sense as
+the engine's (section 1). The following table lists them.
 
 =============  ===  =====  ==================================================
 Port           Dir  Width  Use

@@ -257,8 +257,10 @@ Pointer rules of the base revision:
 
 Both are one-hot registers, advanced by one place every cycle from their
 reset values. For LANES = 8 every lane pointer equals the bank pointer of the
-same index in every cycle. Each pointer is still a register of its own,
-because the ECO revision (section 8) changes only the bank pointers.
+same index in every cycle, and all pointer bits are copies of one 8-bit ring.
+Each pointer is still a register of its own, because the ECO revision
+(section 8) changes only the bank pointers. Synthesis keeps the 8 x LANES
+bank pointer flops by name, and CI counts them in the netlist.
 
 The grants of cycle t are shown on the ``trace_`` port in cycle t+1:
 ``trace_valid[b]`` is high when bank b granted a lane, and
@@ -411,9 +413,11 @@ domain's reset on ``core_rst``.
 - A crossing request that was raised before the reset may or may not have
   been performed. Both outcomes are legal.
 - After the reset the core side of the crossing holds its ready level low
-  until it has seen the request low. While that level is low the AHB-Lite
-  slave answers ERROR to every access that needs the core side, and clears
-  its request and its open codebook line.
+  until the fabric side has seen it low (section 7.4). While that level is low
+  the AHB-Lite slave answers ERROR to every access that needs the core side,
+  and clears its request and its open codebook line. If a line was open, the
+  next codebook write gets ERROR too, so that software learns that the line
+  was lost and writes it again.
 
 ``fabric_rst_n`` alone:
 
@@ -430,8 +434,8 @@ domain's reset on ``core_rst``.
 ------------
 
 The fabric-to-core crossing is a four-phase request and acknowledge
-handshake, with two-flop synchronizers on request, acknowledge and the core's
-ready level. All AHB-Lite accesses that need the core (codebook writes and
+handshake, with two-flop synchronizers on request, acknowledge, the core's
+ready level and its echo. All AHB-Lite accesses that need the core (codebook writes and
 reads, register accesses) use this one channel.
 
 ==============  ===========  ================================================
@@ -446,8 +450,12 @@ request         fabric       Rises only while request and synchronized
 held operation  fabric       Operation, address and 128-bit data. No reset.
                              Loads only while request and synchronized
                              acknowledge are both low.
-ready level     core         Cleared by the core reset. Set when the
-                             synchronized request is low.
+ready level     core         Cleared by the core reset. After the reset it
+                             stays low for at least 16 cycles, then rises in
+                             the first cycle in which the synchronized
+                             request and the synchronized echo are both low.
+echo            fabric       The synchronized ready level delayed by one more
+                             flop, with no reset, returned to the core.
 acknowledge     core         Cleared by the core reset. Rises after the
                              operation is done, while ready is high and the
                              synchronized request is high. Falls when the
@@ -460,6 +468,17 @@ The ready level's synchronizer in the fabric domain is not reset by
 ``fabric_rst_n``. If the request flop starts at 1 after power-up, the low
 ready level during the core reset clears it, so the handshake cannot wait
 for a request that never falls.
+
+The fabric side may raise a request in the cycles before it sees a low ready
+level, and then withdraws it with ERROR. The core must not perform such a
+request, or its acknowledge would end the next access with OKAY and the old
+read data. The core therefore raises its ready level only once the echo shows
+that the fabric side has seen the level low, and so has withdrawn every
+request that it raised before. The 16 cycles make sure that the echo it reads
+is not left over from an earlier reset: the ready level is low for at least 20
+cycles, which covers the round trip of about three fabric and three core
+cycles as long as the ``fabric_clk`` period is at most five ``core_clk``
+periods. That holds in both modes.
 
 Codebook writes, writes to CONTROL and codebook reads are held in wait states
 from a query's first beat until its table build ends. The core side performs
@@ -516,9 +535,12 @@ counts of the next vector are loaded in the last grant's cycle.
 
 The testbenches measure both figures over the scan window of a long list of
 uniformly random codes: ``slice_lookups_per_cycle`` is the number of grants
-divided by the cycles from the first grant to the last, and
-``engine_vectors_per_cycle`` is the number of vectors divided by the cycles
-from the first accepted code beat to the last slice's ``ctl_idle``.
+divided by the cycles from the first grant to the last, over a list of at
+least 4,096 vectors, and ``engine_vectors_per_cycle`` is the number of vectors
+divided by the cycles from the first accepted code beat to the first result
+beat, over a list of at least 8,192 vectors. Filling the lanes and draining
+them costs about 22 cycles per slice and 30 per list, so shorter lists
+measure the list's length rather than the allocator.
 
 10. Floorplan and sizes
 =======================
@@ -548,8 +570,9 @@ it, with at most 10 um between a north and a south slice: the west slices R0
 every slice's pins face the spine near the centre line. Along the spine, from
 south to north: the stream input registers, distribution and the query store,
 the table broadcast and the merge at the centre line, the four codebook SRAMs
-in two back-to-back pairs just north of the centre line with the distance
-units at their pins, then the result output registers, the AHB-Lite slave and
+just north of the centre line in two pairs that face each other across a
+shared pin channel, backs toward the slices, with the distance units in
+those channels, then the result output registers, the AHB-Lite slave and
 the crossing. The top routes over the slices only on M7.
 
 10.3 Power
