@@ -1,0 +1,51 @@
+# ==========================================================================
+# tools.mk  How each flow step calls its tool
+# ==========================================================================
+# The root Makefile names only the variables and functions below.
+
+THREADS ?= 8
+
+SYNTHESIS_TOOL   := gatesyn
+LAYOUT_TOOL      := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIMULATION_TOOL  := poppy
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# $(call synthesize,TOP,OUT,FILES,SDC,MACROS,PARAMETERS,BLACKBOXES,GATING_EXCEPT,VT)
+define synthesize
+	mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_MACROS='$(5)' SYNTH_PARAMETERS='$(6)' SYNTH_BLACKBOXES='$(7)' \
+	SYNTH_GATING_EXCEPT='$(8)' SYNTH_VT='$(9)' SYNTH_THREADS=$(THREADS) \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
+# Place and route
+# --------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG[,ENVIRONMENT]): the script reads its stage
+# settings from the environment words given.
+define layout
+	mkdir -p $(dir $(2))
+	$(3) $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	tools/check_log.sh $(2)
+endef
+
+# $(call layout_fails,SCRIPT,LOG[,ENVIRONMENT]): passes only where the
+# script fails, for checks that are tried on damaged input.
+define layout_fails
+	mkdir -p $(dir $(2))
+	if $(3) $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1; then \
+	    echo "$(1) passed on damaged input (see $(2))"; exit 1; fi
+	grep FAIL $(2) | head -20
+endef
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+# $(call equivalence,DIR,TOP,RTL_FILES,NETLIST,MACRO_LIBS,CELL_LIBS,CLOCKS,CONSTANTS,REMOVED_PORTS,HINTS)
+define equivalence
+	tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' '$(10)'
+endef
