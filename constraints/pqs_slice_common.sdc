@@ -1,0 +1,29 @@
+# ==========================================================================
+# pqs_slice_common.sdc  Slice clock, derates and port electrical
+# ==========================================================================
+# Units are ps and fF. The mode file sets core_period and port_budget.
+
+# --------------------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------------------
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# --------------------------------------------------------------------------
+# On-chip variation
+# --------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The table SRAM has a typical view only, so its arcs get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# --------------------------------------------------------------------------
+# Port drivers and loads
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
