@@ -1,0 +1,156 @@
+# ==========================================================================
+# Makefile  Babol-PQS implementation flow
+# ==========================================================================
+# Each stage keeps its database under build/LEVEL/STAGE and reruns only when
+# the content of its inputs changes (stamps by content, not by date).
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help FORCE
+
+SLICE  := build/pqs_slice
+ENGINE := build/pqs_engine
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+STAMP  := scripts/stamp.sh
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+design_files = $(if $(wildcard $(1)),$(shell python3 scripts/design_files.py $(1)),$(2))
+
+SLICE_RTL  := $(call design_files,designs/pqs_slice.json,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)))
+ENGINE_RTL := $(call design_files,design.json,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/slice/*.sv)))
+
+SLICE_SDC  := constraints/pqs_slice_common.sdc constraints/pqs_slice_func.sdc constraints/pqs_slice_shift.sdc
+ENGINE_SDC := constraints/pqs_engine_common.sdc constraints/pqs_engine_func.sdc constraints/pqs_engine_shift.sdc
+
+# Threshold flavours that synthesis may use, and a lane count for trials
+SYNTH_VT ?= L
+SLICE_PARAMETERS ?=
+
+# Cell Liberty files of the slow corner, for the equivalence check
+slow_libs = $(foreach vt,$(1),$(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+
+help:
+	@echo "Stages:  slice-synth slice-floorplan slice-power slice-place slice-abstract"
+	@echo "         engine-synth engine-floorplan engine-power engine-place"
+	@echo "Checks:  slice-check slice-eqcheck slice-early engine-early ci-flow"
+
+# ==========================================================================
+# Slice
+# ==========================================================================
+.PHONY: slice-synth slice-floorplan slice-power slice-place slice-abstract
+slice-synth:     $(SLICE)/synth/pqs_slice.v
+slice-floorplan: $(SLICE)/floorplan/floorplan.odb
+slice-power:     $(SLICE)/power/power.odb
+slice-place:     $(SLICE)/place/place.odb
+slice-abstract:  $(SLICE)/abstract/pqs_slice.lef
+
+$(SLICE)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
+
+$(SLICE)/synth/pqs_slice.v: $(SLICE)/synth/inputs.sha
+	$(call synthesize,pqs_slice,$(SLICE)/synth,$(SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,$(SLICE_PARAMETERS),,*loop_*,$(SYNTH_VT))
+	@grep -E '^(cells|registers|area)' $(SLICE)/synth/results.txt
+
+$(SLICE)/floorplan/inputs.sha: $(SLICE)/synth/pqs_slice.v FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/floorplan.tcl
+
+$(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sha
+	$(call layout,flow/pqs_slice/floorplan.tcl,$(SLICE)/floorplan/floorplan.log)
+
+$(SLICE)/power/inputs.sha: $(SLICE)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/power.tcl
+
+$(SLICE)/power/power.odb: $(SLICE)/power/inputs.sha
+	$(call layout,flow/pqs_slice/power.tcl,$(SLICE)/power/power.log)
+
+$(SLICE)/place/inputs.sha: $(SLICE)/power/power.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/place.tcl
+
+$(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha
+	$(call layout,flow/pqs_slice/place.tcl,$(SLICE)/place/place.log)
+	@cat $(SLICE)/place/place.figures
+
+$(SLICE)/abstract/inputs.sha: $(SLICE)/place/place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/abstract.tcl
+
+$(SLICE)/abstract/pqs_slice.lef: $(SLICE)/abstract/inputs.sha
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract.log)
+
+# --------------------------------------------------------------------------
+# Slice checks
+# --------------------------------------------------------------------------
+.PHONY: slice-check slice-check-fault slice-eqcheck slice-early
+slice-check: $(SLICE)/place/place.odb
+	$(call layout,scripts/check_floorplan.tcl,$(SLICE)/check/check.log)
+	@tail -25 $(SLICE)/check/check.log
+
+# The check must fail on a damaged copy: one bank turned, one pin moved.
+slice-check-fault: $(SLICE)/place/place.odb
+	$(call layout,scripts/check_floorplan_fault.tcl,$(SLICE)/check_fault/damage.log)
+	$(call layout_fails,scripts/check_floorplan.tcl,$(SLICE)/check_fault/check.log,CHECK_DB=$(SLICE)/check_fault/damaged.odb CHECK_REPORT=$(SLICE)/check_fault)
+
+slice-eqcheck: $(SLICE)/place/place.odb
+	$(call equivalence,$(SLICE)/eqcheck,pqs_slice,$(SLICE_RTL) $(SLICE_PARAMETERS:%=-G %),$(SLICE)/place/place.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
+
+slice-early: $(SLICE)/place/place.odb
+	signoff run signoff/pqs_slice.toml --early $(SLICE)/place/place.def --out $(SLICE)/early
+
+# ==========================================================================
+# Engine
+# ==========================================================================
+.PHONY: engine-synth engine-floorplan engine-power engine-place
+engine-synth:     $(ENGINE)/synth/pqs_engine.v
+engine-floorplan: $(ENGINE)/floorplan/floorplan.odb
+engine-power:     $(ENGINE)/power/power.odb
+engine-place:     $(ENGINE)/place/place.odb
+
+# The slice is a black box to synthesis; its ports are timed at 40% and
+# 60% of the period, near the split that the slice's own budgets use.
+$(ENGINE)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT)
+
+$(ENGINE)/synth/pqs_engine.v: $(ENGINE)/synth/inputs.sha
+	$(call synthesize,pqs_engine,$(ENGINE)/synth,$(ENGINE_RTL),constraints/pqs_engine_func.sdc,fakeram_256x128 fakeram7_128x64,,pqs_slice,,$(SYNTH_VT))
+	@grep -E '^(cells|registers|area)' $(ENGINE)/synth/results.txt
+
+$(ENGINE)/floorplan/inputs.sha: $(ENGINE)/synth/pqs_engine.v $(SLICE)/abstract/pqs_slice.lef FORCE
+	@$(STAMP) $@ $< $(SLICE)/abstract/pqs_slice.lef $(SLICE)/abstract/pqs_slice_ss.lib $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/floorplan.tcl
+
+$(ENGINE)/floorplan/floorplan.odb: $(ENGINE)/floorplan/inputs.sha
+	$(call layout,flow/pqs_engine/floorplan.tcl,$(ENGINE)/floorplan/floorplan.log)
+
+$(ENGINE)/power/inputs.sha: $(ENGINE)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/power.tcl
+
+$(ENGINE)/power/power.odb: $(ENGINE)/power/inputs.sha
+	$(call layout,flow/pqs_engine/power.tcl,$(ENGINE)/power/power.log)
+
+$(ENGINE)/place/inputs.sha: $(ENGINE)/power/power.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/place.tcl
+
+$(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
+	$(call layout,flow/pqs_engine/place.tcl,$(ENGINE)/place/place.log)
+	@cat $(ENGINE)/place/place.figures
+
+.PHONY: engine-early engine-check
+engine-early: $(ENGINE)/place/place.odb
+	signoff run signoff/pqs_engine.toml --early $(ENGINE)/place/place.def --out $(ENGINE)/early
+
+engine-check: $(ENGINE)/place/place.odb
+	$(call layout,scripts/check_floorplan.tcl,$(ENGINE)/check/check.log,CHECK_LEVEL=pqs_engine)
+	@tail -25 $(ENGINE)/check/check.log
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+# The slice through placement (the flow stops on unconstrained endpoints,
+# unmatched constraints, illegal macros and open supplies), its floorplan
+# and scan targets, and the placed netlist proved against the RTL.
+.PHONY: ci-flow
+ci-flow: slice-place slice-check slice-eqcheck
+
+FORCE:

@@ -1,0 +1,109 @@
+# ==========================================================================
+# floorplan.tcl  Slice outline, banks, pins, taps and scan flops
+# ==========================================================================
+
+source flow/pqs_slice/setup.tcl
+
+read_verilog $build/synth/$design.v
+link_design $design
+read_sdc $func_sdc
+flow_wire_rc
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# Cells and banks fill 56% of the core, with every flop counted as its
+# scan twin. The engine die is 1.5:1 with a 75 um spine and a 10 um channel
+# between two slices, so a slice of height H is 1.5 H - 30 wide.
+set utilization 0.56
+set site_width  0.054
+set row_height  0.270
+set margin      1.08
+
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> drive vt]} {
+        set plain [[ord::get_db] findMaster [[$inst getMaster] getName]]
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$plain getWidth]) * double([$plain getHeight]) / 1e6}]
+    }
+}
+set cell_area [expr {[flow_cell_area] + $scan_growth}]
+set core_area [expr {([flow_cell_area] + $scan_growth + [flow_macro_area]) / $utilization}]
+
+set low 10.0
+set high 1000.0
+for {set step 0} {$step < 60} {incr step} {
+    set die_height [expr {($low + $high) / 2}]
+    set core_width [expr {1.5 * $die_height - 30 - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    if {$core_width * $core_height > $core_area} { set high $die_height } else { set low $die_height }
+}
+set rows  [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+puts "floorplan: cells [format %.0f $cell_area] um2, banks [format %.0f [flow_macro_area]] um2, core $sites sites x $rows rows"
+
+initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
+source $::platform_dir/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+scan_swap {}
+
+# --------------------------------------------------------------------------
+# Table banks
+# --------------------------------------------------------------------------
+# Two rows of four along the long edges, pins facing the middle. The east
+# end of each row is left free for the pin corner, where the intake queue,
+# the table write and the top-k list sit.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set core_lx [expr {[$core xMin] / double($unit)}]
+set core_ly [expr {[$core yMin] / double($unit)}]
+set core_ux [expr {[$core xMax] / double($unit)}]
+set core_uy [expr {[$core yMax] / double($unit)}]
+
+set banks [macro_instances $bank_ram]
+set south_orient [macro_orient_facing [lindex $banks 0] top $core_lx $core_ly]
+set north_orient [macro_orient_facing [lindex $banks 0] bottom $core_lx $core_ly]
+lassign [macro_size [[lindex $banks 0] getMaster] $south_orient] bank_width bank_height
+set bank_gap 2.7
+set pitch [expr {$bank_width + $bank_gap}]
+
+for {set index 0} {$index < 8} {incr index} {
+    set bank [lindex $banks $index]
+    set column [expr {$index % 4}]
+    set x [expr {$core_lx + $column * $pitch}]
+    if {$index < 4} {
+        macro_place_facing $bank $x $core_ly top [list $south_orient]
+    } else {
+        macro_place_facing $bank $x [expr {$core_uy - $bank_height - 0.048}] bottom [list $north_orient]
+    }
+    macro_snap_to_tracks $bank M5 M4
+}
+puts "floorplan: banks [format %.2f $bank_width] x [format %.2f $bank_height] um, south $south_orient, north $north_orient"
+
+# --------------------------------------------------------------------------
+# Taps and keep-outs
+# --------------------------------------------------------------------------
+# No rows within 1.08 um of a bank; the keep-out leaves room for the hold
+# buffers in front of the bank pins.
+set keep_out 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $keep_out -halo_width_y $keep_out
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+# All pins on the east edge, which faces the spine, at its north end next to
+# the die's centre line, beside the pin corner that the bank rows leave free.
+set die_uy [expr {[[[ord::get_db_block] getDieArea] yMax] / double($unit)}]
+set pin_top [expr {$die_uy - $margin}]
+set pin_bottom [expr {$pin_top - 40.0}]
+set_io_pin_constraint -region right:[format %.3f $pin_bottom]-[format %.3f $pin_top] -pin_names [lmap term [[ord::get_db_block] getBTerms] {$term getName}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+flow_save_stage $build/floorplan floorplan

@@ -1,0 +1,25 @@
+# ==========================================================================
+# setup.tcl  Slice views, names and settings
+# ==========================================================================
+
+source flow/lib/views.tcl
+source flow/lib/stage.tcl
+source flow/lib/macros.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+
+set design    pqs_slice
+set build     [flow_setting FLOW_BUILD build/pqs_slice]
+set func_sdc  constraints/pqs_slice_func.sdc
+set shift_sdc constraints/pqs_slice_shift.sdc
+set bank_ram  fakeram7_128x64
+
+# Slow corner, LVT with SLVT where repair needs it
+flow_read_views {L SL} SS [list $bank_ram]
+
+# Endpoint groups reported apart: the allocation loop (lane flags, counts
+# and pointers) and the grant registers that the ECO will feed back
+set timing_groups {
+    allocation_loop  {*loop_*/D}
+    grant_registers  {u_allocator.grant_*/D}
+}

@@ -1,0 +1,257 @@
+# ==========================================================================
+# check_floorplan.tcl  Floorplan and scan targets of a placed level
+# ==========================================================================
+# Run by the layout tool from the project root. CHECK_LEVEL names the level
+# (pqs_slice or pqs_engine), CHECK_DB its placed database.
+
+source flow/lib/views.tcl
+source flow/lib/macros.tcl
+source flow/lib/reports.tcl
+
+set level [flow_setting CHECK_LEVEL pqs_slice]
+set db_file [flow_setting CHECK_DB build/$level/place/place.odb]
+set report_dir [flow_setting CHECK_REPORT build/$level/check]
+if {$level eq "pqs_slice"} {
+    flow_read_views {L SL} SS {fakeram7_128x64}
+} else {
+    flow_read_views {L SL} SS {fakeram_256x128 fakeram7_128x64} \
+        [list build/pqs_slice/abstract/pqs_slice.lef build/pqs_slice/abstract/pqs_slice_ss.lib]
+}
+read_db $db_file
+
+set block [ord::get_db_block]
+set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures {}
+set lines {}
+
+proc fail {text} { lappend ::failures $text }
+proc note {name value} { lappend ::lines [format "%-28s %s" $name $value] }
+proc um {value} { expr {$value / $::unit} }
+
+# --------------------------------------------------------------------------
+# Targets of each level
+# --------------------------------------------------------------------------
+if {$level eq "pqs_slice"} {
+    set util_range      {54.0 62.0}
+    set keep_out        1.08
+    set top_layer       M6
+    set chains          4
+    set pointer_pattern {*u_allocator.loop_bank_pointer*}
+    set pointer_flops   [flow_setting CHECK_POINTER_FLOPS 64]
+    # Banks of the south row face north, those of the north row face south.
+    set macro_rules     {fakeram7_128x64 south top fakeram7_128x64 north bottom}
+} else {
+    set util_range      {0.0 100.0}
+    set keep_out        1.08
+    set top_layer       M7
+    set chains          4
+    set pointer_pattern ""
+    set macro_rules     {}
+}
+
+# --------------------------------------------------------------------------
+# Utilization
+# --------------------------------------------------------------------------
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+note utilization_pct [format %.1f $utilization]
+lassign $util_range low high
+if {$utilization < $low || $utilization > $high} {
+    fail "utilization [format %.1f $utilization]% outside $low to $high%"
+}
+
+# --------------------------------------------------------------------------
+# Macros: inside the core, fixed, orientation by pin side, keep-outs
+# --------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro [$inst getName] outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro [$inst getName] is not fixed"
+    }
+    set master [[$inst getMaster] getName]
+    set row [expr {([$box yMin] + [$box yMax]) / 2 < $centre_y ? "south" : "north"}]
+    foreach {rule_master rule_row side} $macro_rules {
+        if {$rule_master eq $master && $rule_row eq $row} {
+            set facing [macro_pin_side $inst]
+            if {$facing ne $side} {
+                fail "macro [$inst getName] ([$inst getOrient]) in the $row row faces $facing, not $side"
+            }
+        }
+    }
+}
+note macros "[llength $macros] ([join [lsort -unique [lmap inst $macros {$inst getOrient}]] {, }])"
+
+set intruders 0
+set margin [expr {round($keep_out * $unit) - 1}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set zone [$macro getBBox]
+        if {[$box xMax] > [$zone xMin] - $margin && [$box xMin] < [$zone xMax] + $margin &&
+            [$box yMax] > [$zone yMin] - $margin && [$box yMin] < [$zone yMax] + $margin} {
+            incr intruders
+            if {$intruders <= 5} { fail "cell [$inst getName] within the keep-out of [$macro getName]" }
+        }
+    }
+}
+note keep_out_intruders $intruders
+
+# --------------------------------------------------------------------------
+# Pins: edge by port
+# --------------------------------------------------------------------------
+proc pin_edge {bterm} {
+    set box [$bterm getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    set gaps [list left [expr {[$box xMin] - [$die xMin]}] right [expr {[$die xMax] - [$box xMax]}] \
+                   bottom [expr {[$box yMin] - [$die yMin]}] top [expr {[$die yMax] - [$box yMax]}]]
+    set edge left
+    foreach {name gap} $gaps { if {$gap < [dict get $gaps $edge]} { set edge $name } }
+    return $edge
+}
+
+set pin_faults 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set edge [pin_edge $bterm]
+    set box [$bterm getBBox]
+    if {$level eq "pqs_slice"} {
+        # East edge, within 45 um of the north end (the die's centre line)
+        set want right
+        set from_top [um [expr {[$die yMax] - [$box yMax]}]]
+        if {$from_top > 45.0} { incr pin_faults; fail "pin $name is [format %.1f $from_top] um from the north end" }
+    } elseif {[regexp {^(core_|code_|query_)} $name]} {
+        set want bottom
+    } else {
+        set want top
+    }
+    if {$edge ne $want} { incr pin_faults; if {$pin_faults <= 10} { fail "pin $name on the $edge edge, not $want" } }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getRoutingLevel]
+            if {$layer > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} { fail "pin $name above $top_layer" }
+        }
+    }
+}
+note pin_faults $pin_faults
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+if {[$block getMaxRoutingLayer] > $top_level} {
+    fail "signal routing reaches level [$block getMaxRoutingLayer], above $top_layer"
+}
+note max_routing_layer [$block getMaxRoutingLayer]
+if {$level eq "pqs_slice"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                set layer [$shape getTechLayer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                    fail "supply wire of [$net getName] on [$layer getName]"
+                    break
+                }
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
+# Scan chains: traced back from each scan output through buffers
+# --------------------------------------------------------------------------
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+set chained {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    if {$out_term eq "NULL" || $in_term eq "NULL"} { fail "no scan port for chain $chain"; continue }
+    set net [$out_term getNet]
+    set length 0
+    set reached 0
+    while {$net ne "NULL" && $length < 100000} {
+        if {[llength [$net getBTerms]] && [lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_in\[$chain\]"] >= 0} {
+            set reached 1
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr length
+            dict set chained [$inst getName] $chain
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    note chain_$chain $length
+    if {!$reached} { fail "chain $chain does not lead from scan_out\[$chain\] back to scan_in\[$chain\]" }
+}
+
+set plain {}
+set unchained 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $chained [$inst getName]]} { incr unchained }
+    if {[string match DFF* $master]} { lappend plain [$inst getName] }
+}
+note unchained_scan_flops $unchained
+note plain_flops [llength $plain]
+if {$unchained} { fail "$unchained scan flops are in no chain" }
+foreach name $plain {
+    if {![string match {*_sync.stage_[12]*} $name]} { fail "flop $name is not a scan flop"; break }
+}
+
+# --------------------------------------------------------------------------
+# Bank pointer registers kept by name
+# --------------------------------------------------------------------------
+if {$pointer_pattern ne ""} {
+    set pointers 0
+    foreach inst [$block getInsts] {
+        if {[string match $pointer_pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { incr pointers }
+    }
+    note bank_pointer_flops $pointers
+    if {$pointers != $pointer_flops} { fail "$pointers bank pointer flops, not $pointer_flops" }
+}
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+file mkdir $report_dir
+set report [open $report_dir/check.txt w]
+foreach line $lines { puts $report $line; puts $line }
+foreach failure $failures { puts $report "FAIL $failure"; puts "FAIL $failure" }
+close $report
+if {[llength $failures]} {
+    puts "check_floorplan: $level FAILED ([llength $failures] findings)"
+    exit 1
+}
+puts "check_floorplan: $level passed"
