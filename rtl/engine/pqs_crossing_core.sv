@@ -8,7 +8,8 @@ module pqs_crossing_core (
   input  logic              request,
   input  logic [1:0]        hold_op,
   input  logic [13:2]       hold_addr,
-  input  logic              allowed,
+  input  logic              state_allows,
+  input  logic              query_busy,
   input  logic [3:0][127:0] sram_rd,
   input  logic [31:0]       register_value,
   output logic              ready,
@@ -19,7 +20,8 @@ module pqs_crossing_core (
   output logic [1:0]        op_sram,
   output logic [7:0]        op_centroid,
   output logic              register_write,
-  output logic [1:0]        register_index
+  output logic [1:0]        register_index,
+  output logic              pause_next
 );
 
   localparam logic [1:0] CODEBOOK_WRITE = 2'd0;
@@ -30,6 +32,8 @@ module pqs_crossing_core (
   logic       request_sync;
   logic       held;
   logic       fire;
+  logic       waiting;
+  logic       pause;
   logic [4:1] stage;
   logic [1:0] word;
   logic [127:0] sram_word;
@@ -71,15 +75,21 @@ module pqs_crossing_core (
   // --------------------------------------------------------------------------
 
   // Codebook accesses and CONTROL writes wait while a query or its table
-  // build is in progress.
-  assign held = (hold_op == CODEBOOK_WRITE) || (hold_op == CODEBOOK_READ) || ((hold_op == REGISTER_WRITE) && (hold_addr[3:2] == 2'd0));
-  assign fire = ready && request_sync && !acknowledge && (stage == 4'd0) && (allowed || !held);
+  // build is in progress. Query intake is paused for one cycle before such
+  // an operation and while it runs, so no query beat is taken meanwhile.
+  assign held    = (hold_op == CODEBOOK_WRITE) || (hold_op == CODEBOOK_READ) || ((hold_op == REGISTER_WRITE) && (hold_addr[3:2] == 2'd0));
+  assign waiting = ready && request_sync && !acknowledge && (stage == 4'd0);
+  assign fire    = waiting && (!held || (pause && state_allows && !query_busy));
+
+  assign pause_next = held && ((waiting && state_allows && !query_busy) || fire || (stage[3:1] != 3'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage <= 4'd0;
+      pause <= 1'b0;
     end else begin
       stage <= {stage[3:1], fire};
+      pause <= pause_next;
     end
   end
 

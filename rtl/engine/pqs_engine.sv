@@ -58,7 +58,7 @@ module pqs_engine (
   logic              build_done;
   logic              result_done;
 
-  logic              query_take;
+  logic              query_pause;
   logic              query_beat_valid;
   logic              query_beat_last;
   logic [511:0]      query;
@@ -116,7 +116,7 @@ module pqs_engine (
   logic              core_ready;
   logic              core_acknowledge;
   logic [31:0]       core_read_data;
-  logic              op_allowed;
+  logic              op_state_allows;
   logic              op_go;
   logic              op_write;
   logic [1:0]        op_sram;
@@ -177,7 +177,7 @@ module pqs_engine (
     .query_tvalid (query_tvalid),
     .query_tready (query_tready),
     .accept_next  ((state_next == IDLE) || (state_next == 3'd1)),
-    .query_take   (query_take),
+    .pause_next   (query_pause),
     .beat_valid   (query_beat_valid),
     .beat_last    (query_beat_last),
     .query        (query),
@@ -525,8 +525,7 @@ module pqs_engine (
     .read_data   (register_value)
   );
 
-  // Codebook and CONTROL operations are kept out of a query and its build.
-  assign op_allowed = ((state == IDLE) || (state == SCAN) || (state == DRAIN) || (state == MERGE)) && !query_beat_valid && !query_take;
+  assign op_state_allows = (state == IDLE) || (state == SCAN) || (state == DRAIN) || (state == MERGE);
 
   pqs_crossing_core u_crossing_core (
     .clk            (core_clk),
@@ -534,7 +533,8 @@ module pqs_engine (
     .request        (request),
     .hold_op        (hold_op),
     .hold_addr      (hold_addr),
-    .allowed        (op_allowed),
+    .state_allows   (op_state_allows),
+    .query_busy     (query_beat_valid),
     .sram_rd        (sram_rd),
     .register_value (register_value),
     .ready          (core_ready),
@@ -545,7 +545,8 @@ module pqs_engine (
     .op_sram        (op_sram),
     .op_centroid    (op_centroid),
     .register_write (register_write),
-    .register_index (register_index)
+    .register_index (register_index),
+    .pause_next     (query_pause)
   );
 
   pqs_ahb_slave u_ahb_slave (

@@ -10,7 +10,7 @@ module pqs_query_store (
   input  logic         query_tvalid,
   output logic         query_tready,
   input  logic         accept_next,
-  output logic         query_take,
+  input  logic         pause_next,
   output logic         beat_valid,
   output logic         beat_last,
   output logic [511:0] query,
@@ -19,6 +19,7 @@ module pqs_query_store (
 );
 
   logic         ready_q;
+  logic         query_take;
   logic [127:0] beat_data;
   logic [2:0]   beat_count;
 
@@ -29,13 +30,15 @@ module pqs_query_store (
   assign query_tready = ready_q && !reset;
   assign query_take   = query_tvalid && query_tready;
 
+  // Ready comes out of reset high, so a query is taken in the first cycle
+  // after the reset.
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready_q    <= 1'b0;
+      ready_q    <= 1'b1;
       beat_valid <= 1'b0;
       beat_last  <= 1'b0;
     end else begin
-      ready_q    <= accept_next && !(query_take && query_tlast);
+      ready_q    <= accept_next && !pause_next && !(query_take && query_tlast);
       beat_valid <= query_take;
       beat_last  <= query_tlast;
     end

@@ -34,7 +34,6 @@ module pqs_result_out (
   assign result_tdata  = {19'd0, out_data};
   assign result_tlast  = out_last;
   assign send          = result_tvalid && result_tready;
-  assign result_done   = send && out_last;
   assign out_free      = !out_valid || send;
 
   // --------------------------------------------------------------------------
@@ -56,6 +55,14 @@ module pqs_result_out (
   always_ff @(posedge clk) begin
     if (out_free && (skid_valid || push)) begin
       out_data <= skid_valid ? skid_data : push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_done <= 1'b0;
+    end else begin
+      result_done <= send && out_last;
     end
   end
 
