@@ -78,18 +78,22 @@ module pqs_merge (
       end
     end
 
+    // The non-empty flag is kept as a register beside the count, so the
+    // emit decision starts from a flop.
     always_ff @(posedge clk) begin
       if (reset) begin
         remaining[i] <= 6'd0;
+        candidate[i] <= 1'b0;
       end else if (start) begin
         remaining[i] <= counts[i];
+        candidate[i] <= (counts[i] != 6'd0);
       end else if (pop[i]) begin
         remaining[i] <= remaining[i] - 6'd1;
+        candidate[i] <= (remaining[i] != 6'd1);
       end
     end
 
-    assign candidate[i] = (remaining[i] != 6'd0);
-    assign waiting[i]   = candidate[i] && (fill[i] == 2'd0);
+    assign waiting[i] = candidate[i] && (fill[i] == 2'd0);
   end
 
   // --------------------------------------------------------------------------
