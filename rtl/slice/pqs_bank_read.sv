@@ -23,8 +23,7 @@ module pqs_bank_read #(
   output logic [6:0]            ram_address,
   input  logic [63:0]           ram_data,
 
-  output logic                  entry_valid,
-  output logic [2:0]            entry_lane,
+  output logic [LANES-1:0]      entry_lane,
   output logic                  entry_first,
   output logic                  entry_last,
   output logic [15:0]           entry_value,
@@ -112,25 +111,27 @@ module pqs_bank_read #(
     end
   end
 
-  // Slot select
+  // Slot select. The lane goes out one-hot, all zero when no entry, which
+  // takes the lane compare out of the crossbar and accumulation cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= 1'b0;
+      entry_lane <= '0;
     end else begin
-      entry_valid <= data_valid;
+      for (int l = 0; l < LANES; l++) begin
+        entry_lane[l] <= data_valid && data_lane == 3'(l);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      entry_lane  <= data_lane;
       entry_first <= data_first;
       entry_last  <= data_last;
       entry_value <= ram_data[16*data_slot +: 16];
     end
   end
 
-  assign busy = read_valid || data_valid || entry_valid;
+  assign busy = read_valid || data_valid || entry_lane != '0;
 
   a_no_read_on_write : assert property (@(posedge clk) disable iff (rst) !(read_valid && table_write));
 

@@ -8,8 +8,7 @@ module pqs_crossbar #(
   input  logic                   clk,
   input  logic                   rst,
 
-  input  logic [7:0]             entry_valid,
-  input  logic [7:0][2:0]        entry_lane,
+  input  logic [7:0][LANES-1:0]  entry_lane,
   input  logic [7:0]             entry_first,
   input  logic [7:0]             entry_last,
   input  logic [7:0][15:0]       entry_value,
@@ -21,6 +20,7 @@ module pqs_crossbar #(
 
   localparam int BANKS = 8;
 
+  logic [LANES-1:0][7:0]  lane_column;
   logic [LANES-1:0]       lane_hit;
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_last;
@@ -34,12 +34,20 @@ module pqs_crossbar #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lane_column[l][b] = entry_lane[b][l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
       lane_hit[l]   = 1'b0;
       lane_first[l] = 1'b0;
       lane_last[l]  = 1'b0;
       lane_value[l] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (entry_valid[b] && entry_lane[b] == 3'(l)) begin
+        if (entry_lane[b][l]) begin
           lane_hit[l]   = 1'b1;
           lane_first[l] = lane_first[l] | entry_first[b];
           lane_last[l]  = lane_last[l] | entry_last[b];
@@ -95,8 +103,8 @@ module pqs_crossbar #(
     a_completion_empty : assert property (@(posedge clk) disable iff (rst) !(lane_hit[l] && lane_last[l] && completion_valid[l]));
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_check_bank
-    a_entry_lane : assert property (@(posedge clk) disable iff (rst) !entry_valid[b] || 32'(entry_lane[b]) < LANES);
+  for (genvar l = 0; l < LANES; l++) begin : g_check_hit
+    a_one_entry : assert property (@(posedge clk) disable iff (rst) (lane_column[l] & (lane_column[l] - 1'b1)) == '0);
   end
 
 endmodule

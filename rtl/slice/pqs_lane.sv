@@ -15,7 +15,6 @@ module pqs_lane (
   output logic [7:0]     request,
   input  logic [7:0]     grant,
 
-  input  logic [7:0]     read_bank,
   output logic [6:0]     read_address,
   output logic [1:0]     read_slot,
   output logic           read_first,
@@ -36,7 +35,10 @@ module pqs_lane (
   logic                  loop_active;
   logic                  loop_shadow_full;
   logic                  loop_shadow_loading;
+  logic                  loop_shadow_request;
   logic                  loop_last_grant;
+  logic                  loop_granted;
+  logic [2:0]            loop_granted_bank;
 
   logic [BANKS-1:0][4:0] count_next;
   logic [BANKS-1:0]      has_one_next;
@@ -45,6 +47,7 @@ module pqs_lane (
   logic                  one_left_next;
   logic                  active_next;
   logic                  shadow_full_next;
+  logic [2:0]            granted_bank;
 
   logic [127:0]          shadow_codes;
   logic [23:0]           shadow_id;
@@ -52,19 +55,22 @@ module pqs_lane (
   logic [BANKS-1:0]      shadow_has_one;
   logic [BANKS-1:0]      shadow_has_two;
 
+  logic [BANKS-1:0][4:0] count;
+  logic [BANKS-1:0]      has_one;
+  logic [BANKS-1:0]      has_two;
+  logic [BANKS-1:0]      has_three;
+  logic [BANKS-1:0][4:0] count_less;
+  logic [4:0]            remaining;
+  logic                  one_left;
+  logic                  two_left;
+
   logic [127:0]          lane_codes;
   logic [23:0]           lane_id;
   logic [15:0]           lane_mask;
 
-  logic [BANKS-1:0][4:0] count_less;
-  logic [BANKS-1:0]      has_three;
-  logic                  remaining_two;
-  logic                  load_empty;
-  logic                  load_on_grant;
   logic                  granted;
   logic                  load;
 
-  logic                  read_valid;
   logic [15:0]           read_select;
 
   // --------------------------------------------------------------------------
@@ -89,64 +95,58 @@ module pqs_lane (
   end
 
   // --------------------------------------------------------------------------
-  // Terms from registers alone, ahead of the grant
+  // Loop head: counts and flags in force this cycle
   // --------------------------------------------------------------------------
 
+  // In the cycle after a load the counts are taken from the shadow through
+  // this select, and the registers catch up at its end. The reload then
+  // stays out of the loop tail, where it would load about 60 flops from a
+  // late signal. The request select has a copy of the loading flag of its
+  // own, so that it sees a fanout of eight and not the whole lane.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      count_less[b] = loop_count[b] - 5'd1;
-      has_three[b]  = |loop_count[b][4:2] | &loop_count[b][1:0];
+      count[b]      = loop_shadow_loading ? shadow_count[b] : loop_count[b];
+      has_one[b]    = loop_shadow_request ? shadow_has_one[b] : loop_has_one[b];
+      has_two[b]    = loop_shadow_loading ? shadow_has_two[b] : loop_has_two[b];
+      count_less[b] = count[b] - 5'd1;
+      has_three[b]  = |count[b][4:2] | &count[b][1:0];
     end
   end
 
-  assign remaining_two = loop_remaining == 5'd2;
-  assign load_empty    = loop_shadow_full && !loop_active;
-  assign load_on_grant = loop_shadow_full && loop_one_left;
+  assign remaining = loop_shadow_loading ? 5'd16 : loop_remaining;
+  assign one_left  = loop_one_left;
+  assign two_left  = remaining == 5'd2;
+
+  assign request = has_one;
 
   // --------------------------------------------------------------------------
-  // Loop tail: grant to counts, flags and reload
+  // Loop tail: grant to counts, flags and lane state
   // --------------------------------------------------------------------------
 
-  assign request = loop_has_one;
   assign granted = |grant;
-  assign load    = load_empty || (load_on_grant && granted);
+  assign load    = loop_shadow_full && (!loop_active || (one_left && granted));
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (load) begin
-        count_next[b]   = shadow_count[b];
-        has_one_next[b] = shadow_has_one[b];
-        has_two_next[b] = shadow_has_two[b];
-      end else if (grant[b]) begin
-        count_next[b]   = count_less[b];
-        has_one_next[b] = loop_has_two[b];
-        has_two_next[b] = has_three[b];
-      end else begin
-        count_next[b]   = loop_count[b];
-        has_one_next[b] = loop_has_one[b];
-        has_two_next[b] = loop_has_two[b];
-      end
+      count_next[b]   = grant[b] ? count_less[b] : count[b];
+      has_one_next[b] = grant[b] ? has_two[b] : has_one[b];
+      has_two_next[b] = grant[b] ? has_three[b] : has_two[b];
     end
   end
 
-  always_comb begin
-    if (load) begin
-      remaining_next = 5'd16;
-      one_left_next  = 1'b0;
-      active_next    = 1'b1;
-    end else if (granted) begin
-      remaining_next = loop_remaining - 5'd1;
-      one_left_next  = remaining_two;
-      active_next    = !loop_one_left;
-    end else begin
-      remaining_next = loop_remaining;
-      one_left_next  = loop_one_left;
-      active_next    = loop_active;
-    end
-  end
+  assign remaining_next   = granted ? remaining - 5'd1 : remaining;
+  assign one_left_next    = granted ? two_left : one_left;
+  assign active_next      = load || (loop_active && !(granted && one_left));
 
   // A fill comes only to a FREE shadow and a load only from a FULL one
   assign shadow_full_next = fill || (loop_shadow_full && !load);
+
+  always_comb begin
+    granted_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      granted_bank = granted_bank | ({3{grant[b]}} & 3'(b));
+    end
+  end
 
   always_ff @(posedge clk) begin : loop_lane_state
     if (rst) begin
@@ -158,7 +158,10 @@ module pqs_lane (
       loop_active         <= 1'b0;
       loop_shadow_full    <= 1'b0;
       loop_shadow_loading <= 1'b0;
+      loop_shadow_request <= 1'b0;
       loop_last_grant     <= 1'b0;
+      loop_granted        <= 1'b0;
+      loop_granted_bank   <= '0;
     end else begin
       loop_count          <= count_next;
       loop_has_one        <= has_one_next;
@@ -168,7 +171,10 @@ module pqs_lane (
       loop_active         <= active_next;
       loop_shadow_full    <= shadow_full_next;
       loop_shadow_loading <= load;
-      loop_last_grant     <= loop_one_left && granted;
+      loop_shadow_request <= load;
+      loop_last_grant     <= one_left && granted;
+      loop_granted        <= granted;
+      loop_granted_bank   <= granted_bank;
     end
   end
 
@@ -190,7 +196,7 @@ module pqs_lane (
       lane_mask <= '0;
     end else if (loop_shadow_loading) begin
       lane_mask <= '1;
-    end else if (read_valid) begin
+    end else if (loop_granted) begin
       lane_mask <= lane_mask & ~read_select;
     end
   end
@@ -199,10 +205,8 @@ module pqs_lane (
   // Stage 3: subspace select
   // --------------------------------------------------------------------------
 
-  assign read_valid = |read_bank;
-
   pqs_subspace_select u_subspace_select (
-    .bank    (read_bank),
+    .bank    (loop_granted_bank),
     .mask    (lane_mask),
     .codes   (lane_codes),
     .select  (read_select),
@@ -226,8 +230,8 @@ module pqs_lane (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_request_active : assert property (@(posedge clk) disable iff (rst) loop_has_one == '0 || loop_active);
-  a_one_left_count : assert property (@(posedge clk) disable iff (rst) !loop_one_left || loop_remaining == 5'd1);
-  a_stage_3_match : assert property (@(posedge clk) disable iff (rst) !read_valid || (read_select != '0 && (read_select & (read_select - 1'b1)) == '0));
+  a_request_active : assert property (@(posedge clk) disable iff (rst) has_one == '0 || loop_active);
+  a_one_left_count : assert property (@(posedge clk) disable iff (rst) !one_left || remaining == 5'd1);
+  a_stage_3_match : assert property (@(posedge clk) disable iff (rst) !loop_granted || (read_select != '0 && (read_select & (read_select - 1'b1)) == '0));
 
 endmodule

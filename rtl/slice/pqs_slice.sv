@@ -56,7 +56,6 @@ module pqs_slice #(
   logic [BANKS-1:0]       grant_valid;
   logic [BANKS-1:0][2:0]  grant_lane;
 
-  logic [LANES-1:0][7:0]  read_bank;
   logic [LANES-1:0][6:0]  read_address;
   logic [LANES-1:0][1:0]  read_slot;
   logic [LANES-1:0]       read_first;
@@ -68,8 +67,7 @@ module pqs_slice #(
   logic [BANKS-1:0]       ram_write;
   logic [BANKS-1:0][6:0]  ram_address;
   logic [BANKS-1:0][63:0] ram_data;
-  logic [BANKS-1:0]       entry_valid;
-  logic [BANKS-1:0][2:0]  entry_lane;
+  logic [BANKS-1:0][LANES-1:0] entry_lane;
   logic [BANKS-1:0]       entry_first;
   logic [BANKS-1:0]       entry_last;
   logic [BANKS-1:0][15:0] entry_value;
@@ -82,6 +80,7 @@ module pqs_slice #(
   logic [19:0]            insert_distance;
   logic [23:0]            insert_id;
 
+  logic                   topk_busy;
   logic                   busy;
   logic                   present;
 
@@ -128,14 +127,6 @@ module pqs_slice #(
   // Lanes, with stage 3
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        read_bank[l][b] = grant_valid[b] && grant_lane[b] == 3'(l);
-      end
-    end
-  end
-
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     pqs_lane u_lane (
       .clk           (core_clk),
@@ -147,7 +138,6 @@ module pqs_slice #(
       .shadow_free   (shadow_free[l]),
       .request       (request[l]),
       .grant         (grant[l]),
-      .read_bank     (read_bank[l]),
       .read_address  (read_address[l]),
       .read_slot     (read_slot[l]),
       .read_first    (read_first[l]),
@@ -193,7 +183,6 @@ module pqs_slice #(
       .ram_write     (ram_write[b]),
       .ram_address   (ram_address[b]),
       .ram_data      (ram_data[b]),
-      .entry_valid   (entry_valid[b]),
       .entry_lane    (entry_lane[b]),
       .entry_first   (entry_first[b]),
       .entry_last    (entry_last[b]),
@@ -282,7 +271,6 @@ module pqs_slice #(
   pqs_crossbar #(.LANES(LANES)) u_crossbar (
     .clk                 (core_clk),
     .rst                 (core_rst),
-    .entry_valid         (entry_valid),
     .entry_lane          (entry_lane),
     .entry_first         (entry_first),
     .entry_last          (entry_last),
@@ -321,14 +309,15 @@ module pqs_slice #(
     .res_dist        (res_dist),
     .res_id          (res_id),
     .res_last        (res_last),
-    .res_count       (res_count)
+    .res_count       (res_count),
+    .busy            (topk_busy)
   );
 
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
 
-  assign busy = intake_busy || (lane_busy != '0) || (grant_valid != '0) || (bank_busy != '0) || (completion_valid != '0) || insert_valid;
+  assign busy = intake_busy || (lane_busy != '0) || (grant_valid != '0) || (bank_busy != '0) || (completion_valid != '0) || topk_busy;
 
   pqs_slice_control u_control (
     .clk       (core_clk),

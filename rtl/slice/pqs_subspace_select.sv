@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pqs_subspace_select (
-  input  logic [7:0]   bank,
+  input  logic [2:0]   bank,
   input  logic [15:0]  mask,
   input  logic [127:0] codes,
   output logic [15:0]  select,
@@ -19,7 +19,7 @@ module pqs_subspace_select (
   // Remaining subspaces whose code lies in the granted bank
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      match[s] = mask[s] & bank[codes[8*s +: 3]];
+      match[s] = mask[s] && codes[8*s +: 3] == bank;
     end
   end
 
