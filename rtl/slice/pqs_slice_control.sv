@@ -24,7 +24,7 @@ module pqs_slice_control (
   end
 
   // Idle once the end has come and nothing is left in any stage
-  assign idle_next = !ctl_start && (ctl_idle || ((end_seen || ctl_end) && !busy));
+  assign idle_next = !ctl_start && (ctl_idle || (end_seen && !busy));
 
   always_ff @(posedge clk) begin
     if (rst) begin

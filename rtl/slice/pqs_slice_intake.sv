@@ -107,13 +107,14 @@ module pqs_slice_intake #(
     end
   end
 
-  // Ready only while the queue can take a vector still on the link as well
-  // as one sent in this cycle, so none is ever refused.
+  // Ready only while the queue has room for the link register and for a
+  // vector that may be sent in this cycle. A high ready counts as a
+  // transfer, so the ready register takes no input pin.
   always_ff @(posedge clk) begin
     if (rst) begin
       vec_ready <= 1'b0;
     end else begin
-      vec_ready <= (used_next + 3'(transfer)) <= 3'd3;
+      vec_ready <= (used_next + 3'(vec_ready)) <= 3'd3;
     end
   end
 
