@@ -45,8 +45,8 @@ module pqs_allocator #(
     );
   end
 
-  // A bank that any lane picked grants in this iteration, so its busy flag
-  // skips the bank arbiter.
+  // A bank picked by any lane grants in this iteration, so its taken flag
+  // does not wait for the bank arbiter.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin

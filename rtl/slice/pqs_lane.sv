@@ -3,25 +3,25 @@
 // ============================================================================
 
 module pqs_lane (
-  input  logic           clk,
-  input  logic           rst,
+  input  logic            clk,
+  input  logic            rst,
 
-  input  logic           fill,
-  input  logic [127:0]   fill_codes,
-  input  logic [23:0]    fill_id,
+  input  logic            fill,
+  input  logic [127:0]    fill_codes,
+  input  logic [23:0]     fill_id,
   input  logic [7:0][4:0] fill_count,
-  output logic           shadow_free,
+  output logic            shadow_free,
 
-  output logic [7:0]     request,
-  input  logic [7:0]     grant,
+  output logic [7:0]      request,
+  input  logic [7:0]      grant,
 
-  output logic [6:0]     read_address,
-  output logic [1:0]     read_slot,
-  output logic           read_first,
-  output logic           read_last,
+  output logic [6:0]      read_address,
+  output logic [1:0]      read_slot,
+  output logic            read_first,
+  output logic            read_last,
 
-  output logic [23:0]    completion_id,
-  output logic           busy
+  output logic [23:0]     completion_id,
+  output logic            busy
 );
 
   localparam int BANKS = 8;
