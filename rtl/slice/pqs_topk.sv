@@ -146,6 +146,15 @@ module pqs_topk (
   assign res_id    = entry_id[0];
   assign res_count = count;
 
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+
   a_no_insert_in_read_out : assert property (@(posedge clk) disable iff (rst) !(pending_valid && res_valid));
+
+  for (genvar i = 1; i < DEPTH; i++) begin : g_check_entry
+    a_valid_in_order : assert property (@(posedge clk) disable iff (rst) !entry_valid[i] || entry_valid[i-1]);
+    a_sorted : assert property (@(posedge clk) disable iff (rst) !entry_valid[i] || entry_distance[i-1] <= entry_distance[i]);
+  end
 
 endmodule
