@@ -11,7 +11,7 @@ include tools/tools.mk
 
 SLICE  := build/pqs_slice
 ENGINE := build/pqs_engine
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/report.tcl
 STAMP  := scripts/stamp.sh
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -36,7 +36,9 @@ slow_libs = $(foreach vt,$(1),$(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nld
 help:
 	@echo "Stages:  slice-synth slice-floorplan slice-power slice-place slice-abstract"
 	@echo "         engine-synth engine-floorplan engine-power engine-place"
-	@echo "Checks:  slice-check slice-eqcheck slice-early engine-early ci-flow"
+	@echo "Checks:  slice-check slice-check-fault slice-eqcheck slice-early"
+	@echo "         engine-check engine-early ci-flow"
+	@echo "Trials:  slice-lanes"
 
 # ==========================================================================
 # Slice
@@ -72,13 +74,24 @@ $(SLICE)/place/inputs.sha: $(SLICE)/power/power.odb FORCE
 
 $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha
 	$(call layout,flow/pqs_slice/place.tcl,$(SLICE)/place/place.log)
+	$(call layout,flow/report.tcl,$(SLICE)/place/report.log,REPORT_LEVEL=pqs_slice REPORT_STAGE=place)
 	@cat $(SLICE)/place/place.figures
 
 $(SLICE)/abstract/inputs.sha: $(SLICE)/place/place.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/abstract.tcl
 
 $(SLICE)/abstract/pqs_slice.lef: $(SLICE)/abstract/inputs.sha
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract.log)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ss.log,FLOW_CORNER=SS)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_tt.log,FLOW_CORNER=TT)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ff.log,FLOW_CORNER=FF)
+
+# Cell count of the slice at each lane count, for the choice of LANES
+.PHONY: slice-lanes
+slice-lanes: $(SLICE)/lanes/6/pqs_slice.v $(SLICE)/lanes/7/pqs_slice.v $(SLICE)/lanes/8/pqs_slice.v
+	@for lanes in 6 7 8; do printf 'LANES=%s ' $$lanes; grep -E '^(cells|area)' $(SLICE)/lanes/$$lanes/results.txt | tr '\n' ' '; echo; done
+
+$(SLICE)/lanes/%/pqs_slice.v: $(SLICE)/synth/inputs.sha
+	$(call synthesize,pqs_slice,$(SLICE)/lanes/$*,$(SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,LANES=$*,,*loop_*,$(SYNTH_VT))
 
 # --------------------------------------------------------------------------
 # Slice checks
@@ -134,6 +147,7 @@ $(ENGINE)/place/inputs.sha: $(ENGINE)/power/power.odb FORCE
 
 $(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
 	$(call layout,flow/pqs_engine/place.tcl,$(ENGINE)/place/place.log)
+	$(call layout,flow/report.tcl,$(ENGINE)/place/report.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=place)
 	@cat $(ENGINE)/place/place.figures
 
 .PHONY: engine-early engine-check

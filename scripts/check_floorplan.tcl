@@ -98,6 +98,49 @@ foreach inst $macros {
 }
 note macros "[llength $macros] ([join [lsort -unique [lmap inst $macros {$inst getOrient}]] {, }])"
 
+if {$level eq "pqs_engine"} {
+    # Slices two by two, pins toward the spine; at most 10 um between a north
+    # and a south slice; a die of 1.5:1 (within 0.1)
+    set die_width [um [$die dx]]
+    set die_height [um [$die dy]]
+    set aspect [expr {$die_width / $die_height}]
+    note die_aspect [format %.3f $aspect]
+    if {abs($aspect - 1.5) > 0.1} { fail "die aspect [format %.2f $aspect]:1, not about 1.5:1" }
+    set quadrants {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "pqs_slice"} continue
+        set box [$inst getBBox]
+        set west [expr {[$box xMax] <= [$die xMax] / 2}]
+        set south [expr {[$box yMax] <= [$die yMax] / 2}]
+        set want [dict get {11 R0 10 MX 01 MY 00 R180} $west$south]
+        if {[$inst getOrient] ne $want} { fail "slice [$inst getName] is [$inst getOrient], not $want" }
+        set side [macro_pin_side $inst]
+        if {$side ne [expr {$west ? "right" : "left"}]} { fail "slice [$inst getName] pins face $side, not the spine" }
+        dict set quadrants $west$south $box
+    }
+    foreach column {1 0} {
+        if {[dict exists $quadrants ${column}1] && [dict exists $quadrants ${column}0]} {
+            set gap [um [expr {[[dict get $quadrants ${column}0] yMin] - [[dict get $quadrants ${column}1] yMax]}]]
+            note channel_[expr {$column ? "west" : "east"}]_um [format %.2f $gap]
+            if {$gap > 10.0 || $gap < 0} { fail "channel of [format %.2f $gap] um between the slices" }
+        }
+    }
+    # Codebook just north of the centre line, from west to east facing east,
+    # west, east, west: two pairs that face each other across their channels
+    set rams {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        if {[[$inst getBBox] yMin] < [$die yMax] / 2} { fail "codebook [$inst getName] reaches south of the centre line" }
+        lappend rams [list [[$inst getBBox] xMin] $inst]
+    }
+    foreach entry [lsort -integer -index 0 $rams] want {right left right left} {
+        if {$entry eq ""} { fail "fewer than four codebook SRAMs"; break }
+        set inst [lindex $entry 1]
+        set side [macro_pin_side $inst]
+        if {$side ne $want} { fail "codebook [$inst getName] pins face $side, not $want" }
+    }
+}
+
 set intruders 0
 set margin [expr {round($keep_out * $unit) - 1}]
 foreach inst [$block getInsts] {
@@ -135,10 +178,10 @@ foreach bterm [$block getBTerms] {
     set edge [pin_edge $bterm]
     set box [$bterm getBBox]
     if {$level eq "pqs_slice"} {
-        # East edge, within 45 um of the north end (the die's centre line)
+        # East edge, within 22 um of the north end (the die's centre line)
         set want right
         set from_top [um [expr {[$die yMax] - [$box yMax]}]]
-        if {$from_top > 45.0} { incr pin_faults; fail "pin $name is [format %.1f $from_top] um from the north end" }
+        if {$from_top > 22.0} { incr pin_faults; fail "pin $name is [format %.1f $from_top] um from the north end" }
     } elseif {[regexp {^(core_|code_|query_)} $name]} {
         set want bottom
     } else {

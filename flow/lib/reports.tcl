@@ -94,11 +94,21 @@ proc flow_report_stage {folder stage {groups {}}} {
     puts [read [open $folder/$stage.figures]]
 }
 
-# Endpoints that no constraint reaches, as check_setup counts them
+# Endpoints that no constraint reaches. check_setup also lists the data pins
+# that only a set_max_delay bounds (asynchronous reset pins), so a pin with a
+# finite setup slack counts as constrained.
 proc flow_unconstrained_endpoints {} {
-    with_output_to_variable text {check_setup -unconstrained_endpoints}
-    if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} { return $count }
-    return 0
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set open {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Warning* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" } { set pin [get_ports -quiet $name] }
+        if {$pin ne "" && [get_property $pin slack_max] < 1e20} continue
+        lappend open $name
+    }
+    return $open
 }
 
 # Rules that stop the flow: unconstrained endpoints (once the chains are
@@ -109,12 +119,11 @@ proc flow_check_rules {folder stage {endpoints 1}} {
 
     if {$endpoints} {
         set unconstrained [flow_unconstrained_endpoints]
-        if {$unconstrained > 0} {
-            with_output_to_variable listing {check_setup -verbose -unconstrained_endpoints}
-            set file [open $folder/$stage.unconstrained w]
-            puts $file $listing
-            close $file
-            lappend failures "$unconstrained unconstrained endpoints"
+        set file [open $folder/$stage.unconstrained w]
+        puts $file [join $unconstrained "\n"]
+        close $file
+        if {[llength $unconstrained]} {
+            lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
         }
     }
 

@@ -12,5 +12,9 @@ set_drive 0 [all_inputs]
 
 file mkdir $build/abstract
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
-write_timing_model -library_name ${design}_ss $build/abstract/${design}_ss.lib
+# One corner a session, so that each view has its own clock-to-output
+set view [string tolower $corner]
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+}
+write_timing_model -library_name ${design}_$view $build/abstract/${design}_$view.lib

@@ -13,32 +13,43 @@ flow_wire_rc
 # Outline
 # --------------------------------------------------------------------------
 # Cells and banks fill 56% of the core, with every flop counted as its
-# scan twin. The engine die is 1.5:1 with a 75 um spine and a 10 um channel
-# between two slices, so a slice of height H is 1.5 H - 30 wide.
-set utilization 0.56
-set site_width  0.054
-set row_height  0.270
-set margin      1.08
+# scan twin. The engine die is 1.5:1, 10 um lie between a north and a south
+# slice, and the spine holds four 16.72 um codebook SRAMs, two 9.72 um pin
+# channels and 1.08 um on each side (88.48 um). A slice of height H is then
+# 0.75 (2 H + 10) - 44.24 wide. The codebook SRAMs (84 um) stand north of
+# the north slices' 20 um pin band, which needs H of at least 106.2 um.
+set utilization   0.56
+set site_width    0.054
+set row_height    0.270
+set margin        1.08
+set spine_width   88.48
+set least_height  106.2
+set pin_band      20.0
 
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> drive vt]} {
-        set plain [[ord::get_db] findMaster [[$inst getMaster] getName]]
+        set plain [$inst getMaster]
         set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
         set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$plain getWidth]) * double([$plain getHeight]) / 1e6}]
     }
 }
 set cell_area [expr {[flow_cell_area] + $scan_growth}]
-set core_area [expr {([flow_cell_area] + $scan_growth + [flow_macro_area]) / $utilization}]
+set core_area [expr {($cell_area + [flow_macro_area]) / $utilization}]
 
 set low 10.0
 set high 1000.0
 for {set step 0} {$step < 60} {incr step} {
     set die_height [expr {($low + $high) / 2}]
-    set core_width [expr {1.5 * $die_height - 30 - 2 * $margin}]
-    set core_height [expr {$die_height - 2 * $margin}]
-    if {$core_width * $core_height > $core_area} { set high $die_height } else { set low $die_height }
+    set die_width [expr {0.75 * (2 * $die_height + 10) - $spine_width / 2}]
+    if {($die_width - 2 * $margin) * ($die_height - 2 * $margin) > $core_area} { set high $die_height } else { set low $die_height }
 }
+if {$die_height < $least_height} {
+    set die_height $least_height
+    set die_width [expr {$core_area / ($die_height - 2 * $margin) + 2 * $margin}]
+}
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set rows  [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 puts "floorplan: cells [format %.0f $cell_area] um2, banks [format %.0f [flow_macro_area]] um2, core $sites sites x $rows rows"
@@ -100,10 +111,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # --------------------------------------------------------------------------
 # All pins on the east edge, which faces the spine, at its north end next to
 # the die's centre line, beside the pin corner that the bank rows leave free.
+# They take every M4 track of the band.
 set die_uy [expr {[[[ord::get_db_block] getDieArea] yMax] / double($unit)}]
 set pin_top [expr {$die_uy - $margin}]
-set pin_bottom [expr {$pin_top - 40.0}]
+set pin_bottom [expr {$pin_top - $pin_band}]
 set_io_pin_constraint -region right:[format %.3f $pin_bottom]-[format %.3f $pin_top] -pin_names [lmap term [[ord::get_db_block] getBTerms] {$term getName}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 flow_save_stage $build/floorplan floorplan

@@ -39,5 +39,4 @@ improve_placement
 check_placement -verbose
 
 flow_check_rules $build/place place
-flow_report_stage $build/place place $timing_groups
 flow_save_stage $build/place place

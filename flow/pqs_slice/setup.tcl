@@ -14,8 +14,10 @@ set func_sdc  constraints/pqs_slice_func.sdc
 set shift_sdc constraints/pqs_slice_shift.sdc
 set bank_ram  fakeram7_128x64
 
-# Slow corner, LVT with SLVT where repair needs it
-flow_read_views {L SL} SS [list $bank_ram]
+# Slow corner unless a view of another is written; LVT with SLVT where
+# repair needs it
+set corner [flow_setting FLOW_CORNER SS]
+flow_read_views {L SL} $corner [list $bank_ram]
 
 # Endpoint groups reported apart: the allocation loop (lane flags, counts
 # and pointers) and the grant registers that the ECO will feed back

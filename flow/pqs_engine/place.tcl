@@ -1,0 +1,40 @@
+# ==========================================================================
+# place.tcl  Engine placement, scan stitching and placed timing
+# ==========================================================================
+
+source flow/pqs_engine/setup.tcl
+flow_load_stage $build/power/power.odb $func_sdc
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* ICG* *_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------------
+# First placement and scan chains
+# --------------------------------------------------------------------------
+set density [flow_setting PLACE_DENSITY 0.60]
+global_placement -timing_driven -density $density -random_seed 1
+
+scan_stitch 4 {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+global_placement -incremental -density $density -random_seed 1
+file mkdir $build/place
+write_db $build/place/global.odb
+
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+set_max_fanout 24 [current_design]
+repair_design -case_ports
+
+# --------------------------------------------------------------------------
+# Timing repair and legal placement
+# --------------------------------------------------------------------------
+if {[flow_setting PLACE_REPAIR_TIMING 1]} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
+detailed_placement
+improve_placement
+check_placement -verbose
+
+flow_check_rules $build/place place
+flow_save_stage $build/place place

@@ -1,0 +1,47 @@
+# ==========================================================================
+# power.tcl  Engine grid in the spine and M8/M9 mesh over the slices
+# ==========================================================================
+
+source flow/pqs_engine/setup.tcl
+flow_load_stage $build/floorplan/floorplan.odb $func_sdc
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Spine grid and mesh
+# --------------------------------------------------------------------------
+# Rails and M5/M6 straps as in the slice; the mesh is level M8 and upright M9
+# over the whole die. Via pitches keep the cut spacing of V6 and V8.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# --------------------------------------------------------------------------
+# Slices and codebook
+# --------------------------------------------------------------------------
+# Each slice's M6 supply straps meet the M9 straps that cross them. The
+# codebook's level M4 pins meet the upright M5 straps, as in the kit's grid.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells pqs_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.34 0.08}
+define_pdn_grid -name codebook -voltage_domains CORE -macro -cells $codebook_ram -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid codebook -layers {M4 M5}
+
+pdngen
+
+flow_check_rules $build/power power 0
+flow_save_stage $build/power power
