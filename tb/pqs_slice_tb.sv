@@ -80,16 +80,6 @@ module pqs_slice_tb;
   bit          eco;
   bit          dump;
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("vectors=%d", workload_vectors)) workload_vectors = 3000;
-    eco = $test$plusargs("eco");
-    dump = $test$plusargs("dump");
-    high_ns = $rtoi(period_ns * 500.0) / 1000.0;
-  end
-
   // -------------------------------------------------------------------------
   // Clock
   // -------------------------------------------------------------------------
@@ -821,6 +811,14 @@ module pqs_slice_tb;
   // Main sequence
   // -------------------------------------------------------------------------
   initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("vectors=%d", workload_vectors)) workload_vectors = 3000;
+    eco = $test$plusargs("eco");
+    dump = $test$plusargs("dump");
+    high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+
     random_state = 64'h9E37_79B9_7F4A_7C15;
     core_rst = 1'b1;
     tbl_valid = 1'b0;
@@ -861,7 +859,6 @@ module pqs_slice_tb;
     codes_tie_sum = 0;
     plan_row = 0;
     id_next = 0;
-    #0;
     model = new(LANES, eco);
     random_state = random_state ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(random32());
