@@ -35,6 +35,7 @@ slow_libs = $(foreach vt,$(1),$(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nld
 
 help:
 	@echo "Stages:  slice-synth slice-floorplan slice-power slice-place slice-abstract"
+	@echo "         slice-clock slice-route (first drafts)"
 	@echo "         engine-synth engine-floorplan engine-power engine-place"
 	@echo "Checks:  slice-check slice-check-fault slice-eqcheck slice-early"
 	@echo "         engine-check engine-early ci-flow"
@@ -43,12 +44,14 @@ help:
 # ==========================================================================
 # Slice
 # ==========================================================================
-.PHONY: slice-synth slice-floorplan slice-power slice-place slice-abstract
+.PHONY: slice-synth slice-floorplan slice-power slice-place slice-abstract slice-clock slice-route
 slice-synth:     $(SLICE)/synth/pqs_slice.v
 slice-floorplan: $(SLICE)/floorplan/floorplan.odb
 slice-power:     $(SLICE)/power/power.odb
 slice-place:     $(SLICE)/place/place.odb
 slice-abstract:  $(SLICE)/abstract/pqs_slice.lef
+slice-clock:     $(SLICE)/clock/clock.odb
+slice-route:     $(SLICE)/route/route.odb
 
 $(SLICE)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
@@ -76,6 +79,18 @@ $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha
 	$(call layout,flow/pqs_slice/place.tcl,$(SLICE)/place/place.log)
 	$(call layout,flow/report.tcl,$(SLICE)/place/report.log,REPORT_LEVEL=pqs_slice REPORT_STAGE=place)
 	@cat $(SLICE)/place/place.figures
+
+$(SLICE)/clock/inputs.sha: $(SLICE)/place/place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/clock.tcl
+
+$(SLICE)/clock/clock.odb: $(SLICE)/clock/inputs.sha
+	$(call layout,flow/pqs_slice/clock.tcl,$(SLICE)/clock/clock.log)
+
+$(SLICE)/route/inputs.sha: $(SLICE)/clock/clock.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/route.tcl
+
+$(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha
+	$(call layout,flow/pqs_slice/route.tcl,$(SLICE)/route/route.log)
 
 $(SLICE)/abstract/inputs.sha: $(SLICE)/place/place.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/abstract.tcl

@@ -40,8 +40,8 @@ if {$level eq "pqs_slice"} {
     set chains          4
     set pointer_pattern {*u_allocator.loop_bank_pointer*}
     set pointer_flops   [flow_setting CHECK_POINTER_FLOPS 64]
-    # Banks of the south row face north, those of the north row face south.
-    set macro_rules     {fakeram7_128x64 south top fakeram7_128x64 north bottom}
+    # In each bank row, from west to east, pins face east, east, west, west.
+    set macro_rules     {fakeram7_128x64 {right right left left}}
 } else {
     set util_range      {0.0 100.0}
     set keep_out        1.08
@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set rows {}
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -85,14 +86,19 @@ foreach inst $macros {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "macro [$inst getName] is not fixed"
     }
-    set master [[$inst getMaster] getName]
     set row [expr {([$box yMin] + [$box yMax]) / 2 < $centre_y ? "south" : "north"}]
-    foreach {rule_master rule_row side} $macro_rules {
-        if {$rule_master eq $master && $rule_row eq $row} {
+    dict lappend rows "[[$inst getMaster] getName] $row" [list [$box xMin] $inst]
+}
+foreach {rule_master sides} $macro_rules {
+    foreach row {south north} {
+        if {![dict exists $rows "$rule_master $row"]} { fail "no $rule_master in the $row row"; continue }
+        set placed [lsort -integer -index 0 [dict get $rows "$rule_master $row"]]
+        if {[llength $placed] != [llength $sides]} { fail "[llength $placed] $rule_master in the $row row, not [llength $sides]" }
+        foreach entry $placed side $sides {
+            if {$entry eq "" || $side eq ""} break
+            set inst [lindex $entry 1]
             set facing [macro_pin_side $inst]
-            if {$facing ne $side} {
-                fail "macro [$inst getName] ([$inst getOrient]) in the $row row faces $facing, not $side"
-            }
+            if {$facing ne $side} { fail "macro [$inst getName] ([$inst getOrient]) in the $row row faces $facing, not $side" }
         }
     }
 }

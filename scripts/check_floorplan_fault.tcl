@@ -1,7 +1,7 @@
 # ==========================================================================
 # check_floorplan_fault.tcl  Damaged copy of the placed slice
 # ==========================================================================
-# Turns one bank so that its pins face the die edge and moves one port to
+# Mirrors one bank so that its pins face the die edge and moves one port to
 # the west edge; check_floorplan.tcl must fail on the copy.
 
 source flow/lib/views.tcl
@@ -11,7 +11,7 @@ read_db build/pqs_slice/place/place.odb
 
 set bank [lindex [macro_instances fakeram7_128x64] 0]
 $bank setPlacementStatus PLACED
-$bank setOrient [expr {[$bank getOrient] eq "R270" ? "R90" : "R270"}]
+$bank setOrient [expr {[$bank getOrient] eq "R0" ? "MY" : "R0"}]
 $bank setPlacementStatus FIRM
 
 set block [ord::get_db_block]

@@ -42,9 +42,13 @@ proc flow_vt_counts {} {
 }
 
 # Figures of one stage as name value lines, and the worst paths
-proc flow_report_stage {folder stage {groups {}}} {
+proc flow_report_stage {folder stage {groups {}} {parasitics placement}} {
     file mkdir $folder
-    estimate_parasitics -placement
+    if {$parasitics eq "extracted"} {
+        extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    } else {
+        estimate_parasitics -$parasitics
+    }
 
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]

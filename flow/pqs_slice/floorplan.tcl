@@ -67,9 +67,15 @@ scan_swap {}
 # --------------------------------------------------------------------------
 # Table banks
 # --------------------------------------------------------------------------
-# Two rows of four along the long edges, pins facing the middle. The east
-# end of each row is left free for the pin corner, where the intake queue,
-# the table write and the top-k list sit.
+# Two rows of four along the long edges, upright, pins facing the middle
+# of the row: the two west banks face east and the two east banks face west.
+# The outer banks' pins face the next bank's back across a channel, and the
+# two inner banks share the middle channel, which is twice as wide. The
+# banks are not turned, because the router finds no access to their M4 pins
+# across a turned edge. The north row is mirrored, so that the address pins
+# of both rows lie toward the middle of the slice. The east end of each row
+# is left free for the pin corner, where the intake queue, the table write
+# and the top-k list sit.
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
 set core_lx [expr {[$core xMin] / double($unit)}]
@@ -78,24 +84,26 @@ set core_ux [expr {[$core xMax] / double($unit)}]
 set core_uy [expr {[$core yMax] / double($unit)}]
 
 set banks [macro_instances $bank_ram]
-set south_orient [macro_orient_facing [lindex $banks 0] top $core_lx $core_ly]
-set north_orient [macro_orient_facing [lindex $banks 0] bottom $core_lx $core_ly]
-lassign [macro_size [[lindex $banks 0] getMaster] $south_orient] bank_width bank_height
-set bank_gap 2.7
-set pitch [expr {$bank_width + $bank_gap}]
+lassign [macro_size [[lindex $banks 0] getMaster] R0] bank_width bank_height
+set corner_width 16.2
+set channel [expr {($core_ux - $core_lx - $corner_width - 4 * $bank_width) / 4}]
+set columns [list \
+    $core_lx                                                  right \
+    [expr {$core_lx + $bank_width + $channel}]                right \
+    [expr {$core_lx + 2 * $bank_width + 3 * $channel}]        left  \
+    [expr {$core_lx + 3 * $bank_width + 4 * $channel}]        left]
 
 for {set index 0} {$index < 8} {incr index} {
     set bank [lindex $banks $index]
-    set column [expr {$index % 4}]
-    set x [expr {$core_lx + $column * $pitch}]
+    lassign [lrange $columns [expr {2 * ($index % 4)}] [expr {2 * ($index % 4) + 1}]] x side
     if {$index < 4} {
-        macro_place_facing $bank $x $core_ly top [list $south_orient]
+        macro_place_facing $bank $x $core_ly $side {R0 MY}
     } else {
-        macro_place_facing $bank $x [expr {$core_uy - $bank_height - 0.048}] bottom [list $north_orient]
+        macro_place_facing $bank $x [expr {$core_uy - $bank_height - 0.048}] $side {MX R180}
     }
     macro_snap_to_tracks $bank M5 M4
 }
-puts "floorplan: banks [format %.2f $bank_width] x [format %.2f $bank_height] um, south $south_orient, north $north_orient"
+puts "floorplan: banks [format %.2f $bank_width] x [format %.2f $bank_height] um, channels [format %.2f $channel] and [format %.2f [expr {2 * $channel}]] um"
 
 # --------------------------------------------------------------------------
 # Taps and keep-outs

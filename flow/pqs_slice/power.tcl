@@ -30,9 +30,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # --------------------------------------------------------------------------
 # Banks
 # --------------------------------------------------------------------------
-# Turned banks have upright M4 supply pins, which the level M6 straps cross.
+# The banks' level M4 supply pins meet the upright M5 straps that cross them.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_ram -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid banks -layers {M4 M6}
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen

@@ -1,0 +1,29 @@
+# ==========================================================================
+# route.tcl  Slice global and detailed routing, M2 to M6
+# ==========================================================================
+
+source flow/pqs_slice/setup.tcl
+flow_load_stage $build/clock/clock.odb $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* ICG* *_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+set_global_routing_layer_adjustment M2-M6 0.25
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_route -congestion_report_file $build/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -or_seed 1
+check_wiring
+
+flow_check_rules $build/route route
+flow_save_stage $build/route route
