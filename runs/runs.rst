@@ -1,0 +1,28 @@
+.. ==========================================================================
+.. runs.rst  Implementation runs
+.. ==========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. Slacks are
+at SS with 5% derates (10% on the SRAMs) and 27 ps of setup uncertainty;
+WNS is 0 where every endpoint met, and the slack is given instead. Areas
+are of standard cells, taps included.
+
+The following table lists the runs.
+
+===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
+Run                  Commit   Level   Stage reached           WNS (slack)         TNS    Hold      Overflow  DRC    Area (um2)
+===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
+slice_lanes          b0e9eb0  slice   synthesis, LANES 6-8    -                   -      -         -         -      -
+slice_place_1        b0e9eb0  slice   placement               0 (+52.3)           0      +11.3     -         -      4,608
+slice_route_trial    b0e9eb0  slice   global route            stopped (DRT-0073)  -      -         0         -      -
+slice_place_2        5e97388  slice   placement               0 (+55.3)           0      +11.3     -         -      4,622
+slice_place_2        5e97388  slice   detailed route (draft)  0 (+10.4)           0      +8.7      0         0      4,923
+engine_place_1       5e97388  engine  placement               0 (+35.3)           0      +10.7     -         -      3,018
+===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
+
+Placed slacks rest on ideal clocks and hold is not repaired before the tree.
+The routed slice was timed on the layout tool's own extraction.
