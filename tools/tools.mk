@@ -39,7 +39,7 @@ define layout_fails
 	mkdir -p $(dir $(2))
 	if $(3) $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1; then \
 	    echo "$(1) passed on damaged input (see $(2))"; exit 1; fi
-	grep FAIL $(2) | head -20
+	grep -E "FAIL|rules:" $(2) | head -12
 endef
 
 # --------------------------------------------------------------------------
@@ -48,4 +48,12 @@ endef
 # $(call equivalence,DIR,TOP,RTL_FILES,NETLIST,MACRO_LIBS,CELL_LIBS,CLOCKS,CONSTANTS,REMOVED_PORTS,HINTS)
 define equivalence
 	tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' '$(10)'
+endef
+
+# The same, passing only where the check does not prove equivalence, for a
+# netlist that was damaged on purpose.
+define equivalence_fails
+	if tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' '$(10)'; then \
+	    echo "equivalence proved a damaged netlist"; exit 1; fi
+	echo "equivalence failed on the damaged netlist as it must"
 endef
