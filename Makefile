@@ -37,7 +37,7 @@ help:
 	@echo "Stages:  slice-synth slice-floorplan slice-power slice-place slice-abstract"
 	@echo "         slice-clock slice-route (first drafts)"
 	@echo "         engine-synth engine-floorplan engine-power engine-place"
-	@echo "Checks:  slice-check slice-check-fault slice-eqcheck slice-early"
+	@echo "Checks:  slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
 	@echo "         engine-check engine-early ci-flow"
 	@echo "Trials:  slice-lanes"
 
@@ -111,7 +111,7 @@ $(SLICE)/lanes/%/pqs_slice.v: $(SLICE)/synth/inputs.sha
 # --------------------------------------------------------------------------
 # Slice checks
 # --------------------------------------------------------------------------
-.PHONY: slice-check slice-check-fault slice-eqcheck slice-early
+.PHONY: slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early
 slice-check: $(SLICE)/place/place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(SLICE)/check/check.log)
 	@tail -25 $(SLICE)/check/check.log
@@ -120,6 +120,15 @@ slice-check: $(SLICE)/place/place.odb
 slice-check-fault: $(SLICE)/place/place.odb
 	$(call layout,scripts/check_floorplan_fault.tcl,$(SLICE)/check_fault/damage.log)
 	$(call layout_fails,scripts/check_floorplan.tcl,$(SLICE)/check_fault/check.log,CHECK_DB=$(SLICE)/check_fault/damaged.odb CHECK_REPORT=$(SLICE)/check_fault)
+
+# The flow's rules and its log check must fail on damaged input, and so must
+# the equivalence check on a netlist with one gate changed.
+slice-flow-faults: $(SLICE)/place/place.odb
+	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/rules.log,FAULT=rules)
+	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/macro.log,FAULT=macro)
+	$(call layout,scripts/flow_faults.tcl,$(SLICE)/faults/sdc.log,FAULT=sdc) && { echo "unmatched port passed"; exit 1; } || echo "unmatched port failed as it must"
+	sed '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' $(SLICE)/place/place.v > $(SLICE)/faults/damaged.v
+	$(call equivalence_fails,$(SLICE)/faults/eqcheck,pqs_slice,$(SLICE_RTL),$(SLICE)/faults/damaged.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
 
 slice-eqcheck: $(SLICE)/place/place.odb
 	$(call equivalence,$(SLICE)/eqcheck,pqs_slice,$(SLICE_RTL) $(SLICE_PARAMETERS:%=-G %),$(SLICE)/place/place.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
@@ -178,8 +187,9 @@ engine-check: $(ENGINE)/place/place.odb
 # ==========================================================================
 # The slice through placement (the flow stops on unconstrained endpoints,
 # unmatched constraints, illegal macros and open supplies), its floorplan
-# and scan targets, and the placed netlist proved against the RTL.
+# and scan targets, and the placed netlist proved against the RTL. Each of
+# these checks is also run on damaged input, where it must fail.
 .PHONY: ci-flow
-ci-flow: slice-place slice-check slice-eqcheck
+ci-flow: slice-place slice-check slice-eqcheck slice-check-fault slice-flow-faults
 
 FORCE:
