@@ -38,7 +38,7 @@ help:
 	@echo "         slice-clock slice-route (first drafts)"
 	@echo "         engine-synth engine-floorplan engine-power engine-place"
 	@echo "Checks:  slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
-	@echo "         engine-check engine-early ci-flow"
+	@echo "         engine-check engine-early ci-flow ci-early"
 	@echo "Trials:  slice-lanes"
 
 # ==========================================================================
@@ -191,5 +191,9 @@ engine-check: $(ENGINE)/place/place.odb
 # these checks is also run on damaged input, where it must fail.
 .PHONY: ci-flow
 ci-flow: slice-place slice-check slice-eqcheck slice-check-fault slice-flow-faults
+
+# Early sign-off of both levels on their placed DEFs
+.PHONY: ci-early
+ci-early: slice-early engine-early
 
 FORCE:
