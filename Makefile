@@ -174,6 +174,11 @@ $(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
 	$(call layout,flow/report.tcl,$(ENGINE)/place/report.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=place)
 	@cat $(ENGINE)/place/place.figures
 
+# The slices are compared at their pins, as black boxes.
+.PHONY: engine-eqcheck
+engine-eqcheck: $(ENGINE)/place/place.odb
+	$(call equivalence,$(ENGINE)/eqcheck,pqs_engine,--blackbox pqs_slice $(ENGINE_RTL),$(ENGINE)/place/place.v,$(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk fabric_clk,scan_en=0 test_mode=0,scan_out,$(ENGINE)/synth/hints)
+
 .PHONY: engine-early engine-check
 engine-early: $(ENGINE)/place/place.odb
 	signoff run signoff/pqs_engine.toml --early $(ENGINE)/place/place.def --out $(ENGINE)/early

@@ -1,4 +1,6 @@
-# Babol-PQS engine top level: implementation settings for sign-off
+# ==========================================================================
+# pqs_engine.toml  Engine sign-off settings
+# ==========================================================================
 
 include = "signoff/pqs_engine.limits.toml"
 design = "design.json"

@@ -1,4 +1,6 @@
-# Babol-PQS scan slice: implementation settings for sign-off
+# ==========================================================================
+# pqs_slice.toml  Slice sign-off settings
+# ==========================================================================
 
 include = "signoff/pqs_slice.limits.toml"
 design = "designs/pqs_slice.json"

@@ -24,7 +24,6 @@ set row_height    0.270
 set margin        1.08
 set spine_width   88.48
 set least_height  106.2
-set pin_band      20.0
 
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -108,8 +107,8 @@ puts "floorplan: banks [format %.2f $bank_width] x [format %.2f $bank_height] um
 # --------------------------------------------------------------------------
 # Taps and keep-outs
 # --------------------------------------------------------------------------
-# No rows within 1.08 um of a bank; the keep-out leaves room for the hold
-# buffers in front of the bank pins.
+# No rows within 1.08 um of a bank, which keeps cells off the tracks that
+# reach the bank pins.
 set keep_out 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $keep_out -halo_width_y $keep_out
@@ -121,6 +120,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # the die's centre line, beside the pin corner that the bank rows leave free.
 # They take every M4 track of the band.
 set die_uy [expr {[[[ord::get_db_block] getDieArea] yMax] / double($unit)}]
+set pin_band 20.0
 set pin_top [expr {$die_uy - $margin}]
 set pin_bottom [expr {$pin_top - $pin_band}]
 set_io_pin_constraint -region right:[format %.3f $pin_bottom]-[format %.3f $pin_top] -pin_names [lmap term [[ord::get_db_block] getBTerms] {$term getName}]
