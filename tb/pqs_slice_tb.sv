@@ -296,7 +296,12 @@ module pqs_slice_tb;
     end
 
     if (core_rst === 1'b1) begin
-      if (!in_reset) check_trace();
+      if (!in_reset) begin
+        check_trace();
+      end else if (reset_seen) begin
+        if (vec_ready !== 1'b0) fail("vec_ready high during reset");
+        if (res_valid !== 1'b0) fail("res_valid high during reset");
+      end
       model.reset();
       in_reset = 1;
       reset_seen = 1;
@@ -403,30 +408,67 @@ module pqs_slice_tb;
   logic [23:0] id_base;
   int          id_next;
 
-  // Bank counts of the vectors that align every lane's last grant
+  // Bank counts of vectors that bring every lane to its last grant in one
+  // cycle. They hold from an idle slice with its pointers at their reset
+  // values, one transfer a cycle from a cycle that is a multiple of
+  // plan_phase(). They were found by a search over the same cycle rules.
   localparam int PLAN_8 [16][8] = '{
     '{2, 0, 2, 1, 0, 2, 3, 6}, '{5, 0, 1, 5, 1, 0, 0, 4}, '{1, 4, 0, 1, 3, 2, 3, 2}, '{1, 3, 0, 3, 4, 0, 4, 1},
     '{3, 3, 2, 2, 1, 2, 3, 0}, '{1, 4, 0, 1, 6, 1, 2, 1}, '{2, 0, 1, 1, 2, 1, 4, 5}, '{1, 1, 3, 0, 3, 0, 6, 2},
     '{3, 0, 6, 0, 0, 0, 3, 4}, '{4, 0, 3, 3, 0, 1, 2, 3}, '{1, 1, 9, 2, 1, 0, 2, 0}, '{0, 7, 0, 0, 3, 4, 1, 1},
     '{1, 3, 0, 3, 2, 5, 1, 1}, '{0, 7, 2, 1, 1, 2, 2, 1}, '{0, 0, 0, 7, 1, 3, 2, 3}, '{1, 1, 1, 1, 3, 4, 2, 3}
   };
+  localparam int PLAN_7 [14][8] = '{
+    '{6, 1, 5, 0, 0, 0, 3, 1}, '{6, 1, 2, 0, 3, 1, 0, 3}, '{7, 1, 0, 2, 0, 4, 0, 2}, '{1, 10, 2, 1, 0, 2, 0, 0},
+    '{1, 0, 3, 4, 1, 1, 1, 5}, '{2, 0, 0, 0, 6, 6, 0, 2}, '{1, 8, 2, 0, 1, 0, 2, 2}, '{1, 7, 0, 1, 4, 1, 2, 0},
+    '{2, 1, 4, 0, 0, 7, 0, 2}, '{1, 5, 2, 5, 0, 0, 0, 3}, '{5, 1, 1, 3, 4, 1, 0, 1}, '{4, 1, 0, 0, 2, 2, 1, 6},
+    '{0, 0, 3, 0, 1, 0, 2, 10}, '{0, 3, 0, 0, 4, 4, 5, 0}
+  };
   localparam int PLAN_6 [12][8] = '{
     '{7, 0, 1, 4, 1, 0, 2, 1}, '{4, 0, 1, 0, 0, 8, 1, 2}, '{4, 1, 0, 7, 0, 3, 1, 0}, '{8, 1, 0, 2, 1, 1, 3, 0},
     '{1, 1, 2, 8, 2, 0, 1, 1}, '{3, 2, 4, 1, 6, 0, 0, 0}, '{2, 2, 1, 3, 0, 0, 0, 8}, '{0, 3, 1, 1, 5, 2, 3, 1},
     '{4, 4, 0, 2, 2, 2, 2, 0}, '{0, 0, 5, 3, 3, 5, 0, 0}, '{0, 0, 6, 1, 4, 2, 0, 3}, '{3, 3, 0, 1, 2, 3, 0, 4}
   };
+  localparam int PLAN_8_ECO [16][8] = '{
+    '{0, 2, 0, 8, 1, 0, 4, 1}, '{0, 9, 1, 0, 3, 2, 1, 0}, '{4, 4, 1, 2, 1, 0, 2, 2}, '{6, 2, 1, 2, 2, 1, 1, 1},
+    '{2, 1, 0, 2, 5, 4, 0, 2}, '{3, 1, 1, 4, 3, 3, 0, 1}, '{0, 5, 1, 0, 0, 0, 4, 6}, '{3, 1, 1, 0, 3, 2, 1, 5},
+    '{2, 0, 4, 0, 4, 0, 2, 4}, '{1, 0, 1, 2, 5, 1, 3, 3}, '{0, 0, 0, 5, 1, 3, 1, 6}, '{2, 5, 0, 0, 1, 4, 0, 4},
+    '{2, 0, 3, 3, 4, 2, 2, 0}, '{3, 0, 4, 3, 2, 3, 1, 0}, '{2, 0, 2, 2, 1, 2, 7, 0}, '{4, 3, 5, 0, 2, 1, 0, 1}
+  };
+  localparam int PLAN_6_ECO [12][8] = '{
+    '{0, 0, 1, 2, 0, 5, 4, 4}, '{0, 1, 0, 3, 0, 3, 7, 2}, '{1, 1, 0, 0, 6, 0, 3, 5}, '{1, 3, 8, 0, 0, 1, 2, 1},
+    '{1, 6, 5, 0, 0, 3, 0, 1}, '{3, 5, 0, 4, 3, 0, 1, 0}, '{0, 2, 3, 3, 0, 0, 2, 6}, '{7, 2, 0, 1, 5, 0, 0, 1},
+    '{2, 1, 0, 5, 5, 2, 0, 1}, '{2, 0, 0, 6, 0, 0, 1, 7}, '{7, 1, 3, 1, 1, 0, 0, 3}, '{0, 0, 2, 1, 4, 6, 1, 2}
+  };
 
-  function automatic int plan_length();
+  // Codes of plan row, or -1 where no plan is known
+  function automatic int plan_count(int row, int bank);
+    if (eco) begin
+      case (LANES)
+        8:       return PLAN_8_ECO[row][bank];
+        6:       return PLAN_6_ECO[row][bank];
+        default: return -1;
+      endcase
+    end
     case (LANES)
-      8:       return 16;
-      6:       return 12;
-      default: return 0;
+      8:       return PLAN_8[row][bank];
+      7:       return PLAN_7[row][bank];
+      6:       return PLAN_6[row][bank];
+      default: return -1;
     endcase
   endfunction
 
-  // First transfer of the plan in a cycle where every pointer is at its reset value
+  function automatic int plan_length();
+    return (plan_count(0, 0) < 0) ? 0 : 2 * LANES;
+  endfunction
+
+  // Lane and bank pointers all return to their reset values
   function automatic int plan_phase();
-    return (LANES == 8) ? 8 : 24;
+    case (LANES)
+      7:       return 56;
+      6:       return 24;
+      default: return 8;
+    endcase
   endfunction
 
   function automatic bit plan_loaded();
@@ -493,7 +535,7 @@ module pqs_slice_tb;
         position = 0;
         for (int b = 0; b < 8; b++) begin
           int count;
-          count = (LANES == 8) ? PLAN_8[plan_row][b] : PLAN_6[plan_row][b];
+          count = plan_count(plan_row, b);
           for (int k = 0; k < count; k++) bank_of[position++] = b;
         end
         codes = codes_from_banks(bank_of);
@@ -658,6 +700,8 @@ module pqs_slice_tb;
     end
     make_table(TABLE_QUANTIZED);
     for (int list = 0; list < 2; list++) begin
+      // With the ECO rule the bank pointers depend on past grants, so a reset brings them back
+      if (list != 0) apply_reset(4);
       start_list();
       if (list == 0) write_table();
       while (!(model.idle() && model.cycle % plan_phase() == 0 && vec_ready === 1'b1)) next_cycle();
