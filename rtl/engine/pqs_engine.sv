@@ -48,6 +48,7 @@ module pqs_engine (
 
   logic              core_reset;
   logic              fabric_reset;
+  logic              slice_run;
   logic              slice_reset;
 
   logic [2:0]        state;
@@ -143,9 +144,13 @@ module pqs_engine (
     .rst       (fabric_reset)
   );
 
+  // The copy for the slices is held active low, so a simulation that starts
+  // from zeros sees the slices in reset from the first edge.
   always_ff @(posedge core_clk) begin
-    slice_reset <= core_reset;
+    slice_run <= !core_reset;
   end
+
+  assign slice_reset = !slice_run;
 
   // --------------------------------------------------------------------------
   // Sequencer
