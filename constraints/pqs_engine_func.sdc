@@ -44,10 +44,11 @@ set_input_delay  {*}$fabric_outside -min 0    $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 
-# Scan chain ports, timed on the core clock like the slice pins they feed
-set_input_delay  {*}$core_outside -max 455 [get_ports scan_in*]
+# Scan chain ports carry nothing in functional mode; a third of the period
+# keeps their wires through the spine in bounds.
+set_input_delay  {*}$core_outside -max 300 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 455 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
 # --------------------------------------------------------------------------
