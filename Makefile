@@ -37,6 +37,7 @@ help:
 	@echo "Stages:  slice-synth slice-floorplan slice-power slice-place slice-abstract"
 	@echo "         slice-clock slice-route (first drafts)"
 	@echo "         engine-synth engine-floorplan engine-power engine-place"
+	@echo "         engine-clock engine-route (first drafts)"
 	@echo "Checks:  slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
 	@echo "         engine-check engine-early ci-flow ci-early"
 	@echo "Trials:  slice-lanes"
@@ -92,13 +93,15 @@ $(SLICE)/route/inputs.sha: $(SLICE)/clock/clock.odb FORCE
 $(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha
 	$(call layout,flow/pqs_slice/route.tcl,$(SLICE)/route/route.log)
 
-$(SLICE)/abstract/inputs.sha: $(SLICE)/place/place.odb FORCE
+# The engine sees the slice through views written behind the slice's clock
+# tree, so that they carry its latency and the tree's clock pin load.
+$(SLICE)/abstract/inputs.sha: $(SLICE)/clock/clock.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/abstract.tcl
 
 $(SLICE)/abstract/pqs_slice.lef: $(SLICE)/abstract/inputs.sha
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ss.log,FLOW_CORNER=SS)
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_tt.log,FLOW_CORNER=TT)
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ff.log,FLOW_CORNER=FF)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ss.log,ABSTRACT_STAGE=clock FLOW_CORNER=SS)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_tt.log,ABSTRACT_STAGE=clock FLOW_CORNER=TT)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ff.log,ABSTRACT_STAGE=clock FLOW_CORNER=FF)
 
 # Cell count of the slice at each lane count, for the choice of LANES
 .PHONY: slice-lanes
@@ -139,11 +142,13 @@ slice-early: $(SLICE)/place/place.odb
 # ==========================================================================
 # Engine
 # ==========================================================================
-.PHONY: engine-synth engine-floorplan engine-power engine-place
+.PHONY: engine-synth engine-floorplan engine-power engine-place engine-clock engine-route
 engine-synth:     $(ENGINE)/synth/pqs_engine.v
 engine-floorplan: $(ENGINE)/floorplan/floorplan.odb
 engine-power:     $(ENGINE)/power/power.odb
 engine-place:     $(ENGINE)/place/place.odb
+engine-clock:     $(ENGINE)/clock/clock.odb
+engine-route:     $(ENGINE)/route/route.odb
 
 # The slice is a black box to synthesis; its ports are timed at 40% and
 # 60% of the period, near the split that the slice's own budgets use.
@@ -173,6 +178,18 @@ $(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
 	$(call layout,flow/pqs_engine/place.tcl,$(ENGINE)/place/place.log)
 	$(call layout,flow/report.tcl,$(ENGINE)/place/report.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=place)
 	@cat $(ENGINE)/place/place.figures
+
+$(ENGINE)/clock/inputs.sha: $(ENGINE)/place/place.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/clock.tcl
+
+$(ENGINE)/clock/clock.odb: $(ENGINE)/clock/inputs.sha
+	$(call layout,flow/pqs_engine/clock.tcl,$(ENGINE)/clock/clock.log)
+
+$(ENGINE)/route/inputs.sha: $(ENGINE)/clock/clock.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/route.tcl
+
+$(ENGINE)/route/route.odb: $(ENGINE)/route/inputs.sha
+	$(call layout,flow/pqs_engine/route.tcl,$(ENGINE)/route/route.log)
 
 # The slices are compared at their pins, as black boxes.
 .PHONY: engine-eqcheck

@@ -18,13 +18,13 @@ sdc = ["constraints/pqs_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/pqs_engine_shift.sdc"]
 
-# Scan ports in func, where the engine's chains and the slices' chains are
-# timed like the slice pins they feed
+# Scan ports in func, where they carry nothing: a third of the period keeps
+# their wires through the spine in bounds
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 # Codebook SRAM, typical view only
 [[macro]]

@@ -100,7 +100,8 @@ proc flow_report_stage {folder stage {groups {}} {parasitics placement}} {
 
 # Endpoints that no constraint reaches. check_setup also lists the data pins
 # that only a set_max_delay bounds (asynchronous reset pins), so a pin with a
-# finite setup slack counts as constrained.
+# finite setup slack counts as constrained. Behind the tree it lists input
+# ports that drive nothing too, which are no endpoints.
 proc flow_unconstrained_endpoints {} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
     set open {}
@@ -108,7 +109,10 @@ proc flow_unconstrained_endpoints {} {
         set name [string trim $line]
         if {$name eq "" || [string match Warning* $name]} continue
         set pin [get_pins -quiet $name]
-        if {$pin eq "" } { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+            if {$pin ne "" && [get_property $pin direction] eq "input"} continue
+        }
         if {$pin ne "" && [get_property $pin slack_max] < 1e20} continue
         lappend open $name
     }

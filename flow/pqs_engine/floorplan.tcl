@@ -119,6 +119,6 @@ set east_channel [list [expr {$ram_x0 + 3 * $ram_width + $channel}] [expr {$ram_
 set_io_pin_constraint -region bottom:[format %.3f $spine_lx]-[format %.3f $spine_ux] -pin_names $south
 set_io_pin_constraint -region top:[format %.3f [lindex $west_channel 0]]-[format %.3f [lindex $west_channel 1]] -pin_names $north_west
 set_io_pin_constraint -region top:[format %.3f [lindex $east_channel 0]]-[format %.3f [lindex $east_channel 1]] -pin_names $north_east
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 flow_save_stage $build/floorplan floorplan

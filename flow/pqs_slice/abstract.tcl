@@ -3,16 +3,23 @@
 # ==========================================================================
 
 source flow/pqs_slice/setup.tcl
-set stage [flow_setting ABSTRACT_STAGE place]
+set stage [flow_setting ABSTRACT_STAGE clock]
+
+# Behind the tree the view carries the clock's latency and pin load.
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 flow_load_stage $build/$stage/$stage.odb $func_sdc
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 
 # The engine's own port drivers stand in front of the slice pins, so the
 # view must not count the slice's stand-in driver into its arcs.
 set_drive 0 [all_inputs]
-
-file mkdir $build/abstract
 estimate_parasitics -placement
-# One corner a session, so that each view has its own clock-to-output
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+# One corner a session, so that each view has its own clock-to-output.
+file mkdir $build/abstract
 set view [string tolower $corner]
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/pqs_slice/setup.tcl
+set ::clock_tree_built 1
 flow_load_stage $build/clock/clock.odb $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* ICG* *_ASAP7_75t_SL}

@@ -1,0 +1,31 @@
+# ==========================================================================
+# route.tcl  Engine global and detailed routing, M2 to M7
+# ==========================================================================
+
+source flow/pqs_engine/setup.tcl
+set ::clock_tree_built 1
+flow_load_stage $build/clock/clock.odb $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* ICG* *_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+# Signals cross the slices on M7 alone, which the slices leave free.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $build/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -or_seed 1
+check_wiring
+
+flow_check_rules $build/route route
+flow_save_stage $build/route route
