@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import os
 import random
 import sys
 from collections import deque, namedtuple
@@ -20,6 +21,11 @@ FULL_MASK   = (1 << SUBSPACES) - 1
 # stages 4 to 6 to the RTL. This value only moves completions and ctl_idle
 # in time. The order of insertions into the list does not depend on it.
 COMPLETION_LATENCY = 4
+
+# First cycle of a directed case. It is a multiple of 168, so the pointers of
+# 6, 7 and 8 lanes are back at their reset values, and it leaves room for
+# ctl_start and the 1,024 table writes.
+CASE_START = 1176
 
 FREE, FULL, LOADING = "FREE", "FULL", "LOADING"
 
@@ -189,11 +195,14 @@ Completion = namedtuple("Completion", "cycle lane ident distance inserted")
 
 
 class Slice:
-    """One scan slice. Call step() once per cycle from cycle 0 after reset."""
+    """One scan slice. Call step() once per cycle from cycle 0 after reset.
+
+    A slice that has been idle since reset can start at a later cycle.
+    """
 
     allocate = staticmethod(allocate)
 
-    def __init__(self, lanes=8, rule="base", memory=None, supply=None):
+    def __init__(self, lanes=8, rule="base", memory=None, supply=None, start=0):
         if not 1 <= lanes <= 8:
             raise ValueError("lanes must be 1 to 8")
         if rule not in ("base", "eco"):
@@ -202,12 +211,12 @@ class Slice:
         self.rule = rule
         self.memory = memory
         self.supply = supply
-        self.cycle = 0
+        self.cycle = start
 
         # intake
         self.queue = deque()
         self.arriving = None
-        self.vec_ready = False
+        self.vec_ready = start > 0
         self.shadow_state = [FREE] * lanes
         self.shadow = [None] * lanes
 
@@ -220,9 +229,9 @@ class Slice:
         self.completion_id = [0] * lanes
         self.loading = []
 
-        # allocator pointers
-        self.lane_pointer = [lane % BANKS for lane in range(lanes)]
-        self.bank_pointer = [bank % lanes for bank in range(BANKS)]
+        # allocator pointers, as after an idle time from reset
+        self.lane_pointer = [(lane + start) % BANKS for lane in range(lanes)]
+        self.bank_pointer = [(bank + start * (rule == "base")) % lanes for bank in range(BANKS)]
 
         # stages 3 to 6
         self.stage3 = []
@@ -233,10 +242,10 @@ class Slice:
         self.topk = []
 
         # records
-        self.grants = []
+        self.grants = [(-1,) * BANKS] * start
         self.transfers = []
         self.completions = []
-        self.last_busy = -1
+        self.last_busy = start - 1
 
         if supply is not None:
             for lane in range(lanes):
@@ -612,16 +621,28 @@ def command_trace(args):
     offers, settings = read_vector_file(args.case)
     lanes = args.lanes or int(settings.get("lanes", 8))
     rule = args.rule or settings.get("rule", "base")
-    model = Slice(lanes, rule)
-    model.run_offers(offers)
-    first = min(cycle for cycle, _ in offers) if offers else 0
-    transfers = {t: v.ident for t, v in model.transfers}
-    print("lanes %d, rule %s, %d vectors" % (lanes, rule, len(offers)))
-    print("%6s  %s   %s" % ("cycle", " ".join(str(b) for b in range(BANKS)), "transfer"))
-    for t in range(first, len(model.grants)):
-        note = "   %06x" % transfers[t] if t in transfers else ""
-        print(format_row(t, model.grants[t]) + note)
-    print("idle from cycle %d" % model.idle_from())
+    model = Slice(lanes, rule, start=args.start)
+    model.run_offers([(args.start + offset, vector) for offset, vector in offers])
+    transfers = {t - args.start: v.ident for t, v in model.transfers}
+    rows = model.grants[args.start:]
+    last = max((k for k, row in enumerate(rows) if any(lane >= 0 for lane in row)), default=-1)
+
+    print("lanes %d, rule %s, %d vectors, offsets from cycle %d" % (lanes, rule, len(offers), args.start))
+    print("%6s  %s   %s" % ("offset", " ".join(str(b) for b in range(BANKS)), "transfer"))
+    for k in range(last + 2):
+        note = "   %06x" % transfers[k] if k in transfers else ""
+        print(format_row(k, rows[k]) + note)
+    print("empty from offset %d" % (model.idle_from() - args.start))
+
+    expected_path = args.case.replace(".vec.hex", ".trace.hex")
+    if expected_path != args.case and os.path.exists(expected_path):
+        words, _ = read_hex_words(expected_path)
+        words = words[:words.index(0xFFFFFFFF)] if 0xFFFFFFFF in words else words
+        produced = [grant_word(row) for row in rows[:len(words)]]
+        if produced != words or len(words) < last + 1:
+            print("TRACE DIFFERS from %s" % expected_path)
+            return 1
+        print("trace matches %s" % expected_path)
     return 0
 
 
@@ -726,6 +747,7 @@ def main(argv=None):
     trace.add_argument("--case", required=True)
     trace.add_argument("--lanes", type=int)
     trace.add_argument("--rule", choices=["base", "eco"])
+    trace.add_argument("--start", type=int, default=CASE_START)
     trace.set_defaults(function=command_trace)
 
     replay = commands.add_parser("replay")

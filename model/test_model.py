@@ -3,9 +3,12 @@
 # test_model.py  Self-test of the Babol-PQS reference model
 # ==========================================================================
 
+import contextlib
+import io
 import os
 import random
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -221,6 +224,64 @@ class Invariants(unittest.TestCase):
 
     def test_broken_allocator_is_detected(self):
         self.assertNotEqual(self.run_cases(RegrantedLanes), [])
+
+
+class Replay(unittest.TestCase):
+
+    def write_log(self, lines):
+        handle = tempfile.NamedTemporaryFile("w", suffix=".log", delete=False)
+        handle.write("\n".join(lines) + "\n")
+        handle.close()
+        self.addCleanup(os.unlink, handle.name)
+        return handle.name
+
+    def replay(self, lines, *options):
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            status = pqs.main(["replay", self.write_log(lines)] + list(options))
+        return status, output.getvalue()
+
+    def simulated_log(self, trace_delay=0):
+        model = pqs.Slice(8, "base")
+        model.run_offers(random_offers(5, 30))
+        lines = ["XFER %d %d %032x" % (t, v.ident, pqs.codes_to_int(v.codes))
+                 for t, v in model.transfers]
+        for t, row in enumerate(model.grants):
+            lines += ["GRANT %d %d %d" % (t + trace_delay, bank, lane)
+                      for bank, lane in enumerate(row) if lane >= 0]
+        return lines
+
+    def test_matching_log_passes(self):
+        status, output = self.replay(self.simulated_log())
+        self.assertEqual(status, 0, output)
+
+    def test_changed_grant_fails(self):
+        lines = self.simulated_log()
+        index = next(k for k, line in enumerate(lines) if line.startswith("GRANT 40 "))
+        fields = lines[index].split()
+        fields[3] = str((int(fields[3]) + 1) % 8)
+        lines[index] = " ".join(fields)
+        status, output = self.replay(lines)
+        self.assertEqual(status, 1)
+        self.assertIn("cycle 40", output)
+
+    def test_missing_grant_fails(self):
+        lines = self.simulated_log()
+        lines.remove(next(line for line in lines if line.startswith("GRANT 60 ")))
+        self.assertEqual(self.replay(lines)[0], 1)
+
+    def test_trace_cycles(self):
+        lines = self.simulated_log(trace_delay=1)
+        status, output = self.replay(lines)
+        self.assertEqual(status, 1)
+        self.assertIn("trace_ port", output)
+        self.assertEqual(self.replay(lines, "--trace-cycles")[0], 0)
+
+    def test_lost_vector_fails(self):
+        model = pqs.Slice(8, "base")
+        transfers = {t: pqs.make_vector([0] * 16, t) for t in range(1, 40)}
+        with self.assertRaisesRegex(pqs.ModelError, "lost"):
+            model.run_transfers(transfers)
 
 
 class Merge(unittest.TestCase):
