@@ -30,7 +30,7 @@ repair_design -case_ports
 # Timing repair and legal placement
 # --------------------------------------------------------------------------
 if {[flow_setting PLACE_REPAIR_TIMING 1]} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -setup -setup_margin [flow_setting PLACE_SETUP_MARGIN 0] -skip_pin_swap
 }
 detailed_placement
 improve_placement

@@ -11,6 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
+file mkdir $build/route
 # Signals cross the slices on M7 alone, which the slices leave free.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -31,8 +31,10 @@ repair_design -case_ports
 # --------------------------------------------------------------------------
 # Timing repair and legal placement
 # --------------------------------------------------------------------------
+# Repair aims at 40 ps of setup slack: the ECO needs that on every grant
+# after routing, and the clock tree and routed wires took 25 to 30 ps of it.
 if {[flow_setting PLACE_REPAIR_TIMING 1]} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -setup -setup_margin [flow_setting PLACE_SETUP_MARGIN 40] -skip_pin_swap
 }
 detailed_placement
 improve_placement
