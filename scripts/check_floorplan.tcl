@@ -279,6 +279,33 @@ foreach name $plain {
     if {![string match {*_sync.stage_[12]*} $name]} { fail "flop $name is not a scan flop"; break }
 }
 
+# scan_en reaches every scan flop and clock gate through a buffer tree
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set enable_sinks 0
+set widest 0
+for {set depth 0} {[llength $frontier] && $depth < 32} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr fanout
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            } else {
+                incr enable_sinks
+            }
+        }
+        set widest [expr {max($widest, $fanout)}]
+    }
+    set frontier $next
+}
+note scan_enable_sinks $enable_sinks
+note scan_enable_fanout $widest
+if {$widest > 32} { fail "scan_en drives $widest pins from one net, with no buffer tree" }
+if {$enable_sinks < [dict size $chained]} { fail "scan_en reaches $enable_sinks pins, fewer than the [dict size $chained] scan flops" }
+
 # --------------------------------------------------------------------------
 # Bank pointer registers kept by name
 # --------------------------------------------------------------------------
