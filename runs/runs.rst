@@ -8,8 +8,8 @@ Runs
 
 Each run that decided something has a record beside this file. Slacks are
 at SS with 5% derates (10% on the SRAMs) and 27 ps of setup uncertainty;
-WNS is 0 where every endpoint met, and the slack is given instead. Areas
-are of standard cells, taps included.
+WNS is 0 where every endpoint met, and the slack is given instead. Areas are
+of standard cells, taps included.
 
 The following table lists the runs.
 
@@ -22,7 +22,11 @@ slice_route_trial    b0e9eb0  slice   global route            stopped (DRT-0073)
 slice_place_2        5e97388  slice   placement               0 (+55.3)           0      +11.3     -         -      4,622
 slice_place_2        5e97388  slice   detailed route (draft)  0 (+10.4)           0      +8.7      0         0      4,923
 engine_place_1       5e97388  engine  placement               0 (+35.3)           0      +10.7     -         -      3,018
+slice_place_3        ba90e23  slice   placement               0 (+70.4)           0      +11.3     -         -      4,639
+slice_place_3        ba90e23  slice   detailed route (draft)  0 (+43.8)           0      +10.2     0         0      4,983
+engine_place_2       ba90e23  engine  placement               0 (+65.5)           0      +10.8     -         -      3,007
+engine_place_2       ba90e23  engine  detailed route (draft)  not timed           -      -         0         73     -
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
-Placed slacks rest on ideal clocks and hold is not repaired before the tree.
-The routed slice was timed on the layout tool's own extraction.
+Placed slacks rest on ideal clocks, and hold is not repaired before the
+tree. Routed slacks rest on the layout tool's own extraction.

@@ -1,0 +1,76 @@
+.. ==========================================================================
+.. engine_place_2.rst  Engine on clocked slice views, trial route
+.. ==========================================================================
+
+===============================================
+Engine placement on clocked slice views
+===============================================
+
+1. Run
+======
+
+``make engine-place engine-check engine-eqcheck engine-route`` with the flow
+of commit ba90e23, on the slice of slice_place_3. The engine RTL was that of
+commit 35272b4. The clock tree and route scripts are first drafts.
+
+2. Causes and fixes
+===================
+
+The first engine clock tree gave the core clock 1.3 ns of latency and 3.25 ns
+of slew. The slice's timing view had been written from the placed slice, so
+its ``core_clk`` pin carried the load of all 7,104 registers (2,626 fF) and
+no latency. The views are now written behind the slice's clock tree: the pin
+carries 8.5 fF and the view holds the tree's latency (about 230 ps), which
+also moves every slice output about 230 ps later.
+
+With those views, the slice scan outputs missed the engine's scan output
+budget by 2.4 ps. The scan ports carry nothing in functional mode, so their
+func budget is now a third of the period (300 ps) in the constraints and in
+the sign-off settings.
+
+A trial route left spacing faults between neighbouring engine pins placed on
+adjacent tracks. Engine pins now keep two tracks apart.
+
+3. Result
+=========
+
+The following table gives the placed figures.
+
+=========================  =============
+Figure                     Value
+=========================  =============
+Own cells (taps included)  17,998
+SLVT cells                 0 (0%)
+Own cell area              3,007 um2
+Setup slack                +65.5 ps
+TNS                        0
+Hold slack (ideal clock)   +10.8 ps
+=========================  =============
+
+The worst paths are inside the distance units:
+
+.. code-block:: text
+
+   u_distance_1.square[3][0] -> u_distance_1.pair_sum[1][15]   27 cells   780 ps   +65.5 ps
+   u_distance_3.pair_sum[1][0] -> u_distance_3.distance[16]     23 cells   777 ps   +68.3 ps
+
+The floorplan check passed, the placed netlist was proved equal to the RTL
+with the slices compared at their pins, and the early sign-off run on the
+placed DEF gave SIGNOFF PARTIAL.
+
+4. Trial route
+==============
+
+The draft clock tree put the engine's own registers 116 ps and the slices'
+clock pins up to 344 ps behind the root (228 ps of skew), because the tree
+builder does not balance against the latency inside the slice views. The
+draft route ended with 73 router violations: shorts and spacing faults where
+the M9 straps reach past the die's south edge, and at the north pins next
+to codebook SRAM 3. Neither was mended.
+
+5. Not checked
+==============
+
+Hold was not repaired at FF, the engine tree is not balanced with the
+slices' trees, and the M8 and M9 mesh was not analysed for drop. The
+crossing entries of the sign-off settings were not judged (a full run).
