@@ -19,9 +19,12 @@ set bank_ram  fakeram7_128x64
 set corner [flow_setting FLOW_CORNER SS]
 flow_read_views {L SL} $corner [list $bank_ram]
 
-# Endpoint groups reported apart: the allocation loop (lane flags, counts
-# and pointers) and the grant registers that the ECO will feed back
+# Endpoint groups reported apart: the allocation loop as a whole, its
+# pointer registers in the allocator, its lane counts and flags, and the
+# grant registers that the ECO will feed back
 set timing_groups {
-    allocation_loop  {*loop_*/D}
-    grant_registers  {u_allocator.grant_*/D}
+    allocation_loop   {*loop_*/D}
+    loop_pointers     {u_allocator.loop_*/D}
+    loop_lane_state   {g_lane*.u_lane.loop_*/D}
+    grant_registers   {u_allocator.grant_*/D}
 }
