@@ -9,9 +9,10 @@ Engine placement on clocked slice views
 1. Run
 ======
 
-``make engine-place engine-check engine-eqcheck engine-route`` with the flow
-of commit ba90e23, on the slice of slice_place_3. The engine RTL was that of
-commit 35272b4. The clock tree and route scripts are first drafts.
+``make engine-place engine-check engine-eqcheck`` in a clean checkout of
+commit 2511b0f (engine RTL of commit 35272b4), on the slice of
+slice_place_3, and before that ``make engine-route`` with the flow of commit
+ba90e23. The clock tree and route scripts are first drafts.
 
 2. Causes and fixes
 ===================
@@ -39,20 +40,22 @@ The following table gives the placed figures.
 =========================  =============
 Figure                     Value
 =========================  =============
-Own cells (taps included)  17,998
+Own cells (taps included)  17,833
 SLVT cells                 0 (0%)
-Own cell area              3,007 um2
-Setup slack                +65.5 ps
+Own cell area              3,009 um2
+Setup slack                +65.0 ps
 TNS                        0
-Hold slack (ideal clock)   +10.8 ps
+Hold slack (ideal clock)   +10.6 ps
 =========================  =============
 
-The worst paths are inside the distance units:
+Synthesis gave 15,866 cells (7,916 um2 with the codebook SRAMs). The worst
+paths run from a slice's ``vec_ready`` into the code intake's ready register,
+and inside the distance units:
 
 .. code-block:: text
 
-   u_distance_1.square[3][0] -> u_distance_1.pair_sum[1][15]   27 cells   780 ps   +65.5 ps
-   u_distance_3.pair_sum[1][0] -> u_distance_3.distance[16]     23 cells   777 ps   +68.3 ps
+   u_slice_1 (vec_ready) -> u_code_intake.ready_q                20 cells   788 ps   +65.0 ps
+   u_distance_1.pair_sum[1][0] -> u_distance_1.distance[16]      25 cells   774 ps   +70.7 ps
 
 The floorplan check passed, the placed netlist was proved equal to the RTL
 with the slices compared at their pins, and the early sign-off run on the

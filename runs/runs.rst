@@ -24,7 +24,7 @@ slice_place_2        5e97388  slice   detailed route (draft)  0 (+10.4)         
 engine_place_1       5e97388  engine  placement               0 (+35.3)           0      +10.7     -         -      3,018
 slice_place_3        ba90e23  slice   placement               0 (+70.4)           0      +11.3     -         -      4,639
 slice_place_3        ba90e23  slice   detailed route (draft)  0 (+43.8)           0      +10.2     0         0      4,983
-engine_place_2       ba90e23  engine  placement               0 (+65.5)           0      +10.8     -         -      3,007
+engine_place_2       2511b0f  engine  placement               0 (+65.0)           0      +10.6     -         -      3,009
 engine_place_2       ba90e23  engine  detailed route (draft)  not timed           -      -         0         73     -
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
