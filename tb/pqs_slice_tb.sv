@@ -138,6 +138,8 @@ module pqs_slice_tb;
   int   entries_checked;
 
   int   trace_grants;
+  real  trace_first_ns;
+  real  trace_last_ns;
   int   trace_first;
   int   trace_last;
   int   all_lanes_done_cycles;
@@ -214,8 +216,12 @@ module pqs_slice_tb;
       end
       if (trace_valid[b] === 1'b1) begin
         trace_grants++;
-        if (trace_first < 0) trace_first = model.cycle - 1;
+        if (trace_first < 0) begin
+          trace_first = model.cycle - 1;
+          trace_first_ns = $realtime;
+        end
         trace_last = model.cycle - 1;
+        trace_last_ns = $realtime;
         if (dump) $display("GRANT %0d %0d %0d", model.cycle - 1, b, trace_lane[3*b +: 3]);
       end
     end
@@ -557,12 +563,24 @@ module pqs_slice_tb;
   // -------------------------------------------------------------------------
   int res_ready_percent;
 
+  // Idle input buses carry noise except in the workload, whose activity must stay realistic
+  bit bus_noise;
+
   task automatic next_cycle();
     @(negedge core_clk);
     ctl_start = 1'b0;
     ctl_end = 1'b0;
     tbl_valid = 1'b0;
     res_ready = (random_below(100) < res_ready_percent);
+    if (bus_noise) begin
+      tbl_bank = random32() % 8;
+      tbl_addr = random32() % 128;
+      tbl_data = {random32(), random32()};
+      if (vec_valid !== 1'b1) begin
+        vec_codes = {random32(), random32(), random32(), random32()};
+        vec_id = random32() % (1 << 24);
+      end
+    end
   endtask
 
   // The link stops one cycle ahead of the slice reset, as the registered reset copy at the top makes it
@@ -589,6 +607,26 @@ module pqs_slice_tb;
         tbl_data = {table_entry[12 + j][c], table_entry[8 + j][c], table_entry[4 + j][c], table_entry[j][c]};
         next_cycle();
       end
+    end
+  endtask
+
+  // Writes a few words again, the last one in last_bank, so that the write registers are left on that bank
+  task automatic rewrite_words(int words, int last_bank);
+    for (int k = 0; k < words; k++) begin
+      logic [2:0] bank;
+      logic [6:0] address;
+      logic [7:0] code;
+      logic [1:0] j;
+      bank = (k == words - 1) ? 3'(last_bank) : 3'(random32() % 8);
+      address = random32() % 128;
+      code = {address[4:0], bank};
+      j = address[6:5];
+      tbl_valid = 1'b1;
+      tbl_bank = bank;
+      tbl_addr = address;
+      tbl_data = {table_entry[12 + j][code], table_entry[8 + j][code], table_entry[4 + j][code],
+                  table_entry[j][code]};
+      next_cycle();
     end
   endtask
 
@@ -641,8 +679,9 @@ module pqs_slice_tb;
     end
   endtask
 
-  task automatic run_list(int count, int gap_percent, int end_delay);
+  task automatic run_list(int count, int gap_percent, int end_delay, int rewrite_bank);
     start_list();
+    if (rewrite_bank >= 0) rewrite_words(3, rewrite_bank);
     send_vectors(count, gap_percent);
     end_list(end_delay);
     wait_idle();
@@ -674,15 +713,21 @@ module pqs_slice_tb;
     rate = real'(trace_grants) / real'(trace_last - trace_first + 1);
     report_list("workload");
     $display("FIGURE slice_lookups_per_cycle %0.4f", rate);
+    $display("FIGURE workload_scan_start_ns %0.3f", trace_first_ns);
+    $display("FIGURE workload_scan_end_ns %0.3f", trace_last_ns);
   endtask
 
   task automatic run_back_to_back();
     cycle_limit = 20000;
     codes_kind = CODES_UNIFORM;
     for (int list = 0; list < 3; list++) begin
-      make_table(TABLE_QUANTIZED);
       start_list();
-      if (list != 2) write_table();
+      if (list != 2) begin
+        make_table(TABLE_QUANTIZED);
+        write_table();
+      end else begin
+        rewrite_words(5, 5);
+      end
       send_vectors(200, 0);
       end_list(0);
       wait_idle();
@@ -735,10 +780,10 @@ module pqs_slice_tb;
     wait_read();
     report_list("skewed, one bank");
     codes_banks = 8'b0100_0010;
-    run_list(60, 0, 0);
+    run_list(60, 0, 0, 6);
     report_list("skewed, two banks");
     codes_banks = 8'b1000_1001;
-    run_list(60, 0, 0);
+    run_list(60, 0, 0, 7);
     report_list("skewed, three banks");
   endtask
 
@@ -750,6 +795,7 @@ module pqs_slice_tb;
     for (int k = 0; k < 7; k++) begin
       start_list();
       if (k == 0) write_table();
+      else rewrite_words(2, k);
       codes_kind = (k == 4) ? CODES_MAXIMUM : CODES_UNIFORM;
       send_vectors(sizes[k], 20);
       end_list((k == 2) ? 60 : k);
@@ -783,6 +829,7 @@ module pqs_slice_tb;
 
     // 31 below and 3 tied for the last place
     start_list();
+    rewrite_words(3, 0);
     for (int k = 0; k < 34; k++) begin
       codes_tie_sum = (k % 11 == 5) ? 20 : 8;
       send_vectors(1, 0);
@@ -793,10 +840,11 @@ module pqs_slice_tb;
 
     // 40 equal distances
     codes_tie_sum = 16;
-    run_list(40, 10, 0);
+    run_list(40, 10, 0, 1);
 
     // 32 below and 5 just above
     start_list();
+    rewrite_words(3, 2);
     for (int k = 0; k < 37; k++) begin
       codes_tie_sum = (k % 7 == 3) ? 17 : 16;
       send_vectors(1, 0);
@@ -806,16 +854,26 @@ module pqs_slice_tb;
     wait_read();
   endtask
 
+  function automatic bit slice_full();
+    if (model.queue.size() == 0) return 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (model.shadow_state[l] != SHADOW_FULL || model.lane_total(l) <= 2) return 0;
+    end
+    return 1;
+  endfunction
+
   task automatic run_reset();
     cycle_limit = 20000;
     make_table(TABLE_QUANTIZED);
     codes_kind = CODES_UNIFORM;
 
-    // Reset in the middle of a scan
+    // One-cycle reset in the middle of a scan, with every shadow full and no lane about to reload
     start_list();
     write_table();
     send_vectors(100, 0);
-    apply_reset(4);
+    for (int k = 0; k < 300 && !slice_full(); k++) send_vectors(1, 0);
+    if (!slice_full()) fail("the slice never held a vector in every lane and shadow");
+    apply_reset(1);
 
     // New list, a transfer offered in the first cycle after the reset
     ctl_start = 1'b1;
@@ -829,7 +887,7 @@ module pqs_slice_tb;
     apply_reset(4);
     repeat (20) next_cycle();
 
-    run_list(40, 0, 0);
+    run_list(40, 0, 0, -1);
   endtask
 
   task automatic run_link_stalls();
@@ -845,10 +903,10 @@ module pqs_slice_tb;
     end_list(random_below(10));
     wait_idle();
     wait_read();
-    run_list(150, 80, random_below(10));
+    run_list(150, 80, random_below(10), 3);
     codes_kind = CODES_BANKS;
     codes_banks = 8'b0011_1100;
-    run_list(100, 30, random_below(10));
+    run_list(100, 30, random_below(10), 4);
   endtask
 
   // -------------------------------------------------------------------------
@@ -862,6 +920,7 @@ module pqs_slice_tb;
     eco = $test$plusargs("eco");
     dump = $test$plusargs("dump");
     high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    bus_noise = (test_name != "workload");
 
     random_state = 64'h9E37_79B9_7F4A_7C15;
     core_rst = 1'b1;
@@ -895,6 +954,8 @@ module pqs_slice_tb;
     trace_grants = 0;
     trace_first = -1;
     trace_last = -1;
+    trace_first_ns = 0.0;
+    trace_last_ns = 0.0;
     all_lanes_done_cycles = 0;
     overflow_reported = 0;
     res_ready_percent = 100;
