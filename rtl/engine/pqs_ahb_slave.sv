@@ -100,7 +100,7 @@ module pqs_ahb_slave (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == S_DECODE) begin
+    if ((phase == S_DECODE) && data_write) begin
       write_word <= ahb_hwdata;
     end
   end

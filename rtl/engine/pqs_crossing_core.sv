@@ -81,7 +81,7 @@ module pqs_crossing_core (
   assign waiting = ready && request_sync && !acknowledge && (stage == 4'd0);
   assign fire    = waiting && (!held || (pause && state_allows && !query_busy));
 
-  assign pause_next = held && ((waiting && state_allows && !query_busy) || fire || (stage[3:1] != 3'd0));
+  assign pause_next = request_sync && held && ((waiting && state_allows && !query_busy) || fire || (stage[3:1] != 3'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,11 +93,13 @@ module pqs_crossing_core (
     end
   end
 
-  assign op_go          = stage[1] && !hold_op[1];
+  // Every use of the held operation is qualified by the synchronized request,
+  // which stays high until the acknowledge has been seen.
+  assign op_go          = stage[1] && request_sync && !hold_op[1];
   assign op_write       = (hold_op == CODEBOOK_WRITE);
   assign op_sram        = hold_addr[13:12];
   assign op_centroid    = hold_addr[11:4];
-  assign register_write = stage[1] && (hold_op == REGISTER_WRITE);
+  assign register_write = stage[1] && request_sync && (hold_op == REGISTER_WRITE);
   assign register_index = hold_addr[3:2];
 
   // --------------------------------------------------------------------------
@@ -108,9 +110,9 @@ module pqs_crossing_core (
   assign sram_word = sram_rd[hold_addr[13:12]];
 
   always_ff @(posedge clk) begin
-    if (stage[1] && (hold_op == REGISTER_READ)) begin
+    if (stage[1] && request_sync && (hold_op == REGISTER_READ)) begin
       read_data <= register_value;
-    end else if (stage[3] && (hold_op == CODEBOOK_READ)) begin
+    end else if (stage[3] && request_sync && (hold_op == CODEBOOK_READ)) begin
       read_data <= sram_word[32*word +: 32];
     end
   end

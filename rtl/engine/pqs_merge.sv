@@ -66,15 +66,23 @@ module pqs_merge (
       end
     end
 
-    for (genvar p = 0; p < 3; p++) begin : g_entry
+    // Entry 0 is the head, so a pop shifts the others down.
+    for (genvar p = 0; p < 2; p++) begin : g_entry
       always_ff @(posedge clk) begin
         if (arrive && (place == 2'(p))) begin
           buffer_dist[i][p] <= res_dist[i];
           buffer_id[i][p]   <= res_id[i];
-        end else if (pop[i] && (p < 2)) begin
-          buffer_dist[i][p] <= buffer_dist[i][(p + 1) % 3];
-          buffer_id[i][p]   <= buffer_id[i][(p + 1) % 3];
+        end else if (pop[i]) begin
+          buffer_dist[i][p] <= buffer_dist[i][p + 1];
+          buffer_id[i][p]   <= buffer_id[i][p + 1];
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive && (place == 2'd2)) begin
+        buffer_dist[i][2] <= res_dist[i];
+        buffer_id[i][2]   <= res_id[i];
       end
     end
 

@@ -18,7 +18,6 @@ module pqs_registers (
 
   localparam logic [1:0] CONTROL = 2'd0;
   localparam logic [1:0] ERROR   = 2'd1;
-  localparam logic [1:0] STATUS  = 2'd2;
 
   logic [2:0] error_bits;
   logic [2:0] error_set;
@@ -56,13 +55,15 @@ module pqs_registers (
   // Read
   // --------------------------------------------------------------------------
 
+  // Index 3 is not mapped and never reaches this block.
   always_comb begin
-    case (index)
-      CONTROL: read_data = {30'd0, shift};
-      ERROR:   read_data = {29'd0, error_bits};
-      STATUS:  read_data = {29'd0, state};
-      default: read_data = 32'd0;
-    endcase
+    if (index == CONTROL) begin
+      read_data = {30'd0, shift};
+    end else if (index == ERROR) begin
+      read_data = {29'd0, error_bits};
+    end else begin
+      read_data = {29'd0, state};
+    end
   end
 
 endmodule
