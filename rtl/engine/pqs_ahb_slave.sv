@@ -256,8 +256,8 @@ module pqs_ahb_slave (
   // Request and held operation
   // --------------------------------------------------------------------------
 
-  // Neither flop is reset by the fabric reset: a raised request stays until
-  // the acknowledge is seen, so the core finishes with the held operation.
+  // Neither flop takes the fabric reset. A raised request stays until the
+  // acknowledge is seen, so the core finishes with the held operation.
   always_ff @(posedge clk) begin
     if (request) begin
       request <= ready_sync && !acknowledge_sync;

@@ -66,7 +66,7 @@ module pqs_merge (
       end
     end
 
-    // Entry 0 is the head, so a pop shifts the others down.
+    // Shift register, head in entry 0
     for (genvar p = 0; p < 2; p++) begin : g_entry
       always_ff @(posedge clk) begin
         if (arrive && (place == 2'(p))) begin

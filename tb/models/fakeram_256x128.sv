@@ -13,7 +13,7 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  // Write leaves the output as it was; the output holds while ce is low.
+  // A write leaves the output unchanged, and the output holds while ce is low.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
