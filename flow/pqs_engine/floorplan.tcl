@@ -31,7 +31,10 @@ set site_width 0.054
 set row_height 0.270
 set sites [expr {int(ceil((2 * $slice_width + $spine_width) / $site_width))}]
 set rows  [expr {int(floor((2 * $slice_height + $slice_gap) / $row_height))}]
-initialize_floorplan -rows $rows -sites $sites -core_space 0 -site asap7sc7p5t
+# The core stops 1.08 um short of the north and south edges, so that the
+# grid's rails and straps stay clear of the pins there.
+set edge_margin 1.08
+initialize_floorplan -rows $rows -sites $sites -core_space [list $edge_margin $edge_margin 0 0] -site asap7sc7p5t
 source $::platform_dir/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -53,12 +56,14 @@ scan_swap $plain_registers
 # West slices R0 (south) and MX (north), east slices MY (south) and R180
 # (north): every slice's pins face the spine next to the centre line.
 set east_x [expr {$die_width - $slice_width}]
-set north_y [expr {$die_height - $slice_height}]
+# Slices snap to the M4 tracks, so the north ones start one track low.
+set core_uy [expr {[[[ord::get_db_block] getCoreArea] yMax] / double($unit)}]
+set north_y [expr {$core_uy - $slice_height - 0.048}]
 set slice_places [list \
-    u_slice_0 0       0        R0   right \
-    u_slice_1 0       $north_y MX   right \
-    u_slice_2 $east_x 0        MY   left  \
-    u_slice_3 $east_x $north_y R180 left]
+    u_slice_0 0       $edge_margin R0   right \
+    u_slice_1 0       $north_y     MX   right \
+    u_slice_2 $east_x $edge_margin MY   left  \
+    u_slice_3 $east_x $north_y     R180 left]
 foreach {name x y orient side} $slice_places {
     set inst [[ord::get_db_block] findInst $name]
     macro_place_facing $inst $x $y $side [list $orient]
@@ -114,8 +119,9 @@ foreach term [[ord::get_db_block] getBTerms] {
         lappend north_east $name
     }
 }
-set west_channel [list [expr {$ram_x0 + $ram_width}] [expr {$ram_x0 + $ram_width + $channel}]]
-set east_channel [list [expr {$ram_x0 + 3 * $ram_width + $channel}] [expr {$ram_x0 + 3 * $ram_width + 2 * $channel}]]
+# Pins keep 1 um from the SRAMs' sides, where the SRAMs block M1 to M4.
+set west_channel [list [expr {$ram_x0 + $ram_width + 1.0}] [expr {$ram_x0 + $ram_width + $channel - 1.0}]]
+set east_channel [list [expr {$ram_x0 + 3 * $ram_width + $channel + 1.0}] [expr {$ram_x0 + 3 * $ram_width + 2 * $channel - 1.0}]]
 set_io_pin_constraint -region bottom:[format %.3f $spine_lx]-[format %.3f $spine_ux] -pin_names $south
 set_io_pin_constraint -region top:[format %.3f [lindex $west_channel 0]]-[format %.3f [lindex $west_channel 1]] -pin_names $north_west
 set_io_pin_constraint -region top:[format %.3f [lindex $east_channel 0]]-[format %.3f [lindex $east_channel 1]] -pin_names $north_east
