@@ -306,16 +306,27 @@ distances, the entry inserted earlier therefore stays ahead.
 ``ctl_idle`` rises again only after ``ctl_end`` has been received and every
 vector received before it has been inserted into the list or rejected: the
 queue and the shadows are empty, every lane is EMPTY, and no entry is left
-in stages 3 to 6. ``ctl_idle`` is high after reset.
+in stages 3 to 6. The latency of stages 4 to 6 is the implementation's, so
+``ctl_idle`` rises between the 5th and the 64th cycle after the last grant
+or after ``ctl_end``, whichever is later. After reset ``ctl_idle`` is high,
+the list is empty and ``res_count`` is 0.
 
 While ``ctl_idle`` is high, ``res_count`` gives the number of entries in the
 list, and the list is presented on the ``res_`` stream from entry 0 to the
-last, with ``res_last`` on the last. ``res_valid`` stays low when the list is
-empty and after the last entry has been read. The list and ``res_count`` are
+last, with ``res_last`` on the last. The stream follows the valid and ready
+rules of the links: once ``res_valid`` is high it stays high, with the same
+entry, until the transfer. ``res_valid`` is low while ``ctl_idle`` is low,
+when the list is empty, and after the last entry has been read. The entries
+are consumed by the read-out, so a list can be read once. ``res_count`` is
 kept until the next ``ctl_start``.
 
-Table writes arrive only between ``ctl_start`` and the first vector of a list,
-so a bank never sees a write and a read in one cycle.
+The slice's ``core_rst`` is driven from a register in the top's spine and
+takes effect at the next rising edge, so one cycle of it resets the slice.
+``vec_ready`` is low in cycle 0. The table SRAMs keep their contents through
+a reset. The top never sends a vector, a table write or ``ctl_end`` in the
+cycle of ``ctl_start``, and table writes arrive only between ``ctl_start``
+and the first vector of a list, so a bank never sees a write and a read in
+one cycle.
 
 5. The allocation loop
 ======================
