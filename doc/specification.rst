@@ -408,8 +408,10 @@ transfer in a cycle in which the logic behind it is in reset. In test mode
 (``test_mode`` = 1) each synchronizer is bypassed and the pin drives the
 internal reset directly.
 
-Every other register uses a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. The slices receive a registered copy of the core
+Every other control register uses a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. Data registers that a valid flag or a
+state qualifies (codes, IDs, sums, list entries, holding registers) have no
+reset. The slices receive a registered copy of the core
 domain's reset on ``core_rst``.
 
 7.3 Reset of one domain alone
