@@ -12,7 +12,8 @@ Engine placement on clocked slice views
 ``make engine-place engine-check engine-eqcheck`` in a clean checkout of
 commit 2511b0f (engine RTL of commit 35272b4), on the slice of
 slice_place_3, and before that ``make engine-route`` with the flow of commit
-ba90e23. The clock tree and route scripts are first drafts.
+ba90e23. The clock tree and route scripts are first drafts. The trial route
+and its fixes are in engine_route_trial.
 
 2. Causes and fixes
 ===================
@@ -61,17 +62,7 @@ The floorplan check passed, the placed netlist was proved equal to the RTL
 with the slices compared at their pins, and the early sign-off run on the
 placed DEF gave SIGNOFF PARTIAL.
 
-4. Trial route
-==============
-
-The draft clock tree put the engine's own registers 116 ps and the slices'
-clock pins up to 344 ps behind the root (228 ps of skew), because the tree
-builder does not balance against the latency inside the slice views. The
-draft route ended with 73 router violations: shorts and spacing faults where
-the M9 straps reach past the die's south edge, and at the north pins next
-to codebook SRAM 3. Neither was mended.
-
-5. Not checked
+4. Not checked
 ==============
 
 Hold was not repaired at FF, the engine tree is not balanced with the

@@ -25,7 +25,9 @@ engine_place_1       5e97388  engine  placement               0 (+35.3)         
 slice_place_3        ba90e23  slice   placement               0 (+70.4)           0      +11.3     -         -      4,639
 slice_place_3        ba90e23  slice   detailed route (draft)  0 (+43.8)           0      +10.2     0         0      4,983
 engine_place_2       2511b0f  engine  placement               0 (+65.0)           0      +10.6     -         -      3,009
-engine_place_2       ba90e23  engine  detailed route (draft)  not timed           -      -         0         73     -
+engine_route_trial   ba90e23  engine  detailed route (draft)  not timed           -      -         0         73     -
+engine_route_trial   80adb88  engine  placement               0 (+65.7)           0      +11.1     -         -      3,011
+engine_route_trial   80adb88  engine  detailed route (draft)  0 (+63.0)           0      +4.1      0         0      3,147
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
