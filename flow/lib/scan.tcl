@@ -118,8 +118,10 @@ proc scan_clock_root {inst} {
 
 # Stitches the scan flops into chains by place: a serpentine over horizontal
 # stripes, cut into equal parts. Flops are grouped by clock first, so that a
-# chain changes clock at most once.
-proc scan_stitch {chains scan_in scan_out {stripe_um 5.4}} {
+# chain changes clock at most twice, and flops of another clock than the
+# ports' stand inside their chain, never next to a scan port: a port path
+# from such a flop would be a functional crossing.
+proc scan_stitch {chains scan_in scan_out {port_clock core_clk} {stripe_um 5.4}} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set stripe [expr {round($stripe_um * $unit)}]
@@ -142,8 +144,17 @@ proc scan_stitch {chains scan_in scan_out {stripe_um 5.4}} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
-        set previous [scan_port_net [lindex $scan_in $chain]]
+        set own {}
+        set other {}
         foreach entry [lrange $flops $first $last] {
+            if {[lindex $entry 0] eq $port_clock} { lappend own $entry } else { lappend other $entry }
+        }
+        set half [expr {[llength $own] / 2}]
+        set ordered [concat [lrange $own 0 [expr {$half - 1}]] $other [lrange $own $half end]]
+        if {[llength $other] && [llength $own] < 2} { error "scan: chain $chain has no $port_clock flop to end on" }
+
+        set previous [scan_port_net [lindex $scan_in $chain]]
+        foreach entry $ordered {
             set inst [lindex $entry 3]
             set si [$inst findITerm SI]
             $si disconnect
