@@ -37,9 +37,16 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=together",
+      "+test=skewed",
+      "+test=small_lists",
+      "+test=ties",
+      "+test=reset",
+      "+test=link_stalls"
     ]
   },
   "spec": "doc/specification.rst",

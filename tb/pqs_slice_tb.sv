@@ -916,7 +916,7 @@ module pqs_slice_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("vectors=%d", workload_vectors)) workload_vectors = 3000;
+    if (!$value$plusargs("vectors=%d", workload_vectors)) workload_vectors = 4096;
     eco = $test$plusargs("eco");
     dump = $test$plusargs("dump");
     high_ns = $rtoi(period_ns * 500.0) / 1000.0;
