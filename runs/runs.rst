@@ -28,7 +28,7 @@ engine_place_2       2511b0f  engine  placement               0 (+65.0)         
 engine_route_trial   ba90e23  engine  detailed route (draft)  not timed           -      -         0         73     -
 engine_route_trial   80adb88  engine  placement               0 (+65.7)           0      +11.1     -         -      3,011
 engine_route_trial   80adb88  engine  detailed route (draft)  0 (+63.0)           0      +4.1      0         0      3,147
-engine_crossings     ee66065  engine  crossings check         6 of 8 items        -      -         -         -      -
+engine_crossings     ee66065  engine  crossings, 6 of 8 pass  -                   -      -         -         -      -
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
