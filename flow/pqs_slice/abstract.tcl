@@ -10,9 +10,8 @@ if {$stage ne "place"} { set ::clock_tree_built 1 }
 flow_load_stage $build/$stage/$stage.odb $func_sdc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 
-# The engine's own port drivers stand in front of the slice pins, so the
-# view must not count the slice's stand-in driver into its arcs.
-set_drive 0 [all_inputs]
+# The view leaves out the SDC's port drivers (checked: the same view with
+# and without set_driving_cell), so the engine's own drivers count once.
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
