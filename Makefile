@@ -39,7 +39,7 @@ help:
 	@echo "         engine-synth engine-floorplan engine-power engine-place"
 	@echo "         engine-clock engine-route (first drafts)"
 	@echo "Checks:  slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
-	@echo "         engine-check engine-early ci-flow ci-early"
+	@echo "         engine-check engine-eqcheck engine-early ci-flow ci-early"
 	@echo "Trials:  slice-lanes"
 
 # ==========================================================================
