@@ -29,6 +29,7 @@ engine_route_trial   ba90e23  engine  detailed route (draft)  not timed         
 engine_route_trial   80adb88  engine  placement               0 (+65.7)           0      +11.1     -         -      3,011
 engine_route_trial   80adb88  engine  detailed route (draft)  0 (+63.0)           0      +4.1      0         0      3,147
 engine_crossings     ee66065  engine  crossings, 6 of 8 pass  -                   -      -         -         -      -
+engine_crossings     de963b9  engine  placement               0 (+61.9)           0      +11.0     -         -      3,010
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
