@@ -198,8 +198,11 @@ module pqs_engine_tb;
     end
   endfunction
 
+  // Every run ends within about half of its limit; the workload loads the
+  // whole codebook first
   initial begin : watchdog
-    #(2_000_000.0);
+    wait (clocks_set);
+    #((test_name == "workload") ? 120_000.0 : 60_000.0);
     $display("BENCH FAIL %s: watchdog expired at %0.1f ns", test_name, $realtime);
     $finish;
   end
@@ -629,7 +632,7 @@ module pqs_engine_tb;
   ahb_request_t  ahb_requests  [$];
   ahb_response_t ahb_responses [$];
   int            ahb_accept_count = 0;
-  int            ahb_wait_limit   = 4000;
+  int            ahb_wait_limit   = 2000;
 
   function automatic ahb_request_t ahb_item(bit write, logic [15:0] address, logic [31:0] data);
     ahb_request_t item;
@@ -1070,7 +1073,7 @@ module pqs_engine_tb;
         index++;
       end
       waited++;
-      if (waited > 200000) begin
+      if (waited > 20000) begin
         fail("query not taken");
         #(CORE_SKEW);
         query_tvalid = 1'b0;
@@ -1162,7 +1165,7 @@ module pqs_engine_tb;
         end
       end
       waited++;
-      if (waited > 400000) begin
+      if (waited > 40000) begin
         fail("code list not taken");
         aborted = 1'b1;
         #(CORE_SKEW);
@@ -1951,6 +1954,7 @@ module pqs_engine_tb;
     bit must_be_old;
     bit line_error;
     bit aborted;
+    int beats_before;
     realtime fourth_accept;
     string write_outcome;
 
@@ -2050,6 +2054,74 @@ module pqs_engine_tb;
         end
       join
       wait_results(20000);
+    end
+
+    // A line write and a CONTROL write held by a table build: the fabric
+    // reset comes while their request certainly stands, so the core must
+    // still perform them after the build
+    query = random_query();
+    compute_table(query, shift_model);
+    list_random(0, "list of a build with held writes", 100);
+    expect_list(0);
+    query_beats(query, 4, beats);
+    sram     = random_below(4);
+    centroid = pool[random_below(pool.size())];
+    new_line = random128();
+    new_shift = (shift_model + 3) % 4;
+    for (int held = 0; held < 2; held++) begin
+      beats_before   = query_beat_count;
+      accepts_before = ahb_accept_count;
+      fork
+        begin
+          bit codes_aborted;
+          send_query(beats, -1, 0, first_cycle, last_cycle);
+          send_codes(0, 0, 0, codes_aborted);
+        end
+        begin
+          wait (query_beat_count > beats_before);
+          ahb_align();
+          releases_before = fabric_release_count;
+          fork
+            begin
+              ahb_requests.delete();
+              if (held == 0) begin
+                queue_line_write(sram, centroid, new_line);
+              end else begin
+                ahb_requests.push_back(ahb_item(1'b1, ADDR_CONTROL, 32'(new_shift)));
+              end
+              ahb_run(aborted);
+              if (!aborted) begin
+                fail("held write ended before the fabric reset");
+              end
+            end
+            begin
+              wait (ahb_accept_count > accepts_before);
+              repeat (100) @(posedge fabric_clk);
+              #0.7;
+              fabric_rst_n = 1'b0;
+              #10.3;
+              fabric_rst_n = 1'b1;
+            end
+          join
+          wait_fabric_release(releases_before);
+          if (held == 0) begin
+            codebook_model[sram][centroid] = new_line;
+            check_line(sram, centroid, "line write held by a build across a fabric reset");
+          end else begin
+            ahb_read_expect(ADDR_CONTROL, 32'(new_shift), "CONTROL write held by a build across a fabric reset");
+          end
+        end
+      join
+      wait_results(20000);
+      if (held == 0) begin
+        query = random_query();
+        compute_table(query, shift_model);
+        list_random(0, "list of a build with a held CONTROL write", 100);
+        expect_list(0);
+        query_beats(query, 4, beats);
+      end else begin
+        shift_model = new_shift;
+      end
     end
 
     // A CONTROL write cut by the fabric reset a few cycles into its data phase
