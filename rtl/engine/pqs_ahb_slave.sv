@@ -32,7 +32,6 @@ module pqs_ahb_slave (
   typedef enum logic [2:0] {
     S_IDLE,
     S_DECODE,
-    S_STORE,
     S_LAUNCH,
     S_WAIT,
     S_ERROR1,
@@ -65,6 +64,7 @@ module pqs_ahb_slave (
   logic         decode_error;
   logic         line_clear;
   logic         line_complete;
+  logic         store;
   logic         launch;
 
   // --------------------------------------------------------------------------
@@ -100,7 +100,7 @@ module pqs_ahb_slave (
   end
 
   always_ff @(posedge clk) begin
-    if ((phase == S_DECODE) && data_write) begin
+    if ((phase == S_DECODE) && data_write && !codebook) begin
       write_word <= ahb_hwdata;
     end
   end
@@ -130,6 +130,7 @@ module pqs_ahb_slave (
 
   assign word_select   = 4'b0001 << data_addr[3:2];
   assign line_complete = ((word_valid | word_select) == 4'hF);
+  assign store         = (phase == S_DECODE) && codebook_write && !decode_error;
   assign launch        = (phase == S_LAUNCH) && ready_sync && !request && !acknowledge_sync && !reset;
 
   always_comb begin
@@ -141,19 +142,10 @@ module pqs_ahb_slave (
       S_DECODE: begin
         if (decode_error) begin
           phase_next = S_ERROR1;
-        end else if (codebook_write) begin
-          phase_next = S_STORE;
-        end else begin
-          phase_next = S_LAUNCH;
-        end
-      end
-      S_STORE: begin
-        if (!ready_sync) begin
-          phase_next = S_ERROR1;
-        end else if (line_complete) begin
-          phase_next = S_LAUNCH;
-        end else begin
+        end else if (codebook_write && !line_complete) begin
           phase_next = S_IDLE;
+        end else begin
+          phase_next = S_LAUNCH;
         end
       end
       S_LAUNCH: begin
@@ -232,22 +224,22 @@ module pqs_ahb_slave (
     if (line_clear) begin
       line_open  <= 1'b0;
       word_valid <= 4'd0;
-    end else if (phase == S_STORE) begin
+    end else if (store) begin
       line_open  <= 1'b1;
       word_valid <= word_valid | word_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == S_STORE) begin
+    if (store) begin
       line_addr <= data_addr[13:4];
     end
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_word
     always_ff @(posedge clk) begin
-      if ((phase == S_STORE) && word_select[j]) begin
-        line_data[32*j +: 32] <= write_word;
+      if (store && word_select[j]) begin
+        line_data[32*j +: 32] <= ahb_hwdata;
       end
     end
   end
