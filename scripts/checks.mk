@@ -67,3 +67,59 @@ scan-shift-fault: $(CHECKS)/cells/models.done
 	    grep -h -m2 -E 'FAIL|does not shift' $(CHECKS)/scan_fault/$$damage.log; \
 	done
 	@echo "scan-shift failed on both damaged netlists as it must"
+
+# ==========================================================================
+# Flat timing
+# ==========================================================================
+# Both levels are extracted from their routed databases, then the engine is
+# timed flat with each slice's netlist and parasitics, one mode and corner a
+# session. Every session runs, and the target fails if any of them fails.
+.PHONY: flat-timing flat-timing-spef flat-timing-fault
+FLAT_DIR  ?= $(CHECKS)/flat_timing
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+SLICE_DB    ?= build/pqs_slice/route/route.odb
+ENGINE_DB   ?= build/pqs_engine/route/route.odb
+SLICE_SPEF  ?= $(CHECKS)/spef/pqs_slice.spef
+ENGINE_SPEF ?= $(CHECKS)/spef/pqs_engine.spef
+
+flat-timing flat-timing-spef flat-timing-%: THREADS := $(CHECK_THREADS)
+
+flat-timing: flat-timing-spef
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-$$run || status=1; \
+	done; \
+	for run in $(FLAT_RUNS); do \
+	    file=$(FLAT_DIR)/$$(echo $$run | tr A-Z a-z).figures; \
+	    test -f $$file && grep -E '_ps ' $$file | sed "s/^/$$run  /"; \
+	done; \
+	exit $$status
+
+# Always extracted again, so that the parasitics follow the latest route
+flat-timing-spef:
+	@test -f $(SLICE_DB) || { echo "flat-timing: FAIL no routed database $(SLICE_DB)"; exit 1; }
+	@test -f $(ENGINE_DB) || { echo "flat-timing: FAIL no routed database $(ENGINE_DB)"; exit 1; }
+	$(call layout,scripts/extract_spef.tcl,$(CHECKS)/spef/pqs_slice.log,CHECK_LEVEL=pqs_slice CHECK_DB=$(SLICE_DB) CHECK_SPEF=$(SLICE_SPEF))
+	$(call layout,scripts/extract_spef.tcl,$(CHECKS)/spef/pqs_engine.log,CHECK_LEVEL=pqs_engine CHECK_DB=$(ENGINE_DB) CHECK_SPEF=$(ENGINE_SPEF))
+
+flat-timing-%:
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(FLAT_DIR) ENGINE_NETLIST=$(ENGINE_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF) SLICE_SPEF=$(SLICE_SPEF))
+	@grep -E '^(FAIL|flat_timing:)' $(FLAT_DIR)/$*.log
+
+# Both must fail: a slice SPEF that lacks the clock root net, and one that
+# is not there at all.
+flat-timing-fault: flat-timing-spef
+	mkdir -p $(CHECKS)/flat_fault
+	net=$$(awk '$$2 == "clknet_0_core_clk" {print $$1; exit}' $(SLICE_SPEF)); \
+	test -n "$$net" || { echo "flat-timing-fault: no clock root net in $(SLICE_SPEF)"; exit 1; }; \
+	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net {cut = 1} !cut; cut && $$1 == "*END" {cut = 0}' \
+	    $(SLICE_SPEF) > $(CHECKS)/flat_fault/cut.spef
+	for spef in cut missing; do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func_SS \
+	        SLICE_SPEF=$(CHECKS)/flat_fault/$$spef.spef FLAT_DIR=$(CHECKS)/flat_fault/$$spef \
+	        > $(CHECKS)/flat_fault/$$spef.log 2>&1; then \
+	        echo "flat-timing passed with the $$spef slice SPEF"; exit 1; \
+	    fi; \
+	    grep -h -m3 -E '^FAIL|no slice_spef' $(CHECKS)/flat_fault/$$spef.log $(CHECKS)/flat_fault/$$spef/func_SS.log 2>/dev/null; \
+	done
+	@echo "flat-timing failed on both damaged inputs as it must"
