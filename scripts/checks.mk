@@ -41,7 +41,7 @@ scan-shift: scan-shift-slice scan-shift-engine
 scan-shift-slice: $(CHECKS)/cells/models.done
 	@test -f $(SLICE_NETLIST) || { echo "scan-shift: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
 	tclsh scripts/scan_chains.tcl pqs_slice $(SCAN_DIR)/slice.args $(SLICE_NETLIST)
-	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv $(SLICE_NETLIST) tests/scan/scan_shift_tb.sv,,$(SCAN_DIR)/slice.args,$(SCAN_DIR)/slice.log)
+	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv $(SLICE_NETLIST) tests/scan/scan_shift_tb.sv,,$$(cat $(SCAN_DIR)/slice.args),$(SCAN_DIR)/slice.log)
 	@grep '^SCAN chain' $(SCAN_DIR)/slice.log
 
 # The engine's chains through the slices run inside the slice netlist.
@@ -49,7 +49,7 @@ scan-shift-engine: $(CHECKS)/cells/models.done
 	@test -f $(SLICE_NETLIST) || { echo "scan-shift: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
 	@test -f $(ENGINE_NETLIST) || { echo "scan-shift: FAIL no netlist $(ENGINE_NETLIST)"; exit 1; }
 	tclsh scripts/scan_chains.tcl pqs_engine $(SCAN_DIR)/engine.args $(ENGINE_NETLIST) $(SLICE_NETLIST)
-	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv $(SLICE_NETLIST) $(ENGINE_NETLIST) tests/scan/scan_shift_tb.sv,SCAN_ENGINE,$(SCAN_DIR)/engine.args,$(SCAN_DIR)/engine.log)
+	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv $(SLICE_NETLIST) $(ENGINE_NETLIST) tests/scan/scan_shift_tb.sv,SCAN_ENGINE,$$(cat $(SCAN_DIR)/engine.args),$(SCAN_DIR)/engine.log)
 	@grep '^SCAN chain' $(SCAN_DIR)/engine.log
 
 # Both must fail: two neighbours on a chain with their SI nets swapped (the
@@ -67,6 +67,60 @@ scan-shift-fault: $(CHECKS)/cells/models.done
 	    grep -h -m2 -E 'FAIL|does not shift' $(CHECKS)/scan_fault/$$damage.log; \
 	done
 	@echo "scan-shift failed on both damaged netlists as it must"
+
+# ==========================================================================
+# Reset from an unknown state
+# ==========================================================================
+# The RTL and the synthesized netlists of both levels start with every
+# register unknown. The control outputs must be known from a few cycles
+# after the resets assert at power-up, and stay known through a later reset
+# of each domain alone.
+.PHONY: reset-check reset-check-slice reset-check-engine reset-check-fault
+RESET_DIR           ?= $(CHECKS)/reset
+RESET_SLICE_RTL     ?= $(SLICE_RTL)
+RESET_ENGINE_RTL    ?= $(ENGINE_RTL)
+SLICE_SYNTH_NETLIST  ?= build/pqs_slice/synth/pqs_slice.v
+ENGINE_SYNTH_NETLIST ?= build/pqs_engine/synth/pqs_engine.v
+RESET_SLICE_TESTS   := power_up core_alone
+RESET_ENGINE_TESTS  := power_up core_alone fabric_alone
+SLICE_RESET_FILES   := tb/models/fakeram7_128x64.sv
+ENGINE_RESET_FILES  := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv
+
+reset-check: reset-check-slice reset-check-engine
+
+# $(call reset_runs,FUNCTION,TESTS,FILES,DEFINES,LOG_PREFIX)
+define reset_runs
+$(foreach test,$(2),$(call $(1),reset_tb,$(3) tests/reset/reset_tb.sv,$(4),+test=$(test),$(5)_$(test).log)
+)
+endef
+
+reset-check-slice: $(CHECKS)/cells/models.done
+	@test -f $(SLICE_SYNTH_NETLIST) || { echo "reset-check: FAIL no netlist $(SLICE_SYNTH_NETLIST)"; exit 1; }
+	$(call reset_runs,check_simulate_rtl,$(RESET_SLICE_TESTS),$(SLICE_RESET_FILES) $(RESET_SLICE_RTL),,$(RESET_DIR)/slice_rtl)
+	$(call reset_runs,check_simulate,$(RESET_SLICE_TESTS),$(SLICE_RESET_FILES) $(SLICE_SYNTH_NETLIST),,$(RESET_DIR)/slice_netlist)
+	@grep -H '^RESET .*samples' $(RESET_DIR)/slice_*.log
+
+reset-check-engine: $(CHECKS)/cells/models.done
+	@test -f $(SLICE_SYNTH_NETLIST) || { echo "reset-check: FAIL no netlist $(SLICE_SYNTH_NETLIST)"; exit 1; }
+	@test -f $(ENGINE_SYNTH_NETLIST) || { echo "reset-check: FAIL no netlist $(ENGINE_SYNTH_NETLIST)"; exit 1; }
+	$(call reset_runs,check_simulate_rtl,$(RESET_ENGINE_TESTS),$(ENGINE_RESET_FILES) $(RESET_ENGINE_RTL),RESET_ENGINE,$(RESET_DIR)/engine_rtl)
+	$(call reset_runs,check_simulate,$(RESET_ENGINE_TESTS),$(ENGINE_RESET_FILES) $(SLICE_SYNTH_NETLIST) $(ENGINE_SYNTH_NETLIST),RESET_ENGINE,$(RESET_DIR)/engine_netlist)
+	@grep -H '^RESET .*samples' $(RESET_DIR)/engine_*.log
+
+# Must fail: the slice RTL with the reset of its vec_ready register removed
+RESET_FAULT_FILE := rtl/slice/pqs_slice_intake.sv
+
+reset-check-fault:
+	mkdir -p $(CHECKS)/reset_fault
+	sed 's/vec_ready <= 1.b0;/vec_ready <= vec_ready;/' $(RESET_FAULT_FILE) > $(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE))
+	! cmp -s $(RESET_FAULT_FILE) $(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE))
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-check-slice RESET_DIR=$(CHECKS)/reset_fault \
+	    RESET_SLICE_RTL="$(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE)),$(SLICE_RTL))" \
+	    > $(CHECKS)/reset_fault/run.log 2>&1; then \
+	    echo "reset-check passed the slice without a vec_ready reset"; exit 1; \
+	fi
+	grep -h -m3 '^RESET' $(CHECKS)/reset_fault/run.log
+	@echo "reset-check failed on the damaged RTL as it must"
 
 # ==========================================================================
 # Flat timing
