@@ -109,12 +109,30 @@ module pqs_engine_tb;
     return random_state[47:16];
   endfunction
 
+  // Bus filler values and the random result_tready draw from their own
+  // generator, so that they never shift the stimulus
+  longint unsigned filler_state = 64'hD1B5_4A32_D192_ED03;
+
+  function automatic logic [31:0] filler32();
+    filler_state ^= filler_state << 13;
+    filler_state ^= filler_state >> 7;
+    filler_state ^= filler_state << 17;
+    return filler_state[47:16];
+  endfunction
+
   function automatic int random_below(int limit);
     return int'(random32() % 32'(limit));
   endfunction
 
+  // Draws are made one statement at a time, because the order in which
+  // operands of a concatenation or arguments of a call are evaluated is not
+  // defined, and simulators differ in it
   function automatic logic [127:0] random128();
-    return {random32(), random32(), random32(), random32()};
+    logic [127:0] value;
+    for (int i = 0; i < 4; i++) begin
+      value[32*i +: 32] = random32();
+    end
+    return value;
   endfunction
 
   // ==========================================================================
@@ -312,7 +330,11 @@ module pqs_engine_tb;
   endfunction
 
   function automatic logic [511:0] random_query();
-    return {random128(), random128(), random128(), random128()};
+    logic [511:0] query;
+    for (int n = 0; n < 4; n++) begin
+      query[128*n +: 128] = random128();
+    end
+    return query;
   endfunction
 
   // ==========================================================================
@@ -362,18 +384,27 @@ module pqs_engine_tb;
     list_beats[slot].push_back(beat);
   endfunction
 
+  function automatic void list_add_random(int slot, logic [31:0] keep, bit last);
+    logic [127:0] low_codes;
+    logic [127:0] high_codes;
+    low_codes  = random_codes();
+    high_codes = random_codes();
+    list_add_beat(slot, keep, last, low_codes, high_codes);
+  endfunction
+
+  // The beat that ends a list with no vector in it
+  function automatic void list_add_empty(int slot);
+    list_add_beat(slot, 32'h0, 1'b1, '0, '0);
+  endfunction
+
   // A list of random vectors, two a beat, the odd one alone in the last beat
   function automatic void list_random(int slot, string name, int vectors);
     list_begin(slot, name);
     if (vectors == 0) begin
-      list_add_beat(slot, 32'h0, 1'b1, random128(), random128());
+      list_add_empty(slot);
     end
     for (int v = 0; v < vectors; v += 2) begin
-      if (v + 1 < vectors) begin
-        list_add_beat(slot, 32'hFFFF_FFFF, v + 2 >= vectors, random_codes(), random_codes());
-      end else begin
-        list_add_beat(slot, 32'h0000_FFFF, 1'b1, random_codes(), random128());
-      end
+      list_add_random(slot, (v + 1 < vectors) ? 32'hFFFF_FFFF : 32'h0000_FFFF, v + 2 >= vectors);
     end
     list_end(slot);
   endfunction
@@ -660,22 +691,30 @@ module pqs_engine_tb;
     ahb_hwrite    = item.write;
     ahb_hsize     = item.size;
     ahb_hburst    = item.burst;
-    ahb_hprot     = 4'(random32());
-    ahb_hmastlock = random_below(8) == 0;
+    ahb_hprot     = 4'(filler32());
+    ahb_hmastlock = filler32() % 8 == 0;
   endfunction
 
   function automatic void ahb_present_idle();
     ahb_hsel      = 1'b0;
     ahb_htrans    = HTRANS_IDLE;
-    ahb_haddr     = 16'(random32());
+    ahb_haddr     = 16'(filler32());
     ahb_hwrite    = 1'b0;
     ahb_hsize     = HSIZE_WORD;
     ahb_hburst    = HBURST_SINGLE;
     ahb_hmastlock = 1'b0;
   endfunction
 
+  // The first edge strictly after the present instant, even where a core
+  // edge falls on the same picosecond
   task automatic ahb_align();
+    #(FABRIC_SKEW);
     @(posedge fabric_clk);
+  endtask
+
+  task automatic core_align();
+    #(CORE_SKEW);
+    @(posedge core_clk);
   endtask
 
   // Runs ahb_requests as one pipelined sequence. The first address phase is
@@ -758,7 +797,7 @@ module pqs_engine_tb;
         if (data_index >= 0 && ahb_requests[data_index].write) begin
           ahb_hwdata = ahb_requests[data_index].wdata;
         end else begin
-          ahb_hwdata = random32();
+          ahb_hwdata = filler32();
         end
         if (next_index < ahb_requests.size()) begin
           ahb_present(ahb_requests[next_index]);
@@ -994,7 +1033,7 @@ module pqs_engine_tb;
     case (result_ready_mode)
       READY_HIGH: result_tready <= 1'b1;
       READY_LOW:  result_tready <= 1'b0;
-      default:    result_tready <= random_below(2) == 0;
+      default:    result_tready <= filler32() % 2 == 0;
     endcase
   end
 
@@ -1189,6 +1228,7 @@ module pqs_engine_tb;
   task automatic wait_results(int limit_cycles);
     int waited;
     waited = 0;
+    core_align();
     while ((expected_queue.size() != 0 || result_open) && waited < limit_cycles) begin
       @(posedge core_clk);
       waited++;
@@ -1234,16 +1274,17 @@ module pqs_engine_tb;
     repeat (hold_cycles) @(posedge fabric_clk);
     #0.3;
     fabric_rst_n = 1'b1;
-    @(posedge core_clk);
+    core_align();
     #0.2;
     core_rst_n = 1'b1;
     repeat (4) @(posedge fabric_clk);
-    repeat (4) @(posedge core_clk);
+    core_align();
+    repeat (3) @(posedge core_clk);
   endtask
 
   // The pin falls 15 ps before a core edge and rises 200 ps after one
   task automatic core_reset_pulse(int cycles);
-    @(posedge core_clk);
+    core_align();
     #(core_period - 0.015);
     core_rst_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
@@ -1311,7 +1352,7 @@ module pqs_engine_tb;
     compute_table(query, shift_model);
     list_begin(0, "paused, last beat with vectors");
     for (int b = 0; b < 5; b++) begin
-      list_add_beat(0, 32'hFFFF_FFFF, b == 4, random_codes(), random_codes());
+      list_add_random(0, 32'hFFFF_FFFF, b == 4);
     end
     list_end(0);
     run_list(query, 0, 0, 400);
@@ -1320,9 +1361,9 @@ module pqs_engine_tb;
     compute_table(query, shift_model);
     list_begin(0, "paused, empty last beat");
     for (int b = 0; b < 6; b++) begin
-      list_add_beat(0, 32'hFFFF_FFFF, 1'b0, random_codes(), random_codes());
+      list_add_random(0, 32'hFFFF_FFFF, 1'b0);
     end
-    list_add_beat(0, 32'h0, 1'b1, random128(), random128());
+    list_add_empty(0);
     list_end(0);
     run_list(query, 0, 0, 400);
 
@@ -1343,7 +1384,7 @@ module pqs_engine_tb;
     next_vector_id = 24'hFFFFF9;
     list_begin(0, "IDs across 2^24");
     for (int b = 0; b < 12; b++) begin
-      list_add_beat(0, 32'hFFFF_FFFF, b == 11, random_codes(), random_codes());
+      list_add_random(0, 32'hFFFF_FFFF, b == 11);
     end
     list_end(0);
     run_list(query, 0, 0, 0);
@@ -1365,7 +1406,7 @@ module pqs_engine_tb;
       codes[8*b +: 8] = 8'(saturated);
       list_add_beat(0, 32'hFFFF_FFFF, 1'b0, codes, {16{8'(saturated)}});
     end
-    list_add_beat(0, 32'h0, 1'b1, random128(), random128());
+    list_add_empty(0);
     list_end(0);
     run_list(query, 0, 0, 0);
 
@@ -1798,8 +1839,7 @@ module pqs_engine_tb;
       compute_table(query, shift_model);
       list_begin(0, $sformatf("abandoned list %0d", iteration));
       for (int b = 0; b < 1500; b++) begin
-        list_add_beat(0, (b == 5) ? 32'h0000_00FF : 32'hFFFF_FFFF, b == 1499,
-                      random_codes(), random_codes());
+        list_add_random(0, (b == 5) ? 32'h0000_00FF : 32'hFFFF_FFFF, b == 1499);
       end
       list_end(0);
       expect_list(0);
@@ -1838,7 +1878,8 @@ module pqs_engine_tb;
           write_outcome = "not sent";
           if (iteration == 0) begin
             wait (core_assert_count > asserts_before);
-            repeat (4) @(posedge fabric_clk);
+            ahb_align();
+            repeat (3) @(posedge fabric_clk);
             ahb_expect_error(ahb_item(1'b0, ADDR_CONTROL, 32'h0), "CONTROL read in core reset");
             ahb_expect_error(ahb_item(1'b0, codebook_address(sram, centroid, 0), 32'h0),
                              "codebook read in core reset");
@@ -2224,7 +2265,7 @@ module pqs_engine_tb;
               fabric_rst_n = 1'b1;
             end
             begin
-              @(posedge core_clk);
+              core_align();
               #0.2;
               core_rst_n = 1'b0;
               repeat ((variant == 2) ? 19 : 13) @(posedge core_clk);
@@ -2416,8 +2457,7 @@ module pqs_engine_tb;
     compute_table(query, shift_model);
     list_begin(0, "low halves inside a list");
     for (int b = 0; b < 12; b++) begin
-      list_add_beat(0, (b % 3 == 1) ? 32'h0000_FFFF : 32'hFFFF_FFFF, b == 11,
-                    random_codes(), random_codes());
+      list_add_random(0, (b % 3 == 1) ? 32'h0000_FFFF : 32'hFFFF_FFFF, b == 11);
     end
     list_end(0);
     run_list(query, 0, 0, 0);
@@ -2428,13 +2468,13 @@ module pqs_engine_tb;
     query = random_query();
     compute_table(query, shift_model);
     list_begin(0, "illegal code_tkeep");
-    list_add_beat(0, 32'hFFFF_FFFF, 1'b0, random_codes(), random_codes());
-    list_add_beat(0, 32'hFFFF_0000, 1'b0, random_codes(), random_codes());
-    list_add_beat(0, 32'h0000_0001, 1'b0, random_codes(), random_codes());
-    list_add_beat(0, 32'h00FF_FFFF, 1'b0, random_codes(), random_codes());
-    list_add_beat(0, 32'h0000_0000, 1'b0, random_codes(), random_codes());
-    list_add_beat(0, 32'hFFFF_FFFE, 1'b0, random_codes(), random_codes());
-    list_add_beat(0, 32'h8000_FFFF, 1'b1, random_codes(), random_codes());
+    list_add_random(0, 32'hFFFF_FFFF, 1'b0);
+    list_add_random(0, 32'hFFFF_0000, 1'b0);
+    list_add_random(0, 32'h0000_0001, 1'b0);
+    list_add_random(0, 32'h00FF_FFFF, 1'b0);
+    list_add_random(0, 32'h0000_0000, 1'b0);
+    list_add_random(0, 32'hFFFF_FFFE, 1'b0);
+    list_add_random(0, 32'h8000_FFFF, 1'b1);
     list_end(0);
     run_list(query, 0, 0, 0);
     ahb_align();
@@ -2570,6 +2610,7 @@ module pqs_engine_tb;
     end
 
     // Registers agree with the reference at the end of every run
+    core_align();
     repeat (20) @(posedge core_clk);
     ahb_align();
     check_registers("end of run");
