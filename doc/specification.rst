@@ -289,7 +289,7 @@ is set, the sum and the completion ID go to the lane's completion register.
 
 One completion register per cycle is taken, the first valid one in lane
 order from a rotating completion pointer, which then moves to one past the
-lane taken. A lane completes at most once every 16 cycles, so its
+lane taken. The pointer starts at lane 0 after reset. A lane completes at most once every 16 cycles, so its
 completion register is always empty again before its next vector completes.
 
 The top-k list holds up to 32 entries (20-bit distance, 24-bit ID) sorted by
@@ -529,7 +529,8 @@ The ECO revision changes only the bank pointer rule:
    bp[b] at the end of cycle t = (g + 1) mod LANES   if bank b granted lane g in cycle t
                                = bp[b]                if bank b granted no lane
 
-The lane pointers keep the base rule. The next value of each bank pointer is
+The bank pointers start at b mod LANES after reset, as in the base
+revision, and the lane pointers keep the base rule. The next value of each bank pointer is
 a separate small block in the base RTL, so that the ECO changes that block
 alone. In the ECO revision each bank pointer depends on its own bank's grant,
 which closes a second loop through the same arbiters plus a 2:1 select; the
