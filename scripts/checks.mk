@@ -33,21 +33,21 @@ $(CHECKS)/cells/models.done:
 # ==========================================================================
 # Each chain is traced in the netlist, then shifted in the simulator with
 # scan_en and test_mode high. Outputs go to SCAN_DIR.
-.PHONY: scan-shift scan-shift-slice scan-shift-engine scan-shift-fault
+.PHONY: check-scan check-scan-slice check-scan-engine check-scan-fault
 SCAN_DIR ?= $(CHECKS)/scan
 
-scan-shift: scan-shift-slice scan-shift-engine
+check-scan: check-scan-slice check-scan-engine
 
-scan-shift-slice: $(CHECKS)/cells/models.done
-	@test -f $(SLICE_NETLIST) || { echo "scan-shift: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
+check-scan-slice: $(CHECKS)/cells/models.done
+	@test -f $(SLICE_NETLIST) || { echo "check-scan: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
 	tclsh scripts/scan_chains.tcl pqs_slice $(SCAN_DIR)/slice.args $(SLICE_NETLIST)
 	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv $(SLICE_NETLIST) tests/scan/scan_shift_tb.sv,,$$(cat $(SCAN_DIR)/slice.args),$(SCAN_DIR)/slice.log)
 	@grep '^SCAN chain' $(SCAN_DIR)/slice.log
 
 # The engine's chains through the slices run inside the slice netlist.
-scan-shift-engine: $(CHECKS)/cells/models.done
-	@test -f $(SLICE_NETLIST) || { echo "scan-shift: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
-	@test -f $(ENGINE_NETLIST) || { echo "scan-shift: FAIL no netlist $(ENGINE_NETLIST)"; exit 1; }
+check-scan-engine: $(CHECKS)/cells/models.done
+	@test -f $(SLICE_NETLIST) || { echo "check-scan: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
+	@test -f $(ENGINE_NETLIST) || { echo "check-scan: FAIL no netlist $(ENGINE_NETLIST)"; exit 1; }
 	tclsh scripts/scan_chains.tcl pqs_engine $(SCAN_DIR)/engine.args $(ENGINE_NETLIST) $(SLICE_NETLIST)
 	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv $(SLICE_NETLIST) $(ENGINE_NETLIST) tests/scan/scan_shift_tb.sv,SCAN_ENGINE,$$(cat $(SCAN_DIR)/engine.args),$(SCAN_DIR)/engine.log)
 	@grep '^SCAN chain' $(SCAN_DIR)/engine.log
@@ -55,18 +55,18 @@ scan-shift-engine: $(CHECKS)/cells/models.done
 # Both must fail: two neighbours on a chain with their SI nets swapped (the
 # trace finds a flop on no chain), and one flop whose SE is tied low (the
 # trace passes, the shifted pattern does not come out).
-scan-shift-fault: $(CHECKS)/cells/models.done
+check-scan-fault: $(CHECKS)/cells/models.done
 	mkdir -p $(CHECKS)/scan_fault
 	for damage in swap enable; do \
 	    tclsh scripts/scan_damage.tcl $$damage $(SLICE_NETLIST) $(CHECKS)/scan_fault/$$damage.v || exit 1; \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-slice \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-slice \
 	        SLICE_NETLIST=$(CHECKS)/scan_fault/$$damage.v SCAN_DIR=$(CHECKS)/scan_fault/$$damage \
 	        > $(CHECKS)/scan_fault/$$damage.log 2>&1; then \
-	        echo "scan-shift passed a netlist with damage $$damage"; exit 1; \
+	        echo "check-scan passed a netlist with damage $$damage"; exit 1; \
 	    fi; \
 	    grep -h -m2 -E 'FAIL|does not shift' $(CHECKS)/scan_fault/$$damage.log; \
 	done
-	@echo "scan-shift failed on both damaged netlists as it must"
+	@echo "check-scan failed on both damaged netlists as it must"
 
 # ==========================================================================
 # Reset from an unknown state
@@ -75,7 +75,7 @@ scan-shift-fault: $(CHECKS)/cells/models.done
 # register unknown. The control outputs must be known from a few cycles
 # after the resets assert at power-up, and stay known through a later reset
 # of each domain alone.
-.PHONY: reset-check reset-check-slice reset-check-engine reset-check-fault
+.PHONY: check-reset-x check-reset-x-slice check-reset-x-engine check-reset-x-fault
 RESET_DIR           ?= $(CHECKS)/reset
 RESET_SLICE_RTL     ?= $(SLICE_RTL)
 RESET_ENGINE_RTL    ?= $(ENGINE_RTL)
@@ -86,7 +86,7 @@ RESET_ENGINE_TESTS  := power_up core_alone fabric_alone
 SLICE_RESET_FILES   := tb/models/fakeram7_128x64.sv
 ENGINE_RESET_FILES  := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv
 
-reset-check: reset-check-slice reset-check-engine
+check-reset-x: check-reset-x-slice check-reset-x-engine
 
 # $(call reset_runs,FUNCTION,TESTS,FILES,DEFINES,LOG_PREFIX)
 define reset_runs
@@ -94,15 +94,15 @@ $(foreach test,$(2),$(call $(1),reset_tb,$(3) tests/reset/reset_tb.sv,$(4),+test
 )
 endef
 
-reset-check-slice: $(CHECKS)/cells/models.done
-	@test -f $(SLICE_SYNTH_NETLIST) || { echo "reset-check: FAIL no netlist $(SLICE_SYNTH_NETLIST)"; exit 1; }
+check-reset-x-slice: $(CHECKS)/cells/models.done
+	@test -f $(SLICE_SYNTH_NETLIST) || { echo "check-reset-x: FAIL no netlist $(SLICE_SYNTH_NETLIST)"; exit 1; }
 	$(call reset_runs,check_simulate_rtl,$(RESET_SLICE_TESTS),$(SLICE_RESET_FILES) $(RESET_SLICE_RTL),,$(RESET_DIR)/slice_rtl)
 	$(call reset_runs,check_simulate,$(RESET_SLICE_TESTS),$(SLICE_RESET_FILES) $(SLICE_SYNTH_NETLIST),,$(RESET_DIR)/slice_netlist)
 	@grep -H '^RESET .*samples' $(RESET_DIR)/slice_*.log
 
-reset-check-engine: $(CHECKS)/cells/models.done
-	@test -f $(SLICE_SYNTH_NETLIST) || { echo "reset-check: FAIL no netlist $(SLICE_SYNTH_NETLIST)"; exit 1; }
-	@test -f $(ENGINE_SYNTH_NETLIST) || { echo "reset-check: FAIL no netlist $(ENGINE_SYNTH_NETLIST)"; exit 1; }
+check-reset-x-engine: $(CHECKS)/cells/models.done
+	@test -f $(SLICE_SYNTH_NETLIST) || { echo "check-reset-x: FAIL no netlist $(SLICE_SYNTH_NETLIST)"; exit 1; }
+	@test -f $(ENGINE_SYNTH_NETLIST) || { echo "check-reset-x: FAIL no netlist $(ENGINE_SYNTH_NETLIST)"; exit 1; }
 	$(call reset_runs,check_simulate_rtl,$(RESET_ENGINE_TESTS),$(ENGINE_RESET_FILES) $(RESET_ENGINE_RTL),RESET_ENGINE,$(RESET_DIR)/engine_rtl)
 	$(call reset_runs,check_simulate,$(RESET_ENGINE_TESTS),$(ENGINE_RESET_FILES) $(SLICE_SYNTH_NETLIST) $(ENGINE_SYNTH_NETLIST),RESET_ENGINE,$(RESET_DIR)/engine_netlist)
 	@grep -H '^RESET .*samples' $(RESET_DIR)/engine_*.log
@@ -110,17 +110,17 @@ reset-check-engine: $(CHECKS)/cells/models.done
 # Must fail: the slice RTL with the reset of its vec_ready register removed
 RESET_FAULT_FILE := rtl/slice/pqs_slice_intake.sv
 
-reset-check-fault:
+check-reset-x-fault:
 	mkdir -p $(CHECKS)/reset_fault
 	sed 's/vec_ready <= 1.b0;/vec_ready <= vec_ready;/' $(RESET_FAULT_FILE) > $(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE))
 	! cmp -s $(RESET_FAULT_FILE) $(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE))
-	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-check-slice RESET_DIR=$(CHECKS)/reset_fault \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x-slice RESET_DIR=$(CHECKS)/reset_fault \
 	    RESET_SLICE_RTL="$(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE)),$(SLICE_RTL))" \
 	    > $(CHECKS)/reset_fault/run.log 2>&1; then \
-	    echo "reset-check passed the slice without a vec_ready reset"; exit 1; \
+	    echo "check-reset-x passed the slice without a vec_ready reset"; exit 1; \
 	fi
 	grep -h -m3 '^RESET' $(CHECKS)/reset_fault/run.log
-	@echo "reset-check failed on the damaged RTL as it must"
+	@echo "check-reset-x failed on the damaged RTL as it must"
 
 # ==========================================================================
 # Flat timing
@@ -177,3 +177,46 @@ flat-timing-fault: flat-timing-spef
 	    grep -h -m3 -E '^FAIL|no slice_spef' $(CHECKS)/flat_fault/$$spef.log $(CHECKS)/flat_fault/$$spef/func_SS.log 2>/dev/null; \
 	done
 	@echo "flat-timing failed on both damaged inputs as it must"
+
+# ==========================================================================
+# Targets that sign-off does not measure
+# ==========================================================================
+# SLVT share, cell and macro counts, routed layers and the routed slice
+# utilization from the final netlists and DEFs; outline, channels, pins and
+# macro orientation from the floorplan check on the placed databases. Each
+# miss is printed with its key and figure.
+.PHONY: check-targets check-targets-fault
+TARGETS_DIR         ?= $(CHECKS)/targets
+SLICE_DEF           ?= build/pqs_slice/route/route.def
+ENGINE_DEF          ?= build/pqs_engine/route/route.def
+SLICE_ROUTE_FIGURES ?= build/pqs_slice/route/route.figures
+SLICE_PLACE_DB      ?= build/pqs_slice/place/place.odb
+ENGINE_PLACE_DB     ?= build/pqs_engine/place/place.odb
+
+check-targets:
+	status=0; \
+	tclsh scripts/check_targets.tcl $(TARGETS_DIR)/targets.txt $(ENGINE_NETLIST) $(SLICE_NETLIST) \
+	    $(ENGINE_DEF) $(SLICE_DEF) $(SLICE_ROUTE_FIGURES) || status=1; \
+	for level in pqs_slice pqs_engine; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-floorplan-$$level || { \
+	        status=1; sed -n "s/^FAIL /MISS $${level}_floorplan  /p" $(TARGETS_DIR)/$$level/check.txt; }; \
+	done; \
+	exit $$status
+
+check-targets-floorplan-%: THREADS := $(CHECK_THREADS)
+check-targets-floorplan-%:
+	@rm -f $(TARGETS_DIR)/$*/check.txt
+	$(call layout,scripts/check_floorplan.tcl,$(TARGETS_DIR)/$*_floorplan.log,CHECK_LEVEL=$* CHECK_DB=$(if $(filter pqs_slice,$*),$(SLICE_PLACE_DB),$(ENGINE_PLACE_DB)) CHECK_REPORT=$(TARGETS_DIR)/$*)
+	@tail -n 1 $(TARGETS_DIR)/$*_floorplan.log
+
+# Must fail: the slice netlist with every second LVT cell turned SLVT
+check-targets-fault:
+	mkdir -p $(CHECKS)/targets_fault
+	awk '/_ASAP7_75t_L / && (count++ % 2 == 0) {sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ")} {print}' \
+	    $(SLICE_NETLIST) > $(CHECKS)/targets_fault/pqs_slice.v
+	if tclsh scripts/check_targets.tcl $(CHECKS)/targets_fault/targets.txt $(ENGINE_NETLIST) $(CHECKS)/targets_fault/pqs_slice.v \
+	    $(ENGINE_DEF) $(SLICE_DEF) $(SLICE_ROUTE_FIGURES) > $(CHECKS)/targets_fault/run.log 2>&1; then \
+	    echo "check-targets passed a slice with half its cells SLVT"; exit 1; \
+	fi
+	grep -h 'MISS .*slvt' $(CHECKS)/targets_fault/run.log
+	@echo "check-targets failed on the damaged netlist as it must"
