@@ -119,6 +119,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 # --------------------------------------------------------------------------
 set slice_inputs  [get_pins -of_objects $slices -filter "direction == input"]
 set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+file delete $report_dir/$name.interface.rpt
 foreach {label pins} [list into_slices $slice_inputs out_of_slices $slice_outputs] {
     foreach {side delay} {setup max hold min} {
         set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
