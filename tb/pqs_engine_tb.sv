@@ -247,7 +247,6 @@ module pqs_engine_tb;
   int      core_release_count   = 0;
   longint  core_release_cycle   = 0;
   realtime core_assert_time     = 0.0;
-  realtime core_release_time    = 0.0;
   int      fabric_assert_count  = 0;
   int      fabric_release_count = 0;
   realtime fabric_assert_time   = 0.0;
@@ -536,7 +535,6 @@ module pqs_engine_tb;
       if (!core_reset_next) begin
         core_release_count++;
         core_release_cycle = core_cycle;
-        core_release_time  = $realtime;
       end
 
     end else if (checking) begin
@@ -2220,7 +2218,6 @@ module pqs_engine_tb;
   // Variants: released together, core first, fabric first, and a pending read
   task automatic test_both_resets();
     logic [127:0] new_line;
-    logic [127:0] line;
     int sram;
     int centroid;
     int accepts_before;
