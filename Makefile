@@ -5,6 +5,7 @@
 # the content of its inputs changes (stamps by content, not by date).
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help FORCE
@@ -13,7 +14,27 @@ SLICE  := build/pqs_slice
 ENGINE := build/pqs_engine
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/report.tcl
 STAMP  := scripts/stamp.sh
-PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM      := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIBS := $(PLATFORM)/lib/NLDM
+CELL_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS      := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# --------------------------------------------------------------------------
+# GDS and pictures
+# --------------------------------------------------------------------------
+# $(call stream,TOP,DEF,LEFS,GDS,OUT): the kit's SRAMs have no layout and
+# stay black boxes.
+define stream
+	klayout -zz -r flow/lib/stream.py -rd top=$(1) -rd def_file=$(2) -rd lef_files="$(3)" \
+	    -rd gds_files="$(4)" -rd out_file=$(5) -rd allow_empty='fakeram.*' > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
+	@tail -1 $(5).log
+endef
+
+# $(call picture,LEFS,DEF,PNG)
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
+	    openroad -no_splash -exit flow/picture.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
 
 # --------------------------------------------------------------------------
 # Sources
@@ -34,18 +55,20 @@ SLICE_PARAMETERS ?=
 slow_libs = $(foreach vt,$(1),$(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 
 help:
-	@echo "Stages:  slice-synth slice-floorplan slice-power slice-place slice-abstract"
-	@echo "         slice-clock slice-route (first drafts)"
-	@echo "         engine-synth engine-floorplan engine-power engine-place"
-	@echo "         engine-clock engine-route (first drafts)"
-	@echo "Checks:  slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
-	@echo "         engine-check engine-eqcheck engine-early ci-flow ci-early"
-	@echo "Trials:  slice-lanes"
+	@echo "Stages:   slice-synth slice-floorplan slice-power slice-place slice-clock"
+	@echo "          slice-route slice-final slice-gds slice-abstract"
+	@echo "          engine-synth engine-floorplan engine-power engine-place engine-clock"
+	@echo "          engine-route engine-final engine-gds"
+	@echo "Views:    handoff (build/handoff)"
+	@echo "Sign-off: signoff signoff-slice signoff-engine signoff-checks"
+	@echo "Checks:   slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
+	@echo "          engine-check engine-eqcheck engine-early ci-flow ci-early ci"
+	@echo "Trials:   slice-lanes"
 
 # ==========================================================================
 # Slice
 # ==========================================================================
-.PHONY: slice-synth slice-floorplan slice-power slice-place slice-abstract slice-clock slice-route
+.PHONY: slice-synth slice-floorplan slice-power slice-place slice-abstract slice-clock slice-route slice-final slice-gds
 slice-synth:     $(SLICE)/synth/pqs_slice.v
 slice-floorplan: $(SLICE)/floorplan/floorplan.odb
 slice-power:     $(SLICE)/power/power.odb
@@ -53,6 +76,8 @@ slice-place:     $(SLICE)/place/place.odb
 slice-abstract:  $(SLICE)/abstract/pqs_slice.lef
 slice-clock:     $(SLICE)/clock/clock.odb
 slice-route:     $(SLICE)/route/route.odb
+slice-final:     $(SLICE)/final/final.odb
+slice-gds:       $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png
 
 $(SLICE)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
@@ -86,22 +111,41 @@ $(SLICE)/clock/inputs.sha: $(SLICE)/place/place.odb FORCE
 
 $(SLICE)/clock/clock.odb: $(SLICE)/clock/inputs.sha
 	$(call layout,flow/pqs_slice/clock.tcl,$(SLICE)/clock/clock.log)
+	$(call layout,flow/report.tcl,$(SLICE)/clock/report.log,REPORT_LEVEL=pqs_slice REPORT_STAGE=clock)
 
 $(SLICE)/route/inputs.sha: $(SLICE)/clock/clock.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/route.tcl
 
 $(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha
 	$(call layout,flow/pqs_slice/route.tcl,$(SLICE)/route/route.log)
+	$(call layout,flow/report.tcl,$(SLICE)/route/report.log,REPORT_LEVEL=pqs_slice REPORT_STAGE=route)
+	@cat $(SLICE)/route/route.figures
 
-# The engine sees the slice through views written behind the slice's clock
-# tree, so that they carry its latency and the tree's clock pin load.
-$(SLICE)/abstract/inputs.sha: $(SLICE)/clock/clock.odb FORCE
+$(SLICE)/final/inputs.sha: $(SLICE)/route/route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/final.tcl
+
+$(SLICE)/final/final.odb: $(SLICE)/final/inputs.sha
+	$(call layout,flow/pqs_slice/final.tcl,$(SLICE)/final/final.log)
+	$(call layout,flow/report.tcl,$(SLICE)/final/report_ss.log,REPORT_LEVEL=pqs_slice REPORT_STAGE=final FLOW_CORNER=SS)
+	$(call layout,flow/report.tcl,$(SLICE)/final/report_ff.log,REPORT_LEVEL=pqs_slice REPORT_STAGE=final FLOW_CORNER=FF)
+	@cat $(SLICE)/final/final.figures $(SLICE)/final/final_ff.figures
+
+$(SLICE)/final/pqs_slice.gds: $(SLICE)/final/final.odb flow/lib/stream.py
+	$(call stream,pqs_slice,$(SLICE)/final/final.def,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef,$(CELL_GDS),$@)
+
+$(SLICE)/final/pqs_slice.png: $(SLICE)/final/final.odb flow/picture.tcl
+	$(call picture,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef,$(SLICE)/final/final.def,$@)
+
+# The engine sees the slice through views of the final layout, which carry
+# its tree's latency and clock pin load. Each corner is written in a
+# session of its own.
+$(SLICE)/abstract/inputs.sha: $(SLICE)/final/final.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/abstract.tcl
 
 $(SLICE)/abstract/pqs_slice.lef: $(SLICE)/abstract/inputs.sha
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ss.log,ABSTRACT_STAGE=clock FLOW_CORNER=SS)
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_tt.log,ABSTRACT_STAGE=clock FLOW_CORNER=TT)
-	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ff.log,ABSTRACT_STAGE=clock FLOW_CORNER=FF)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ss.log,FLOW_CORNER=SS)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_tt.log,FLOW_CORNER=TT)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(SLICE)/abstract/abstract_ff.log,FLOW_CORNER=FF)
 
 # Cell count of the slice at each lane count, for the choice of LANES
 .PHONY: slice-lanes
@@ -126,6 +170,16 @@ slice-check-fault: $(SLICE)/place/place.odb
 
 # The flow's rules and its log check must fail on damaged input, and so must
 # the equivalence check on a netlist with one gate changed.
+# The same damage, planted by sign-off's fault runs in a copy of the
+# project: the placed database is damaged in place, then checked alone.
+.PHONY: slice-damage slice-check-db
+slice-damage:
+	$(call layout,scripts/check_floorplan_fault.tcl,$(SLICE)/check_fault/damage.log,DAMAGE_DB=$(SLICE)/place/place.odb)
+
+slice-check-db:
+	$(call layout,scripts/check_floorplan.tcl,$(SLICE)/check/check.log)
+	@tail -25 $(SLICE)/check/check.log
+
 slice-flow-faults: $(SLICE)/place/place.odb
 	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/rules.log,FAULT=rules)
 	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/macro.log,FAULT=macro)
@@ -142,13 +196,15 @@ slice-early: $(SLICE)/place/place.odb
 # ==========================================================================
 # Engine
 # ==========================================================================
-.PHONY: engine-synth engine-floorplan engine-power engine-place engine-clock engine-route
+.PHONY: engine-synth engine-floorplan engine-power engine-place engine-clock engine-route engine-final engine-gds
 engine-synth:     $(ENGINE)/synth/pqs_engine.v
 engine-floorplan: $(ENGINE)/floorplan/floorplan.odb
 engine-power:     $(ENGINE)/power/power.odb
 engine-place:     $(ENGINE)/place/place.odb
 engine-clock:     $(ENGINE)/clock/clock.odb
 engine-route:     $(ENGINE)/route/route.odb
+engine-final:     $(ENGINE)/final/final.odb
+engine-gds:       $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png
 
 # The slice is a black box to synthesis; its ports are timed at 40% and
 # 60% of the period, near the split that the slice's own budgets use.
@@ -160,7 +216,7 @@ $(ENGINE)/synth/pqs_engine.v: $(ENGINE)/synth/inputs.sha
 	@grep -E '^(cells|registers|area)' $(ENGINE)/synth/results.txt
 
 $(ENGINE)/floorplan/inputs.sha: $(ENGINE)/synth/pqs_engine.v $(SLICE)/abstract/pqs_slice.lef FORCE
-	@$(STAMP) $@ $< $(SLICE)/abstract/pqs_slice.lef $(SLICE)/abstract/pqs_slice_ss.lib $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/floorplan.tcl
+	@$(STAMP) $@ $< $(SLICE)/abstract/pqs_slice.lef $(SLICE)/abstract/pqs_slice_ss.lib $(SLICE)/abstract/pqs_slice_ff.lib $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/floorplan.tcl
 
 $(ENGINE)/floorplan/floorplan.odb: $(ENGINE)/floorplan/inputs.sha
 	$(call layout,flow/pqs_engine/floorplan.tcl,$(ENGINE)/floorplan/floorplan.log)
@@ -184,12 +240,33 @@ $(ENGINE)/clock/inputs.sha: $(ENGINE)/place/place.odb FORCE
 
 $(ENGINE)/clock/clock.odb: $(ENGINE)/clock/inputs.sha
 	$(call layout,flow/pqs_engine/clock.tcl,$(ENGINE)/clock/clock.log)
+	$(call layout,flow/report.tcl,$(ENGINE)/clock/report.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=clock)
 
 $(ENGINE)/route/inputs.sha: $(ENGINE)/clock/clock.odb FORCE
 	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/route.tcl
 
 $(ENGINE)/route/route.odb: $(ENGINE)/route/inputs.sha
 	$(call layout,flow/pqs_engine/route.tcl,$(ENGINE)/route/route.log)
+	$(call layout,flow/report.tcl,$(ENGINE)/route/report.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=route)
+	@cat $(ENGINE)/route/route.figures
+
+$(ENGINE)/final/inputs.sha: $(ENGINE)/route/route.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/final.tcl
+
+$(ENGINE)/final/final.odb: $(ENGINE)/final/inputs.sha
+	$(call layout,flow/pqs_engine/final.tcl,$(ENGINE)/final/final.log)
+	$(call layout,flow/report.tcl,$(ENGINE)/final/report_ss.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=final FLOW_CORNER=SS)
+	$(call layout,flow/report.tcl,$(ENGINE)/final/report_ff.log,REPORT_LEVEL=pqs_engine REPORT_STAGE=final FLOW_CORNER=FF)
+	@cat $(ENGINE)/final/final.figures $(ENGINE)/final/final_ff.figures
+
+# The slices' GDS goes in whole; the engine's DEF places it by name.
+ENGINE_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(SLICE)/abstract/pqs_slice.lef
+
+$(ENGINE)/final/pqs_engine.gds: $(ENGINE)/final/final.odb $(SLICE)/final/pqs_slice.gds flow/lib/stream.py
+	$(call stream,pqs_engine,$(ENGINE)/final/final.def,$(ENGINE_LEFS),$(CELL_GDS) $(SLICE)/final/pqs_slice.gds,$@)
+
+$(ENGINE)/final/pqs_engine.png: $(ENGINE)/final/final.odb flow/picture.tcl
+	$(call picture,$(ENGINE_LEFS),$(ENGINE)/final/final.def,$@)
 
 # The slices are compared at their pins, as black boxes.
 .PHONY: engine-eqcheck
@@ -205,6 +282,82 @@ engine-check: $(ENGINE)/place/place.odb
 	@tail -25 $(ENGINE)/check/check.log
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
+# each level, under build/handoff/LEVEL.
+HANDOFF := build/handoff
+
+$(SLICE)/final/pqs_slice.spef: $(SLICE)/final/final.odb flow/spef.tcl
+	$(call layout,flow/spef.tcl,$(SLICE)/final/spef.log,REPORT_LEVEL=pqs_slice)
+
+$(ENGINE)/final/pqs_engine.spef: $(ENGINE)/final/final.odb flow/spef.tcl
+	$(call layout,flow/spef.tcl,$(ENGINE)/final/spef.log,REPORT_LEVEL=pqs_engine)
+
+$(ENGINE)/abstract/inputs.sha: $(ENGINE)/final/final.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/abstract.tcl
+
+$(ENGINE)/abstract/pqs_engine.lef: $(ENGINE)/abstract/inputs.sha
+	$(call layout,flow/pqs_engine/abstract.tcl,$(ENGINE)/abstract/abstract_ss.log,FLOW_CORNER=SS)
+	$(call layout,flow/pqs_engine/abstract.tcl,$(ENGINE)/abstract/abstract_tt.log,FLOW_CORNER=TT)
+	$(call layout,flow/pqs_engine/abstract.tcl,$(ENGINE)/abstract/abstract_ff.log,FLOW_CORNER=FF)
+
+# $(call handoff,LEVEL,BUILD,SDC FILES)
+define handoff
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/liberty $(HANDOFF)/$(1)/sdc
+	cp $(2)/final/$(1).gds $(2)/final/$(1).spef $(2)/abstract/$(1).lef $(HANDOFF)/$(1)/
+	cp $(2)/final/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/liberty/
+	cp $(3) $(HANDOFF)/$(1)/sdc/
+	cd $(HANDOFF)/$(1) && find . -type f | sort | xargs sha256sum > MANIFEST
+endef
+
+.PHONY: handoff slice-handoff engine-handoff
+handoff: slice-handoff engine-handoff
+
+slice-handoff: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.spef $(SLICE)/abstract/pqs_slice.lef
+	$(call handoff,pqs_slice,$(SLICE),$(SLICE_SDC))
+
+engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $(ENGINE)/abstract/pqs_engine.lef
+	$(call handoff,pqs_engine,$(ENGINE),$(ENGINE_SDC))
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+# Both levels from their sources to GDS, the whole sign-off run of each,
+# then the project's own checks. Every step runs even where one before it
+# failed, and the target fails if any did.
+SIGNOFF_OUT    := build/signoff_full
+PROJECT_CHECKS ?= check-scan check-reset-x flat-timing check-targets
+
+.PHONY: signoff signoff-slice signoff-engine signoff-checks
+signoff:
+	@failed=""; \
+	for step in signoff-slice signoff-engine handoff signoff-checks; do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+signoff-slice: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/abstract/pqs_slice.lef
+	signoff run signoff/pqs_slice.toml --out $(SIGNOFF_OUT)/pqs_slice
+
+signoff-engine: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png
+	signoff run signoff/pqs_engine.toml --out $(SIGNOFF_OUT)/pqs_engine
+
+# A check that has no target here fails, as a check that can't run must.
+signoff-checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	    if $(MAKE) -n $$check > /dev/null 2>&1; then \
+	        $(MAKE) $$check || failed="$$failed $$check"; \
+	    else \
+	        echo "signoff-checks: no target $$check"; failed="$$failed $$check"; \
+	    fi; \
+	done; \
+	test -z "$$failed" || { echo "signoff-checks: failed:$$failed"; exit 1; }
+
+# ==========================================================================
 # Continuous integration
 # ==========================================================================
 # The slice through placement (the flow stops on unconstrained endpoints,
@@ -217,5 +370,9 @@ ci-flow: slice-place slice-check slice-eqcheck slice-check-fault slice-flow-faul
 # Early sign-off of both levels on their placed DEFs
 .PHONY: ci-early
 ci-early: slice-early engine-early
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
 
 FORCE:

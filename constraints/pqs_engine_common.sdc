@@ -26,5 +26,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # --------------------------------------------------------------------------
 # Port drivers and loads
 # --------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the drivers (flow_views set), because
+# the view would count the clock port's driver into every arc.
+if {![info exists ::flow_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]

@@ -34,7 +34,8 @@ proc um {value} { expr {$value / $::unit} }
 # Targets of each level
 # --------------------------------------------------------------------------
 if {$level eq "pqs_slice"} {
-    set util_range      {54.0 62.0}
+    # Placed; the tree, hold buffers and repairs bring the routed slice to 56%.
+    set util_range      {50.0 55.0}
     set keep_out        1.08
     set top_layer       M6
     set chains          4

@@ -2,7 +2,8 @@
 # check_floorplan_fault.tcl  Damaged copy of the placed slice
 # ==========================================================================
 # Mirrors one bank so that its pins face the die edge and moves one port to
-# the west edge; check_floorplan.tcl must fail on the copy.
+# the west edge; check_floorplan.tcl must fail on the copy. DAMAGE_DB names
+# the copy, which may be the placed database itself in a scratch checkout.
 
 source flow/lib/views.tcl
 source flow/lib/macros.tcl
@@ -23,5 +24,6 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 0 [expr {[[$block getDieArea] yMax] / 2}] $width [expr {[[$block getDieArea] yMax] / 2 + $height}]
 
-file mkdir build/pqs_slice/check_fault
-write_db build/pqs_slice/check_fault/damaged.odb
+set damaged [flow_setting DAMAGE_DB build/pqs_slice/check_fault/damaged.odb]
+file mkdir [file dirname $damaged]
+write_db $damaged

@@ -7,7 +7,7 @@ design = "design.json"
 
 [files]
 synth = "build/pqs_engine/synth/pqs_engine.v"
-def = "build/pqs_engine/route/route.def"
+def = "build/pqs_engine/final/final.def"
 gds = "build/pqs_engine/final/pqs_engine.gds"
 
 [[mode]]
@@ -46,6 +46,7 @@ name = "pqs_slice"
 lef = "build/pqs_slice/abstract/pqs_slice.lef"
 gds = "build/pqs_slice/final/pqs_slice.gds"
 lib = { slow = "build/pqs_slice/abstract/pqs_slice_ss.lib", typical = "build/pqs_slice/abstract/pqs_slice_tt.lib", fast = "build/pqs_slice/abstract/pqs_slice_ff.lib" }
+report = "build/signoff_full/pqs_slice/report.json"
 
 # Scan flops, the engine's own chains and the clock gates' test enables
 [[inserted]]

@@ -7,7 +7,7 @@ design = "designs/pqs_slice.json"
 
 [files]
 synth = "build/pqs_slice/synth/pqs_slice.v"
-def = "build/pqs_slice/route/route.def"
+def = "build/pqs_slice/final/final.def"
 gds = "build/pqs_slice/final/pqs_slice.gds"
 
 [[mode]]
@@ -53,3 +53,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after placement"
+
+# Activity of the workload run, over the scan of its list
+[power]
+workload = "test=workload"
+from_ns = "workload_scan_start_ns"
+to_ns = "workload_scan_end_ns"
+
+# The floorplan check fails on a copy with one bank turned and one pin moved
+[[fault]]
+name = "turned_bank"
+build = "make slice-damage"
+command = "make slice-check-db"
+says = "FAIL"
+needs = ["build/pqs_slice/place/place.odb"]

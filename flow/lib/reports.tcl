@@ -2,12 +2,13 @@
 # reports.tcl  Timing, size and rule reports of a stage
 # ==========================================================================
 
+# Standard cells with taps, fill and decap left out
 proc flow_cell_area {} {
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $unit / $unit}]
     }
     return $area

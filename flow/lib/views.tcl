@@ -21,8 +21,10 @@ proc flow_cell_libs {vt corner} {
     return $files
 }
 
-# LEF and Liberty of the kit, the kit's macros and the project's own blocks
-proc flow_read_views {vts corner macros {blocks {}}} {
+# LEF and Liberty of the kit, the kit's macros and the project's own blocks,
+# at one corner or several. A block's Liberty is named for the first corner
+# and found for the others by its corner suffix (_ss, _tt, _ff).
+proc flow_read_views {vts corners macros {blocks {}}} {
     read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt $vts {
         read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -34,14 +36,22 @@ proc flow_read_views {vts corner macros {blocks {}}} {
         read_lef $lef
     }
 
-    foreach vt $vts {
-        foreach file [flow_cell_libs $vt $corner] { read_liberty $file }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach macro $macros {
-        read_liberty $::lib_dir/$macro.lib
-    }
-    foreach {lef lib} $blocks {
-        read_liberty $lib
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt $vts {
+            foreach file [flow_cell_libs $vt $corner] { read_liberty {*}$option $file }
+        }
+        # The kit's SRAM views are typical only and serve every corner.
+        foreach macro $macros {
+            read_liberty {*}$option $::lib_dir/$macro.lib
+        }
+        foreach {lef lib} $blocks {
+            regsub {_(ss|tt|ff)\.lib$} $lib _[string tolower $corner].lib lib
+            read_liberty {*}$option $lib
+        }
     }
 }
 

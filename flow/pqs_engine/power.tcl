@@ -44,5 +44,47 @@ add_pdn_connect -grid codebook -layers {M4 M5}
 
 pdngen
 
+# --------------------------------------------------------------------------
+# Bumps
+# --------------------------------------------------------------------------
+# Flip-chip bumps of 16 um on a 43.2 um grid for each rail, the VSS grid
+# shifted by half a pitch in both directions. Each bump sits on every
+# second M9 strap of its net and feeds it at five points under its pad. The
+# points are written as sign-off's power sources.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {[$die xMax] / double($unit)}]
+set die_height [expr {[$die yMax] / double($unit)}]
+set bump_pitch 43.2
+set pad 16.0
+set sources [open $build/power/bumps.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} row_start [list [expr {$pad / 2 + 2.0}] [expr {$pad / 2 + 2.0 + $bump_pitch / 2}]] {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+        }
+    }
+    set straps [lsort -real -unique $straps]
+    set points {}
+    set column 0
+    foreach x $straps {
+        if {$x < $pad / 2 || $x > $die_width - $pad / 2} continue
+        if {$column % 2 == ($net eq "VDD" ? 0 : 1)} {
+            for {set y $row_start} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+                foreach offset {-6.4 -3.2 0.0 3.2 6.4} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+                }
+            }
+        }
+        incr column
+    }
+    puts "power: [expr {[llength $points] / 5}] $net bumps"
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+
 flow_check_rules $build/power power 0
 flow_save_stage $build/power power

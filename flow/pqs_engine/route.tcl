@@ -2,6 +2,7 @@
 # route.tcl  Engine global and detailed routing, M2 to M7
 # ==========================================================================
 
+set corners {SS FF}
 source flow/pqs_engine/setup.tcl
 set ::clock_tree_built 1
 flow_load_stage $build/clock/clock.odb $func_sdc
@@ -16,8 +17,14 @@ file mkdir $build/route
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

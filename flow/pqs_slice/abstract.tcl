@@ -3,16 +3,20 @@
 # ==========================================================================
 
 source flow/pqs_slice/setup.tcl
-set stage [flow_setting ABSTRACT_STAGE clock]
+set stage [flow_setting ABSTRACT_STAGE final]
 
-# Behind the tree the view carries the clock's latency and pin load.
+# The view carries the tree's latency and clock pin load, and leaves out
+# the SDC's port drivers, so that the engine's own drivers count once.
+set ::flow_views 1
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 flow_load_stage $build/$stage/$stage.odb $func_sdc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 
-# The view leaves out the SDC's port drivers (checked: the same view with
-# and without set_driving_cell), so the engine's own drivers count once.
-estimate_parasitics -placement
+if {$stage in {route final}} {
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Views

@@ -2,6 +2,7 @@
 # clock.tcl  Slice clock tree and the repair behind it
 # ==========================================================================
 
+set corners {SS FF}
 source flow/pqs_slice/setup.tcl
 flow_load_stage $build/place/place.odb $func_sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* ICG* *_ASAP7_75t_SL}
@@ -9,13 +10,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
+# The banks' clock pins are taken off while the tree is built. Left on, they
+# get a macro tree of their own that clocks them well ahead of the address
+# and data registers, which then need a chain of hold buffers on every pin.
+# After the tree each bank hangs on the leaf net of its nearest register.
+set banks [clock_detach $bank_ram clk]
+
 # The tree is routed on M4 to M6; its wires are priced on M5, whose
 # resistance is well below the platform's clock default.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -max_skew 30
-set_propagated_clock [all_clocks]
+    -max_skew 30
+clock_attach_leaves $banks
 
 # Port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
@@ -25,11 +32,19 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
+# Hold is repaired at both corners with 10 ps in hand, because flat timing
+# reads a block's hold a few ps worse than the block alone.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin [flow_setting CLOCK_SETUP_MARGIN 20] -skip_pin_swap
+
+# The grants must keep 40 ps for the ECO after routing, which took up to
+# 30 ps from them. Their paths within 70 ps take SLVT first, before any
+# other change, because the allocation loop is where the budget allows it.
+repair_slvt_paths [get_pins u_allocator.grant_*/D] 70
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
+report_clock_skew
 flow_check_rules $build/clock clock
 flow_save_stage $build/clock clock

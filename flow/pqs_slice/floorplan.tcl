@@ -12,13 +12,16 @@ flow_wire_rc
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
-# Cells and banks fill 56% of the core, with every flop counted as its
-# scan twin. The engine die is 1.5:1, 10 um lie between a north and a south
+# Cells and banks fill 56% of the core in the routed and filled layout. The
+# synthesized cells, with every flop counted as its scan twin, grow by the
+# tree, the hold buffers of both corners and the repairs; the growth is the
+# ratio of routed to estimated cell area in the last full run. The engine die is 1.5:1, 10 um lie between a north and a south
 # slice, and the spine holds four 16.72 um codebook SRAMs, two 9.72 um pin
 # channels and 1.08 um on each side (88.48 um). A slice of height H is then
 # 0.75 (2 H + 10) - 44.24 wide. The codebook SRAMs (84 um) stand north of
 # the north slices' 20 um pin band, which needs H of at least 106.2 um.
 set utilization   0.56
+set growth        [flow_setting FLOORPLAN_GROWTH 1.228]
 set site_width    0.054
 set row_height    0.270
 set margin        1.08
@@ -34,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set cell_area [expr {[flow_cell_area] + $scan_growth}]
-set core_area [expr {($cell_area + [flow_macro_area]) / $utilization}]
+set core_area [expr {($cell_area * $growth + [flow_macro_area]) / $utilization}]
 
 set low 10.0
 set high 1000.0

@@ -2,6 +2,7 @@
 # route.tcl  Slice global and detailed routing, M2 to M6
 # ==========================================================================
 
+set corners {SS FF}
 source flow/pqs_slice/setup.tcl
 set ::clock_tree_built 1
 flow_load_stage $build/clock/clock.odb $func_sdc
@@ -15,8 +16,16 @@ file mkdir $build/route
 set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
+# Hold is repaired with 14 ps in hand: on extracted wires the table write
+# data into the banks came out up to 14 ps worse at FF than on global routes.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 14
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

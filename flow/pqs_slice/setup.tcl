@@ -7,6 +7,8 @@ source flow/lib/stage.tcl
 source flow/lib/macros.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
+source flow/lib/clock.tcl
+source flow/lib/repair.tcl
 
 set design    pqs_slice
 set build     [flow_setting FLOW_BUILD build/pqs_slice]
@@ -14,10 +16,12 @@ set func_sdc  constraints/pqs_slice_func.sdc
 set shift_sdc constraints/pqs_slice_shift.sdc
 set bank_ram  fakeram7_128x64
 
-# Slow corner unless a view of another is written; LVT with SLVT where
-# repair needs it
-set corner [flow_setting FLOW_CORNER SS]
-flow_read_views {L SL} $corner [list $bank_ram]
+# Slow corner, with the fast one added for hold from the tree on; a view of
+# one corner is written with that corner alone. LVT, with SLVT where repair
+# needs it.
+if {![info exists corners]} { set corners [flow_setting FLOW_CORNER SS] }
+set corner [lindex $corners 0]
+flow_read_views {L SL} $corners [list $bank_ram]
 
 # Endpoint groups reported apart: the allocation loop as a whole, its
 # pointer registers in the allocator, its lane counts and flags, and the

@@ -1,0 +1,73 @@
+# ==========================================================================
+# clock.tcl  Macro clock pins around the tree builder
+# ==========================================================================
+
+# Takes the clock pin of every instance of a master off its net, and returns
+# {instance pin port} for clock_attach_leaves, where port is the clock port
+# that the pin was on
+proc clock_detach {master_pattern pin} {
+    set detached {}
+    foreach inst [macro_instances $master_pattern] {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set port [clock_source_port $net]
+        if {$port eq ""} { error "clock: [$inst getName]/$pin is not clocked from a port through buffers" }
+        $iterm disconnect
+        lappend detached [list [$inst getName] $pin $port]
+    }
+    return $detached
+}
+
+# Clock port that drives a net through buffers alone, or "" where a clock
+# gate or other logic stands on the way
+proc clock_source_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Hangs each detached pin on the leaf net of the nearest register that the
+# same port clocks through buffers alone, so that the macro is clocked with
+# the registers that it talks to and never through a clock gate.
+proc clock_attach_leaves {detached} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set port [clock_source_port $net]
+        if {$port eq ""} continue
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y $net $port]
+    }
+
+    foreach entry $detached {
+        lassign $entry name pin port
+        set iterm [[$block findInst $name] findITerm $pin]
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        set distance 1e30
+        foreach leaf $leaves {
+            lassign $leaf x y net leaf_port
+            if {$leaf_port ne $port} continue
+            set d [expr {abs($x - $px) + abs($y - $py)}]
+            if {$d < $distance} { set distance $d; set best $net }
+        }
+        if {$best eq ""} { error "clock: no ungated register of $port for $name/$pin" }
+        $iterm connect $best
+        puts "clock: $name/$pin on [$best getName], [format %.1f [expr {$distance / double($unit)}]] um from its register"
+    }
+}

@@ -1,0 +1,31 @@
+# ==========================================================================
+# repair.tcl  Threshold swaps on chosen endpoints
+# ==========================================================================
+
+# Gives the logic cells on every path into the pins that is within margin
+# of failing the SLVT cell of the same function and drive, round by round,
+# until no such path is left or a round changes nothing. Registers, clock
+# gates and taps keep their flavour. Returns the cells swapped.
+proc repair_slvt_paths {pins margin {rounds 8}} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        set ends [find_timing_paths -path_delay max -to $pins -group_path_count 400 \
+            -endpoint_path_count 1 -slack_max $margin]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set inst [$pin instance]
+                set cell [get_property $inst ref_name]
+                if {[regexp {^(SDF|DFF|ICG|TAP)} $cell]} continue
+                if {![regsub {_ASAP7_75t_L$} $cell _ASAP7_75t_SL fast]} continue
+                replace_cell $inst [lindex [get_lib_cells */$fast] 0]
+                incr changed
+            }
+        }
+        puts "repair: round $round, [llength $ends] paths within $margin ps, $changed cells to SLVT"
+        if {!$changed} break
+        incr swapped $changed
+    }
+    return $swapped
+}
