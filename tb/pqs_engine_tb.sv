@@ -1042,8 +1042,7 @@ module pqs_engine_tb;
     end
   endfunction
 
-  // Sends the beats with tlast on the last one; gap_cycles idle cycles follow
-  // beat gap_after when it is not negative
+  // Each stream is driven by one process; callers hand it a job and wait
   logic [127:0] query_job_beats [$];
   int           query_job_gap_after;
   int           query_job_gap_cycles;
@@ -1061,6 +1060,8 @@ module pqs_engine_tb;
     end
   end
 
+  // Sends the beats with tlast on the last one; gap_cycles idle cycles follow
+  // beat gap_after when it is not negative
   task automatic send_query(logic [127:0] beats [$], int gap_after, int gap_cycles,
                             output longint first_cycle, output longint last_cycle);
     int ticket;
@@ -1128,9 +1129,6 @@ module pqs_engine_tb;
     end
   endtask
 
-  // Offers the list at full rate, or idle in about gap_percent of the cycles;
-  // pause_cycles idle cycles go before the last beat. A raised code_abort
-  // stops it and is cleared.
   int code_job_slot;
   int code_job_gap;
   int code_job_pause;
@@ -1146,6 +1144,9 @@ module pqs_engine_tb;
     end
   end
 
+  // Offers the list at full rate, or idle in about gap_percent of the cycles;
+  // pause_cycles idle cycles go before the last beat. A raised code_abort
+  // stops it and is cleared.
   task automatic send_codes(int slot, int gap_percent, int pause_cycles, output bit aborted);
     int ticket;
     code_job_slot  = slot;
