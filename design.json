@@ -68,7 +68,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lists",
+      "+test=collector",
+      "+test=build_hold",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

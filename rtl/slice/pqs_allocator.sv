@@ -178,13 +178,13 @@ module pqs_allocator #(
   // --------------------------------------------------------------------------
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check_bank
-    a_bank_one_lane : assert property (@(posedge clk) disable iff (rst) (bank_grant[b] & (bank_grant[b] - 1'b1)) == '0);
-    a_bank_pointer_one_hot : assert property (@(posedge clk) disable iff (rst) loop_bank_pointer[b] != '0 && (loop_bank_pointer[b] & (loop_bank_pointer[b] - 1'b1)) == '0);
+    a_bank_one_lane : assert property (@(posedge clk) disable iff (rst !== 1'b0) (bank_grant[b] & (bank_grant[b] - 1'b1)) == '0);
+    a_bank_pointer_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0) loop_bank_pointer[b] != '0 && (loop_bank_pointer[b] & (loop_bank_pointer[b] - 1'b1)) == '0);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_lane
-    a_lane_one_bank : assert property (@(posedge clk) disable iff (rst) (grant[l] & (grant[l] - 1'b1)) == '0);
-    a_grant_requested : assert property (@(posedge clk) disable iff (rst) (grant[l] & ~request[l]) == '0);
+    a_lane_one_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant[l] & (grant[l] - 1'b1)) == '0);
+    a_grant_requested : assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant[l] & ~request[l]) == '0);
   end
 
 endmodule

@@ -133,6 +133,6 @@ module pqs_bank_read #(
 
   assign busy = read_valid || data_valid || entry_lane != '0;
 
-  a_no_read_on_write : assert property (@(posedge clk) disable iff (rst) !(read_valid && table_write));
+  a_no_read_on_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_valid && table_write));
 
 endmodule

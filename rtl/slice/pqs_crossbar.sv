@@ -100,11 +100,11 @@ module pqs_crossbar #(
   // --------------------------------------------------------------------------
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_lane
-    a_completion_empty : assert property (@(posedge clk) disable iff (rst) !(lane_hit[l] && lane_last[l] && completion_valid[l]));
+    a_completion_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lane_hit[l] && lane_last[l] && completion_valid[l]));
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_hit
-    a_one_entry : assert property (@(posedge clk) disable iff (rst) (lane_column[l] & (lane_column[l] - 1'b1)) == '0);
+    a_one_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0) (lane_column[l] & (lane_column[l] - 1'b1)) == '0);
   end
 
 endmodule

@@ -230,10 +230,10 @@ module pqs_lane (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_request_active : assert property (@(posedge clk) disable iff (rst) has_one == '0 || loop_active);
-  a_one_left_count : assert property (@(posedge clk) disable iff (rst) !one_left || remaining == 5'd1);
-  a_one_left_bank : assert property (@(posedge clk) disable iff (rst) !one_left || (has_one != '0 && (has_one & (has_one - 1'b1)) == '0 && has_two == '0));
-  a_empty_no_codes : assert property (@(posedge clk) disable iff (rst) loop_active || remaining == '0);
-  a_stage_3_match : assert property (@(posedge clk) disable iff (rst) !loop_granted || (read_select != '0 && (read_select & (read_select - 1'b1)) == '0));
+  a_request_active : assert property (@(posedge clk) disable iff (rst !== 1'b0) has_one == '0 || loop_active);
+  a_one_left_count : assert property (@(posedge clk) disable iff (rst !== 1'b0) !one_left || remaining == 5'd1);
+  a_one_left_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0) !one_left || (has_one != '0 && (has_one & (has_one - 1'b1)) == '0 && has_two == '0));
+  a_empty_no_codes : assert property (@(posedge clk) disable iff (rst !== 1'b0) loop_active || remaining == '0);
+  a_stage_3_match : assert property (@(posedge clk) disable iff (rst !== 1'b0) !loop_granted || (read_select != '0 && (read_select & (read_select - 1'b1)) == '0));
 
 endmodule

@@ -134,6 +134,6 @@ module pqs_slice_intake #(
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_queue_room : assert property (@(posedge clk) disable iff (rst) !link_valid || (used - 3'(pop)) < 3'(DEPTH));
+  a_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) !link_valid || (used - 3'(pop)) < 3'(DEPTH));
 
 endmodule

@@ -150,11 +150,11 @@ module pqs_topk (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_no_insert_in_read_out : assert property (@(posedge clk) disable iff (rst) !(pending_valid && res_valid));
+  a_no_insert_in_read_out : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pending_valid && res_valid));
 
   for (genvar i = 1; i < DEPTH; i++) begin : g_check_entry
-    a_valid_in_order : assert property (@(posedge clk) disable iff (rst) !entry_valid[i] || entry_valid[i-1]);
-    a_sorted : assert property (@(posedge clk) disable iff (rst) !entry_valid[i] || entry_distance[i-1] <= entry_distance[i]);
+    a_valid_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0) !entry_valid[i] || entry_valid[i-1]);
+    a_sorted : assert property (@(posedge clk) disable iff (rst !== 1'b0) !entry_valid[i] || entry_distance[i-1] <= entry_distance[i]);
   end
 
 endmodule
