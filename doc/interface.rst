@@ -125,8 +125,8 @@ The following table gives the fields of ``result_tdata``.
 =======  ========  =========================================================
 Bits     Field     Meaning
 =======  ========  =========================================================
-19:0     DISTANCE  sum of the vector's 16 table entries
-43:20    ID        vector ID
+19:0     DISTANCE  sum of the vector's 16 table entries, 0 in the EMPTY beat
+43:20    ID        vector ID, 0 in the EMPTY beat
 44       EMPTY     1 only in the single beat that answers an empty list
 63:45    \-        0
 =======  ========  =========================================================
@@ -153,8 +153,8 @@ An access gets ERROR, with no effect, when
 
 - its address is not mapped (section 4), or
 - ``ahb_hsize`` is not 2 (32 bits) or ``ahb_haddr[1:0]`` is not 0, or
-- it needs the core side while the core's ready level is low (specification,
-  section 7.4), or
+- the core's ready level is low (specification, section 7.4), whatever the
+  access, or
 - it is a codebook write that names another line than the open one, or the
   first codebook write after a core reset cleared an open line (section 3.2).
 
@@ -176,7 +176,11 @@ codebook write of another size than 32 bits       ERROR, open line cleared
 ================================================  ===========================
 
 The words may come in any order, and a word written twice keeps the later
-value. The data phase of the write that completes the line ends only when the
+value. A word that does not complete the line stays in the slave and ends
+with OKAY at once. The write that completes the line starts a crossing
+request at the third rising edge of ``fabric_clk`` after its address phase,
+or as soon as an earlier request has been acknowledged and withdrawn. An
+ERROR of a register access does not disturb the open line. The data phase of the write that completes the line ends only when the
 line has been written to the SRAM. Either reset clears the open line, and so
 does a low core ready level. When a low ready level clears a line that held at
 least one valid word, the next codebook write gets ERROR and has no effect,
@@ -193,8 +197,9 @@ yet hold the open line's words.
 3.4 Accesses during a table build
 ---------------------------------
 
-Codebook writes, codebook reads and writes to CONTROL are held in wait states
-from the query's first beat until the end of its table build. A build always
+Codebook line writes (the word that completes a line), codebook reads and
+writes to CONTROL are held in wait states from the query's first beat until
+the end of its table build. Words that only fill the open line are not held. A build always
 uses the codebook and SHIFT as they were before its first beat. Reads of
 CONTROL, ERROR and STATUS and writes to ERROR are not held.
 
@@ -255,6 +260,8 @@ Bits  Field   Type  Reset  Meaning
 2:0   STATE   RO    0      0 IDLE, 1 QUERY, 2 BUILD, 3 SCAN, 4 DRAIN, 5 MERGE
 31:3  \-      RO    0
 ===== ======= ===== ====== =================================================
+
+A write to STATUS, or to a read-only field, has no effect and ends with OKAY.
 
 5. Resets
 =========

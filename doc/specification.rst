@@ -552,7 +552,7 @@ uniformly random codes: ``slice_lookups_per_cycle`` is the number of grants
 divided by the cycles from the first grant to the last, over a list of at
 least 4,096 vectors, and ``engine_vectors_per_cycle`` is the number of vectors
 divided by the cycles from the first accepted code beat to the first result
-beat, over a list of at least 8,192 vectors. Filling the lanes and draining
+beat (a few cycles after the last slice's ``ctl_idle``), over a list of at least 8,192 vectors. Filling the lanes and draining
 them costs about 22 cycles per slice and 30 per list, so shorter lists
 measure the list's length rather than the allocator.
 
