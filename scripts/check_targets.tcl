@@ -131,7 +131,7 @@ foreach {level def top_layer} [list pqs_slice $slice_def $slice_top_layer pqs_en
 # --------------------------------------------------------------------------
 # Routed slice utilization
 # --------------------------------------------------------------------------
-# Standard cells and macros over the core, as the flow's route report gives
+# Standard cells and macros over the core, as the flow's final report gives
 # it; the floorplan check holds the placed figure to its own, lower window.
 set channel [open $slice_figures]
 set utilization ""

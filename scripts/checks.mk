@@ -5,8 +5,8 @@
 include tools/simulate_checks.mk
 
 CHECKS         := build/checks
-SLICE_NETLIST  ?= build/pqs_slice/route/route.v
-ENGINE_NETLIST ?= build/pqs_engine/route/route.v
+SLICE_NETLIST  ?= build/pqs_slice/final/final.v
+ENGINE_NETLIST ?= build/pqs_engine/final/final.v
 
 # --------------------------------------------------------------------------
 # Cell models
@@ -131,8 +131,8 @@ check-reset-x-fault:
 .PHONY: flat-timing flat-timing-spef flat-timing-fault
 FLAT_DIR  ?= $(CHECKS)/flat_timing
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-SLICE_DB    ?= build/pqs_slice/route/route.odb
-ENGINE_DB   ?= build/pqs_engine/route/route.odb
+SLICE_DB    ?= build/pqs_slice/final/final.odb
+ENGINE_DB   ?= build/pqs_engine/final/final.odb
 SLICE_SPEF  ?= $(CHECKS)/spef/pqs_slice.spef
 ENGINE_SPEF ?= $(CHECKS)/spef/pqs_engine.spef
 
@@ -187,16 +187,16 @@ flat-timing-fault: flat-timing-spef
 # miss is printed with its key and figure.
 .PHONY: check-targets check-targets-fault
 TARGETS_DIR         ?= $(CHECKS)/targets
-SLICE_DEF           ?= build/pqs_slice/route/route.def
-ENGINE_DEF          ?= build/pqs_engine/route/route.def
-SLICE_ROUTE_FIGURES ?= build/pqs_slice/route/route.figures
+SLICE_DEF           ?= build/pqs_slice/final/final.def
+ENGINE_DEF          ?= build/pqs_engine/final/final.def
+SLICE_FINAL_FIGURES ?= build/pqs_slice/final/final.figures
 SLICE_PLACE_DB      ?= build/pqs_slice/place/place.odb
 ENGINE_PLACE_DB     ?= build/pqs_engine/place/place.odb
 
 check-targets:
 	status=0; \
 	tclsh scripts/check_targets.tcl $(TARGETS_DIR)/targets.txt $(ENGINE_NETLIST) $(SLICE_NETLIST) \
-	    $(ENGINE_DEF) $(SLICE_DEF) $(SLICE_ROUTE_FIGURES) || status=1; \
+	    $(ENGINE_DEF) $(SLICE_DEF) $(SLICE_FINAL_FIGURES) || status=1; \
 	for level in pqs_slice pqs_engine; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-floorplan-$$level || { \
 	        status=1; sed -n "s/^FAIL /MISS $${level}_floorplan  /p" $(TARGETS_DIR)/$$level/check.txt; }; \
@@ -215,7 +215,7 @@ check-targets-fault:
 	awk '/_ASAP7_75t_L / && (count++ % 2 == 0) {sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ")} {print}' \
 	    $(SLICE_NETLIST) > $(CHECKS)/targets_fault/pqs_slice.v
 	if tclsh scripts/check_targets.tcl $(CHECKS)/targets_fault/targets.txt $(ENGINE_NETLIST) $(CHECKS)/targets_fault/pqs_slice.v \
-	    $(ENGINE_DEF) $(SLICE_DEF) $(SLICE_ROUTE_FIGURES) > $(CHECKS)/targets_fault/run.log 2>&1; then \
+	    $(ENGINE_DEF) $(SLICE_DEF) $(SLICE_FINAL_FIGURES) > $(CHECKS)/targets_fault/run.log 2>&1; then \
 	    echo "check-targets passed a slice with half its cells SLVT"; exit 1; \
 	fi
 	grep -h 'MISS .*slvt' $(CHECKS)/targets_fault/run.log

@@ -7,7 +7,7 @@
 source flow/lib/views.tcl
 
 set level     [flow_setting CHECK_LEVEL pqs_slice]
-set db_file   [flow_setting CHECK_DB build/$level/route/route.odb]
+set db_file   [flow_setting CHECK_DB build/$level/final/final.odb]
 set spef_file [flow_setting CHECK_SPEF build/checks/spef/$level.spef]
 if {![file exists $db_file]} { error "extract_spef: no routed database $db_file" }
 

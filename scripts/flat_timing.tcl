@@ -11,8 +11,8 @@ set corner     [flow_setting CHECK_CORNER SS]
 set report_dir [flow_setting CHECK_REPORT build/checks/flat_timing]
 set name       ${mode}_[string tolower $corner]
 set inputs [dict create \
-    engine_netlist [flow_setting ENGINE_NETLIST build/pqs_engine/route/route.v] \
-    slice_netlist  [flow_setting SLICE_NETLIST build/pqs_slice/route/route.v] \
+    engine_netlist [flow_setting ENGINE_NETLIST build/pqs_engine/final/final.v] \
+    slice_netlist  [flow_setting SLICE_NETLIST build/pqs_slice/final/final.v] \
     engine_spef    [flow_setting ENGINE_SPEF build/checks/spef/pqs_engine.spef] \
     slice_spef     [flow_setting SLICE_SPEF build/checks/spef/pqs_slice.spef] \
     sdc            constraints/pqs_engine_$mode.sdc]

@@ -270,7 +270,7 @@ proc trace_module {module} {
                 set net [connection $module $inst SI]
             } elseif {[regexp {^(BUF|HB)\w*_} $master] && $pin eq "Y"} {
                 set net [connection $module $inst A]
-            } elseif {[regexp {^INVx\w*_} $master] && $pin eq "Y"} {
+            } elseif {[regexp {^(INV|CKINV)\w*_} $master] && $pin eq "Y"} {
                 incr inversions
                 set net [connection $module $inst A]
             } elseif {[dict exists $::instances $master] && [regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
