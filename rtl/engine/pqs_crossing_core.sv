@@ -10,6 +10,7 @@ module pqs_crossing_core (
   input  logic [13:2]       hold_addr,
   input  logic              state_allows,
   input  logic              query_busy,
+  input  logic              query_take,
   input  logic [3:0][127:0] sram_rd,
   input  logic [31:0]       register_value,
   output logic              ready,
@@ -20,8 +21,7 @@ module pqs_crossing_core (
   output logic [1:0]        op_sram,
   output logic [7:0]        op_centroid,
   output logic              register_write,
-  output logic [1:0]        register_index,
-  output logic              pause_next
+  output logic [1:0]        register_index
 );
 
   localparam logic [1:0] CODEBOOK_WRITE = 2'd0;
@@ -33,7 +33,6 @@ module pqs_crossing_core (
   logic       held;
   logic       fire;
   logic       waiting;
-  logic       pause;
   logic [4:1] stage;
   logic [1:0] word;
   logic [127:0] sram_word;
@@ -75,21 +74,18 @@ module pqs_crossing_core (
   // --------------------------------------------------------------------------
 
   // Codebook accesses and CONTROL writes wait while a query or its table
-  // build is in progress. Query intake is paused for one cycle before such
-  // an operation and while it runs, so no query beat is taken meanwhile.
+  // build is in progress, and never start in a cycle in which a query beat
+  // is taken. The query handshake is taken from the pins in the same cycle,
+  // so a path runs from query_tvalid to the first stage register.
   assign held    = (hold_op == CODEBOOK_WRITE) || (hold_op == CODEBOOK_READ) || ((hold_op == REGISTER_WRITE) && (hold_addr[3:2] == 2'd0));
   assign waiting = ready && request_sync && !acknowledge && (stage == 4'd0);
-  assign fire    = waiting && (!held || (pause && state_allows && !query_busy));
-
-  assign pause_next = request_sync && held && ((waiting && state_allows && !query_busy) || fire || (stage[3:1] != 3'd0));
+  assign fire    = waiting && (!held || (state_allows && !query_busy && !query_take));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage <= 4'd0;
-      pause <= 1'b0;
     end else begin
       stage <= {stage[3:1], fire};
-      pause <= pause_next;
     end
   end
 

@@ -10,7 +10,7 @@ module pqs_query_store (
   input  logic         query_tvalid,
   output logic         query_tready,
   input  logic         accept_next,
-  input  logic         pause_next,
+  output logic         query_take,
   output logic         beat_valid,
   output logic         beat_last,
   output logic [511:0] query,
@@ -19,7 +19,6 @@ module pqs_query_store (
 );
 
   logic         ready_q;
-  logic         query_take;
   logic [127:0] beat_data;
   logic [2:0]   beat_count;
 
@@ -38,7 +37,7 @@ module pqs_query_store (
       beat_valid <= 1'b0;
       beat_last  <= 1'b0;
     end else begin
-      ready_q    <= accept_next && !pause_next && !(query_take && query_tlast);
+      ready_q    <= accept_next && !(query_take && query_tlast);
       beat_valid <= query_take;
       beat_last  <= query_tlast;
     end
