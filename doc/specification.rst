@@ -495,8 +495,11 @@ periods. That holds in both modes.
 
 Codebook writes, writes to CONTROL and codebook reads are held in wait states
 from a query's first beat until its table build ends. The core side performs
-such an operation only while the sequencer is in IDLE, SCAN, DRAIN or MERGE and
-no query beat is taken in that cycle, and does not acknowledge it before. A codebook read in the middle of a build
+such an operation only while the sequencer is in IDLE, SCAN, DRAIN or MERGE,
+and does not acknowledge it before. An operation performed in the cycle in
+which the first query beat is taken still comes before that query's build,
+which reads the codebook and SHIFT many cycles later, so the sequencer's
+registered state is enough and no stream pin reaches the crossing. A codebook read in the middle of a build
 would replace the SRAM output that a distance unit is still using.
 
 7.5 Scan and clock gating
