@@ -64,7 +64,7 @@ check-scan-fault: $(CHECKS)/cells/models.done
 	        > $(CHECKS)/scan_fault/$$damage.log 2>&1; then \
 	        echo "check-scan passed a netlist with damage $$damage"; exit 1; \
 	    fi; \
-	    grep -h -m2 -E 'FAIL|does not shift' $(CHECKS)/scan_fault/$$damage.log; \
+	    grep -h -m2 -E 'FAIL|does not shift' $(CHECKS)/scan_fault/$$damage.log || exit 1; \
 	done
 	@echo "check-scan failed on both damaged netlists as it must"
 
@@ -119,7 +119,7 @@ check-reset-x-fault:
 	    > $(CHECKS)/reset_fault/run.log 2>&1; then \
 	    echo "check-reset-x passed the slice without a vec_ready reset"; exit 1; \
 	fi
-	grep -h -m3 '^RESET' $(CHECKS)/reset_fault/run.log
+	grep -h -m3 '^RESET .* controls' $(CHECKS)/reset_fault/run.log
 	@echo "check-reset-x failed on the damaged RTL as it must"
 
 # ==========================================================================
@@ -174,7 +174,8 @@ flat-timing-fault: flat-timing-spef
 	        > $(CHECKS)/flat_fault/$$spef.log 2>&1; then \
 	        echo "flat-timing passed with the $$spef slice SPEF"; exit 1; \
 	    fi; \
-	    grep -h -m3 -E '^FAIL|no slice_spef' $(CHECKS)/flat_fault/$$spef.log $(CHECKS)/flat_fault/$$spef/func_SS.log 2>/dev/null; \
+	    cat $(CHECKS)/flat_fault/$$spef.log $(CHECKS)/flat_fault/$$spef/func_SS.log 2>/dev/null \
+	        | grep -m3 -E '^FAIL|no slice_spef' || exit 1; \
 	done
 	@echo "flat-timing failed on both damaged inputs as it must"
 
