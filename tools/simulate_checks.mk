@@ -17,12 +17,10 @@ define check_simulate
 endef
 
 # $(call check_simulate_rtl,TOP,FILES,DEFINES,PLUSARGS,LOG): the same for
-# RTL, with the RTL's assertions off. A run from an unknown state would
-# otherwise stop on assertions whose disabling reset is still unknown in
-# the first cycles.
+# RTL, whose assertions stay on.
 define check_simulate_rtl
 	mkdir -p $(dir $(5))
-	$(SIMULATION_TOOL) sim --top $(1) --threads $(CHECK_THREADS) --no-assert $(addprefix -D ,$(3)) \
+	$(SIMULATION_TOOL) sim --top $(1) --threads $(CHECK_THREADS) $(addprefix -D ,$(3)) \
 	    $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 	test "$$(grep '^BENCH ' $(5) | tail -1)" = "BENCH PASS" || { tail -20 $(5); exit 1; }
 endef
