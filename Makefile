@@ -281,6 +281,16 @@ engine-check: $(ENGINE)/place/place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(ENGINE)/check/check.log,CHECK_LEVEL=pqs_engine)
 	@tail -25 $(ENGINE)/check/check.log
 
+# Sign-off's fault run: one slice mirrored in the placed database, which is
+# then checked alone
+.PHONY: engine-damage engine-check-db
+engine-damage:
+	$(call layout,scripts/check_floorplan_fault.tcl,$(ENGINE)/check_fault/damage.log,DAMAGE_LEVEL=pqs_engine DAMAGE_DB=$(ENGINE)/place/place.odb)
+
+engine-check-db:
+	$(call layout,scripts/check_floorplan.tcl,$(ENGINE)/check/check.log,CHECK_LEVEL=pqs_engine)
+	@tail -25 $(ENGINE)/check/check.log
+
 # ==========================================================================
 # Hand-off views
 # ==========================================================================

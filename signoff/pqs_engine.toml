@@ -26,6 +26,107 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
+# Workload activity over the scan of the list, and the flip-chip bumps on
+# M9 (16 um pads on a 43.2 um grid for each rail, the VSS grid shifted by
+# 18.8 um in x and 21.6 um in y), each fed at five points along its strap
+# under the pad
+[power]
+workload = "test=workload"
+from_ns = "workload_scan_start_ns"
+to_ns = "workload_scan_end_ns"
+sources.VDD = [
+    ["M9",  26.400,   3.600], ["M9",  26.400,   6.800], ["M9",  26.400,  10.000], ["M9",  26.400,  13.200], ["M9",  26.400,  16.400],
+    ["M9",  26.400,  46.800], ["M9",  26.400,  50.000], ["M9",  26.400,  53.200], ["M9",  26.400,  56.400], ["M9",  26.400,  59.600],
+    ["M9",  26.400,  90.000], ["M9",  26.400,  93.200], ["M9",  26.400,  96.400], ["M9",  26.400,  99.600], ["M9",  26.400, 102.800],
+    ["M9",  26.400, 133.200], ["M9",  26.400, 136.400], ["M9",  26.400, 139.600], ["M9",  26.400, 142.800], ["M9",  26.400, 146.000],
+    ["M9",  26.400, 176.400], ["M9",  26.400, 179.600], ["M9",  26.400, 182.800], ["M9",  26.400, 186.000], ["M9",  26.400, 189.200],
+    ["M9",  26.400, 219.600], ["M9",  26.400, 222.800], ["M9",  26.400, 226.000], ["M9",  26.400, 229.200], ["M9",  26.400, 232.400],
+    ["M9",  69.600,   3.600], ["M9",  69.600,   6.800], ["M9",  69.600,  10.000], ["M9",  69.600,  13.200], ["M9",  69.600,  16.400],
+    ["M9",  69.600,  46.800], ["M9",  69.600,  50.000], ["M9",  69.600,  53.200], ["M9",  69.600,  56.400], ["M9",  69.600,  59.600],
+    ["M9",  69.600,  90.000], ["M9",  69.600,  93.200], ["M9",  69.600,  96.400], ["M9",  69.600,  99.600], ["M9",  69.600, 102.800],
+    ["M9",  69.600, 133.200], ["M9",  69.600, 136.400], ["M9",  69.600, 139.600], ["M9",  69.600, 142.800], ["M9",  69.600, 146.000],
+    ["M9",  69.600, 176.400], ["M9",  69.600, 179.600], ["M9",  69.600, 182.800], ["M9",  69.600, 186.000], ["M9",  69.600, 189.200],
+    ["M9",  69.600, 219.600], ["M9",  69.600, 222.800], ["M9",  69.600, 226.000], ["M9",  69.600, 229.200], ["M9",  69.600, 232.400],
+    ["M9", 112.800,   3.600], ["M9", 112.800,   6.800], ["M9", 112.800,  10.000], ["M9", 112.800,  13.200], ["M9", 112.800,  16.400],
+    ["M9", 112.800,  46.800], ["M9", 112.800,  50.000], ["M9", 112.800,  53.200], ["M9", 112.800,  56.400], ["M9", 112.800,  59.600],
+    ["M9", 112.800,  90.000], ["M9", 112.800,  93.200], ["M9", 112.800,  96.400], ["M9", 112.800,  99.600], ["M9", 112.800, 102.800],
+    ["M9", 112.800, 133.200], ["M9", 112.800, 136.400], ["M9", 112.800, 139.600], ["M9", 112.800, 142.800], ["M9", 112.800, 146.000],
+    ["M9", 112.800, 176.400], ["M9", 112.800, 179.600], ["M9", 112.800, 182.800], ["M9", 112.800, 186.000], ["M9", 112.800, 189.200],
+    ["M9", 112.800, 219.600], ["M9", 112.800, 222.800], ["M9", 112.800, 226.000], ["M9", 112.800, 229.200], ["M9", 112.800, 232.400],
+    ["M9", 156.000,   3.600], ["M9", 156.000,   6.800], ["M9", 156.000,  10.000], ["M9", 156.000,  13.200], ["M9", 156.000,  16.400],
+    ["M9", 156.000,  46.800], ["M9", 156.000,  50.000], ["M9", 156.000,  53.200], ["M9", 156.000,  56.400], ["M9", 156.000,  59.600],
+    ["M9", 156.000,  90.000], ["M9", 156.000,  93.200], ["M9", 156.000,  96.400], ["M9", 156.000,  99.600], ["M9", 156.000, 102.800],
+    ["M9", 156.000, 133.200], ["M9", 156.000, 136.400], ["M9", 156.000, 139.600], ["M9", 156.000, 142.800], ["M9", 156.000, 146.000],
+    ["M9", 156.000, 176.400], ["M9", 156.000, 179.600], ["M9", 156.000, 182.800], ["M9", 156.000, 186.000], ["M9", 156.000, 189.200],
+    ["M9", 156.000, 219.600], ["M9", 156.000, 222.800], ["M9", 156.000, 226.000], ["M9", 156.000, 229.200], ["M9", 156.000, 232.400],
+    ["M9", 199.200,   3.600], ["M9", 199.200,   6.800], ["M9", 199.200,  10.000], ["M9", 199.200,  13.200], ["M9", 199.200,  16.400],
+    ["M9", 199.200,  46.800], ["M9", 199.200,  50.000], ["M9", 199.200,  53.200], ["M9", 199.200,  56.400], ["M9", 199.200,  59.600],
+    ["M9", 199.200,  90.000], ["M9", 199.200,  93.200], ["M9", 199.200,  96.400], ["M9", 199.200,  99.600], ["M9", 199.200, 102.800],
+    ["M9", 199.200, 133.200], ["M9", 199.200, 136.400], ["M9", 199.200, 139.600], ["M9", 199.200, 142.800], ["M9", 199.200, 146.000],
+    ["M9", 199.200, 176.400], ["M9", 199.200, 179.600], ["M9", 199.200, 182.800], ["M9", 199.200, 186.000], ["M9", 199.200, 189.200],
+    ["M9", 199.200, 219.600], ["M9", 199.200, 222.800], ["M9", 199.200, 226.000], ["M9", 199.200, 229.200], ["M9", 199.200, 232.400],
+    ["M9", 242.400,   3.600], ["M9", 242.400,   6.800], ["M9", 242.400,  10.000], ["M9", 242.400,  13.200], ["M9", 242.400,  16.400],
+    ["M9", 242.400,  46.800], ["M9", 242.400,  50.000], ["M9", 242.400,  53.200], ["M9", 242.400,  56.400], ["M9", 242.400,  59.600],
+    ["M9", 242.400,  90.000], ["M9", 242.400,  93.200], ["M9", 242.400,  96.400], ["M9", 242.400,  99.600], ["M9", 242.400, 102.800],
+    ["M9", 242.400, 133.200], ["M9", 242.400, 136.400], ["M9", 242.400, 139.600], ["M9", 242.400, 142.800], ["M9", 242.400, 146.000],
+    ["M9", 242.400, 176.400], ["M9", 242.400, 179.600], ["M9", 242.400, 182.800], ["M9", 242.400, 186.000], ["M9", 242.400, 189.200],
+    ["M9", 242.400, 219.600], ["M9", 242.400, 222.800], ["M9", 242.400, 226.000], ["M9", 242.400, 229.200], ["M9", 242.400, 232.400],
+    ["M9", 285.600,   3.600], ["M9", 285.600,   6.800], ["M9", 285.600,  10.000], ["M9", 285.600,  13.200], ["M9", 285.600,  16.400],
+    ["M9", 285.600,  46.800], ["M9", 285.600,  50.000], ["M9", 285.600,  53.200], ["M9", 285.600,  56.400], ["M9", 285.600,  59.600],
+    ["M9", 285.600,  90.000], ["M9", 285.600,  93.200], ["M9", 285.600,  96.400], ["M9", 285.600,  99.600], ["M9", 285.600, 102.800],
+    ["M9", 285.600, 133.200], ["M9", 285.600, 136.400], ["M9", 285.600, 139.600], ["M9", 285.600, 142.800], ["M9", 285.600, 146.000],
+    ["M9", 285.600, 176.400], ["M9", 285.600, 179.600], ["M9", 285.600, 182.800], ["M9", 285.600, 186.000], ["M9", 285.600, 189.200],
+    ["M9", 285.600, 219.600], ["M9", 285.600, 222.800], ["M9", 285.600, 226.000], ["M9", 285.600, 229.200], ["M9", 285.600, 232.400],
+    ["M9", 328.800,   3.600], ["M9", 328.800,   6.800], ["M9", 328.800,  10.000], ["M9", 328.800,  13.200], ["M9", 328.800,  16.400],
+    ["M9", 328.800,  46.800], ["M9", 328.800,  50.000], ["M9", 328.800,  53.200], ["M9", 328.800,  56.400], ["M9", 328.800,  59.600],
+    ["M9", 328.800,  90.000], ["M9", 328.800,  93.200], ["M9", 328.800,  96.400], ["M9", 328.800,  99.600], ["M9", 328.800, 102.800],
+    ["M9", 328.800, 133.200], ["M9", 328.800, 136.400], ["M9", 328.800, 139.600], ["M9", 328.800, 142.800], ["M9", 328.800, 146.000],
+    ["M9", 328.800, 176.400], ["M9", 328.800, 179.600], ["M9", 328.800, 182.800], ["M9", 328.800, 186.000], ["M9", 328.800, 189.200],
+    ["M9", 328.800, 219.600], ["M9", 328.800, 222.800], ["M9", 328.800, 226.000], ["M9", 328.800, 229.200], ["M9", 328.800, 232.400],
+]
+sources.VSS = [
+    ["M9",  45.200,  25.200], ["M9",  45.200,  28.400], ["M9",  45.200,  31.600], ["M9",  45.200,  34.800], ["M9",  45.200,  38.000],
+    ["M9",  45.200,  68.400], ["M9",  45.200,  71.600], ["M9",  45.200,  74.800], ["M9",  45.200,  78.000], ["M9",  45.200,  81.200],
+    ["M9",  45.200, 111.600], ["M9",  45.200, 114.800], ["M9",  45.200, 118.000], ["M9",  45.200, 121.200], ["M9",  45.200, 124.400],
+    ["M9",  45.200, 154.800], ["M9",  45.200, 158.000], ["M9",  45.200, 161.200], ["M9",  45.200, 164.400], ["M9",  45.200, 167.600],
+    ["M9",  45.200, 198.000], ["M9",  45.200, 201.200], ["M9",  45.200, 204.400], ["M9",  45.200, 207.600], ["M9",  45.200, 210.800],
+    ["M9",  88.400,  25.200], ["M9",  88.400,  28.400], ["M9",  88.400,  31.600], ["M9",  88.400,  34.800], ["M9",  88.400,  38.000],
+    ["M9",  88.400,  68.400], ["M9",  88.400,  71.600], ["M9",  88.400,  74.800], ["M9",  88.400,  78.000], ["M9",  88.400,  81.200],
+    ["M9",  88.400, 111.600], ["M9",  88.400, 114.800], ["M9",  88.400, 118.000], ["M9",  88.400, 121.200], ["M9",  88.400, 124.400],
+    ["M9",  88.400, 154.800], ["M9",  88.400, 158.000], ["M9",  88.400, 161.200], ["M9",  88.400, 164.400], ["M9",  88.400, 167.600],
+    ["M9",  88.400, 198.000], ["M9",  88.400, 201.200], ["M9",  88.400, 204.400], ["M9",  88.400, 207.600], ["M9",  88.400, 210.800],
+    ["M9", 131.600,  25.200], ["M9", 131.600,  28.400], ["M9", 131.600,  31.600], ["M9", 131.600,  34.800], ["M9", 131.600,  38.000],
+    ["M9", 131.600,  68.400], ["M9", 131.600,  71.600], ["M9", 131.600,  74.800], ["M9", 131.600,  78.000], ["M9", 131.600,  81.200],
+    ["M9", 131.600, 111.600], ["M9", 131.600, 114.800], ["M9", 131.600, 118.000], ["M9", 131.600, 121.200], ["M9", 131.600, 124.400],
+    ["M9", 131.600, 154.800], ["M9", 131.600, 158.000], ["M9", 131.600, 161.200], ["M9", 131.600, 164.400], ["M9", 131.600, 167.600],
+    ["M9", 131.600, 198.000], ["M9", 131.600, 201.200], ["M9", 131.600, 204.400], ["M9", 131.600, 207.600], ["M9", 131.600, 210.800],
+    ["M9", 174.800,  25.200], ["M9", 174.800,  28.400], ["M9", 174.800,  31.600], ["M9", 174.800,  34.800], ["M9", 174.800,  38.000],
+    ["M9", 174.800,  68.400], ["M9", 174.800,  71.600], ["M9", 174.800,  74.800], ["M9", 174.800,  78.000], ["M9", 174.800,  81.200],
+    ["M9", 174.800, 111.600], ["M9", 174.800, 114.800], ["M9", 174.800, 118.000], ["M9", 174.800, 121.200], ["M9", 174.800, 124.400],
+    ["M9", 174.800, 154.800], ["M9", 174.800, 158.000], ["M9", 174.800, 161.200], ["M9", 174.800, 164.400], ["M9", 174.800, 167.600],
+    ["M9", 174.800, 198.000], ["M9", 174.800, 201.200], ["M9", 174.800, 204.400], ["M9", 174.800, 207.600], ["M9", 174.800, 210.800],
+    ["M9", 218.000,  25.200], ["M9", 218.000,  28.400], ["M9", 218.000,  31.600], ["M9", 218.000,  34.800], ["M9", 218.000,  38.000],
+    ["M9", 218.000,  68.400], ["M9", 218.000,  71.600], ["M9", 218.000,  74.800], ["M9", 218.000,  78.000], ["M9", 218.000,  81.200],
+    ["M9", 218.000, 111.600], ["M9", 218.000, 114.800], ["M9", 218.000, 118.000], ["M9", 218.000, 121.200], ["M9", 218.000, 124.400],
+    ["M9", 218.000, 154.800], ["M9", 218.000, 158.000], ["M9", 218.000, 161.200], ["M9", 218.000, 164.400], ["M9", 218.000, 167.600],
+    ["M9", 218.000, 198.000], ["M9", 218.000, 201.200], ["M9", 218.000, 204.400], ["M9", 218.000, 207.600], ["M9", 218.000, 210.800],
+    ["M9", 261.200,  25.200], ["M9", 261.200,  28.400], ["M9", 261.200,  31.600], ["M9", 261.200,  34.800], ["M9", 261.200,  38.000],
+    ["M9", 261.200,  68.400], ["M9", 261.200,  71.600], ["M9", 261.200,  74.800], ["M9", 261.200,  78.000], ["M9", 261.200,  81.200],
+    ["M9", 261.200, 111.600], ["M9", 261.200, 114.800], ["M9", 261.200, 118.000], ["M9", 261.200, 121.200], ["M9", 261.200, 124.400],
+    ["M9", 261.200, 154.800], ["M9", 261.200, 158.000], ["M9", 261.200, 161.200], ["M9", 261.200, 164.400], ["M9", 261.200, 167.600],
+    ["M9", 261.200, 198.000], ["M9", 261.200, 201.200], ["M9", 261.200, 204.400], ["M9", 261.200, 207.600], ["M9", 261.200, 210.800],
+    ["M9", 304.400,  25.200], ["M9", 304.400,  28.400], ["M9", 304.400,  31.600], ["M9", 304.400,  34.800], ["M9", 304.400,  38.000],
+    ["M9", 304.400,  68.400], ["M9", 304.400,  71.600], ["M9", 304.400,  74.800], ["M9", 304.400,  78.000], ["M9", 304.400,  81.200],
+    ["M9", 304.400, 111.600], ["M9", 304.400, 114.800], ["M9", 304.400, 118.000], ["M9", 304.400, 121.200], ["M9", 304.400, 124.400],
+    ["M9", 304.400, 154.800], ["M9", 304.400, 158.000], ["M9", 304.400, 161.200], ["M9", 304.400, 164.400], ["M9", 304.400, 167.600],
+    ["M9", 304.400, 198.000], ["M9", 304.400, 201.200], ["M9", 304.400, 204.400], ["M9", 304.400, 207.600], ["M9", 304.400, 210.800],
+    ["M9", 347.600,  25.200], ["M9", 347.600,  28.400], ["M9", 347.600,  31.600], ["M9", 347.600,  34.800], ["M9", 347.600,  38.000],
+    ["M9", 347.600,  68.400], ["M9", 347.600,  71.600], ["M9", 347.600,  74.800], ["M9", 347.600,  78.000], ["M9", 347.600,  81.200],
+    ["M9", 347.600, 111.600], ["M9", 347.600, 114.800], ["M9", 347.600, 118.000], ["M9", 347.600, 121.200], ["M9", 347.600, 124.400],
+    ["M9", 347.600, 154.800], ["M9", 347.600, 158.000], ["M9", 347.600, 161.200], ["M9", 347.600, 164.400], ["M9", 347.600, 167.600],
+    ["M9", 347.600, 198.000], ["M9", 347.600, 201.200], ["M9", 347.600, 204.400], ["M9", 347.600, 207.600], ["M9", 347.600, 210.800],
+]
+
 # Codebook SRAM, typical view only
 [[macro]]
 name = "fakeram_256x128"
@@ -92,3 +193,11 @@ scheme = "qualified"
 from = ["u_crossing_core.read_data"]
 modes = ["func"]
 reason = "read data, loaded before the acknowledge rises and read by the fabric after the synchronized acknowledge"
+
+# The floorplan check fails on a copy with the south-west slice mirrored
+[[fault]]
+name = "mirrored_slice"
+build = "make engine-damage"
+command = "make engine-check-db"
+says = "FAIL"
+needs = ["build/pqs_engine/place/place.odb", "build/pqs_slice/abstract/pqs_slice.lef", "build/pqs_slice/abstract/pqs_slice_ss.lib"]

@@ -92,6 +92,28 @@ proc clock_balance_blocks {detached clock lib_file corner buffer} {
     return [list $outside $inside]
 }
 
+# Delays a clock's tree with buffers at its root until its registers are
+# clocked no earlier than the given latency, less 8 ps
+proc clock_delay_tree {clock port target corner buffer} {
+    set source [[[ord::get_db_block] findBTerm $port] getNet]
+    set roots {}
+    foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} { lappend roots $iterm }
+    }
+    if {[llength $roots] != 1} { error "clock: $port has [llength $roots] loads, expected the tree's root" }
+    set root [lindex $roots 0]
+    set root_pin [[$root getInst] getName]/[[$root getMTerm] getName]
+    for {set stage 0} {$stage < 32} {incr stage} {
+        estimate_parasitics -placement
+        set latency [mean_clock_arrival $clock $corner]
+        puts [format "clock: %s registers at %.1f ps, %.1f ps wanted" $clock $latency $target]
+        if {$latency >= $target - 8.0} break
+        insert_buffer -buffer_cell $buffer -load_pins [list $root_pin] \
+            -buffer_name ${clock}_tree_delay -net_name ${clock}_tree_delay
+    }
+    return $latency
+}
+
 flow_load_stage $build/place/place.odb $func_sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* ICG* *_ASAP7_75t_SL}
 
@@ -117,7 +139,13 @@ set_propagated_clock [all_clocks]
 # pins, and the engine's tree is delayed at its root by the slices' own
 # insertion delay (from their slow view), so that the registers on both
 # sides of every slice port are clocked together.
-clock_balance_blocks $slices core_clk $slice_build/abstract/pqs_slice_ss.lib SS BUFx12f_ASAP7_75t_L
+lassign [clock_balance_blocks $slices core_clk $slice_build/abstract/pqs_slice_ss.lib SS BUFx12f_ASAP7_75t_L] core_latency
+
+# In shift both clocks come in phase from the tester and are timed together,
+# so the fabric tree is delayed to the core tree's latency. Left early, the
+# fabric registers that feed the codebook and the core side of the crossing
+# missed hold in shift by up to 250 ps.
+clock_delay_tree fabric_clk fabric_clk $core_latency SS BUFx12f_ASAP7_75t_L
 
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -47,10 +47,10 @@ pdngen
 # --------------------------------------------------------------------------
 # Bumps
 # --------------------------------------------------------------------------
-# Flip-chip bumps of 16 um on a 43.2 um grid for each rail, the VSS grid
-# shifted by half a pitch in both directions. Each bump sits on every
-# second M9 strap of its net and feeds it at five points under its pad. The
-# points are written as sign-off's power sources.
+# Flip-chip bumps of 16 um on a 43.2 um grid for each rail. VDD bumps sit
+# on every second VDD strap, VSS bumps on the VSS straps between them and
+# half a pitch higher. Each bump feeds its strap at five points under its
+# pad, which are written as sign-off's power sources.
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die xMax] / double($unit)}]
