@@ -12,6 +12,8 @@ module pqs_reset_sync (
   logic stage_1;
   logic stage_2;
 
+  (* keep *) logic pin_reset;
+
   // Pin sampled as data, so assertion and release are both synchronous
   always_ff @(posedge clk) begin
     stage_1 <= rst_n_pin;
@@ -19,6 +21,11 @@ module pqs_reset_sync (
   end
 
   // Test bypass
-  assign rst = test_mode ? !rst_n_pin : !stage_2;
+  // The pin is gated by test_mode on a kept net before the select. A plain
+  // select of the pin lets synthesis add the redundant term of pin and second
+  // stage, which joins the raw pin to every register of the domain with
+  // test_mode at 0.
+  assign pin_reset = test_mode && !rst_n_pin;
+  assign rst       = test_mode ? pin_reset : !stage_2;
 
 endmodule
