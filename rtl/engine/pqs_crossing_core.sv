@@ -10,7 +10,6 @@ module pqs_crossing_core (
   input  logic [13:2]       hold_addr,
   input  logic              state_allows,
   input  logic              query_busy,
-  input  logic              query_take,
   input  logic [3:0][127:0] sram_rd,
   input  logic [31:0]       register_value,
   output logic              ready,
@@ -73,13 +72,13 @@ module pqs_crossing_core (
   // Operation
   // --------------------------------------------------------------------------
 
-  // Codebook accesses and CONTROL writes wait while a query or its table
-  // build is in progress, and never start in a cycle in which a query beat
-  // is taken. The query handshake is taken from the pins in the same cycle,
-  // so a path runs from query_tvalid to the first stage register.
+  // Codebook accesses and CONTROL writes start only in IDLE, SCAN, DRAIN or
+  // MERGE, and not in the cycle after a query beat was taken. The sequencer
+  // leaves IDLE one cycle after that beat, so an operation that starts in a
+  // permitted cycle is performed at stage 1 before any build issues.
   assign held    = (hold_op == CODEBOOK_WRITE) || (hold_op == CODEBOOK_READ) || ((hold_op == REGISTER_WRITE) && (hold_addr[3:2] == 2'd0));
   assign waiting = ready && request_sync && !acknowledge && (stage == 4'd0);
-  assign fire    = waiting && (!held || (state_allows && !query_busy && !query_take));
+  assign fire    = waiting && (!held || (state_allows && !query_busy));
 
   always_ff @(posedge clk) begin
     if (reset) begin

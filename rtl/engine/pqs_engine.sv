@@ -59,7 +59,6 @@ module pqs_engine (
   logic              build_done;
   logic              result_done;
 
-  logic              query_take;
   logic              query_beat_valid;
   logic              query_beat_last;
   logic [511:0]      query;
@@ -182,7 +181,6 @@ module pqs_engine (
     .query_tvalid (query_tvalid),
     .query_tready (query_tready),
     .accept_next  ((state_next == IDLE) || (state_next == 3'd1)),
-    .query_take   (query_take),
     .beat_valid   (query_beat_valid),
     .beat_last    (query_beat_last),
     .query        (query),
@@ -540,7 +538,6 @@ module pqs_engine (
     .hold_addr      (hold_addr),
     .state_allows   (op_state_allows),
     .query_busy     (query_beat_valid),
-    .query_take     (query_take),
     .sram_rd        (sram_rd),
     .register_value (register_value),
     .ready          (core_ready),

@@ -10,7 +10,6 @@ module pqs_query_store (
   input  logic         query_tvalid,
   output logic         query_tready,
   input  logic         accept_next,
-  output logic         query_take,
   output logic         beat_valid,
   output logic         beat_last,
   output logic [511:0] query,
@@ -19,6 +18,7 @@ module pqs_query_store (
 );
 
   logic         ready_q;
+  logic         query_take;
   logic [127:0] beat_data;
   logic [2:0]   beat_count;
 
@@ -43,10 +43,10 @@ module pqs_query_store (
     end
   end
 
+  // The data register loads in every cycle, so the pins reach it through no
+  // gate, and beat_valid qualifies it.
   always_ff @(posedge clk) begin
-    if (query_take) begin
-      beat_data <= query_tdata;
-    end
+    beat_data <= query_tdata;
   end
 
   // --------------------------------------------------------------------------
