@@ -19,6 +19,7 @@ module pqs_ahb_slave (
   input  logic         core_acknowledge,
   input  logic [31:0]  core_read_data,
   output logic         request,
+  output logic         ready_echo,
   output logic [1:0]   hold_op,
   output logic [13:2]  hold_addr,
   output logic [127:0] hold_data
@@ -84,6 +85,11 @@ module pqs_ahb_slave (
     .data_in  (core_acknowledge),
     .data_out (acknowledge_sync)
   );
+
+  // Echo of the ready level back to the core, no reset
+  always_ff @(posedge clk) begin
+    ready_echo <= ready_sync;
+  end
 
   // --------------------------------------------------------------------------
   // Address phase registers

@@ -6,6 +6,7 @@ module pqs_crossing_core (
   input  logic              clk,
   input  logic              reset,
   input  logic              request,
+  input  logic              ready_echo,
   input  logic [1:0]        hold_op,
   input  logic [13:2]       hold_addr,
   input  logic              state_allows,
@@ -29,6 +30,8 @@ module pqs_crossing_core (
   localparam logic [1:0] REGISTER_READ  = 2'd3;
 
   logic       request_sync;
+  logic       echo_sync;
+  logic [4:0] settle_count;
   logic       held;
   logic       fire;
   logic       waiting;
@@ -46,18 +49,34 @@ module pqs_crossing_core (
     .data_out (request_sync)
   );
 
+  pqs_sync u_echo_sync (
+    .clk      (clk),
+    .data_in  (ready_echo),
+    .data_out (echo_sync)
+  );
+
   // --------------------------------------------------------------------------
   // Ready level and acknowledge
   // --------------------------------------------------------------------------
 
-  // After a core reset the ready level stays low until the request is seen
-  // low, so a request raised before the reset is never taken as new.
+  // After a core reset the ready level stays low for at least 16 cycles, then
+  // until both the request and the echo are seen low. The wait outlasts an
+  // echo left high from before the reset, so the fabric side has withdrawn
+  // every request that it raised before it saw the level low.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= 5'd0;
+    end else if (!settle_count[4]) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ready       <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (!request_sync) begin
+      if (settle_count[4] && !request_sync && !echo_sync) begin
         ready <= 1'b1;
       end
       if (!request_sync) begin

@@ -110,6 +110,7 @@ module pqs_engine (
   logic              result_space;
 
   logic              request;
+  logic              ready_echo;
   logic [1:0]        hold_op;
   logic [13:2]       hold_addr;
   logic [127:0]      hold_data;
@@ -534,6 +535,7 @@ module pqs_engine (
     .clk            (core_clk),
     .reset          (core_reset),
     .request        (request),
+    .ready_echo     (ready_echo),
     .hold_op        (hold_op),
     .hold_addr      (hold_addr),
     .state_allows   (op_state_allows),
@@ -568,6 +570,7 @@ module pqs_engine (
     .core_acknowledge (core_acknowledge),
     .core_read_data   (core_read_data),
     .request          (request),
+    .ready_echo       (ready_echo),
     .hold_op          (hold_op),
     .hold_addr        (hold_addr),
     .hold_data        (hold_data)
