@@ -53,6 +53,7 @@ module pqs_ahb_slave (
   logic [1:0]   pending_op;
   logic [1:0]   decoded_op;
   logic         line_open;
+  logic         line_lost;
   logic [13:4]  line_addr;
   logic [3:0]   word_valid;
   logic [3:0]   word_select;
@@ -120,7 +121,7 @@ module pqs_ahb_slave (
   assign aligned        = (data_size == 3'd2) && (data_addr[1:0] == 2'd0);
   assign codebook_write = codebook && data_write;
   assign other_line     = line_open && (line_addr != data_addr[13:4]);
-  assign decode_error   = !mapped || !aligned || !ready_sync || (codebook_write && other_line);
+  assign decode_error   = !mapped || !aligned || !ready_sync || (codebook_write && (other_line || line_lost));
 
   always_comb begin
     if (codebook) begin
@@ -233,6 +234,18 @@ module pqs_ahb_slave (
     end else if (store) begin
       line_open  <= 1'b1;
       word_valid <= word_valid | word_select;
+    end
+  end
+
+  // A line that a low ready level clears is reported to the next codebook
+  // write, which gets ERROR, so software writes the whole line again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_lost <= 1'b0;
+    end else if ((phase == S_DECODE) && codebook_write) begin
+      line_lost <= 1'b0;
+    end else if (line_open && !ready_sync) begin
+      line_lost <= 1'b1;
     end
   end
 
