@@ -142,7 +142,7 @@ module pqs_ahb_slave (
 
   always_comb begin
     phase_next = phase;
-    case (phase)
+    unique case (phase)
       S_IDLE, S_ERROR2: begin
         phase_next = accept ? S_DECODE : S_IDLE;
       end
@@ -171,9 +171,6 @@ module pqs_ahb_slave (
       end
       S_ERROR1: begin
         phase_next = S_ERROR2;
-      end
-      default: begin
-        phase_next = S_IDLE;
       end
     endcase
   end

@@ -16,52 +16,57 @@ module pqs_sequencer (
   output logic       ctl_start
 );
 
-  localparam logic [2:0] IDLE  = 3'd0;
-  localparam logic [2:0] QUERY = 3'd1;
-  localparam logic [2:0] BUILD = 3'd2;
-  localparam logic [2:0] SCAN  = 3'd3;
-  localparam logic [2:0] DRAIN = 3'd4;
-  localparam logic [2:0] MERGE = 3'd5;
+  typedef enum logic [2:0] {
+    IDLE  = 3'd0,
+    QUERY = 3'd1,
+    BUILD = 3'd2,
+    SCAN  = 3'd3,
+    DRAIN = 3'd4,
+    MERGE = 3'd5
+  } state_t;
+
+  state_t current;
+  state_t next;
+
+  assign state      = current;
+  assign state_next = next;
 
   // --------------------------------------------------------------------------
   // Next state
   // --------------------------------------------------------------------------
 
   always_comb begin
-    state_next = state;
-    case (state)
+    next = current;
+    unique case (current)
       IDLE: begin
         if (query_beat_valid) begin
-          state_next = query_beat_last ? BUILD : QUERY;
+          next = query_beat_last ? BUILD : QUERY;
         end
       end
       QUERY: begin
         if (query_beat_valid && query_beat_last) begin
-          state_next = BUILD;
+          next = BUILD;
         end
       end
       BUILD: begin
         if (build_done) begin
-          state_next = SCAN;
+          next = SCAN;
         end
       end
       SCAN: begin
         if (list_end) begin
-          state_next = DRAIN;
+          next = DRAIN;
         end
       end
       DRAIN: begin
         if (slices_idle) begin
-          state_next = MERGE;
+          next = MERGE;
         end
       end
       MERGE: begin
         if (result_done) begin
-          state_next = IDLE;
+          next = IDLE;
         end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end
@@ -72,11 +77,11 @@ module pqs_sequencer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state     <= IDLE;
+      current   <= IDLE;
       ctl_start <= 1'b0;
     end else begin
-      state     <= state_next;
-      ctl_start <= (state_next == BUILD) && (state != BUILD);
+      current   <= next;
+      ctl_start <= (next == BUILD) && (current != BUILD);
     end
   end
 
