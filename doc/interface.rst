@@ -10,10 +10,11 @@ Babol-PQS interface specification
 ===============
 
 Every port of ``pqs_engine`` is registered at the boundary: an input pin
-feeds registers through at most one gate, and an output pin is driven by a
-register, gated only by the synchronized reset. A ready register may take its
-stream's TVALID and TLAST through that gate, and an output register may load
-on its stream's TREADY. So the ready that follows a TLAST beat is already low,
+reaches only registers of the engine, through logic that fits its port
+budget, and an output pin is driven by a register, gated only by the
+synchronized reset. No path runs from an input pin to an output pin. A ready
+register may take its stream's TVALID and TLAST, and an output register may
+load on its stream's TREADY. So the ready that follows a TLAST beat is already low,
 and an output entry moves on in the cycle after its transfer. The following
 table lists the ports. Edges refer to the die.
 
