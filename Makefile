@@ -359,7 +359,7 @@ signoff-engine: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png
 signoff-checks:
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \
-	    if $(MAKE) -n $$check > /dev/null 2>&1; then \
+	    if $(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2> /dev/null | grep -q "^$$check:"; then \
 	        $(MAKE) $$check || failed="$$failed $$check"; \
 	    else \
 	        echo "signoff-checks: no target $$check"; failed="$$failed $$check"; \

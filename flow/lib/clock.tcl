@@ -35,9 +35,11 @@ proc clock_source_port {net} {
     return ""
 }
 
-# Hangs each detached pin on the leaf net of the nearest register that the
-# same port clocks through buffers alone, so that the macro is clocked with
-# the registers that it talks to and never through a clock gate.
+# Gives each detached pin a buffer of its own, of the same cell as the leaf
+# buffer of the nearest register that the same port clocks through buffers
+# alone, driven from that leaf buffer's input and placed at the pin. The
+# macro is then clocked with the registers that it talks to, never through
+# a clock gate, and its pin and wire load no register's leaf.
 proc clock_attach_leaves {detached} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -47,7 +49,7 @@ proc clock_attach_leaves {detached} {
         set net [[$inst findITerm CLK] getNet]
         if {$net eq "NULL"} continue
         set port [clock_source_port $net]
-        if {$port eq ""} continue
+        if {$port eq "" || [llength [$net getBTerms]]} continue
         lassign [$inst getLocation] x y
         lappend leaves [list $x $y $net $port]
     }
@@ -67,7 +69,21 @@ proc clock_attach_leaves {detached} {
             if {$d < $distance} { set distance $d; set best $net }
         }
         if {$best eq ""} { error "clock: no ungated register of $port for $name/$pin" }
-        $iterm connect $best
-        puts "clock: $name/$pin on [$best getName], [format %.1f [expr {$distance / double($unit)}]] um from its register"
+
+        foreach driver [$best getITerms] {
+            if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
+        }
+        set parent [[$leaf_buffer findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_leaf]
+        $buffer setLocation [expr {min($px, [[$block getCoreArea] xMax] - [[$leaf_buffer getMaster] getWidth])}] $py
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        puts "clock: $name/$pin on its own [[$leaf_buffer getMaster] getName] from [$parent getName], beside a register [format %.1f [expr {$distance / double($unit)}]] um away"
     }
 }

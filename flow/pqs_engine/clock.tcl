@@ -161,4 +161,16 @@ check_placement -verbose
 
 report_clock_skew
 flow_check_rules $build/clock clock
+
+# Scan shift times both clocks together, so the fabric registers that feed
+# the codebook SRAMs need hold buffers that the functional mode, with no
+# hold check across the clocks, never asks for. The shift constraints
+# replace the functional ones for this repair alone.
+read_sdc -mode shift $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
 flow_save_stage $build/clock clock
