@@ -246,6 +246,7 @@ module pqs_engine_tb;
   int      core_assert_count    = 0;
   int      core_release_count   = 0;
   longint  core_release_cycle   = 0;
+  realtime core_release_time    = 0.0;
   realtime core_assert_time     = 0.0;
   int      fabric_assert_count  = 0;
   int      fabric_release_count = 0;
@@ -432,6 +433,9 @@ module pqs_engine_tb;
   bit      result_hold          = 1'b0;
   logic [64:0] result_held      = '0;
   int      lists_checked        = 0;
+  int      result_beats         = 0;
+  bit      result_barred        = 1'b0;
+  bit      idle_ready_check     = 1'b0;
 
   longint  list_code_beats      = 0;
   longint  list_first_code      = 0;
@@ -535,6 +539,7 @@ module pqs_engine_tb;
       if (!core_reset_next) begin
         core_release_count++;
         core_release_cycle = core_cycle;
+        core_release_time  = $realtime;
       end
 
     end else if (checking) begin
@@ -542,6 +547,9 @@ module pqs_engine_tb;
       // Query stream
       if (query_blocked && query_tready !== 1'b0) begin
         fail("query_tready high before the previous result was sent in full");
+      end
+      if (idle_ready_check && query_tready !== 1'b1) begin
+        fail($sformatf("query_tready %b in IDLE outside the core reset", query_tready));
       end
       if (query_transfer) begin
         query_beat_count++;
@@ -569,10 +577,14 @@ module pqs_engine_tb;
         if (code_tlast === 1'b1) begin
           code_allowed      <= 1'b0;
           code_scan_pending <= 1'b0;
+          result_barred     <= 1'b0;
         end
       end
 
       // Result stream
+      if (result_barred && result_tvalid !== 1'b0) begin
+        fail("result_tvalid raised after a core reset before a new list has ended");
+      end
       if (result_hold) begin
         if (result_tvalid !== 1'b1 || {result_tlast, result_tdata} !== result_held) begin
           fail("result beat changed or withdrawn before its transfer");
@@ -599,6 +611,7 @@ module pqs_engine_tb;
           result_ready_dropped = 1'b0;
         end
         result_beat(result_tdata, result_tlast);
+        result_beats++;
         if (result_tlast === 1'b1) begin
           query_blocked <= 1'b0;
         end
@@ -608,6 +621,7 @@ module pqs_engine_tb;
     // An abandoned list is dropped as the internal reset asserts, before a
     // waiting test adds the next one
     if (asserting) begin
+      result_barred <= 1'b1;
       expected_queue.delete();
       result_open    = 1'b0;
       result_index   = 0;
@@ -715,6 +729,18 @@ module pqs_engine_tb;
     @(posedge core_clk);
   endtask
 
+  // The core's ready level stays low for 16 cycles after its reset, and the
+  // fabric side samples it through two flops, so every access taken within
+  // 16 core cycles of the release must end in ERROR
+  function automatic void ready_low_check(ahb_request_t item, ahb_response_t response);
+    realtime after;
+    after = response.accept_time - core_release_time;
+    if (core_release_count > 0 && after > 0.0 && after <= 16.0 * core_period && !response.error) begin
+      fail($sformatf("access to %04h taken %0.2f ns after the core reset ended answered OKAY",
+                     item.address, after));
+    end
+  endfunction
+
   // Runs ahb_requests as one pipelined sequence. The first address phase is
   // driven in the current fabric cycle when started at an edge, else in the
   // next one. Ends at the edge that ends the last data phase, or after the
@@ -767,6 +793,7 @@ module pqs_engine_tb;
           ahb_responses[data_index].rdata       = ahb_hrdata;
           ahb_responses[data_index].wait_states = waits;
           ahb_responses[data_index].end_time    = $realtime;
+          ready_low_check(ahb_requests[data_index], ahb_responses[data_index]);
         end
         if (idle_index >= 0) begin
           if (waits != 0 || ahb_hresp !== 1'b0) begin
@@ -1013,6 +1040,7 @@ module pqs_engine_tb;
     end else if (line !== codebook_model[sram][centroid]) begin
       fail($sformatf("%s: line %0d/%0d reads %h, expected %h", what, sram, centroid, line,
                      codebook_model[sram][centroid]));
+      codebook_model[sram][centroid] = line;
     end
   endtask
 
@@ -1279,6 +1307,10 @@ module pqs_engine_tb;
     repeat (4) @(posedge fabric_clk);
     core_align();
     repeat (3) @(posedge core_clk);
+
+    // The core's ready level rises 16 cycles after the release and reaches
+    // the fabric side two flops later
+    repeat (20) @(posedge core_clk);
   endtask
 
   // The pin falls 15 ps before a core edge and rises 200 ps after one
@@ -1800,6 +1832,264 @@ module pqs_engine_tb;
   // Run: core_reset
   // ==========================================================================
 
+  // Every port follows the synchronized reset to the cycle: query_tready
+  // stays high in IDLE up to the second edge after the pin falls and is high
+  // again in the first cycle after the release
+  task automatic core_reset_edges();
+    logic [31:0] data;
+    int releases_before;
+    for (int k = 0; k < 8; k++) begin
+      releases_before = core_release_count;
+      core_align();
+      idle_ready_check = 1'b1;
+      #(0.013 + real'(k) * core_period / 8.0);
+      core_rst_n = 1'b0;
+      #(real'(4 + k % 3) * core_period);
+      core_rst_n = 1'b1;
+      wait (core_release_count > releases_before);
+      repeat (3) @(posedge core_clk);
+      idle_ready_check = 1'b0;
+    end
+    shift_model = 2;
+    error_model = '0;
+    ahb_align();
+    ahb_retry(1'b0, ADDR_CONTROL, 32'h0, data, "CONTROL read after the reset edge sweep");
+  endtask
+
+  // A core reset clears an open line, and the first codebook write after it
+  // gets ERROR. Variant 0 sends the missing fourth word, 1 a word of another
+  // line, 2 reads the line first, and 3 has no line open, so its write is
+  // taken.
+  task automatic core_reset_open_line();
+    int opened [4] = '{3, 1, 3, 0};
+    logic [127:0] old_line;
+    logic [127:0] new_line;
+    logic [31:0] data;
+    logic [15:0] target;
+    int sram;
+    int centroid;
+    int other;
+    int releases_before;
+    bit error;
+    bit aborted;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      sram     = random_below(4);
+      centroid = pool[random_below(pool.size())];
+      do begin
+        other = pool[random_below(pool.size())];
+      end while (other == centroid);
+      old_line = codebook_model[sram][centroid];
+      new_line = random128();
+      ahb_align();
+      ahb_clear_line();
+      ahb_requests.delete();
+      for (int j = 0; j < opened[variant]; j++) begin
+        ahb_requests.push_back(ahb_item(1'b1, codebook_address(sram, centroid, j), new_line[32*j +: 32]));
+      end
+      ahb_run(aborted);
+      foreach (ahb_responses[j]) begin
+        if (aborted || ahb_responses[j].error) begin
+          fail($sformatf("open line %0d: word %0d answered ERROR before the core reset", variant, j));
+        end
+      end
+
+      releases_before = core_release_count;
+      repeat (3) @(posedge fabric_clk);
+      core_reset_pulse(4 + variant);
+      wait (core_release_count > releases_before);
+      shift_model = 2;
+      error_model = '0;
+
+      // Ready level back: register and codebook reads leave the line state alone
+      ahb_align();
+      ahb_retry(1'b0, ADDR_CONTROL, 32'h0, data, "CONTROL read after a core reset with a line open");
+      if (variant == 2) begin
+        ahb_read_expect(codebook_address(sram, centroid, 1), old_line[63:32],
+                        "read of a line cleared by a core reset");
+      end
+
+      // The first codebook write after the reset
+      target = (variant == 1) ? codebook_address(sram, other, 0) : codebook_address(sram, centroid, 3);
+      ahb_single(1'b1, target, new_line[127:96], error, data);
+      if (variant == 3 && error) begin
+        fail("first codebook write after a core reset with no line open answered ERROR");
+      end else if (variant != 3 && !error) begin
+        fail($sformatf("open line %0d: first codebook write after the core reset cleared the line answered OKAY",
+                       variant));
+      end
+      if (variant != 3) begin
+        if (!error) begin
+          ahb_clear_line();
+        end
+        check_line(sram, centroid, "line cleared by a core reset");
+        if (variant == 1) begin
+          check_line(sram, other, "line named first after a core reset");
+        end
+        write_line(sram, centroid, new_line);
+      end else begin
+        ahb_requests.delete();
+        for (int j = 0; j < 3; j++) begin
+          ahb_requests.push_back(ahb_item(1'b1, codebook_address(sram, centroid, j), new_line[32*j +: 32]));
+        end
+        ahb_run(aborted);
+        foreach (ahb_responses[j]) begin
+          if (aborted || ahb_responses[j].error) begin
+            fail($sformatf("line opened after a core reset: word %0d answered ERROR", j));
+          end
+        end
+        codebook_model[sram][centroid] = new_line;
+      end
+      check_line(sram, centroid, "line written again after a core reset");
+    end
+  endtask
+
+  // Short core resets swept across a codebook read's request. Every read that
+  // ends OKAY must return its own word: a request that the fabric side
+  // withdrew must not be performed, or its data would end the next read.
+  task automatic core_reset_reads(int points);
+    logic [15:0] address [3];
+    logic [31:0] expected [3];
+    logic [31:0] data;
+    real offset;
+    int sram;
+    int word;
+    int releases_before;
+    int performed;
+    int refused;
+    int okay_count;
+    int tries;
+    int index;
+    bit aborted;
+
+    for (int n = 0; n < 3; n++) begin
+      sram        = random_below(4);
+      word        = random_below(4);
+      address[n]  = codebook_address(sram, pool[n], word);
+      expected[n] = codebook_model[sram][pool[n]][32*word +: 32];
+    end
+    performed = 0;
+    refused   = 0;
+
+    for (int point = 0; point < points; point++) begin
+      offset = -5.0 + 0.3 * real'(point) + real'(random_below(300)) / 1000.0;
+      releases_before = core_release_count;
+      ahb_align();
+
+      // Reads A and B back to back; the pin falls at offset from A's address phase
+      fork
+        begin
+          repeat (5) @(posedge fabric_clk);
+          ahb_requests.delete();
+          ahb_requests.push_back(ahb_item(1'b0, address[0], 32'h0));
+          ahb_requests.push_back(ahb_item(1'b0, address[1], 32'h0));
+          ahb_run(aborted);
+        end
+        begin
+          #(6.0 * fabric_period + offset);
+          core_rst_n = 1'b0;
+          #(real'(4 + point % 3) * core_period);
+          core_rst_n = 1'b1;
+        end
+      join
+      for (int n = 0; n < 2; n++) begin
+        if (aborted || !ahb_responses[n].done) begin
+          fail($sformatf("short core reset at %0.2f ns: read %0d not ended", offset, n));
+        end else if (ahb_responses[n].error) begin
+          refused++;
+        end else begin
+          performed++;
+          if (ahb_responses[n].rdata !== expected[n]) begin
+            fail($sformatf("short core reset at %0.2f ns: read of %04h ended OKAY with %08h, the word is %08h",
+                           offset, address[n], ahb_responses[n].rdata, expected[n]));
+          end
+        end
+      end
+      wait (core_release_count > releases_before);
+      shift_model = 2;
+      error_model = '0;
+
+      // Pairs of reads until the ready level is back
+      okay_count = 0;
+      tries      = 0;
+      ahb_align();
+      while (okay_count < 4 && tries < 40) begin
+        ahb_requests.delete();
+        for (int n = 0; n < 2; n++) begin
+          ahb_requests.push_back(ahb_item(1'b0, address[(tries + n + 2) % 3], 32'h0));
+        end
+        ahb_run(aborted);
+        for (int n = 0; n < 2; n++) begin
+          index = (tries + n + 2) % 3;
+          if (!aborted && ahb_responses[n].done && !ahb_responses[n].error) begin
+            okay_count++;
+            if (ahb_responses[n].rdata !== expected[index]) begin
+              fail($sformatf("short core reset at %0.2f ns: later read of %04h ended OKAY with %08h, the word is %08h",
+                             offset, address[index], ahb_responses[n].rdata, expected[index]));
+            end
+          end
+        end
+        tries++;
+      end
+      if (okay_count < 4) begin
+        fail($sformatf("short core reset at %0.2f ns: reads still refused after %0d tries", offset, tries));
+      end
+    end
+    $display("short core resets: %0d reads across them performed, %0d refused", performed, refused);
+  endtask
+
+  // A result cut by a core reset: result_tvalid falls only with the internal
+  // reset, and no beat of the abandoned result comes out after it. Round 0
+  // cuts a held beat, round 1 a result streaming at full rate.
+  task automatic core_reset_result();
+    logic [511:0] query;
+    logic [127:0] beats [$];
+    longint first_cycle;
+    longint last_cycle;
+    int beats_before;
+    int releases_before;
+    bit aborted;
+
+    for (int round = 0; round < 2; round++) begin
+      query = random_query();
+      compute_table(query, shift_model);
+      list_random(0, $sformatf("result cut by a core reset %0d", round), 150);
+      expect_list(0);
+      query_beats(query, 4, beats);
+      beats_before      = result_beats;
+      releases_before   = core_release_count;
+      result_ready_mode = (round == 0) ? READY_RANDOM : READY_HIGH;
+      fork
+        begin
+          send_query(beats, -1, 0, first_cycle, last_cycle);
+          send_codes(0, 0, 0, aborted);
+        end
+        begin
+          wait (result_beats >= beats_before + 6);
+          if (round == 0) begin
+            do begin
+              @(posedge core_clk);
+            end while (!(result_tvalid === 1'b1 && result_tready === 1'b0));
+            result_ready_mode = READY_LOW;
+          end
+          core_reset_pulse(5);
+        end
+      join
+      wait (core_release_count > releases_before);
+      shift_model = 2;
+      error_model = '0;
+      if (result_beats - beats_before >= 32) begin
+        fail("result completed although the core reset came in its middle");
+      end
+
+      // Nothing of the abandoned result, whatever result_tready does
+      result_ready_mode = (round == 0) ? READY_HIGH : READY_RANDOM;
+      repeat (150) @(posedge core_clk);
+      result_ready_mode = READY_HIGH;
+    end
+  endtask
+
+
   // Iteration 0 holds the reset long and tries accesses inside it. The others
   // reset during a codebook line write, at an offset after its last word's
   // address phase (the first one before that word).
@@ -1962,6 +2252,12 @@ module pqs_engine_tb;
       centroid_held[centroid] = 1'b0;
       refresh_pool();
     end
+
+    // Port timing, open lines, reads across short resets and a cut result
+    core_reset_edges();
+    core_reset_open_line();
+    core_reset_reads(50);
+    core_reset_result();
 
     // Every loaded line is used by a last full list
     scan_query("after the core resets", 300, 0, 0);
@@ -2216,8 +2512,14 @@ module pqs_engine_tb;
   // Run: both_resets
   // ==========================================================================
 
-  // Variants: released together, core first, fabric first, and a pending read
+  // Variants 0 to 3: released together, core first, fabric first, and a
+  // pending read. The others sweep the resets across the request of a read or
+  // of a line write, with either release first.
   task automatic test_both_resets();
+    bit  reads      [12] = '{0, 0, 0, 1, 1, 0, 1, 0, 1, 0, 1, 0};
+    int  delays     [12] = '{2, 2, 2, 2, 0, 0, 1, 1, 3, 3, 5, 5};
+    real fabric_low [12] = '{12.0, 18.1, 12.0, 12.0, 12.0, 18.1, 12.0, 18.1, 18.1, 12.0, 12.0, 18.1};
+    int  core_low   [12] = '{13, 13, 19, 13, 19, 13, 13, 19, 13, 19, 19, 13};
     logic [127:0] new_line;
     int sram;
     int centroid;
@@ -2230,7 +2532,7 @@ module pqs_engine_tb;
 
     load_codebook_partial(2);
 
-    for (int variant = 0; variant < 4; variant++) begin
+    for (int variant = 0; variant < 12; variant++) begin
       sram     = random_below(4);
       centroid = pool[random_below(pool.size())];
       new_line = random128();
@@ -2243,7 +2545,7 @@ module pqs_engine_tb;
       fork
         begin
           ahb_requests.delete();
-          if (variant == 3) begin
+          if (reads[variant]) begin
             for (int j = 0; j < 4; j++) begin
               ahb_requests.push_back(ahb_item(1'b0, codebook_address(sram, centroid, j), 32'h0));
             end
@@ -2253,20 +2555,20 @@ module pqs_engine_tb;
           ahb_run(aborted);
         end
         begin
-          wait (ahb_accept_count >= accepts_before + ((variant == 3) ? 1 : 4));
-          repeat (2) @(posedge fabric_clk);
+          wait (ahb_accept_count >= accepts_before + (reads[variant] ? 1 : 4));
+          repeat (delays[variant]) @(posedge fabric_clk);
           fork
             begin
               #0.4;
               fabric_rst_n = 1'b0;
-              #((variant == 1) ? 18.1 : 12.0);
+              #(fabric_low[variant]);
               fabric_rst_n = 1'b1;
             end
             begin
               core_align();
               #0.2;
               core_rst_n = 1'b0;
-              repeat ((variant == 2) ? 19 : 13) @(posedge core_clk);
+              repeat (core_low[variant]) @(posedge core_clk);
               #0.2;
               core_rst_n = 1'b1;
             end
