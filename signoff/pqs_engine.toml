@@ -183,6 +183,12 @@ modes = ["func"]
 reason = "ready level and acknowledge, core to fabric"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.ready_echo"]
+modes = ["func"]
+reason = "echo of the synchronized ready level, fabric to core"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.hold_op", "u_ahb_slave.hold_addr", "u_ahb_slave.hold_data"]
 modes = ["func"]

@@ -21,8 +21,10 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 # Repair on global routes
 # --------------------------------------------------------------------------
+# Slew is repaired with 15% in hand and on the nets of case-analysis ports
+# too, as in the slice, whose routed scan enable tree was 13% over the limit.
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports -slew_margin 15
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 global_route -start_incremental

@@ -20,10 +20,12 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 # Repair on global routes
 # --------------------------------------------------------------------------
+# Slew is repaired with 15% in hand and on the nets of case-analysis ports
+# too: the routed scan enable tree came out 13% over the limit without it.
 # Hold is repaired with 14 ps in hand: on extracted wires the table write
 # data into the banks came out up to 14 ps worse at FF than on global routes.
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports -slew_margin 15
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 14
 global_route -start_incremental
