@@ -238,10 +238,11 @@ module pqs_engine_tb;
   longint     core_cycle       = 0;
   longint     fabric_cycle     = 0;
 
-  wire core_reset_now    = !core_sync[1];
-  wire core_reset_next   = !core_sync[0];
-  wire fabric_reset_now  = !fabric_sync[1];
-  wire fabric_reset_next = !fabric_sync[0];
+  // In test mode the pins drive the internal resets directly
+  wire core_reset_now    = test_mode ? !core_rst_n : !core_sync[1];
+  wire core_reset_next   = test_mode ? !core_rst_n : !core_sync[0];
+  wire fabric_reset_now  = test_mode ? !fabric_rst_n : !fabric_sync[1];
+  wire fabric_reset_next = test_mode ? !fabric_rst_n : !fabric_sync[0];
 
   int      core_assert_count    = 0;
   int      core_release_count   = 0;
@@ -1856,6 +1857,31 @@ module pqs_engine_tb;
     ahb_retry(1'b0, ADDR_CONTROL, 32'h0, data, "CONTROL read after the reset edge sweep");
   endtask
 
+  // With test_mode high the pin bypasses the synchronizer, so the ports
+  // follow it in the same cycle
+  task automatic core_reset_test_mode();
+    logic [31:0] data;
+    core_align();
+    test_mode = 1'b1;
+    repeat (2) @(posedge core_clk);
+    idle_ready_check = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      core_align();
+      #(0.3 + 0.2 * real'(k));
+      core_rst_n = 1'b0;
+      #(real'(2 + k) * core_period);
+      core_rst_n = 1'b1;
+      repeat (3) @(posedge core_clk);
+    end
+    idle_ready_check = 1'b0;
+    #(CORE_SKEW);
+    test_mode = 1'b0;
+    shift_model = 2;
+    error_model = '0;
+    ahb_align();
+    ahb_retry(1'b0, ADDR_CONTROL, 32'h0, data, "CONTROL read after resets in test mode");
+  endtask
+
   // A core reset clears an open line, and the first codebook write after it
   // gets ERROR. Variant 0 sends the missing fourth word, 1 a word of another
   // line, 2 reads the line first, and 3 has no line open, so its write is
@@ -2255,6 +2281,7 @@ module pqs_engine_tb;
 
     // Port timing, open lines, reads across short resets and a cut result
     core_reset_edges();
+    core_reset_test_mode();
     core_reset_open_line();
     core_reset_reads(50);
     core_reset_result();
