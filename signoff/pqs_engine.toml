@@ -156,6 +156,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after placement"
 
+# Ports that the interface specification leaves without function
+[[allow]]
+what = "constant_output"
+names = ["result_tdata[45]", "result_tdata[46]", "result_tdata[47]", "result_tdata[48]", "result_tdata[49]",
+         "result_tdata[50]", "result_tdata[51]", "result_tdata[52]", "result_tdata[53]", "result_tdata[54]",
+         "result_tdata[55]", "result_tdata[56]", "result_tdata[57]", "result_tdata[58]", "result_tdata[59]",
+         "result_tdata[60]", "result_tdata[61]", "result_tdata[62]", "result_tdata[63]"]
+reason = "bits 63:45 of a result entry are 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave ignores burst, protection and lock, and takes a transfer on htrans[1] alone (IDLE and BUSY alike, SEQ as NONSEQ), as the interface specification states"
+
 # Reset pins, each sampled as data by a two-flop synchronizer of its domain
 [[crossing]]
 scheme = "reset"

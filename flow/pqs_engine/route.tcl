@@ -25,6 +25,13 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # too, as in the slice, whose routed scan enable tree was 13% over the limit.
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin 15
+
+# The scan enable and test mode are held by case analysis in both modes, so
+# the repair sees no slew on their trees. They are repaired with the case
+# analysis lifted for this step alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 global_route -start_incremental

@@ -26,6 +26,13 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # data into the banks came out up to 14 ps worse at FF than on global routes.
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin 15
+
+# The scan enable is held by case analysis in both modes, so the repair
+# sees no slew on its tree. It is repaired with the case analysis lifted
+# for this step alone.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 14
 global_route -start_incremental
