@@ -1,0 +1,115 @@
+# ==========================================================================
+# eco.mk  ECO revision targets: bank pointer rule
+# ==========================================================================
+
+ECO_RTL_DIR := build/eco
+ECO_SLICE   := build/pqs_slice_eco
+ECO_ENGINE  := build/pqs_engine_eco
+ECO_PATCH   := eco/pqs_bank_pointer_next.patch
+ECO_SIGNOFF := build/signoff_full
+
+.PHONY: eco-help
+eco-help:
+	@echo "ECO:      eco-rtl eco-bench eco-synth eco-slice eco-gds eco-eqcheck eco-report"
+	@echo "          eco-abstract eco-engine-gds eco-signoff-slice eco-signoff-engine eco"
+
+# --------------------------------------------------------------------------
+# Patched RTL
+# --------------------------------------------------------------------------
+# The frozen RTL stays as it is; the ECO revision is a patched copy.
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_DIR)/rtl/patched
+
+$(ECO_RTL_DIR)/rtl/inputs.sha: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*/*.sv)) $(ECO_PATCH)
+
+$(ECO_RTL_DIR)/rtl/patched: $(ECO_RTL_DIR)/rtl/inputs.sha
+	find $(ECO_RTL_DIR)/rtl -name '*.sv' -delete 2> /dev/null || true
+	mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/
+	patch -p1 -d $(ECO_RTL_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+ECO_SLICE_RTL = $(shell python3 scripts/design_files.py designs/pqs_slice_eco.json)
+
+# --------------------------------------------------------------------------
+# Testbench on the patched RTL
+# --------------------------------------------------------------------------
+# Every slice run with the ECO's pointer rule in the reference model
+.PHONY: eco-bench
+eco-bench: $(ECO_RTL_DIR)/rtl/patched
+	signoff run signoff/pqs_slice_eco.toml --only design,bench --out $(ECO_RTL_DIR)/bench
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# --------------------------------------------------------------------------
+# The base revision's recipe, so that register names match the routed base
+.PHONY: eco-synth
+eco-synth: $(ECO_SLICE)/synth/pqs_slice.v
+
+$(ECO_SLICE)/synth/inputs.sha: $(ECO_RTL_DIR)/rtl/patched FORCE
+	@$(STAMP) $@ $(ECO_SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
+
+$(ECO_SLICE)/synth/pqs_slice.v: $(ECO_SLICE)/synth/inputs.sha
+	$(call synthesize,pqs_slice,$(ECO_SLICE)/synth,$(ECO_SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,$(SLICE_PARAMETERS),,*loop_*,$(SYNTH_VT))
+	@grep -E '^(cells|registers|area)' $(ECO_SLICE)/synth/results.txt
+
+# --------------------------------------------------------------------------
+# Netlist patch
+# --------------------------------------------------------------------------
+# The routed base is copied first, so that a rerun of the base flow during
+# the ECO does not mix two databases.
+ECO_BASE_STAGE := $(SLICE)/final
+ECO_LIBS := $(call slow_libs,L SL)
+
+.PHONY: eco-plan
+eco-plan: $(ECO_SLICE)/plan/plan.tcl
+
+$(ECO_SLICE)/base/final.odb: $(ECO_BASE_STAGE)/final.odb
+	rm -rf $(ECO_SLICE)/base
+	mkdir -p $(ECO_SLICE)/base
+	cp $(ECO_BASE_STAGE)/final.odb $(ECO_BASE_STAGE)/final.def $(ECO_BASE_STAGE)/final.v $(ECO_SLICE)/base/
+	cp -r $(SLICE)/synth/hints $(ECO_SLICE)/base/hints
+
+$(ECO_SLICE)/plan/plan.tcl: $(ECO_SLICE)/base/final.odb $(ECO_SLICE)/synth/pqs_slice.v eco/plan.py
+	mkdir -p $(ECO_SLICE)/plan
+	python3 eco/plan.py --base $(ECO_SLICE)/base/final.v --new $(ECO_SLICE)/synth/pqs_slice.v \
+	    $(addprefix --lib ,$(ECO_LIBS)) --registers u_allocator.loop_bank_pointer \
+	    --hold scan_en=0 --max-cells 300 --out $@ > $(ECO_SLICE)/plan/plan.log 2>&1 || { cat $(ECO_SLICE)/plan/plan.log; exit 1; }
+	@cat $(ECO_SLICE)/plan/plan.log
+
+# --------------------------------------------------------------------------
+# Layout ECO
+# --------------------------------------------------------------------------
+.PHONY: eco-slice eco-report eco-gds
+eco-slice: $(ECO_SLICE)/final/final.odb
+
+$(ECO_SLICE)/final/final.odb: $(ECO_SLICE)/plan/plan.tcl flow/pqs_slice/eco.tcl $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl
+	$(call layout,flow/pqs_slice/eco.tcl,$(ECO_SLICE)/final/eco.log,FLOW_BUILD=$(ECO_SLICE) ECO_BASE=$(ECO_SLICE)/base/final.odb ECO_PLAN=$(ECO_SLICE)/plan/plan.tcl)
+	@cat $(ECO_SLICE)/final/eco.figures
+
+eco-report: $(ECO_SLICE)/final/final.odb
+	$(call layout,flow/report.tcl,$(ECO_SLICE)/final/report_ss.log,FLOW_BUILD=$(ECO_SLICE) REPORT_LEVEL=pqs_slice REPORT_STAGE=final FLOW_CORNER=SS)
+	$(call layout,flow/report.tcl,$(ECO_SLICE)/final/report_ff.log,FLOW_BUILD=$(ECO_SLICE) REPORT_LEVEL=pqs_slice REPORT_STAGE=final FLOW_CORNER=FF)
+	@cat $(ECO_SLICE)/final/final.figures $(ECO_SLICE)/final/final_ff.figures
+
+eco-gds: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.png
+
+$(ECO_SLICE)/final/pqs_slice.gds: $(ECO_SLICE)/final/final.odb flow/lib/stream.py
+	$(call stream,pqs_slice,$(ECO_SLICE)/final/final.def,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef,$(CELL_GDS),$@)
+
+$(ECO_SLICE)/final/pqs_slice.png: $(ECO_SLICE)/final/final.odb flow/picture.tcl
+	$(call picture,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef,$(ECO_SLICE)/final/final.def,$@)
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+# The ECO netlist against the patched RTL, with the base synthesis' hints
+# because the netlist is the base one with the patch. The base netlist
+# against the same RTL must fail.
+.PHONY: eco-eqcheck eco-eqcheck-fault
+eco-eqcheck: $(ECO_SLICE)/final/final.odb
+	$(call equivalence,$(ECO_SLICE)/eqcheck,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/final/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
+
+eco-eqcheck-fault: $(ECO_SLICE)/base/final.odb $(ECO_RTL_DIR)/rtl/patched
+	$(call equivalence_fails,$(ECO_SLICE)/eqcheck_fault,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/base/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
