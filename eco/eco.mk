@@ -58,16 +58,20 @@ $(ECO_SLICE)/synth/pqs_slice.v: $(ECO_SLICE)/synth/inputs.sha
 # Netlist patch
 # --------------------------------------------------------------------------
 # The routed base is copied first, so that a rerun of the base flow during
-# the ECO does not mix two databases.
+# the ECO does not mix two databases. The copy follows the base by content
+# and never starts the base flow itself.
 ECO_BASE_STAGE := $(SLICE)/final
 ECO_LIBS := $(call slow_libs,L SL)
 
 .PHONY: eco-plan
 eco-plan: $(ECO_SLICE)/plan/plan.tcl
 
-$(ECO_SLICE)/base/final.odb: $(ECO_BASE_STAGE)/final.odb
-	rm -rf $(ECO_SLICE)/base
-	mkdir -p $(ECO_SLICE)/base
+$(ECO_SLICE)/base/inputs.sha: FORCE
+	@test -f $(ECO_BASE_STAGE)/final.odb || { echo "eco: no routed base slice, run make slice-final"; exit 1; }
+	@$(STAMP) $@ $(ECO_BASE_STAGE)/final.odb
+
+$(ECO_SLICE)/base/final.odb: $(ECO_SLICE)/base/inputs.sha
+	rm -rf $(ECO_SLICE)/base/hints
 	cp $(ECO_BASE_STAGE)/final.odb $(ECO_BASE_STAGE)/final.def $(ECO_BASE_STAGE)/final.v $(ECO_SLICE)/base/
 	cp -r $(SLICE)/synth/hints $(ECO_SLICE)/base/hints
 
@@ -113,3 +117,45 @@ eco-eqcheck: $(ECO_SLICE)/final/final.odb
 
 eco-eqcheck-fault: $(ECO_SLICE)/base/final.odb $(ECO_RTL_DIR)/rtl/patched
 	$(call equivalence_fails,$(ECO_SLICE)/eqcheck_fault,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/base/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
+
+# --------------------------------------------------------------------------
+# Slice views for the engine
+# --------------------------------------------------------------------------
+.PHONY: eco-abstract
+eco-abstract: $(ECO_SLICE)/abstract/pqs_slice.lef
+
+$(ECO_SLICE)/abstract/pqs_slice.lef: $(ECO_SLICE)/final/final.odb flow/pqs_slice/abstract.tcl
+	$(call layout,flow/pqs_slice/abstract.tcl,$(ECO_SLICE)/abstract/abstract_ss.log,FLOW_BUILD=$(ECO_SLICE) FLOW_CORNER=SS)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(ECO_SLICE)/abstract/abstract_tt.log,FLOW_BUILD=$(ECO_SLICE) FLOW_CORNER=TT)
+	$(call layout,flow/pqs_slice/abstract.tcl,$(ECO_SLICE)/abstract/abstract_ff.log,FLOW_BUILD=$(ECO_SLICE) FLOW_CORNER=FF)
+
+# --------------------------------------------------------------------------
+# Engine of the ECO revision
+# --------------------------------------------------------------------------
+# The base engine layout, unchanged, streamed with the ECO slice's GDS
+.PHONY: eco-engine-gds
+eco-engine-gds: $(ECO_ENGINE)/pqs_engine.gds
+
+$(ECO_ENGINE)/inputs.sha: FORCE
+	@test -f $(ENGINE)/final/final.def || { echo "eco: no routed base engine, run make engine-final"; exit 1; }
+	@$(STAMP) $@ $(ENGINE)/final/final.def
+
+$(ECO_ENGINE)/pqs_engine.gds: $(ECO_ENGINE)/inputs.sha $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/abstract/pqs_slice.lef flow/lib/stream.py
+	$(call stream,pqs_engine,$(ENGINE)/final/final.def,$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(ECO_SLICE)/abstract/pqs_slice.lef,$(CELL_GDS) $(ECO_SLICE)/final/pqs_slice.gds,$@)
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+.PHONY: eco eco-signoff-slice eco-signoff-engine
+eco:
+	@failed=""; \
+	for step in eco-signoff-slice eco-signoff-engine; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/eco.mk $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "eco: failed:$$failed"; exit 1; }
+
+eco-signoff-slice: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.png $(ECO_SLICE)/synth/pqs_slice.v $(ECO_SLICE)/abstract/pqs_slice.lef
+	signoff run signoff/pqs_slice_eco.toml --out $(ECO_SIGNOFF)/pqs_slice_eco
+
+eco-signoff-engine: $(ECO_ENGINE)/pqs_engine.gds $(ECO_SLICE)/abstract/pqs_slice.lef
+	signoff run signoff/pqs_engine_eco.toml --out $(ECO_SIGNOFF)/pqs_engine_eco
