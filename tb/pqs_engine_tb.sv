@@ -172,11 +172,18 @@ module pqs_engine_tb;
     end
   end
 
-  // Started off the core grid so that the two clocks drift through every phase
+  // Started off the core grid so that the two clocks drift through every
+  // phase. A run may slow the clock, so each rising edge records its time.
+  longint fabric_rise_ps = -1;
+
   initial begin : fabric_clock
+    realtime now;
     #0.37;
     forever begin
-      #(fabric_period / 2.0) fabric_clk = 1'b1;
+      #(fabric_period / 2.0);
+      now            = $realtime;
+      fabric_rise_ps = longint'(now * 1000.0);
+      fabric_clk     = 1'b1;
       #(fabric_period / 2.0) fabric_clk = 1'b0;
     end
   end
@@ -202,9 +209,7 @@ module pqs_engine_tb;
   endfunction
 
   function automatic bit at_fabric_edge();
-    longint period_ps;
-    period_ps = longint'(fabric_period * 1000.0);
-    return now_ps() >= 370 + period_ps / 2 && (now_ps() - 370 - period_ps / 2) % period_ps == 0;
+    return now_ps() == fabric_rise_ps;
   endfunction
 
   function automatic void fail(string message);
@@ -736,7 +741,8 @@ module pqs_engine_tb;
   function automatic void ready_low_check(ahb_request_t item, ahb_response_t response);
     realtime after;
     after = response.accept_time - core_release_time;
-    if (core_release_count > 0 && after > 0.0 && after <= 16.0 * core_period && !response.error) begin
+    if (core_release_count > 0 && after > 0.0 && after <= 16.0 * core_period &&
+        response.accept_time - fabric_period > core_assert_time + core_period && !response.error) begin
       fail($sformatf("access to %04h taken %0.2f ns after the core reset ended answered OKAY",
                      item.address, after));
     end
@@ -1446,7 +1452,69 @@ module pqs_engine_tb;
     ahb_write(ADDR_CONTROL, 32'h3);
     shift_model = 3;
     scan_query("SHIFT 3, stream with gaps", 200, 30, 0);
+
+    // A lone last vector after a pause, reaching each slice in turn. That
+    // slice went idle in the pause and must not end its list early.
+    for (int n = 0; n < 4; n++) begin
+      query = random_query();
+      compute_table(query, shift_model);
+      list_begin(0, $sformatf("lone vector after a pause %0d", n));
+      list_add_random(0, 32'hFFFF_FFFF, 1'b0);
+      list_add_random(0, 32'hFFFF_FFFF, 1'b0);
+      list_add_random(0, 32'h0000_FFFF, 1'b1);
+      list_end(0);
+      run_list(query, 0, 0, 150);
+    end
+
+    // The 32 nearest vectors in one slice's list, read out to its last entry
+    for (int phase = 0; phase < 4; phase++) begin
+      query = random_query();
+      compute_table(query, shift_model);
+      list_one_slice(phase);
+      run_list(query, 0, 100, 0);
+    end
   endtask
+
+  // With the stream slowed, every link is free when a beat arrives, so the
+  // distributor takes them in turn and every fourth vector reaches the same
+  // slice. The 32 nearest of 128 vectors go to the positions of one phase.
+  function automatic void list_one_slice(int phase);
+    logic [127:0] codes [128];
+    int distance [128];
+    int order [128];
+    int swap;
+    int near;
+    int far;
+    logic [127:0] placed [128];
+    for (int v = 0; v < 128; v++) begin
+      codes[v]    = random_codes();
+      distance[v] = vector_distance(codes[v]);
+      order[v]    = v;
+    end
+    for (int i = 1; i < 128; i++) begin
+      for (int j = i; j > 0 && distance[order[j]] < distance[order[j-1]]; j--) begin
+        swap       = order[j];
+        order[j]   = order[j-1];
+        order[j-1] = swap;
+      end
+    end
+    near = 0;
+    far  = 32;
+    for (int v = 0; v < 128; v++) begin
+      if (v % 4 == phase) begin
+        placed[v] = codes[order[near]];
+        near++;
+      end else begin
+        placed[v] = codes[order[far]];
+        far++;
+      end
+    end
+    list_begin(0, $sformatf("nearest 32 at phase %0d of 4", phase));
+    for (int b = 0; b < 64; b++) begin
+      list_add_beat(0, 32'hFFFF_FFFF, b == 63, placed[2*b], placed[2*b+1]);
+    end
+    list_end(0);
+  endfunction
 
   // ==========================================================================
   // Run: collector
@@ -1833,9 +1901,9 @@ module pqs_engine_tb;
   // Run: core_reset
   // ==========================================================================
 
-  // Every port follows the synchronized reset to the cycle: query_tready
-  // stays high in IDLE up to the second edge after the pin falls and is high
-  // again in the first cycle after the release
+  // In IDLE query_tready stays high up to the second edge after the pin
+  // falls and is high again in the first cycle after the release, for a pin
+  // that falls at eight phases of the clock
   task automatic core_reset_edges();
     logic [31:0] data;
     int releases_before;
@@ -1927,7 +1995,7 @@ module pqs_engine_tb;
       shift_model = 2;
       error_model = '0;
 
-      // Ready level back: register and codebook reads leave the line state alone
+      // Register and codebook reads leave the line state alone
       ahb_align();
       ahb_retry(1'b0, ADDR_CONTROL, 32'h0, data, "CONTROL read after a core reset with a line open");
       if (variant == 2) begin
@@ -1970,9 +2038,60 @@ module pqs_engine_tb;
     end
   endtask
 
+  // With fabric_clk slowed to 44 core cycles, the core's 16 cycles end before
+  // the fabric side has sampled the low ready level. The echo keeps the level
+  // low until it has, so the line open across the reset is still cleared and
+  // the fourth word gets ERROR, at every phase of the reset.
+  task automatic core_reset_slow_fabric();
+    logic [127:0] line;
+    logic [31:0] data;
+    int sram;
+    int centroid;
+    int releases_before;
+    bit error;
+    bit aborted;
+
+    ahb_align();
+    fabric_period = 40.0;
+    ahb_align();
+    for (int k = 0; k < 4; k++) begin
+      sram     = random_below(4);
+      centroid = pool[random_below(pool.size())];
+      line     = random128();
+      ahb_clear_line();
+      ahb_requests.delete();
+      for (int j = 0; j < 3; j++) begin
+        ahb_requests.push_back(ahb_item(1'b1, codebook_address(sram, centroid, j), line[32*j +: 32]));
+      end
+      ahb_run(aborted);
+
+      releases_before = core_release_count;
+      ahb_align();
+      #(1.3 + 10.0 * real'(k));
+      core_rst_n = 1'b0;
+      #(4.0 * core_period);
+      core_rst_n = 1'b1;
+      wait (core_release_count > releases_before);
+      ahb_align();
+      ahb_single(1'b1, codebook_address(sram, centroid, 3), line[127:96], error, data);
+      if (!error) begin
+        fail($sformatf("slow fabric clock, reset at %0.1f ns: the fourth word of a line open across a core reset answered OKAY",
+                       1.3 + 10.0 * real'(k)));
+        ahb_clear_line();
+      end
+      check_line(sram, centroid, "line open across a core reset with a slow fabric clock");
+    end
+    shift_model = 2;
+    error_model = '0;
+    ahb_retry(1'b0, ADDR_CONTROL, 32'h0, data, "CONTROL read after resets with a slow fabric clock");
+    ahb_align();
+    fabric_period = 2.0;
+    ahb_align();
+  endtask
+
   // Short core resets swept across a codebook read's request. Every read that
-  // ends OKAY must return its own word: a request that the fabric side
-  // withdrew must not be performed, or its data would end the next read.
+  // ends OKAY must return its own word, because a request that the fabric
+  // side withdrew and the core still performed would end the next read.
   task automatic core_reset_reads(int points);
     logic [15:0] address [3];
     logic [31:0] expected [3];
@@ -2002,7 +2121,7 @@ module pqs_engine_tb;
       releases_before = core_release_count;
       ahb_align();
 
-      // Reads A and B back to back; the pin falls at offset from A's address phase
+      // Reads A and B back to back, the pin falling at the offset from A's address phase
       fork
         begin
           repeat (5) @(posedge fabric_clk);
@@ -2064,8 +2183,8 @@ module pqs_engine_tb;
     $display("short core resets: %0d reads across them performed, %0d refused", performed, refused);
   endtask
 
-  // A result cut by a core reset: result_tvalid falls only with the internal
-  // reset, and no beat of the abandoned result comes out after it. Round 0
+  // A result cut by a core reset. result_tvalid may fall only with the
+  // internal reset, and no beat of the abandoned result may follow it. Round 0
   // cuts a held beat, round 1 a result streaming at full rate.
   task automatic core_reset_result();
     logic [511:0] query;
@@ -2283,6 +2402,7 @@ module pqs_engine_tb;
     core_reset_edges();
     core_reset_test_mode();
     core_reset_open_line();
+    core_reset_slow_fabric();
     core_reset_reads(50);
     core_reset_result();
 
