@@ -1,0 +1,117 @@
+.. ==========================================================================
+.. README.rst  Bank pointer ECO of the scan slice
+.. ==========================================================================
+
+================
+Bank pointer ECO
+================
+
+1. Change
+=========
+
+In the ECO revision each bank arbiter's priority pointer moves to one past
+the lane that the bank granted, and holds when the bank granted none. The
+lane pointers keep the base rule, and every pointer keeps its reset value.
+The change is confined to ``pqs_bank_pointer_next``, whose output becomes
+
+.. code-block:: text
+
+   pointer_next = |grant ? {grant[LANES-2:0], grant[LANES-1]} : pointer
+
+The rule is given in the specification (section 8). The frozen RTL stays as
+it is. ``pqs_bank_pointer_next.patch`` is applied by make to a copy of
+``rtl/`` under ``build/eco/rtl``, which is the RTL of the ECO revision.
+
+The reference model gives the following throughput on uniformly random
+codes over six seeds of 4,000 cycles (``python3 model/pqs_model.py
+throughput --rule both``).
+
+=========  ===============  ==========================
+Rule       Lanes loaded     Lanes fed by the link
+=========  ===============  ==========================
+Base       6.552            6.517
+ECO        6.592            6.563
+=========  ===============  ==========================
+
+2. Method
+=========
+
+The ECO is a script on the routed base slice and runs again on whatever base
+is there. Every object is found by query or by register name.
+
+1. The patched RTL is synthesized with the base revision's recipe into
+   ``build/pqs_slice_eco/synth``, so that register names match.
+2. ``plan.py`` simulates the base's routed netlist and the new netlist with
+   the same random register states, inputs and SRAM outputs, in segments of
+   different bit densities so that rare signals such as a single grant take
+   both values. Walking back from the D pin of each of the 64 bank pointer
+   registers, a net of the new netlist whose values equal a base net is
+   taken from the base, and the gates in between are copied. A base net may
+   be replaced in the layout only by a copy of itself through buffers and
+   inverter pairs. The plan is written as a Tcl file of cells, nets and pin
+   connections.
+3. ``flow/pqs_slice/eco.tcl`` reads the routed base, adds the cells,
+   reconnects the D pins and removes the gates that only the old next state
+   used. New cells start at the centre of their grant and pointer
+   neighbours, fill is taken out around them, and they are legalized with
+   every other cell locked. Each input on a reset net takes the nearest copy
+   of that net in the reset tree. The touched nets are routed again
+   incrementally. Logic cells on setup paths within 25 ps at SS take the
+   SLVT cell of the same footprint, which keeps their wires. The slice is
+   filled again and written to ``build/pqs_slice_eco/final``.
+
+The flow is run with the following targets (the root ``Makefile`` includes
+this file, or ``make -f Makefile -f eco/eco.mk TARGET``).
+
+=======================  ===================================================
+Target                   Result
+=======================  ===================================================
+``eco-rtl``              patched RTL copy under ``build/eco/rtl``
+``eco-bench``            slice testbench in ECO mode on the patched RTL
+``eco-synth``            synthesized netlist of the patched RTL
+``eco-plan``             netlist patch against a copy of the routed base
+``eco-slice``            ECO database, DEF and netlist
+``eco-report``           timing and size at SS and FF
+``eco-gds``              GDS and picture of the ECO slice
+``eco-eqcheck``          ECO netlist against the patched RTL
+``eco-eqcheck-fault``    base netlist against the patched RTL, must fail
+``eco-abstract``         abstract and timing views of the ECO slice
+``eco-engine-gds``       base engine layout with the ECO slice's GDS
+``eco-signoff-slice``    sign-off run of ``signoff/pqs_slice_eco.toml``
+``eco-signoff-engine``   sign-off run of ``signoff/pqs_engine_eco.toml``
+``eco``                  both sign-off runs
+=======================  ===================================================
+
+The base is never rebuilt from here. The copy under
+``build/pqs_slice_eco/base`` follows the routed base by content, so a new
+base reruns the plan and the layout ECO.
+
+3. Results
+==========
+
+The following table gives the figures of the ECO on the routed base of
+this revision. Slacks are from the layout tool's extraction, with 5% OCV
+and 27 ps of setup uncertainty.
+
+====================================  ==================
+Figure                                Value
+====================================  ==================
+Cells added                           187
+Cells removed                         68
+Cells moved                           0
+Cells swapped to SLVT                 378 (2.4% SLVT)
+Nets routed again                     634
+Router violations, antenna faults     0, 0
+Setup slack at SS, bank pointers      +32.3 ps
+Setup slack at SS, grant registers    +46.1 ps
+Setup slack at SS, lane state         +46.8 ps
+Hold slack at SS / FF                 +29.4 / +10.1 ps
+====================================  ==================
+
+The ECO netlist is proved equal to the patched RTL, and the base netlist
+against the same RTL fails as it must. Every run of the slice testbench in
+ECO mode passes on the patched RTL (6.568 lookups per cycle in the
+workload run), and the skewed run in ECO mode fails on the base RTL.
+
+The engine testbench has no ECO mode. It checks the result lists, not the
+grants, and is run unchanged on the patched RTL.
