@@ -124,6 +124,11 @@ the chip's own drivers are counted once and every view has its own
 clock-to-output delays. The views are written from the final, filled
 layout with extracted parasitics.
 
+The functional and shift constraints source the common file by its
+project path (``constraints/``) and the sign-off tool's helper for the mean
+clock arrival, so they are read from the project root on a machine that has
+that tool.
+
 The SRAM views of the kit are typical only. Every path through an SRAM is
 therefore an estimate at SS and FF, with 10% derates in place of 5%.
 
