@@ -2,15 +2,8 @@
 # ==========================================================================
 # plan.py  Netlist patch of the ECO from the resynthesized RTL
 # ==========================================================================
-"""Find the logic that the ECO netlist adds in front of the named registers.
-
-Both netlists are simulated with the same random register states, input
-values and SRAM outputs. Walking back from each register's D pin in the new
-netlist, every net whose values equal a net of the routed base is taken from
-the base; the gates in between are copied. The result is a Tcl file of new
-cells, new nets, D pin connections and, for each base net taken, the other
-base nets of equal value, for the layout ECO script.
-"""
+"""Gates that the new netlist adds in front of the named registers, cut at
+nets of equal value in the routed base, as a Tcl file for the layout ECO."""
 
 import argparse
 import gzip
@@ -284,6 +277,8 @@ def main():
     if not targets:
         sys.exit(f"plan: no register {arguments.registers}* in {arguments.new}")
 
+    # Walk back from each D pin. Equal values are found by simulation only,
+    # so the patched netlist must still be proved against the RTL.
     copied = {}
     new_cells = []
     new_nets = []
