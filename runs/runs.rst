@@ -30,7 +30,14 @@ engine_route_trial   80adb88  engine  placement               0 (+65.7)         
 engine_route_trial   80adb88  engine  detailed route (draft)  0 (+63.0)           0      +4.1      0         0      3,147
 engine_crossings     ee66065  engine  crossings, 6 of 8 pass  -                   -      -         -         -      -
 engine_crossings     de963b9  engine  placement               0 (+61.9)           0      +11.0     -         -      3,010
+slice_signoff_1      6de066a  slice   sign-off, FAIL          0 (+43.1)           0      +5.1 FF   0         0      5,310
+slice_signoff_2      159f9a7  slice   sign-off, PASS          0 (+43.3)           0      +9.7 FF   0         0      5,288
+engine_clock         f07548f  engine  timing and crossings    0 (+53.3)           0      +1.9      0         -      -
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
-tree. Routed slacks rest on the layout tool's own extraction.
+tree. Routed slacks of the drafts rest on the layout tool's own extraction.
+Sign-off rows give sign-off's own figures: setup at SS, hold at the worst
+corner (FF), overflow at the end of global routing and the DRC deck's
+markers; their areas are of placed cells without fill. The hold of the
+engine_clock row is the worst over both modes and all corners.

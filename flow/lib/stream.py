@@ -13,7 +13,10 @@ import pya
 tech = pya.Technology()
 tech.load(os.environ["FLOW_HOME"] + "/platforms/asap7/KLayout/asap7.lyt")
 options = tech.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
+# LEF paths are made absolute, because the reader takes relative ones from
+# the DEF's folder and leaves a macro that it does not find without a size,
+# so that its mirrored instances land in the wrong place.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -32,7 +35,7 @@ for cell in layout.each_cell():
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds_file in gds_files.split():
-    layout.read(gds_file, gds_options)
+    layout.read(os.path.abspath(gds_file), gds_options)
 
 allowed = re.compile(globals().get("allow_empty", "") or "^$")
 errors = 0
