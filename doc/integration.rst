@@ -78,8 +78,10 @@ apart under the pad.
 The static drop limit of 3% per rail is split as 1.0% inside each slice and
 2.0% in the engine's mesh. The slice figure is taken with the slice fed at
 its own M6 pins, and the engine figure with the engine fed at the bumps
-above, the slices counted at their own measured power. The SRAMs are counted
-at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro.
+above, the slices counted at their own measured power (52.5 mW each on the
+workload). The SRAMs are counted at 2.0 mW for each 128 x 64 macro and
+4.5 mW for each 256 x 128 macro. The slice meets its share with 0.58%
+(4.1 mV), and the engine does not yet meet its own (section 6).
 
 3. Clocks
 =========
@@ -132,31 +134,33 @@ that tool.
 The SRAM views of the kit are typical only. Every path through an SRAM is
 therefore an estimate at SS and FF, with 10% derates in place of 5%.
 
-5. Open items
-=============
-
-5.1 Reset synchronizer bypass
------------------------------
+5. Reset synchronizer bypass
+============================
 
 Each reset pin is sampled by a two-flop synchronizer, and in test mode the
-pin drives the internal reset directly. Synthesis builds the bypass
-``test_mode ? !rst_n_pin : !stage_2`` as a multiplexer with a consensus
-term, such as an ``OA222`` whose third term joins the pin and the second
-stage. With ``test_mode`` held at 0 the function no longer depends on the
-pin, but a path from the pin to every register of the domain remains in the
-netlist, and the crossing check of the sign-off run fails on both reset
-pins.
+pin drives the internal reset directly. The crossing check of the sign-off
+run accepts this only where ``test_mode`` = 0 cuts the pin off in a gate of
+its own, so that the pin reaches nothing but the first synchronizer flop
+once case analysis has held the test input. A plain select
+(``test_mode ? !rst_n_pin : !stage_2``) does not serve: synthesis builds it
+with a consensus term, such as an ``OA222`` whose third term joins the pin
+and the second stage, and the pin then reaches every register of the domain.
 
-The check passes only on a structure in which ``test_mode`` = 0 cuts the pin
-off in a gate of its own, so that the pin reaches nothing but the first
-synchronizer flop once case analysis has held the test input. Two forms
-serve:
+The wrapper therefore gates the pin with ``test_mode`` on a kept net
+(``test_mode & !rst_n_pin``) ahead of the select. A kit multiplexer cell
+with ``test_mode`` on its select, kept from optimization, would serve as
+well. In either form no gate may take the pin and the second stage together
+without ``test_mode``.
 
-- the pin gated by ``test_mode`` in a kept AND gate (``test_mode &
-  !rst_n_pin``), ORed with the second stage's reset;
-- a kit multiplexer cell instantiated in the wrapper with ``test_mode`` on
-  its select, kept from optimization.
+6. Open items
+=============
 
-In both forms no gate may take the pin and the second stage together
-without ``test_mode``. The change is in the RTL of the wrapper. Until it
-lands, the item stands in the sign-off pending list.
+The engine's static drop exceeds its 2.0% share on both rails, at the
+figures of the sign-off pending list. The drop is set by the distance from
+each slice to the nearest bump of each net: with the VSS bumps moved to the
+places of the VDD bumps, which lie within 5 um of every slice centre, the
+VSS drop fell to less than half in the layout tool's own analysis. Both
+nets cannot have a 16 um pad that close to every slice centre, and straps of
+the largest width on M8 and M9 gained only a tenth. A denser bump pattern
+agreed with the package, or a feed of each slice from M9 at more points,
+is needed.
