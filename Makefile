@@ -168,8 +168,6 @@ slice-check-fault: $(SLICE)/place/place.odb
 	$(call layout,scripts/check_floorplan_fault.tcl,$(SLICE)/check_fault/damage.log)
 	$(call layout_fails,scripts/check_floorplan.tcl,$(SLICE)/check_fault/check.log,CHECK_DB=$(SLICE)/check_fault/damaged.odb CHECK_REPORT=$(SLICE)/check_fault)
 
-# The flow's rules and its log check must fail on damaged input, and so must
-# the equivalence check on a netlist with one gate changed.
 # The same damage, planted by sign-off's fault runs in a copy of the
 # project: the placed database is damaged in place, then checked alone.
 .PHONY: slice-damage slice-check-db
@@ -180,6 +178,8 @@ slice-check-db:
 	$(call layout,scripts/check_floorplan.tcl,$(SLICE)/check/check.log)
 	@tail -25 $(SLICE)/check/check.log
 
+# The flow's rules and its log check must fail on damaged input, and so must
+# the equivalence check on a netlist with one gate changed.
 slice-flow-faults: $(SLICE)/place/place.odb
 	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/rules.log,FAULT=rules)
 	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/macro.log,FAULT=macro)
