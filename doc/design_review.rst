@@ -176,7 +176,7 @@ lists the faults shown and the fixes made in the specification.
      - serious
      - A core reset while the fabric raises a request: the fabric withdraws it with ERROR when it sees the low ready level, but the core has already re-armed, performs it and acknowledges, and the next access ends OKAY with the old read data (1,269 of 12,000 phase and length cases in a cycle model).
      - The core's ready level stays low for at least 16 cycles after its reset and rises only once an echo of it from the fabric side is low, so every withdrawn request has been seen as withdrawn (specification, section 7.4).
-     - engine:core_reset (read raised during a short core reset, then a read of another address)
+     - engine:core_reset (every access within 16 cycles of a core reset's release ends in ERROR; reads swept across short core resets; the echo exercised with a slow fabric clock). The read sweep did not fail on the RTL before the fix either, so the fault is covered by the ready rule, not by a stale read seen at the port.
    * - S2
      - serious
      - A core reset between the third and fourth word of a codebook line clears the open line, and the fourth write opens a new line with OKAY, so a line is lost with four OKAY responses.
@@ -185,7 +185,7 @@ lists the faults shown and the fixes made in the specification.
    * - S3
      - serious
      - Ports registered at the boundary cannot lower a ready in the cycle after a TLAST beat, and an output register cannot move on in the cycle after its transfer, so the next query's first beat is taken during a build or a result entry is repeated.
-     - Registered at the boundary is defined as at most one gate between pin and register: a ready register may take TVALID and TLAST, and an output register may load on TREADY (interface specification, section 1).
+     - Registered at the boundary is defined as no pin-to-pin path and registered outputs, with input logic held to the port budget. A ready register may take TVALID and TLAST, and an output register may load on TREADY (interface specification, section 1).
      - engine:backpressure, engine:lists, slice:small_lists
    * - S4
      - minor
