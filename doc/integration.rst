@@ -164,3 +164,8 @@ nets cannot have a 16 um pad that close to every slice centre, and straps of
 the largest width on M8 and M9 gained only a tenth. A denser bump pattern
 agreed with the package, or a feed of each slice from M9 at more points,
 is needed.
+
+The engine's GDS also breaks the M7 width rule (M7.W.2) where the grid's
+stacked vias from M6 to M9 land on M7 pads as wide as the M9 straps. The
+stacks must be rebuilt on M7 straps of at most 0.64 um before the GDS is
+released.

@@ -33,6 +33,7 @@ engine_crossings     de963b9  engine  placement               0 (+61.9)         
 slice_signoff_1      6de066a  slice   sign-off, FAIL          0 (+43.1)           0      +5.1 FF   0         0      5,310
 slice_signoff_2      159f9a7  slice   sign-off, PASS          0 (+43.3)           0      +9.7 FF   0         0      5,288
 engine_clock         f07548f  engine  timing and crossings    0 (+53.3)           0      +1.9      0         -      -
+engine_signoff_1     ca919b6  engine  sign-off, FAIL          0 (+30.0)           0      +0.4      0         256    3,415
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
@@ -40,4 +41,5 @@ tree. Routed slacks of the drafts rest on the layout tool's own extraction.
 Sign-off rows give sign-off's own figures: setup at SS, hold at the worst
 corner (FF), overflow at the end of global routing and the DRC deck's
 markers; their areas are of placed cells without fill. The hold of the
-engine_clock row is the worst over both modes and all corners.
+engine_clock and engine_signoff_1 rows is the worst over both modes and all
+corners, and the engine's area is that of its own cells.

@@ -1,4 +1,21 @@
 name,figure,value
+pqs_engine,bench_cycles,44998
+pqs_engine,bench_engine_vectors_per_cycle,1.6327
+pqs_engine,bench_workload_scan_end_ns,40800
+pqs_engine,bench_workload_scan_start_ns,31678.2
+pqs_engine,cell_area_um2,3414.64
+pqs_engine,core_area_um2,84738.3
+pqs_engine,die_area_um2,85507.8
+pqs_engine,excepted_endpoints,1210
+pqs_engine,exceptions,12
+pqs_engine,hold_slack_ns,0.000433
+pqs_engine,max_delays_ns,2.909
+pqs_engine,period_ns,0.909
+pqs_engine,power_mw,248.822
+pqs_engine,setup_slack_ns,0.030017
+pqs_engine,synth_cells,15721
+pqs_engine,timed_endpoints,21092
+pqs_engine,wire_length_um,216011
 pqs_slice,bench_cycles,11127
 pqs_slice,bench_slice_lookups_per_cycle,6.5268
 pqs_slice,bench_workload_scan_end_ns,10070
