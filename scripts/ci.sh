@@ -44,8 +44,8 @@ engine_early() {
 step model python3 model/test_model.py
 
 # Function checks of both levels beside the slice flow
-step slice_function signoff_run "$out/slice_function" signoff/pqs_slice.toml --only lock,design,bench,mutants &
-step engine_function signoff_run "$out/engine_function" signoff/pqs_engine.toml --only lock,design,bench,mutants &
+step slice_function signoff_run "$out/slice_function" signoff/pqs_slice.toml --only lock,design,bench,coverage,mutants &
+step engine_function signoff_run "$out/engine_function" signoff/pqs_engine.toml --only lock,design,bench,coverage,mutants &
 step slice_flow slice_flow &
 wait
 
