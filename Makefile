@@ -61,8 +61,8 @@ help:
 	@echo "          engine-route engine-final engine-gds"
 	@echo "Views:    handoff (build/handoff)"
 	@echo "Sign-off: signoff signoff-slice signoff-engine signoff-checks"
-	@echo "Checks:   slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early"
-	@echo "          engine-check engine-eqcheck engine-early ci-flow ci-early ci"
+	@echo "Checks:   slice-check slice-check-fault slice-flow-faults slice-equivalence slice-early"
+	@echo "          engine-check engine-equivalence engine-early ci-flow ci-early ci"
 	@echo "Trials:   slice-lanes"
 
 # ==========================================================================
@@ -158,7 +158,7 @@ $(SLICE)/lanes/%/pqs_slice.v: $(SLICE)/synth/inputs.sha
 # --------------------------------------------------------------------------
 # Slice checks
 # --------------------------------------------------------------------------
-.PHONY: slice-check slice-check-fault slice-flow-faults slice-eqcheck slice-early
+.PHONY: slice-check slice-check-fault slice-flow-faults slice-equivalence slice-early
 slice-check: $(SLICE)/place/place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(SLICE)/check/check.log)
 	@tail -25 $(SLICE)/check/check.log
@@ -185,10 +185,10 @@ slice-flow-faults: $(SLICE)/place/place.odb
 	$(call layout_fails,scripts/flow_faults.tcl,$(SLICE)/faults/macro.log,FAULT=macro)
 	$(call layout,scripts/flow_faults.tcl,$(SLICE)/faults/sdc.log,FAULT=sdc) && { echo "unmatched port passed"; exit 1; } || echo "unmatched port failed as it must"
 	sed '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' $(SLICE)/place/place.v > $(SLICE)/faults/damaged.v
-	$(call equivalence_fails,$(SLICE)/faults/eqcheck,pqs_slice,$(SLICE_RTL),$(SLICE)/faults/damaged.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
+	$(call equivalence_fails,$(SLICE)/faults/equivalence,pqs_slice,$(SLICE_RTL),$(SLICE)/faults/damaged.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
 
-slice-eqcheck: $(SLICE)/place/place.odb
-	$(call equivalence,$(SLICE)/eqcheck,pqs_slice,$(SLICE_RTL) $(SLICE_PARAMETERS:%=-G %),$(SLICE)/place/place.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
+slice-equivalence: $(SLICE)/place/place.odb
+	$(call equivalence,$(SLICE)/equivalence,pqs_slice,$(SLICE_RTL) $(SLICE_PARAMETERS:%=-G %),$(SLICE)/place/place.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk,scan_en=0,scan_out,$(SLICE)/synth/hints)
 
 slice-early: $(SLICE)/place/place.odb
 	signoff run signoff/pqs_slice.toml --early $(SLICE)/place/place.def --out $(SLICE)/early
@@ -269,9 +269,9 @@ $(ENGINE)/final/pqs_engine.png: $(ENGINE)/final/final.odb flow/picture.tcl
 	$(call picture,$(ENGINE_LEFS),$(ENGINE)/final/final.def,$@)
 
 # The slices are compared at their pins, as black boxes.
-.PHONY: engine-eqcheck
-engine-eqcheck: $(ENGINE)/place/place.odb
-	$(call equivalence,$(ENGINE)/eqcheck,pqs_engine,--blackbox pqs_slice $(ENGINE_RTL),$(ENGINE)/place/place.v,$(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk fabric_clk,scan_en=0 test_mode=0,scan_out,$(ENGINE)/synth/hints)
+.PHONY: engine-equivalence
+engine-equivalence: $(ENGINE)/place/place.odb
+	$(call equivalence,$(ENGINE)/equivalence,pqs_engine,--blackbox pqs_slice $(ENGINE_RTL),$(ENGINE)/place/place.v,$(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_128x64.lib,$(call slow_libs,L SL),core_clk fabric_clk,scan_en=0 test_mode=0,scan_out,$(ENGINE)/synth/hints)
 
 .PHONY: engine-early engine-check
 engine-early: $(ENGINE)/place/place.odb
@@ -375,7 +375,7 @@ signoff-checks:
 # and scan targets, and the placed netlist proved against the RTL. Each of
 # these checks is also run on damaged input, where it must fail.
 .PHONY: ci-flow
-ci-flow: slice-place slice-check slice-eqcheck slice-check-fault slice-flow-faults
+ci-flow: slice-place slice-check slice-equivalence slice-check-fault slice-flow-faults
 
 # Early sign-off of both levels on their placed DEFs
 .PHONY: ci-early

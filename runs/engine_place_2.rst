@@ -9,7 +9,7 @@ Engine placement on clocked slice views
 1. Run
 ======
 
-``make engine-place engine-check engine-eqcheck`` in a clean checkout of
+``make engine-place engine-check engine-equivalence`` in a clean checkout of
 commit 2511b0f (engine RTL of commit 35272b4), on the slice of
 slice_place_3, and before that ``make engine-route`` with the flow of commit
 ba90e23. The clock tree and route scripts are first drafts. The trial route

@@ -27,7 +27,7 @@ Three trial routes of the same placement decided the settings below.
 - Hold at FF. With a hold margin of 10 ps on global routes the extracted
   slice missed hold at FF by 3.7 ps, on the table write data into the banks.
   A margin of 20 ps gave +14.2 ps and 5,000 more cells, and 14 ps gave
-  +3.7 ps in laypnr's extraction.
+  +3.7 ps in the layout tool's extraction.
 - Grant registers. After the tree and the FF hold buffers the grants had
   41.4 ps at SS. Their paths within 70 ps now take SLVT cells right after
   the tree: 190 cells (0.6%), and the grants keep 48.4 ps after routing.
@@ -78,6 +78,6 @@ Static drop                      0.58% (4.1 mV)
 Router violations, DRC           0, 0
 ===============================  ================
 
-The grant registers' slack is taken from laypnr's extraction (48.4 ps at
+The grant registers' slack is taken from the layout tool's extraction (48.4 ps at
 SS), since sign-off does not report it apart. Paths through the banks rest
 on their typical-only view and are estimates.

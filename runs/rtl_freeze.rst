@@ -1,0 +1,48 @@
+.. ==========================================================================
+.. rtl_freeze.rst  RTL freeze of the base revision
+.. ==========================================================================
+
+==========
+RTL freeze
+==========
+
+1. Freeze
+=========
+
+The RTL of the base revision is frozen at commit db78d6d. From there on an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit message, and the ECO revision changes the RTL only through the
+patch in ``eco/``.
+
+2. State at the freeze
+======================
+
+The following table gives the checks that stood at the freeze. The function
+checks were run by the sign-off command with ``--only
+bench,coverage,mutants`` on the RTL of db78d6d; the layout figures are those
+of the whole runs named.
+
+==============================  =====================  =====================
+Check                           ``pqs_slice``          ``pqs_engine``
+==============================  =====================  =====================
+Testbench runs                  8 of 8 pass            11 of 11 pass
+Line coverage                   100% (333 of 333)      100% (765 of 765)
+Branch coverage                 100% (104 of 104)      100% (334 of 334)
+Mutants, all modules            30 of 30               28 of 30
+Mutants, control logic          18 of 20               19 of 20
+Throughput figure               6.527 lookups/cycle    1.633 vectors/cycle
+Whole sign-off run              PASS (slice_signoff_2)  FAIL (engine_signoff_1)
+==============================  =====================  =====================
+
+Coverage became part of CI at the freeze.
+
+3. Known RTL item
+=================
+
+The slices' assertions are disabled only while the slice reset is unknown.
+At the engine the slice reset comes from a register, which gate-level
+simulation starts at a random known value, so the assertions check the bank
+pointers before the first reset and every gate-level run of the engine
+fails (pending item ``pqs_engine:gatesim:*``). The assertions need a guard
+that holds them until a reset has been seen, in a form that the testbench
+simulator supports. The synthesized logic is not affected.
