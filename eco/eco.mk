@@ -132,7 +132,8 @@ $(ECO_SLICE)/abstract/pqs_slice.lef: $(ECO_SLICE)/final/final.odb flow/pqs_slice
 # --------------------------------------------------------------------------
 # Engine of the ECO revision
 # --------------------------------------------------------------------------
-# The base engine layout, unchanged, streamed with the ECO slice's GDS
+# The base engine layout, copied unchanged and streamed with the ECO
+# slice's GDS. Sign-off compares the copy with the base.
 .PHONY: eco-engine-gds
 eco-engine-gds: $(ECO_ENGINE)/pqs_engine.gds
 
@@ -140,8 +141,11 @@ $(ECO_ENGINE)/inputs.sha: FORCE
 	@test -f $(ENGINE)/final/final.def || { echo "eco: no routed base engine, run make engine-final"; exit 1; }
 	@$(STAMP) $@ $(ENGINE)/final/final.def
 
-$(ECO_ENGINE)/pqs_engine.gds: $(ECO_ENGINE)/inputs.sha $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/abstract/pqs_slice.lef flow/lib/stream.py
-	$(call stream,pqs_engine,$(ENGINE)/final/final.def,$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(ECO_SLICE)/abstract/pqs_slice.lef,$(CELL_GDS) $(ECO_SLICE)/final/pqs_slice.gds,$@)
+$(ECO_ENGINE)/final.def: $(ECO_ENGINE)/inputs.sha
+	cp $(ENGINE)/final/final.def $@
+
+$(ECO_ENGINE)/pqs_engine.gds: $(ECO_ENGINE)/final.def $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/abstract/pqs_slice.lef flow/lib/stream.py
+	$(call stream,pqs_engine,$(ECO_ENGINE)/final.def,$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(ECO_SLICE)/abstract/pqs_slice.lef,$(CELL_GDS) $(ECO_SLICE)/final/pqs_slice.gds,$@)
 
 # --------------------------------------------------------------------------
 # Sign-off

@@ -7,7 +7,7 @@ design = "designs/pqs_engine_eco.json"
 
 [files]
 synth = "build/pqs_engine/synth/pqs_engine.v"
-def = "build/pqs_engine/final/final.def"
+def = "build/pqs_engine_eco/final.def"
 gds = "build/pqs_engine_eco/pqs_engine.gds"
 
 [[mode]]
@@ -214,7 +214,7 @@ from = ["u_crossing_core.read_data"]
 modes = ["func"]
 reason = "read data, loaded before the acknowledge rises and read by the fabric after the synchronized acknowledge"
 
-# The engine's own layout is the base one, unchanged.
+# The engine's own layout is a copy of the base one, unchanged.
 [frozen]
-start = "build/pqs_engine/final/final.def"
+start = "build/pqs_engine/route/route.def"
 keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]

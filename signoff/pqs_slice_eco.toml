@@ -52,7 +52,7 @@ reason = "scan flops replace the flops after the floorplan and are stitched afte
 
 # Activity of the workload run, over the scan of its list
 [power]
-workload = "test=workload"
+workload = "test=workload,eco"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 
