@@ -106,6 +106,8 @@ Setup slack at SS, bank pointers      +32.3 ps
 Setup slack at SS, grant registers    +46.1 ps
 Setup slack at SS, lane state         +46.8 ps
 Hold slack at SS / FF                 +29.4 / +10.1 ps
+Sign-off setup / hold slack           +37.0 / +9.4 ps
+Power (workload scan), static drop    52.7 mW, 0.58%
 ====================================  ==================
 
 The ECO netlist is proved equal to the patched RTL, and the base netlist
@@ -114,4 +116,8 @@ ECO mode passes on the patched RTL (6.568 lookups per cycle in the
 workload run), and the skewed run in ECO mode fails on the base RTL.
 
 The engine testbench has no ECO mode. It checks the result lists, not the
-grants, and is run unchanged on the patched RTL.
+grants, and passes unchanged on the patched RTL (1.642 vectors per cycle in
+the workload run). The engine of the ECO revision is the base engine layout
+with the ECO slice's views, which have the base slice's pins and outline.
+The sign-off runs and their open items are recorded in the run record
+"Bank pointer ECO, first sign-off".
