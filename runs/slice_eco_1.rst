@@ -118,6 +118,23 @@ Slice lookups per cycle (workload)     6.568
 ==========================
 
 Power and static IR drop of the ECO slice come from a separate run with
-``--only power,ir``. The engine of the ECO revision was not run whole. Its
-layout is the base engine's, and its lock, design, bench, frozen, macros,
-levels, slack, electrical, corners and LVS checks were run alone.
+``--only power,ir``, so the whole run's report still reads FAIL. The engine
+of the ECO revision was not run whole, because the base engine's whole run
+takes about 45 minutes. Its layout is the base engine's, and the following
+checks were run alone with ``signoff/pqs_engine_eco.toml``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 75 s
+   PASS  slack        36 of 36 items passed, 184 s
+   PASS  frozen       7 of 7 items passed, 186 s
+   PASS  macros       11 of 11 items passed, 236 s
+   PASS  lvs          7 of 7 items passed, 655 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail pqs_slice: build/signoff_full/pqs_slice_eco/report.json says FAIL
+
+Lock, design, electrical and corners passed as well. The engine's setup and
+hold slack with the ECO slice's views are +30.0 ps and +0.4 ps (hold in
+shift mode at FF), and frozen finds no change in its netlist, placement,
+pins or clock tree. The levels check follows the slice's whole run, which
+needs the record row and a run with the corrected workload name.
