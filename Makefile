@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help FORCE
@@ -344,7 +345,7 @@ PROJECT_CHECKS ?= check-scan check-reset-x flat-timing check-targets
 .PHONY: signoff signoff-slice signoff-engine signoff-checks
 signoff:
 	@failed=""; \
-	for step in signoff-slice signoff-engine handoff signoff-checks; do \
+	for step in signoff-slice signoff-engine handoff signoff-checks eco; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }

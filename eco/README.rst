@@ -61,26 +61,26 @@ is there. Every object is found by query or by register name.
    filled again and written to ``build/pqs_slice_eco/final``.
 
 The flow is run with the following targets (the root ``Makefile`` includes
-this file, or ``make -f Makefile -f eco/eco.mk TARGET``).
+this file).
 
-=======================  ===================================================
-Target                   Result
-=======================  ===================================================
-``eco-rtl``              patched RTL copy under ``build/eco/rtl``
-``eco-bench``            slice testbench in ECO mode on the patched RTL
-``eco-synth``            synthesized netlist of the patched RTL
-``eco-plan``             netlist patch against a copy of the routed base
-``eco-slice``            ECO database, DEF and netlist
-``eco-report``           timing and size at SS and FF
-``eco-gds``              GDS and picture of the ECO slice
-``eco-eqcheck``          ECO netlist against the patched RTL
-``eco-eqcheck-fault``    base netlist against the patched RTL, must fail
-``eco-abstract``         abstract and timing views of the ECO slice
-``eco-engine-gds``       base engine layout with the ECO slice's GDS
-``eco-signoff-slice``    sign-off run of ``signoff/pqs_slice_eco.toml``
-``eco-signoff-engine``   sign-off run of ``signoff/pqs_engine_eco.toml``
-``eco``                  both sign-off runs
-=======================  ===================================================
+===========================  ===================================================
+Target                       Result
+===========================  ===================================================
+``eco-rtl``                  patched RTL copy under ``build/eco/rtl``
+``eco-bench``                slice testbench in ECO mode on the patched RTL
+``eco-synth``                synthesized netlist of the patched RTL
+``eco-plan``                 netlist patch against a copy of the routed base
+``eco-slice``                ECO database, DEF and netlist
+``eco-report``               timing and size at SS and FF
+``eco-gds``                  GDS and picture of the ECO slice
+``eco-equivalence``          ECO netlist against the patched RTL
+``eco-equivalence-fault``    base netlist against the patched RTL, must fail
+``eco-abstract``             abstract and timing views of the ECO slice
+``eco-engine-gds``           base engine layout with the ECO slice's GDS
+``eco-signoff-slice``        sign-off run of ``signoff/pqs_slice_eco.toml``
+``eco-signoff-engine``       sign-off run of ``signoff/pqs_engine_eco.toml``
+``eco``                      both sign-off runs
+===========================  ===================================================
 
 The base is never rebuilt from here. The copy under
 ``build/pqs_slice_eco/base`` follows the routed base by content, so a new

@@ -10,7 +10,7 @@ ECO_SIGNOFF := build/signoff_full
 
 .PHONY: eco-help
 eco-help:
-	@echo "ECO:      eco-rtl eco-bench eco-synth eco-slice eco-gds eco-eqcheck eco-report"
+	@echo "ECO:      eco-rtl eco-bench eco-synth eco-slice eco-gds eco-equivalence eco-report"
 	@echo "          eco-abstract eco-engine-gds eco-signoff-slice eco-signoff-engine eco"
 
 # --------------------------------------------------------------------------
@@ -111,12 +111,12 @@ $(ECO_SLICE)/final/pqs_slice.png: $(ECO_SLICE)/final/final.odb flow/picture.tcl
 # The ECO netlist against the patched RTL, with the base synthesis' hints
 # because the netlist is the base one with the patch. The base netlist
 # against the same RTL must fail.
-.PHONY: eco-eqcheck eco-eqcheck-fault
-eco-eqcheck: $(ECO_SLICE)/final/final.odb
-	$(call equivalence,$(ECO_SLICE)/eqcheck,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/final/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
+.PHONY: eco-equivalence eco-equivalence-fault
+eco-equivalence: $(ECO_SLICE)/final/final.odb
+	$(call equivalence,$(ECO_SLICE)/equivalence,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/final/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
 
-eco-eqcheck-fault: $(ECO_SLICE)/base/final.odb $(ECO_RTL_DIR)/rtl/patched
-	$(call equivalence_fails,$(ECO_SLICE)/eqcheck_fault,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/base/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
+eco-equivalence-fault: $(ECO_SLICE)/base/final.odb $(ECO_RTL_DIR)/rtl/patched
+	$(call equivalence_fails,$(ECO_SLICE)/equivalence_fault,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/base/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
 
 # --------------------------------------------------------------------------
 # Slice views for the engine
@@ -154,7 +154,7 @@ $(ECO_ENGINE)/pqs_engine.gds: $(ECO_ENGINE)/final.def $(ECO_SLICE)/final/pqs_sli
 eco:
 	@failed=""; \
 	for step in eco-signoff-slice eco-signoff-engine; do \
-	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f eco/eco.mk $$step || failed="$$failed $$step"; \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "eco: failed:$$failed"; exit 1; }
 
