@@ -9,9 +9,9 @@ Babol-PQS design review
 1. Scope
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who saw only the requirements and the plan. Each finding below was
-shown with a failing case. The first round gave R1 to R16 and the second
+The plan was reviewed before any design work, independently of its writing
+and from the requirements and the plan alone. Each finding below was shown
+with a failing case. The first round gave R1 to R16 and the second
 round C1 to C5. The changes that the specification makes to the plan were
 reviewed in the same way, and gave S1 onwards. The cover column names the
 testbench run (``slice:NAME`` or ``engine:NAME``, the ``+test=`` plusarg) or
@@ -158,10 +158,10 @@ and checked against the specification.
 
 The specification's changes to the plan (synchronous reset assertion, the
 crossing's request clear, the query and idle rules, held codebook reads, the
-intake rules) were given to a reviewer who had no part in them, with only the
-requirements and the plan. The reviewer worked the cases in small cycle
-models of the allocator, the intake and the crossing. The following table
-lists the faults shown and the fixes made in the specification.
+intake rules) were reviewed in the same way, from the requirements, the plan
+and the specification alone. The cases were worked in small cycle models of
+the allocator, the intake and the crossing. The following table lists the
+faults shown and the fixes made in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ lists the faults shown and the fixes made in the specification.
      - The reset is stated as the exception, and an abandoned result is never resumed.
      - engine:core_reset
 
-The reviewer also worked the following cases and found them to hold: the
+The following cases were worked as well and held: the
 minimum reset pulse against the fabric sampling, the power-up request clear,
 the idle rule against stale idle levels for empty, one-vector and odd lists,
 the held codebook reads, the two-step lane load, the completion wait
