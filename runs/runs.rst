@@ -35,6 +35,7 @@ slice_signoff_2      159f9a7  slice   sign-off, PASS          0 (+43.3)         
 engine_clock         f07548f  engine  timing and crossings    0 (+53.3)           0      +1.9      0         -      -
 engine_signoff_1     ca919b6  engine  sign-off, FAIL          0 (+30.0)           0      +0.4      0         256    3,415
 slice_eco_1          f2b264f  slice   ECO, sign-off FAIL      0 (+37.0)           0      +9.4      -         0      5,370
+slice_eco_1          f2b264f  slice   ECO, sign-off PASS      0 (+37.0)           0      +9.4      -         0      5,298
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the

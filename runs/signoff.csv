@@ -32,3 +32,20 @@ pqs_slice,setup_slack_ns,0.043264
 pqs_slice,synth_cells,23313
 pqs_slice,timed_endpoints,31658
 pqs_slice,wire_length_um,179187
+pqs_slice_eco,bench_cycles,11064
+pqs_slice_eco,bench_slice_lookups_per_cycle,6.568
+pqs_slice_eco,bench_workload_scan_end_ns,10012.7
+pqs_slice_eco,bench_workload_scan_start_ns,943.633
+pqs_slice_eco,cell_area_um2,5298.3
+pqs_slice_eco,core_area_um2,14722.1
+pqs_slice_eco,die_area_um2,15252.7
+pqs_slice_eco,eco_cells_changed,187
+pqs_slice_eco,excepted_endpoints,0
+pqs_slice_eco,exceptions,2
+pqs_slice_eco,hold_slack_ns,0.009445
+pqs_slice_eco,period_ns,0.909
+pqs_slice_eco,power_mw,52.7284
+pqs_slice_eco,setup_slack_ns,0.036952
+pqs_slice_eco,synth_cells,23313
+pqs_slice_eco,timed_endpoints,31658
+pqs_slice_eco,wire_length_um,181630

@@ -138,3 +138,28 @@ hold slack with the ECO slice's views are +30.0 ps and +0.4 ps (hold in
 shift mode at FF), and frozen finds no change in its netlist, placement,
 pins or clock tree. The levels check follows the slice's whole run, which
 needs the record row and a run with the corrected workload name.
+
+6. Second whole run
+===================
+
+With the workload name corrected, ``signoff run signoff/pqs_slice_eco.toml
+--record --out build/signoff_full/pqs_slice_eco`` on the same ECO layout
+signed the slice of the ECO revision off, and its figures went into
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 456 s
+   PASS  equiv        6 of 6 items passed, 941 s
+   PASS  gatesim      16 of 16 items passed, 997 s
+   PASS  drc          3 of 3 items passed, 1077 s
+   PASS  ir           2 of 2 items passed, 1315 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pqs_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   figures: bench_slice_lookups_per_cycle=6.568 power_mw=52.728 setup_slack_ns=0.036952
+            hold_slack_ns=0.009445 eco_cells_changed=187
+
+The engine of the ECO revision has not had a whole run since. It shares the
+base engine's open items (drop, M7 width, gate-level runs), so it cannot pass
+before they are closed.
