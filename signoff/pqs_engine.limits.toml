@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_engine_vectors_per_cycle"
 min = 1.6
+
+# Outline at RTL freeze: slices at 56% utilization, two by two beside the spine
+[[goal]]
+figure = "die_area_um2"
+max = 85600

@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_slice_lookups_per_cycle"
 min = 6.4
+
+# Outline at RTL freeze: 56% utilization of cells and banks over the core
+[[goal]]
+figure = "die_area_um2"
+max = 15300
