@@ -27,104 +27,176 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
 # Workload activity over the scan of the list, and the flip-chip bumps on
-# M9 (16 um pads on a 43.2 um grid for each rail, the VSS grid shifted by
-# 18.8 um in x and 21.6 um in y), each fed at five points along its strap
-# under the pad
+# M9: 16 um pads on a 43.2 um grid for each rail, the VSS grid shifted by
+# half a pitch in x and y, each bump feeding every M9 strap of its rail
+# under its pad at five points. The lists are written by the engine's
+# power stage, which fails where they differ (scripts/power_sources.py).
 [power]
 workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M9",  26.400,   3.600], ["M9",  26.400,   6.800], ["M9",  26.400,  10.000], ["M9",  26.400,  13.200], ["M9",  26.400,  16.400],
-    ["M9",  26.400,  46.800], ["M9",  26.400,  50.000], ["M9",  26.400,  53.200], ["M9",  26.400,  56.400], ["M9",  26.400,  59.600],
-    ["M9",  26.400,  90.000], ["M9",  26.400,  93.200], ["M9",  26.400,  96.400], ["M9",  26.400,  99.600], ["M9",  26.400, 102.800],
-    ["M9",  26.400, 133.200], ["M9",  26.400, 136.400], ["M9",  26.400, 139.600], ["M9",  26.400, 142.800], ["M9",  26.400, 146.000],
-    ["M9",  26.400, 176.400], ["M9",  26.400, 179.600], ["M9",  26.400, 182.800], ["M9",  26.400, 186.000], ["M9",  26.400, 189.200],
-    ["M9",  26.400, 219.600], ["M9",  26.400, 222.800], ["M9",  26.400, 226.000], ["M9",  26.400, 229.200], ["M9",  26.400, 232.400],
-    ["M9",  69.600,   3.600], ["M9",  69.600,   6.800], ["M9",  69.600,  10.000], ["M9",  69.600,  13.200], ["M9",  69.600,  16.400],
-    ["M9",  69.600,  46.800], ["M9",  69.600,  50.000], ["M9",  69.600,  53.200], ["M9",  69.600,  56.400], ["M9",  69.600,  59.600],
-    ["M9",  69.600,  90.000], ["M9",  69.600,  93.200], ["M9",  69.600,  96.400], ["M9",  69.600,  99.600], ["M9",  69.600, 102.800],
-    ["M9",  69.600, 133.200], ["M9",  69.600, 136.400], ["M9",  69.600, 139.600], ["M9",  69.600, 142.800], ["M9",  69.600, 146.000],
-    ["M9",  69.600, 176.400], ["M9",  69.600, 179.600], ["M9",  69.600, 182.800], ["M9",  69.600, 186.000], ["M9",  69.600, 189.200],
-    ["M9",  69.600, 219.600], ["M9",  69.600, 222.800], ["M9",  69.600, 226.000], ["M9",  69.600, 229.200], ["M9",  69.600, 232.400],
-    ["M9", 112.800,   3.600], ["M9", 112.800,   6.800], ["M9", 112.800,  10.000], ["M9", 112.800,  13.200], ["M9", 112.800,  16.400],
-    ["M9", 112.800,  46.800], ["M9", 112.800,  50.000], ["M9", 112.800,  53.200], ["M9", 112.800,  56.400], ["M9", 112.800,  59.600],
-    ["M9", 112.800,  90.000], ["M9", 112.800,  93.200], ["M9", 112.800,  96.400], ["M9", 112.800,  99.600], ["M9", 112.800, 102.800],
-    ["M9", 112.800, 133.200], ["M9", 112.800, 136.400], ["M9", 112.800, 139.600], ["M9", 112.800, 142.800], ["M9", 112.800, 146.000],
-    ["M9", 112.800, 176.400], ["M9", 112.800, 179.600], ["M9", 112.800, 182.800], ["M9", 112.800, 186.000], ["M9", 112.800, 189.200],
-    ["M9", 112.800, 219.600], ["M9", 112.800, 222.800], ["M9", 112.800, 226.000], ["M9", 112.800, 229.200], ["M9", 112.800, 232.400],
-    ["M9", 156.000,   3.600], ["M9", 156.000,   6.800], ["M9", 156.000,  10.000], ["M9", 156.000,  13.200], ["M9", 156.000,  16.400],
-    ["M9", 156.000,  46.800], ["M9", 156.000,  50.000], ["M9", 156.000,  53.200], ["M9", 156.000,  56.400], ["M9", 156.000,  59.600],
-    ["M9", 156.000,  90.000], ["M9", 156.000,  93.200], ["M9", 156.000,  96.400], ["M9", 156.000,  99.600], ["M9", 156.000, 102.800],
-    ["M9", 156.000, 133.200], ["M9", 156.000, 136.400], ["M9", 156.000, 139.600], ["M9", 156.000, 142.800], ["M9", 156.000, 146.000],
-    ["M9", 156.000, 176.400], ["M9", 156.000, 179.600], ["M9", 156.000, 182.800], ["M9", 156.000, 186.000], ["M9", 156.000, 189.200],
-    ["M9", 156.000, 219.600], ["M9", 156.000, 222.800], ["M9", 156.000, 226.000], ["M9", 156.000, 229.200], ["M9", 156.000, 232.400],
-    ["M9", 199.200,   3.600], ["M9", 199.200,   6.800], ["M9", 199.200,  10.000], ["M9", 199.200,  13.200], ["M9", 199.200,  16.400],
-    ["M9", 199.200,  46.800], ["M9", 199.200,  50.000], ["M9", 199.200,  53.200], ["M9", 199.200,  56.400], ["M9", 199.200,  59.600],
-    ["M9", 199.200,  90.000], ["M9", 199.200,  93.200], ["M9", 199.200,  96.400], ["M9", 199.200,  99.600], ["M9", 199.200, 102.800],
-    ["M9", 199.200, 133.200], ["M9", 199.200, 136.400], ["M9", 199.200, 139.600], ["M9", 199.200, 142.800], ["M9", 199.200, 146.000],
-    ["M9", 199.200, 176.400], ["M9", 199.200, 179.600], ["M9", 199.200, 182.800], ["M9", 199.200, 186.000], ["M9", 199.200, 189.200],
-    ["M9", 199.200, 219.600], ["M9", 199.200, 222.800], ["M9", 199.200, 226.000], ["M9", 199.200, 229.200], ["M9", 199.200, 232.400],
-    ["M9", 242.400,   3.600], ["M9", 242.400,   6.800], ["M9", 242.400,  10.000], ["M9", 242.400,  13.200], ["M9", 242.400,  16.400],
-    ["M9", 242.400,  46.800], ["M9", 242.400,  50.000], ["M9", 242.400,  53.200], ["M9", 242.400,  56.400], ["M9", 242.400,  59.600],
-    ["M9", 242.400,  90.000], ["M9", 242.400,  93.200], ["M9", 242.400,  96.400], ["M9", 242.400,  99.600], ["M9", 242.400, 102.800],
-    ["M9", 242.400, 133.200], ["M9", 242.400, 136.400], ["M9", 242.400, 139.600], ["M9", 242.400, 142.800], ["M9", 242.400, 146.000],
-    ["M9", 242.400, 176.400], ["M9", 242.400, 179.600], ["M9", 242.400, 182.800], ["M9", 242.400, 186.000], ["M9", 242.400, 189.200],
-    ["M9", 242.400, 219.600], ["M9", 242.400, 222.800], ["M9", 242.400, 226.000], ["M9", 242.400, 229.200], ["M9", 242.400, 232.400],
-    ["M9", 285.600,   3.600], ["M9", 285.600,   6.800], ["M9", 285.600,  10.000], ["M9", 285.600,  13.200], ["M9", 285.600,  16.400],
-    ["M9", 285.600,  46.800], ["M9", 285.600,  50.000], ["M9", 285.600,  53.200], ["M9", 285.600,  56.400], ["M9", 285.600,  59.600],
-    ["M9", 285.600,  90.000], ["M9", 285.600,  93.200], ["M9", 285.600,  96.400], ["M9", 285.600,  99.600], ["M9", 285.600, 102.800],
-    ["M9", 285.600, 133.200], ["M9", 285.600, 136.400], ["M9", 285.600, 139.600], ["M9", 285.600, 142.800], ["M9", 285.600, 146.000],
-    ["M9", 285.600, 176.400], ["M9", 285.600, 179.600], ["M9", 285.600, 182.800], ["M9", 285.600, 186.000], ["M9", 285.600, 189.200],
-    ["M9", 285.600, 219.600], ["M9", 285.600, 222.800], ["M9", 285.600, 226.000], ["M9", 285.600, 229.200], ["M9", 285.600, 232.400],
-    ["M9", 328.800,   3.600], ["M9", 328.800,   6.800], ["M9", 328.800,  10.000], ["M9", 328.800,  13.200], ["M9", 328.800,  16.400],
-    ["M9", 328.800,  46.800], ["M9", 328.800,  50.000], ["M9", 328.800,  53.200], ["M9", 328.800,  56.400], ["M9", 328.800,  59.600],
-    ["M9", 328.800,  90.000], ["M9", 328.800,  93.200], ["M9", 328.800,  96.400], ["M9", 328.800,  99.600], ["M9", 328.800, 102.800],
-    ["M9", 328.800, 133.200], ["M9", 328.800, 136.400], ["M9", 328.800, 139.600], ["M9", 328.800, 142.800], ["M9", 328.800, 146.000],
-    ["M9", 328.800, 176.400], ["M9", 328.800, 179.600], ["M9", 328.800, 182.800], ["M9", 328.800, 186.000], ["M9", 328.800, 189.200],
-    ["M9", 328.800, 219.600], ["M9", 328.800, 222.800], ["M9", 328.800, 226.000], ["M9", 328.800, 229.200], ["M9", 328.800, 232.400],
+    ["M9",   14.000,    5.615], ["M9",   14.000,    8.815], ["M9",   14.000,   12.015], ["M9",   14.000,   15.215], ["M9",   14.000,   18.415],
+    ["M9",   22.000,    5.615], ["M9",   22.000,    8.815], ["M9",   22.000,   12.015], ["M9",   22.000,   15.215], ["M9",   22.000,   18.415],
+    ["M9",   14.000,   48.815], ["M9",   14.000,   52.015], ["M9",   14.000,   55.215], ["M9",   14.000,   58.415], ["M9",   14.000,   61.615],
+    ["M9",   22.000,   48.815], ["M9",   22.000,   52.015], ["M9",   22.000,   55.215], ["M9",   22.000,   58.415], ["M9",   22.000,   61.615],
+    ["M9",   14.000,   92.015], ["M9",   14.000,   95.215], ["M9",   14.000,   98.415], ["M9",   14.000,  101.615], ["M9",   14.000,  104.815],
+    ["M9",   22.000,   92.015], ["M9",   22.000,   95.215], ["M9",   22.000,   98.415], ["M9",   22.000,  101.615], ["M9",   22.000,  104.815],
+    ["M9",   14.000,  135.215], ["M9",   14.000,  138.415], ["M9",   14.000,  141.615], ["M9",   14.000,  144.815], ["M9",   14.000,  148.015],
+    ["M9",   22.000,  135.215], ["M9",   22.000,  138.415], ["M9",   22.000,  141.615], ["M9",   22.000,  144.815], ["M9",   22.000,  148.015],
+    ["M9",   14.000,  178.415], ["M9",   14.000,  181.615], ["M9",   14.000,  184.815], ["M9",   14.000,  188.015], ["M9",   14.000,  191.215],
+    ["M9",   22.000,  178.415], ["M9",   22.000,  181.615], ["M9",   22.000,  184.815], ["M9",   22.000,  188.015], ["M9",   22.000,  191.215],
+    ["M9",   14.000,  221.615], ["M9",   14.000,  224.815], ["M9",   14.000,  228.015], ["M9",   14.000,  231.215], ["M9",   14.000,  234.415],
+    ["M9",   22.000,  221.615], ["M9",   22.000,  224.815], ["M9",   22.000,  228.015], ["M9",   22.000,  231.215], ["M9",   22.000,  234.415],
+    ["M9",   54.000,    5.615], ["M9",   54.000,    8.815], ["M9",   54.000,   12.015], ["M9",   54.000,   15.215], ["M9",   54.000,   18.415],
+    ["M9",   62.000,    5.615], ["M9",   62.000,    8.815], ["M9",   62.000,   12.015], ["M9",   62.000,   15.215], ["M9",   62.000,   18.415],
+    ["M9",   54.000,   48.815], ["M9",   54.000,   52.015], ["M9",   54.000,   55.215], ["M9",   54.000,   58.415], ["M9",   54.000,   61.615],
+    ["M9",   62.000,   48.815], ["M9",   62.000,   52.015], ["M9",   62.000,   55.215], ["M9",   62.000,   58.415], ["M9",   62.000,   61.615],
+    ["M9",   54.000,   92.015], ["M9",   54.000,   95.215], ["M9",   54.000,   98.415], ["M9",   54.000,  101.615], ["M9",   54.000,  104.815],
+    ["M9",   62.000,   92.015], ["M9",   62.000,   95.215], ["M9",   62.000,   98.415], ["M9",   62.000,  101.615], ["M9",   62.000,  104.815],
+    ["M9",   54.000,  135.215], ["M9",   54.000,  138.415], ["M9",   54.000,  141.615], ["M9",   54.000,  144.815], ["M9",   54.000,  148.015],
+    ["M9",   62.000,  135.215], ["M9",   62.000,  138.415], ["M9",   62.000,  141.615], ["M9",   62.000,  144.815], ["M9",   62.000,  148.015],
+    ["M9",   54.000,  178.415], ["M9",   54.000,  181.615], ["M9",   54.000,  184.815], ["M9",   54.000,  188.015], ["M9",   54.000,  191.215],
+    ["M9",   62.000,  178.415], ["M9",   62.000,  181.615], ["M9",   62.000,  184.815], ["M9",   62.000,  188.015], ["M9",   62.000,  191.215],
+    ["M9",   54.000,  221.615], ["M9",   54.000,  224.815], ["M9",   54.000,  228.015], ["M9",   54.000,  231.215], ["M9",   54.000,  234.415],
+    ["M9",   62.000,  221.615], ["M9",   62.000,  224.815], ["M9",   62.000,  228.015], ["M9",   62.000,  231.215], ["M9",   62.000,  234.415],
+    ["M9",  102.000,    5.615], ["M9",  102.000,    8.815], ["M9",  102.000,   12.015], ["M9",  102.000,   15.215], ["M9",  102.000,   18.415],
+    ["M9",  102.000,   48.815], ["M9",  102.000,   52.015], ["M9",  102.000,   55.215], ["M9",  102.000,   58.415], ["M9",  102.000,   61.615],
+    ["M9",  102.000,   92.015], ["M9",  102.000,   95.215], ["M9",  102.000,   98.415], ["M9",  102.000,  101.615], ["M9",  102.000,  104.815],
+    ["M9",  102.000,  135.215], ["M9",  102.000,  138.415], ["M9",  102.000,  141.615], ["M9",  102.000,  144.815], ["M9",  102.000,  148.015],
+    ["M9",  102.000,  178.415], ["M9",  102.000,  181.615], ["M9",  102.000,  184.815], ["M9",  102.000,  188.015], ["M9",  102.000,  191.215],
+    ["M9",  102.000,  221.615], ["M9",  102.000,  224.815], ["M9",  102.000,  228.015], ["M9",  102.000,  231.215], ["M9",  102.000,  234.415],
+    ["M9",  142.000,    5.615], ["M9",  142.000,    8.815], ["M9",  142.000,   12.015], ["M9",  142.000,   15.215], ["M9",  142.000,   18.415],
+    ["M9",  150.000,    5.615], ["M9",  150.000,    8.815], ["M9",  150.000,   12.015], ["M9",  150.000,   15.215], ["M9",  150.000,   18.415],
+    ["M9",  142.000,   48.815], ["M9",  142.000,   52.015], ["M9",  142.000,   55.215], ["M9",  142.000,   58.415], ["M9",  142.000,   61.615],
+    ["M9",  150.000,   48.815], ["M9",  150.000,   52.015], ["M9",  150.000,   55.215], ["M9",  150.000,   58.415], ["M9",  150.000,   61.615],
+    ["M9",  142.000,   92.015], ["M9",  142.000,   95.215], ["M9",  142.000,   98.415], ["M9",  142.000,  101.615], ["M9",  142.000,  104.815],
+    ["M9",  150.000,   92.015], ["M9",  150.000,   95.215], ["M9",  150.000,   98.415], ["M9",  150.000,  101.615], ["M9",  150.000,  104.815],
+    ["M9",  142.000,  135.215], ["M9",  142.000,  138.415], ["M9",  142.000,  141.615], ["M9",  142.000,  144.815], ["M9",  142.000,  148.015],
+    ["M9",  150.000,  135.215], ["M9",  150.000,  138.415], ["M9",  150.000,  141.615], ["M9",  150.000,  144.815], ["M9",  150.000,  148.015],
+    ["M9",  142.000,  178.415], ["M9",  142.000,  181.615], ["M9",  142.000,  184.815], ["M9",  142.000,  188.015], ["M9",  142.000,  191.215],
+    ["M9",  150.000,  178.415], ["M9",  150.000,  181.615], ["M9",  150.000,  184.815], ["M9",  150.000,  188.015], ["M9",  150.000,  191.215],
+    ["M9",  142.000,  221.615], ["M9",  142.000,  224.815], ["M9",  142.000,  228.015], ["M9",  142.000,  231.215], ["M9",  142.000,  234.415],
+    ["M9",  150.000,  221.615], ["M9",  150.000,  224.815], ["M9",  150.000,  228.015], ["M9",  150.000,  231.215], ["M9",  150.000,  234.415],
+    ["M9",  182.000,    5.615], ["M9",  182.000,    8.815], ["M9",  182.000,   12.015], ["M9",  182.000,   15.215], ["M9",  182.000,   18.415],
+    ["M9",  190.000,    5.615], ["M9",  190.000,    8.815], ["M9",  190.000,   12.015], ["M9",  190.000,   15.215], ["M9",  190.000,   18.415],
+    ["M9",  182.000,   48.815], ["M9",  182.000,   52.015], ["M9",  182.000,   55.215], ["M9",  182.000,   58.415], ["M9",  182.000,   61.615],
+    ["M9",  190.000,   48.815], ["M9",  190.000,   52.015], ["M9",  190.000,   55.215], ["M9",  190.000,   58.415], ["M9",  190.000,   61.615],
+    ["M9",  182.000,   92.015], ["M9",  182.000,   95.215], ["M9",  182.000,   98.415], ["M9",  182.000,  101.615], ["M9",  182.000,  104.815],
+    ["M9",  190.000,   92.015], ["M9",  190.000,   95.215], ["M9",  190.000,   98.415], ["M9",  190.000,  101.615], ["M9",  190.000,  104.815],
+    ["M9",  182.000,  135.215], ["M9",  182.000,  138.415], ["M9",  182.000,  141.615], ["M9",  182.000,  144.815], ["M9",  182.000,  148.015],
+    ["M9",  190.000,  135.215], ["M9",  190.000,  138.415], ["M9",  190.000,  141.615], ["M9",  190.000,  144.815], ["M9",  190.000,  148.015],
+    ["M9",  182.000,  178.415], ["M9",  182.000,  181.615], ["M9",  182.000,  184.815], ["M9",  182.000,  188.015], ["M9",  182.000,  191.215],
+    ["M9",  190.000,  178.415], ["M9",  190.000,  181.615], ["M9",  190.000,  184.815], ["M9",  190.000,  188.015], ["M9",  190.000,  191.215],
+    ["M9",  182.000,  221.615], ["M9",  182.000,  224.815], ["M9",  182.000,  228.015], ["M9",  182.000,  231.215], ["M9",  182.000,  234.415],
+    ["M9",  190.000,  221.615], ["M9",  190.000,  224.815], ["M9",  190.000,  228.015], ["M9",  190.000,  231.215], ["M9",  190.000,  234.415],
+    ["M9",  230.000,    5.615], ["M9",  230.000,    8.815], ["M9",  230.000,   12.015], ["M9",  230.000,   15.215], ["M9",  230.000,   18.415],
+    ["M9",  238.000,    5.615], ["M9",  238.000,    8.815], ["M9",  238.000,   12.015], ["M9",  238.000,   15.215], ["M9",  238.000,   18.415],
+    ["M9",  230.000,   48.815], ["M9",  230.000,   52.015], ["M9",  230.000,   55.215], ["M9",  230.000,   58.415], ["M9",  230.000,   61.615],
+    ["M9",  238.000,   48.815], ["M9",  238.000,   52.015], ["M9",  238.000,   55.215], ["M9",  238.000,   58.415], ["M9",  238.000,   61.615],
+    ["M9",  230.000,   92.015], ["M9",  230.000,   95.215], ["M9",  230.000,   98.415], ["M9",  230.000,  101.615], ["M9",  230.000,  104.815],
+    ["M9",  238.000,   92.015], ["M9",  238.000,   95.215], ["M9",  238.000,   98.415], ["M9",  238.000,  101.615], ["M9",  238.000,  104.815],
+    ["M9",  230.000,  135.215], ["M9",  230.000,  138.415], ["M9",  230.000,  141.615], ["M9",  230.000,  144.815], ["M9",  230.000,  148.015],
+    ["M9",  238.000,  135.215], ["M9",  238.000,  138.415], ["M9",  238.000,  141.615], ["M9",  238.000,  144.815], ["M9",  238.000,  148.015],
+    ["M9",  230.000,  178.415], ["M9",  230.000,  181.615], ["M9",  230.000,  184.815], ["M9",  230.000,  188.015], ["M9",  230.000,  191.215],
+    ["M9",  238.000,  178.415], ["M9",  238.000,  181.615], ["M9",  238.000,  184.815], ["M9",  238.000,  188.015], ["M9",  238.000,  191.215],
+    ["M9",  230.000,  221.615], ["M9",  230.000,  224.815], ["M9",  230.000,  228.015], ["M9",  230.000,  231.215], ["M9",  230.000,  234.415],
+    ["M9",  238.000,  221.615], ["M9",  238.000,  224.815], ["M9",  238.000,  228.015], ["M9",  238.000,  231.215], ["M9",  238.000,  234.415],
+    ["M9",  270.000,    5.615], ["M9",  270.000,    8.815], ["M9",  270.000,   12.015], ["M9",  270.000,   15.215], ["M9",  270.000,   18.415],
+    ["M9",  278.000,    5.615], ["M9",  278.000,    8.815], ["M9",  278.000,   12.015], ["M9",  278.000,   15.215], ["M9",  278.000,   18.415],
+    ["M9",  270.000,   48.815], ["M9",  270.000,   52.015], ["M9",  270.000,   55.215], ["M9",  270.000,   58.415], ["M9",  270.000,   61.615],
+    ["M9",  278.000,   48.815], ["M9",  278.000,   52.015], ["M9",  278.000,   55.215], ["M9",  278.000,   58.415], ["M9",  278.000,   61.615],
+    ["M9",  270.000,   92.015], ["M9",  270.000,   95.215], ["M9",  270.000,   98.415], ["M9",  270.000,  101.615], ["M9",  270.000,  104.815],
+    ["M9",  278.000,   92.015], ["M9",  278.000,   95.215], ["M9",  278.000,   98.415], ["M9",  278.000,  101.615], ["M9",  278.000,  104.815],
+    ["M9",  270.000,  135.215], ["M9",  270.000,  138.415], ["M9",  270.000,  141.615], ["M9",  270.000,  144.815], ["M9",  270.000,  148.015],
+    ["M9",  278.000,  135.215], ["M9",  278.000,  138.415], ["M9",  278.000,  141.615], ["M9",  278.000,  144.815], ["M9",  278.000,  148.015],
+    ["M9",  270.000,  178.415], ["M9",  270.000,  181.615], ["M9",  270.000,  184.815], ["M9",  270.000,  188.015], ["M9",  270.000,  191.215],
+    ["M9",  278.000,  178.415], ["M9",  278.000,  181.615], ["M9",  278.000,  184.815], ["M9",  278.000,  188.015], ["M9",  278.000,  191.215],
+    ["M9",  270.000,  221.615], ["M9",  270.000,  224.815], ["M9",  270.000,  228.015], ["M9",  270.000,  231.215], ["M9",  270.000,  234.415],
+    ["M9",  278.000,  221.615], ["M9",  278.000,  224.815], ["M9",  278.000,  228.015], ["M9",  278.000,  231.215], ["M9",  278.000,  234.415],
+    ["M9",  318.000,    5.615], ["M9",  318.000,    8.815], ["M9",  318.000,   12.015], ["M9",  318.000,   15.215], ["M9",  318.000,   18.415],
+    ["M9",  318.000,   48.815], ["M9",  318.000,   52.015], ["M9",  318.000,   55.215], ["M9",  318.000,   58.415], ["M9",  318.000,   61.615],
+    ["M9",  318.000,   92.015], ["M9",  318.000,   95.215], ["M9",  318.000,   98.415], ["M9",  318.000,  101.615], ["M9",  318.000,  104.815],
+    ["M9",  318.000,  135.215], ["M9",  318.000,  138.415], ["M9",  318.000,  141.615], ["M9",  318.000,  144.815], ["M9",  318.000,  148.015],
+    ["M9",  318.000,  178.415], ["M9",  318.000,  181.615], ["M9",  318.000,  184.815], ["M9",  318.000,  188.015], ["M9",  318.000,  191.215],
+    ["M9",  318.000,  221.615], ["M9",  318.000,  224.815], ["M9",  318.000,  228.015], ["M9",  318.000,  231.215], ["M9",  318.000,  234.415],
 ]
 sources.VSS = [
-    ["M9",  45.200,  25.200], ["M9",  45.200,  28.400], ["M9",  45.200,  31.600], ["M9",  45.200,  34.800], ["M9",  45.200,  38.000],
-    ["M9",  45.200,  68.400], ["M9",  45.200,  71.600], ["M9",  45.200,  74.800], ["M9",  45.200,  78.000], ["M9",  45.200,  81.200],
-    ["M9",  45.200, 111.600], ["M9",  45.200, 114.800], ["M9",  45.200, 118.000], ["M9",  45.200, 121.200], ["M9",  45.200, 124.400],
-    ["M9",  45.200, 154.800], ["M9",  45.200, 158.000], ["M9",  45.200, 161.200], ["M9",  45.200, 164.400], ["M9",  45.200, 167.600],
-    ["M9",  45.200, 198.000], ["M9",  45.200, 201.200], ["M9",  45.200, 204.400], ["M9",  45.200, 207.600], ["M9",  45.200, 210.800],
-    ["M9",  88.400,  25.200], ["M9",  88.400,  28.400], ["M9",  88.400,  31.600], ["M9",  88.400,  34.800], ["M9",  88.400,  38.000],
-    ["M9",  88.400,  68.400], ["M9",  88.400,  71.600], ["M9",  88.400,  74.800], ["M9",  88.400,  78.000], ["M9",  88.400,  81.200],
-    ["M9",  88.400, 111.600], ["M9",  88.400, 114.800], ["M9",  88.400, 118.000], ["M9",  88.400, 121.200], ["M9",  88.400, 124.400],
-    ["M9",  88.400, 154.800], ["M9",  88.400, 158.000], ["M9",  88.400, 161.200], ["M9",  88.400, 164.400], ["M9",  88.400, 167.600],
-    ["M9",  88.400, 198.000], ["M9",  88.400, 201.200], ["M9",  88.400, 204.400], ["M9",  88.400, 207.600], ["M9",  88.400, 210.800],
-    ["M9", 131.600,  25.200], ["M9", 131.600,  28.400], ["M9", 131.600,  31.600], ["M9", 131.600,  34.800], ["M9", 131.600,  38.000],
-    ["M9", 131.600,  68.400], ["M9", 131.600,  71.600], ["M9", 131.600,  74.800], ["M9", 131.600,  78.000], ["M9", 131.600,  81.200],
-    ["M9", 131.600, 111.600], ["M9", 131.600, 114.800], ["M9", 131.600, 118.000], ["M9", 131.600, 121.200], ["M9", 131.600, 124.400],
-    ["M9", 131.600, 154.800], ["M9", 131.600, 158.000], ["M9", 131.600, 161.200], ["M9", 131.600, 164.400], ["M9", 131.600, 167.600],
-    ["M9", 131.600, 198.000], ["M9", 131.600, 201.200], ["M9", 131.600, 204.400], ["M9", 131.600, 207.600], ["M9", 131.600, 210.800],
-    ["M9", 174.800,  25.200], ["M9", 174.800,  28.400], ["M9", 174.800,  31.600], ["M9", 174.800,  34.800], ["M9", 174.800,  38.000],
-    ["M9", 174.800,  68.400], ["M9", 174.800,  71.600], ["M9", 174.800,  74.800], ["M9", 174.800,  78.000], ["M9", 174.800,  81.200],
-    ["M9", 174.800, 111.600], ["M9", 174.800, 114.800], ["M9", 174.800, 118.000], ["M9", 174.800, 121.200], ["M9", 174.800, 124.400],
-    ["M9", 174.800, 154.800], ["M9", 174.800, 158.000], ["M9", 174.800, 161.200], ["M9", 174.800, 164.400], ["M9", 174.800, 167.600],
-    ["M9", 174.800, 198.000], ["M9", 174.800, 201.200], ["M9", 174.800, 204.400], ["M9", 174.800, 207.600], ["M9", 174.800, 210.800],
-    ["M9", 218.000,  25.200], ["M9", 218.000,  28.400], ["M9", 218.000,  31.600], ["M9", 218.000,  34.800], ["M9", 218.000,  38.000],
-    ["M9", 218.000,  68.400], ["M9", 218.000,  71.600], ["M9", 218.000,  74.800], ["M9", 218.000,  78.000], ["M9", 218.000,  81.200],
-    ["M9", 218.000, 111.600], ["M9", 218.000, 114.800], ["M9", 218.000, 118.000], ["M9", 218.000, 121.200], ["M9", 218.000, 124.400],
-    ["M9", 218.000, 154.800], ["M9", 218.000, 158.000], ["M9", 218.000, 161.200], ["M9", 218.000, 164.400], ["M9", 218.000, 167.600],
-    ["M9", 218.000, 198.000], ["M9", 218.000, 201.200], ["M9", 218.000, 204.400], ["M9", 218.000, 207.600], ["M9", 218.000, 210.800],
-    ["M9", 261.200,  25.200], ["M9", 261.200,  28.400], ["M9", 261.200,  31.600], ["M9", 261.200,  34.800], ["M9", 261.200,  38.000],
-    ["M9", 261.200,  68.400], ["M9", 261.200,  71.600], ["M9", 261.200,  74.800], ["M9", 261.200,  78.000], ["M9", 261.200,  81.200],
-    ["M9", 261.200, 111.600], ["M9", 261.200, 114.800], ["M9", 261.200, 118.000], ["M9", 261.200, 121.200], ["M9", 261.200, 124.400],
-    ["M9", 261.200, 154.800], ["M9", 261.200, 158.000], ["M9", 261.200, 161.200], ["M9", 261.200, 164.400], ["M9", 261.200, 167.600],
-    ["M9", 261.200, 198.000], ["M9", 261.200, 201.200], ["M9", 261.200, 204.400], ["M9", 261.200, 207.600], ["M9", 261.200, 210.800],
-    ["M9", 304.400,  25.200], ["M9", 304.400,  28.400], ["M9", 304.400,  31.600], ["M9", 304.400,  34.800], ["M9", 304.400,  38.000],
-    ["M9", 304.400,  68.400], ["M9", 304.400,  71.600], ["M9", 304.400,  74.800], ["M9", 304.400,  78.000], ["M9", 304.400,  81.200],
-    ["M9", 304.400, 111.600], ["M9", 304.400, 114.800], ["M9", 304.400, 118.000], ["M9", 304.400, 121.200], ["M9", 304.400, 124.400],
-    ["M9", 304.400, 154.800], ["M9", 304.400, 158.000], ["M9", 304.400, 161.200], ["M9", 304.400, 164.400], ["M9", 304.400, 167.600],
-    ["M9", 304.400, 198.000], ["M9", 304.400, 201.200], ["M9", 304.400, 204.400], ["M9", 304.400, 207.600], ["M9", 304.400, 210.800],
-    ["M9", 347.600,  25.200], ["M9", 347.600,  28.400], ["M9", 347.600,  31.600], ["M9", 347.600,  34.800], ["M9", 347.600,  38.000],
-    ["M9", 347.600,  68.400], ["M9", 347.600,  71.600], ["M9", 347.600,  74.800], ["M9", 347.600,  78.000], ["M9", 347.600,  81.200],
-    ["M9", 347.600, 111.600], ["M9", 347.600, 114.800], ["M9", 347.600, 118.000], ["M9", 347.600, 121.200], ["M9", 347.600, 124.400],
-    ["M9", 347.600, 154.800], ["M9", 347.600, 158.000], ["M9", 347.600, 161.200], ["M9", 347.600, 164.400], ["M9", 347.600, 167.600],
-    ["M9", 347.600, 198.000], ["M9", 347.600, 201.200], ["M9", 347.600, 204.400], ["M9", 347.600, 207.600], ["M9", 347.600, 210.800],
+    ["M9",   34.000,   27.215], ["M9",   34.000,   30.415], ["M9",   34.000,   33.615], ["M9",   34.000,   36.815], ["M9",   34.000,   40.015],
+    ["M9",   42.000,   27.215], ["M9",   42.000,   30.415], ["M9",   42.000,   33.615], ["M9",   42.000,   36.815], ["M9",   42.000,   40.015],
+    ["M9",   34.000,   70.415], ["M9",   34.000,   73.615], ["M9",   34.000,   76.815], ["M9",   34.000,   80.015], ["M9",   34.000,   83.215],
+    ["M9",   42.000,   70.415], ["M9",   42.000,   73.615], ["M9",   42.000,   76.815], ["M9",   42.000,   80.015], ["M9",   42.000,   83.215],
+    ["M9",   34.000,  113.615], ["M9",   34.000,  116.815], ["M9",   34.000,  120.015], ["M9",   34.000,  123.215], ["M9",   34.000,  126.415],
+    ["M9",   42.000,  113.615], ["M9",   42.000,  116.815], ["M9",   42.000,  120.015], ["M9",   42.000,  123.215], ["M9",   42.000,  126.415],
+    ["M9",   34.000,  156.815], ["M9",   34.000,  160.015], ["M9",   34.000,  163.215], ["M9",   34.000,  166.415], ["M9",   34.000,  169.615],
+    ["M9",   42.000,  156.815], ["M9",   42.000,  160.015], ["M9",   42.000,  163.215], ["M9",   42.000,  166.415], ["M9",   42.000,  169.615],
+    ["M9",   34.000,  200.015], ["M9",   34.000,  203.215], ["M9",   34.000,  206.415], ["M9",   34.000,  209.615], ["M9",   34.000,  212.815],
+    ["M9",   42.000,  200.015], ["M9",   42.000,  203.215], ["M9",   42.000,  206.415], ["M9",   42.000,  209.615], ["M9",   42.000,  212.815],
+    ["M9",   74.000,   27.215], ["M9",   74.000,   30.415], ["M9",   74.000,   33.615], ["M9",   74.000,   36.815], ["M9",   74.000,   40.015],
+    ["M9",   82.000,   27.215], ["M9",   82.000,   30.415], ["M9",   82.000,   33.615], ["M9",   82.000,   36.815], ["M9",   82.000,   40.015],
+    ["M9",   74.000,   70.415], ["M9",   74.000,   73.615], ["M9",   74.000,   76.815], ["M9",   74.000,   80.015], ["M9",   74.000,   83.215],
+    ["M9",   82.000,   70.415], ["M9",   82.000,   73.615], ["M9",   82.000,   76.815], ["M9",   82.000,   80.015], ["M9",   82.000,   83.215],
+    ["M9",   74.000,  113.615], ["M9",   74.000,  116.815], ["M9",   74.000,  120.015], ["M9",   74.000,  123.215], ["M9",   74.000,  126.415],
+    ["M9",   82.000,  113.615], ["M9",   82.000,  116.815], ["M9",   82.000,  120.015], ["M9",   82.000,  123.215], ["M9",   82.000,  126.415],
+    ["M9",   74.000,  156.815], ["M9",   74.000,  160.015], ["M9",   74.000,  163.215], ["M9",   74.000,  166.415], ["M9",   74.000,  169.615],
+    ["M9",   82.000,  156.815], ["M9",   82.000,  160.015], ["M9",   82.000,  163.215], ["M9",   82.000,  166.415], ["M9",   82.000,  169.615],
+    ["M9",   74.000,  200.015], ["M9",   74.000,  203.215], ["M9",   74.000,  206.415], ["M9",   74.000,  209.615], ["M9",   74.000,  212.815],
+    ["M9",   82.000,  200.015], ["M9",   82.000,  203.215], ["M9",   82.000,  206.415], ["M9",   82.000,  209.615], ["M9",   82.000,  212.815],
+    ["M9",  122.000,   27.215], ["M9",  122.000,   30.415], ["M9",  122.000,   33.615], ["M9",  122.000,   36.815], ["M9",  122.000,   40.015],
+    ["M9",  130.000,   27.215], ["M9",  130.000,   30.415], ["M9",  130.000,   33.615], ["M9",  130.000,   36.815], ["M9",  130.000,   40.015],
+    ["M9",  122.000,   70.415], ["M9",  122.000,   73.615], ["M9",  122.000,   76.815], ["M9",  122.000,   80.015], ["M9",  122.000,   83.215],
+    ["M9",  130.000,   70.415], ["M9",  130.000,   73.615], ["M9",  130.000,   76.815], ["M9",  130.000,   80.015], ["M9",  130.000,   83.215],
+    ["M9",  122.000,  113.615], ["M9",  122.000,  116.815], ["M9",  122.000,  120.015], ["M9",  122.000,  123.215], ["M9",  122.000,  126.415],
+    ["M9",  130.000,  113.615], ["M9",  130.000,  116.815], ["M9",  130.000,  120.015], ["M9",  130.000,  123.215], ["M9",  130.000,  126.415],
+    ["M9",  122.000,  156.815], ["M9",  122.000,  160.015], ["M9",  122.000,  163.215], ["M9",  122.000,  166.415], ["M9",  122.000,  169.615],
+    ["M9",  130.000,  156.815], ["M9",  130.000,  160.015], ["M9",  130.000,  163.215], ["M9",  130.000,  166.415], ["M9",  130.000,  169.615],
+    ["M9",  122.000,  200.015], ["M9",  122.000,  203.215], ["M9",  122.000,  206.415], ["M9",  122.000,  209.615], ["M9",  122.000,  212.815],
+    ["M9",  130.000,  200.015], ["M9",  130.000,  203.215], ["M9",  130.000,  206.415], ["M9",  130.000,  209.615], ["M9",  130.000,  212.815],
+    ["M9",  162.000,   27.215], ["M9",  162.000,   30.415], ["M9",  162.000,   33.615], ["M9",  162.000,   36.815], ["M9",  162.000,   40.015],
+    ["M9",  170.000,   27.215], ["M9",  170.000,   30.415], ["M9",  170.000,   33.615], ["M9",  170.000,   36.815], ["M9",  170.000,   40.015],
+    ["M9",  162.000,   70.415], ["M9",  162.000,   73.615], ["M9",  162.000,   76.815], ["M9",  162.000,   80.015], ["M9",  162.000,   83.215],
+    ["M9",  170.000,   70.415], ["M9",  170.000,   73.615], ["M9",  170.000,   76.815], ["M9",  170.000,   80.015], ["M9",  170.000,   83.215],
+    ["M9",  162.000,  113.615], ["M9",  162.000,  116.815], ["M9",  162.000,  120.015], ["M9",  162.000,  123.215], ["M9",  162.000,  126.415],
+    ["M9",  170.000,  113.615], ["M9",  170.000,  116.815], ["M9",  170.000,  120.015], ["M9",  170.000,  123.215], ["M9",  170.000,  126.415],
+    ["M9",  162.000,  156.815], ["M9",  162.000,  160.015], ["M9",  162.000,  163.215], ["M9",  162.000,  166.415], ["M9",  162.000,  169.615],
+    ["M9",  170.000,  156.815], ["M9",  170.000,  160.015], ["M9",  170.000,  163.215], ["M9",  170.000,  166.415], ["M9",  170.000,  169.615],
+    ["M9",  162.000,  200.015], ["M9",  162.000,  203.215], ["M9",  162.000,  206.415], ["M9",  162.000,  209.615], ["M9",  162.000,  212.815],
+    ["M9",  170.000,  200.015], ["M9",  170.000,  203.215], ["M9",  170.000,  206.415], ["M9",  170.000,  209.615], ["M9",  170.000,  212.815],
+    ["M9",  210.000,   27.215], ["M9",  210.000,   30.415], ["M9",  210.000,   33.615], ["M9",  210.000,   36.815], ["M9",  210.000,   40.015],
+    ["M9",  210.000,   70.415], ["M9",  210.000,   73.615], ["M9",  210.000,   76.815], ["M9",  210.000,   80.015], ["M9",  210.000,   83.215],
+    ["M9",  210.000,  113.615], ["M9",  210.000,  116.815], ["M9",  210.000,  120.015], ["M9",  210.000,  123.215], ["M9",  210.000,  126.415],
+    ["M9",  210.000,  156.815], ["M9",  210.000,  160.015], ["M9",  210.000,  163.215], ["M9",  210.000,  166.415], ["M9",  210.000,  169.615],
+    ["M9",  210.000,  200.015], ["M9",  210.000,  203.215], ["M9",  210.000,  206.415], ["M9",  210.000,  209.615], ["M9",  210.000,  212.815],
+    ["M9",  250.000,   27.215], ["M9",  250.000,   30.415], ["M9",  250.000,   33.615], ["M9",  250.000,   36.815], ["M9",  250.000,   40.015],
+    ["M9",  258.000,   27.215], ["M9",  258.000,   30.415], ["M9",  258.000,   33.615], ["M9",  258.000,   36.815], ["M9",  258.000,   40.015],
+    ["M9",  250.000,   70.415], ["M9",  250.000,   73.615], ["M9",  250.000,   76.815], ["M9",  250.000,   80.015], ["M9",  250.000,   83.215],
+    ["M9",  258.000,   70.415], ["M9",  258.000,   73.615], ["M9",  258.000,   76.815], ["M9",  258.000,   80.015], ["M9",  258.000,   83.215],
+    ["M9",  250.000,  113.615], ["M9",  250.000,  116.815], ["M9",  250.000,  120.015], ["M9",  250.000,  123.215], ["M9",  250.000,  126.415],
+    ["M9",  258.000,  113.615], ["M9",  258.000,  116.815], ["M9",  258.000,  120.015], ["M9",  258.000,  123.215], ["M9",  258.000,  126.415],
+    ["M9",  250.000,  156.815], ["M9",  250.000,  160.015], ["M9",  250.000,  163.215], ["M9",  250.000,  166.415], ["M9",  250.000,  169.615],
+    ["M9",  258.000,  156.815], ["M9",  258.000,  160.015], ["M9",  258.000,  163.215], ["M9",  258.000,  166.415], ["M9",  258.000,  169.615],
+    ["M9",  250.000,  200.015], ["M9",  250.000,  203.215], ["M9",  250.000,  206.415], ["M9",  250.000,  209.615], ["M9",  250.000,  212.815],
+    ["M9",  258.000,  200.015], ["M9",  258.000,  203.215], ["M9",  258.000,  206.415], ["M9",  258.000,  209.615], ["M9",  258.000,  212.815],
+    ["M9",  290.000,   27.215], ["M9",  290.000,   30.415], ["M9",  290.000,   33.615], ["M9",  290.000,   36.815], ["M9",  290.000,   40.015],
+    ["M9",  298.000,   27.215], ["M9",  298.000,   30.415], ["M9",  298.000,   33.615], ["M9",  298.000,   36.815], ["M9",  298.000,   40.015],
+    ["M9",  290.000,   70.415], ["M9",  290.000,   73.615], ["M9",  290.000,   76.815], ["M9",  290.000,   80.015], ["M9",  290.000,   83.215],
+    ["M9",  298.000,   70.415], ["M9",  298.000,   73.615], ["M9",  298.000,   76.815], ["M9",  298.000,   80.015], ["M9",  298.000,   83.215],
+    ["M9",  290.000,  113.615], ["M9",  290.000,  116.815], ["M9",  290.000,  120.015], ["M9",  290.000,  123.215], ["M9",  290.000,  126.415],
+    ["M9",  298.000,  113.615], ["M9",  298.000,  116.815], ["M9",  298.000,  120.015], ["M9",  298.000,  123.215], ["M9",  298.000,  126.415],
+    ["M9",  290.000,  156.815], ["M9",  290.000,  160.015], ["M9",  290.000,  163.215], ["M9",  290.000,  166.415], ["M9",  290.000,  169.615],
+    ["M9",  298.000,  156.815], ["M9",  298.000,  160.015], ["M9",  298.000,  163.215], ["M9",  298.000,  166.415], ["M9",  298.000,  169.615],
+    ["M9",  290.000,  200.015], ["M9",  290.000,  203.215], ["M9",  290.000,  206.415], ["M9",  290.000,  209.615], ["M9",  290.000,  212.815],
+    ["M9",  298.000,  200.015], ["M9",  298.000,  203.215], ["M9",  298.000,  206.415], ["M9",  298.000,  209.615], ["M9",  298.000,  212.815],
+    ["M9",  338.000,   27.215], ["M9",  338.000,   30.415], ["M9",  338.000,   33.615], ["M9",  338.000,   36.815], ["M9",  338.000,   40.015],
+    ["M9",  346.000,   27.215], ["M9",  346.000,   30.415], ["M9",  346.000,   33.615], ["M9",  346.000,   36.815], ["M9",  346.000,   40.015],
+    ["M9",  338.000,   70.415], ["M9",  338.000,   73.615], ["M9",  338.000,   76.815], ["M9",  338.000,   80.015], ["M9",  338.000,   83.215],
+    ["M9",  346.000,   70.415], ["M9",  346.000,   73.615], ["M9",  346.000,   76.815], ["M9",  346.000,   80.015], ["M9",  346.000,   83.215],
+    ["M9",  338.000,  113.615], ["M9",  338.000,  116.815], ["M9",  338.000,  120.015], ["M9",  338.000,  123.215], ["M9",  338.000,  126.415],
+    ["M9",  346.000,  113.615], ["M9",  346.000,  116.815], ["M9",  346.000,  120.015], ["M9",  346.000,  123.215], ["M9",  346.000,  126.415],
+    ["M9",  338.000,  156.815], ["M9",  338.000,  160.015], ["M9",  338.000,  163.215], ["M9",  338.000,  166.415], ["M9",  338.000,  169.615],
+    ["M9",  346.000,  156.815], ["M9",  346.000,  160.015], ["M9",  346.000,  163.215], ["M9",  346.000,  166.415], ["M9",  346.000,  169.615],
+    ["M9",  338.000,  200.015], ["M9",  338.000,  203.215], ["M9",  338.000,  206.415], ["M9",  338.000,  209.615], ["M9",  338.000,  212.815],
+    ["M9",  346.000,  200.015], ["M9",  346.000,  203.215], ["M9",  346.000,  206.415], ["M9",  346.000,  209.615], ["M9",  346.000,  212.815],
 ]
 
 # Codebook SRAM, typical view only

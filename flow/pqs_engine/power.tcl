@@ -16,29 +16,57 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Spine grid and mesh
 # --------------------------------------------------------------------------
-# Rails and M5/M6 straps as in the slice; the mesh is level M8 and upright M9
-# over the whole die. Straps of 1.6 um need 1.0 um to their neighbour on M8
-# and M9, and the via pitches keep the cut spacing of V6 and V8.
+# Rails and M5/M6 straps as in the slice. Upright M7 straps of 0.544 um, the
+# widest that M7 allows, run over the whole die at the slices' stack pitch,
+# VDD on the slice centres' lattice and VSS half a pitch from it, so that
+# they land on every slice's pin sites in each orientation. Level M8 and
+# upright M9 straps of 1.6 um every 8 um for each rail carry the bumps'
+# current across the die; M8 and M9 hold no signal. Sixteen cuts at each
+# crossing above M7 are far more than the current needs, and keep the via
+# count that the layout checks read within bounds.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set stack_pitch [flow_setting STACK_PITCH 7.668]
+set m7_width 0.544
+set slice_centres {}
+foreach inst [macro_instances pqs_slice] {
+    set box [$inst getBBox]
+    lappend slice_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+}
+set lattice [lindex $slice_centres 0]
+foreach centre $slice_centres {
+    set steps [expr {($centre - $lattice) / $stack_pitch}]
+    if {abs($steps - round($steps)) > 1e-4} {
+        error "power: slice centre $centre um is off the M7 lattice of $stack_pitch um from $lattice um"
+    }
+}
+set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($unit)}]
+set m7_offset [expr {$lattice - $core_lx}]
+set m7_offset [expr {$m7_offset - $stack_pitch * floor($m7_offset / $stack_pitch)}]
+puts "power: M7 straps every [format %.3f $stack_pitch] um, centred from [format %.3f [expr {$core_lx + $m7_offset}]] um"
+
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$stack_pitch / 2 - $m7_width}] \
+    -pitch $stack_pitch -offset [format %.3f $m7_offset] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08} -max_rows 4 -max_columns 4
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 4 -max_columns 4
 
 # --------------------------------------------------------------------------
 # Slices and codebook
 # --------------------------------------------------------------------------
-# Each slice's M6 supply straps meet the M9 straps that cross them. The
-# codebook's level M4 pins meet the upright M5 straps, as in the kit's grid.
+# Each slice's M6 pin sites meet the M7 straps above them. The codebook's
+# level M4 pins meet the upright M5 straps, as in the kit's grid.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells pqs_slice -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name codebook -voltage_domains CORE -macro -cells $codebook_ram -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid codebook -layers {M4 M5}
 
@@ -47,19 +75,23 @@ pdngen
 # --------------------------------------------------------------------------
 # Bumps
 # --------------------------------------------------------------------------
-# Flip-chip bumps of 16 um on a 43.2 um grid for each rail. VDD bumps sit
-# on every second VDD strap, VSS bumps on the VSS straps between them and
-# half a pitch higher. Each bump feeds its strap at five points under its
-# pad, which are written as sign-off's power sources.
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+# Flip-chip bumps of 16 um on a 43.2 um grid for each rail, centred on
+# the die. The VSS grid is shifted by half a pitch in x and y, so that the
+# nearest bumps of the two rails stand 30.5 um apart. Each bump feeds every
+# M9 strap of its rail under its pad, at five points 3.2 um apart along the
+# strap, which are written as sign-off's power sources.
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die xMax] / double($unit)}]
 set die_height [expr {[$die yMax] / double($unit)}]
 set bump_pitch 43.2
 set pad 16.0
+set half [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(($die_width - $pad) / $half)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / $half)) + 1}]
+set x0 [expr {($die_width - ($columns - 1) * $half) / 2}]
+set y0 [expr {($die_height - ($rows - 1) * $half) / 2}]
 set sources [open $build/power/bumps.toml w]
-puts $sources "\[power\]"
-foreach net {VDD VSS} row_start [list [expr {$pad / 2 + 2.0}] [expr {$pad / 2 + 2.0 + $bump_pitch / 2}]] {
+foreach net {VDD VSS} parity {0 1} {
     set straps {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -69,19 +101,21 @@ foreach net {VDD VSS} row_start [list [expr {$pad / 2 + 2.0}] [expr {$pad / 2 + 
     }
     set straps [lsort -real -unique $straps]
     set points {}
-    set column 0
-    foreach x $straps {
-        if {$x < $pad / 2 || $x > $die_width - $pad / 2} continue
-        if {$column % 2 == ($net eq "VDD" ? 0 : 1)} {
-            for {set y $row_start} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    set bumps 0
+    for {set column $parity} {$column < $columns} {incr column 2} {
+        set x [expr {$x0 + $column * $half}]
+        for {set row $parity} {$row < $rows} {incr row 2} {
+            set y [expr {$y0 + $row * $half}]
+            incr bumps
+            foreach strap $straps {
+                if {abs($strap - $x) > $pad / 2 - 0.8} continue
                 foreach offset {-6.4 -3.2 0.0 3.2 6.4} {
-                    lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
                 }
             }
         }
-        incr column
     }
-    puts "power: [expr {[llength $points] / 5}] $net bumps"
+    puts "power: $bumps $net bumps, [llength $points] feed points"
     puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources
