@@ -96,8 +96,11 @@ $(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sha
 $(SLICE)/power/inputs.sha: $(SLICE)/floorplan/floorplan.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/power.tcl
 
+# The feed points of sign-off's drop analysis must be the grid's pin sites.
 $(SLICE)/power/power.odb: $(SLICE)/power/inputs.sha
 	$(call layout,flow/pqs_slice/power.tcl,$(SLICE)/power/power.log)
+	python3 scripts/power_sources.py signoff/pqs_slice.toml $(SLICE)/power/sources.toml
+	python3 scripts/power_sources.py signoff/pqs_slice_eco.toml $(SLICE)/power/sources.toml
 
 $(SLICE)/place/inputs.sha: $(SLICE)/power/power.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(FLOW_LIB) flow/pqs_slice/setup.tcl flow/pqs_slice/place.tcl
@@ -225,8 +228,11 @@ $(ENGINE)/floorplan/floorplan.odb: $(ENGINE)/floorplan/inputs.sha
 $(ENGINE)/power/inputs.sha: $(ENGINE)/floorplan/floorplan.odb FORCE
 	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/power.tcl
 
+# The feed points of sign-off's drop analysis must be the bumps' places.
 $(ENGINE)/power/power.odb: $(ENGINE)/power/inputs.sha
 	$(call layout,flow/pqs_engine/power.tcl,$(ENGINE)/power/power.log)
+	python3 scripts/power_sources.py signoff/pqs_engine.toml $(ENGINE)/power/bumps.toml
+	python3 scripts/power_sources.py signoff/pqs_engine_eco.toml $(ENGINE)/power/bumps.toml
 
 $(ENGINE)/place/inputs.sha: $(ENGINE)/power/power.odb FORCE
 	@$(STAMP) $@ $< $(ENGINE_SDC) $(FLOW_LIB) flow/pqs_engine/setup.tcl flow/pqs_engine/place.tcl
@@ -336,25 +342,31 @@ engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $
 # ==========================================================================
 # Sign-off
 # ==========================================================================
-# Both levels from their sources to GDS, the whole sign-off run of each,
-# then the project's own checks. Every step runs even where one before it
-# failed, and the target fails if any did.
+# Both levels and both revisions from their sources to GDS, the whole
+# sign-off run of each, then the project's own checks and the hand-off
+# views. Independent steps run side by side, but only one engine run of
+# the sign-off command at a time, for its memory. Every step runs even
+# where one before it failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_OUT    := build/signoff_full
+SIGNOFF_FLAGS  ?=
 PROJECT_CHECKS ?= check-scan check-reset-x flat-timing check-targets
 
 .PHONY: signoff signoff-slice signoff-engine signoff-checks
 signoff:
 	@failed=""; \
-	for step in signoff-slice signoff-engine handoff signoff-checks eco; do \
-	    $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) -k -j3 slice-gds slice-abstract engine-synth eco-synth || failed="$$failed slice"; \
+	$(MAKE) -k -j3 signoff-slice engine-gds eco-signoff-slice || failed="$$failed slice-signoff"; \
+	$(MAKE) -k -j3 signoff-engine signoff-checks eco-engine-gds || failed="$$failed engine-signoff"; \
+	$(MAKE) eco-signoff-engine || failed="$$failed eco-engine-signoff"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 signoff-slice: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/abstract/pqs_slice.lef
-	signoff run signoff/pqs_slice.toml --out $(SIGNOFF_OUT)/pqs_slice
+	signoff run signoff/pqs_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pqs_slice
 
 signoff-engine: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png
-	signoff run signoff/pqs_engine.toml --out $(SIGNOFF_OUT)/pqs_engine
+	signoff run signoff/pqs_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pqs_engine
 
 # A check that has no target here fails, as a check that can't run must.
 signoff-checks:

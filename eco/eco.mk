@@ -159,7 +159,7 @@ eco:
 	test -z "$$failed" || { echo "eco: failed:$$failed"; exit 1; }
 
 eco-signoff-slice: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.png $(ECO_SLICE)/synth/pqs_slice.v $(ECO_SLICE)/abstract/pqs_slice.lef
-	signoff run signoff/pqs_slice_eco.toml --out $(ECO_SIGNOFF)/pqs_slice_eco
+	signoff run signoff/pqs_slice_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/pqs_slice_eco
 
 eco-signoff-engine: $(ECO_ENGINE)/pqs_engine.gds $(ECO_SLICE)/abstract/pqs_slice.lef
-	signoff run signoff/pqs_engine_eco.toml --out $(ECO_SIGNOFF)/pqs_engine_eco
+	signoff run signoff/pqs_engine_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/pqs_engine_eco

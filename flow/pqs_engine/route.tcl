@@ -34,6 +34,16 @@ repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+
+# Shift times both clocks together, and its crossing paths have no hold
+# check in the functional mode. They are repaired again under the shift
+# constraints, because the clock stage repairs them on placement estimates,
+# from which the ready synchronizer's hold fell by 28 ps once routed.
+read_sdc -mode shift $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
