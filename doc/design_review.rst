@@ -64,8 +64,8 @@ The following table lists the first round's findings.
    * - R7
      - serious
      - At 1.5:1 the spine is too narrow for four codebook macros placed two by two.
-     - Macros in two back-to-back pairs just north of the centre line, spine about 75 um, slice and die re-derived.
-     - floorplan check in CI, first placement run
+     - The planned back-to-back pairs and spine of about 75 um were replaced. The macros are placed in two pairs that face each other across 9.72 um pin channels, backs toward the slices (S6), north of the north slices' pin band. The distance units are placed in the channels and 1.08 um is kept toward each slice, so the spine was built 88.48 um wide (4 x 16.72 + 2 x 9.72 + 2 x 1.08 um). The slice and the die were derived from it (specification, section 10).
+     - floorplan check in CI, first placement run (engine_place_1)
    * - R8
      - serious
      - The loop budget omits the lane swap and the clock-gate enable setup.

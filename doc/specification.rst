@@ -562,20 +562,74 @@ measure the list's length rather than the allocator.
 10. Floorplan and sizes
 =======================
 
+The sizes below are derived from measured figures, each named with the run
+that measured it.
+
 10.1 Slice
 ----------
 
-The eight banks stand in two rows of four along the slice's long edges, pins
-facing inward. Each bank's address register, slot select and output register
-are placed at its pins. The lanes, the allocator and the accumulators are in
-the middle. The intake queue, the table write register, the top-k list and
-the read-out are at the pin corner. All slice pins lie on the edge that faces
-the spine, near the die's horizontal centre line. The slice uses M1 to M6,
-and its supply pins are M6 straps.
+The eight banks stand upright in two rows of four along the slice's long
+edges. In each row the two west banks face east and the two east banks face
+west, so the outer banks' pins face the next bank's back and the two inner
+banks share the middle channel. The north row is mirrored, so that the
+address pins of both rows lie toward the middle of the slice. The banks are
+not turned, because the router finds no access to their M4 pins across a
+turned edge (slice_route_trial). Each bank's address register, slot select
+and output register are placed at its pins. The lanes, the allocator and the
+accumulators are in the middle, between the rows. The east end of each row
+is left free for the pin corner, where the intake queue, the table write
+register, the top-k list and the read-out are placed. All slice pins lie on
+the east edge, which faces the spine, at its end next to the die's
+horizontal centre line. The slice routes on M2 to M6.
 
-The slice is sized for 56% utilization (standard cells and macros over the
-core). The figures measured at the first synthesis and the resulting outline
-are given in the README and in the run records.
+The core is sized so that standard cells and banks fill 56% of it in the
+routed and filled layout. The clock tree, the hold buffers of both corners
+and the repairs are added after synthesis, so the synthesized area is scaled
+by the growth of the last full run. The following table derives the core
+area.
+
+=================================  ==============  ==========================
+Figure                             Value           Source
+=================================  ==============  ==========================
+Synthesized cells, LANES = 8       3,691 um2       slice_lanes
+Same, every flop as its scan twin  4,327 um2       slice_place_1
+Growth to the routed layout        1.228           slice_signoff_1
+Cells counted                      5,314 um2       4,327 x 1.228
+Eight banks of 16.72 x 21.60 um    2,889 um2       kit LEF
+Core at 56%                        14,648 um2      (5,314 + 2,889) / 0.56
+=================================  ==============  ==========================
+
+The slice's proportions come from the engine (section 10.2). The engine's
+die is 1.5:1, its height holds two slices and the 10 um between them, and
+its width holds two slices and the 88.48 um spine. A slice of height H is
+therefore 0.75 (2H + 10) - 44.24 um wide. This makes the slice wider than
+tall, so the bank rows run along its long north and south edges, and the
+pins sit on the short edge that faces the spine. The core lies 1.08 um
+inside each edge. With the core area above this gives H = 113.6 um and a
+width of 133.6 um. The codebook must also fit north of the north slices'
+pin band, which needs H of at least 106.2 um and does not bind.
+
+The floorplan rounds the core up to whole rows (0.270 um) and sites
+(0.054 um), and repeats the calculation from the netlist at every run. The
+following table gives the outline built from the signed-off netlist.
+
+==============================  =========================  =================
+Figure                          Value                      Source
+==============================  =========================  =================
+Die                             133.866 x 113.940 um       slice abstract
+Core                            131.706 x 111.780 um       414 rows of 2,439 sites
+Core area                       14,722 um2                 slice_signoff_2
+Aspect                          1.17:1
+Utilization (cells and banks)   56.03%                     slice_signoff_2
+==============================  =========================  =================
+
+Along the core width, the 16.2 um pin corner and the four banks of a row
+leave 48.6 um. This gives 12.16 um between an outer bank and its neighbour
+and 24.31 um in the middle channel. The two rows take 43.2 um of the core
+height and leave 68.6 um between them.
+
+The 328 signal pins are M4 pins on the east edge, one M4 track (0.048 um)
+apart, in a 20 um band that ends 1.08 um below the slice's north edge.
 
 10.2 Top
 --------
@@ -585,20 +639,198 @@ south edge to the north edge in the middle. The slices sit two by two beside
 it, with at most 10 um between a north and a south slice: the west slices R0
 (south) and MX (north), the east ones MY (south) and R180 (north), so that
 every slice's pins face the spine near the centre line. Along the spine, from
-south to north: the stream input registers, distribution and the query store,
-the table broadcast and the merge at the centre line, the four codebook SRAMs
-just north of the centre line in two pairs that face each other across a
-shared pin channel, backs toward the slices, with the distance units in
-those channels, then the result output registers, the AHB-Lite slave and
-the crossing. The top routes over the slices only on M7.
+south to north, are placed the stream input registers, distribution and the
+query store, the table broadcast and the merge at the centre line, then the
+four codebook SRAMs north of the north slices' pin band, and last the result
+output registers, the AHB-Lite slave and the crossing. The SRAMs stand in
+two pairs that face each other across a shared pin channel, backs toward the
+slices, and the distance units are placed in those channels. The top routes
+over the slices only on M7.
 
-10.3 Power
-----------
+The following table gives the spine's width.
+
+======================================  ==========
+Item                                    Width
+======================================  ==========
+Four codebook SRAMs of 16.72 um         66.88 um
+Two pin channels of 9.72 um             19.44 um
+Keep-out of 1.08 um toward each slice   2.16 um
+Spine                                   88.48 um
+======================================  ==========
+
+The plan assumed about 75 um with the pairs back to back (design review,
+R7). Facing pairs keep the SRAMs' pin edges away from the north slices' pins
+(design review, S6), at the cost of the two channels.
+
+The die follows from the slice abstract and the spine. The following table
+gives its figures in die coordinates.
+
+===============================  =====================  =======================================
+Figure                           Value                  Derivation
+===============================  =====================  =======================================
+Width                            356.238 um             2 x 133.866 + 88.48 = 356.212 um, up to 6,597 sites
+Height                           240.030 um             2 x 113.94 + 10 = 237.88 um, down to 881 rows, and 1.08 um at the north and south edges
+Aspect                           1.48:1                 required about 1.5:1
+North to south slice             9.94 um                at most 10 um, north slices one M4 track low
+Codebook                         146.1 to 230.1 um      centre line + 5 + 20 (pin band) + 1.08
+North of the codebook            9.9 um                 result, AHB-Lite slave, crossing
+===============================  =====================  =======================================
+
+The core stops 1.08 um short of the north and south edges, so that the
+grid's rails and straps stay clear of the pins there. The slice's width
+formula does not count this margin, so the die comes to 1.48:1.
+
+The engine's signal pins are on M3 and M5, two tracks apart (0.072 um on
+M3, 0.096 um on M5), because pins on adjacent tracks left spacing faults in
+a trial route (engine_place_2). The north pins keep 1 um from the SRAMs'
+sides, where the SRAMs block M1 to M4. The following table gives the pin
+bands, with the spans taken from the engine's abstract.
+
+=====================  ==================  =========================================  =====
+Band                   Span (x)            Ports                                      Pins
+=====================  ==================  =========================================  =====
+South, spine           157.2 to 204.0 um   code and query streams (446), core clock   448
+                                           and reset
+North, west channel    152.7 to 160.4 um   AHB-Lite (98), fabric clock and reset      100
+North, east channel    195.9 to 203.5 um   result stream (67), scan and test (42)     109
+=====================  ==================  =========================================  =====
+
+10.3 Drop budget
+----------------
 
 The static IR-drop limit of 3% per rail is split as 1.0% inside the slice and
-2.0% at the top. The SRAMs are counted at 2.0 mW each (128 x 64) and 4.5 mW
-each (256 x 128). The top's mesh is on M8 and M9, and its feed points model
-flip-chip bumps on M9 (integration notes).
+2.0% in the engine's grid. The slice's share is taken with the slice fed at
+its own supply pins, and the engine's with the engine fed at its bumps and
+each slice drawing its own measured power. The SRAMs are counted at 2.0 mW
+each (128 x 64) and 4.5 mW each (256 x 128). The following table gives the
+measured figures.
+
+=============  ======  ================  ==================
+Level          Share   Measured          Run
+=============  ======  ================  ==================
+Slice          1.0%    0.58% (4.1 mV)    slice_signoff_2
+Engine, VDD    2.0%    3.13% (21.9 mV)   engine_signoff_1
+Engine, VSS    2.0%    8.47% (59.3 mV)   engine_signoff_1
+=============  ======  ================  ==================
+
+The engine's figures were measured on the earlier grid (section 10.5).
+
+10.4 Slice grid
+---------------
+
+The following table gives the slice's grid.
+
+=======  ===================  =========  =========  =========
+Layer    Direction            Width      Spacing    Pitch
+=======  ===================  =========  =========  =========
+M1, M2   level, on the rows   0.018 um   \-         0.54 um
+M5       upright              0.120 um   0.072 um   5.4 um
+M6       level                0.288 um   0.096 um   5.4 um
+=======  ===================  =========  =========  =========
+
+Each net has one M5 and one M6 strap in every 5.4 um, VDD and VSS side by
+side. The banks' level M4 supply pins meet the M5 straps that cross them.
+
+The supply pins are pin sites of 0.544 um cut along the M6 straps, where
+the engine's M7 straps land. They stand every 3.834 um from the slice's
+vertical centre line, VDD at even and VSS at odd multiples, so the pattern
+is symmetric about both centre lines and lands in every orientation. The
+slice's own drop analysis feeds the slice at the same sites. The abstract
+of the signed-off slice (slice_signoff_2) predates the pin sites and has
+the whole M6 straps as its supply pins, 21 for each net.
+
+10.5 Engine grid
+----------------
+
+This subsection gives the engine's grid as the flow now builds it. It
+replaces the grid of engine_signoff_1, whose via stacks broke the M7 width
+rule, and no run record gives its figures yet. The following table gives the
+grid.
+
+=======  ===================  =========  =========  ============  ====================
+Layer    Direction            Width      Spacing    Pitch (net)   Extent
+=======  ===================  =========  =========  ============  ====================
+M1, M2   level, on the rows   0.018 um   \-         0.54 um       spine
+M5       upright              0.120 um   0.072 um   5.4 um        spine
+M6       level                0.288 um   0.096 um   5.4 um        spine
+M7       upright              0.544 um   3.290 um   7.668 um      whole die
+M8       level                1.6 um     2.4 um     8.0 um        whole die
+M9       upright              1.6 um     2.4 um     8.0 um        whole die, supply pins
+=======  ===================  =========  =========  ============  ====================
+
+The M7 straps keep within the 0.64 um width limit of M7 (M7.W.2). Their
+pitch is the slices' stack pitch, with VDD on the lattice of the slice
+centres and VSS half a pitch from it, so they land on every slice's pin
+sites in each orientation. The flow stops if a slice centre is off that
+lattice. The slices' pin sites and the spine's M6 straps meet M7 through
+vias, M7 meets M8 and M8 meets M9. M8 and M9 hold no signal. The codebook's
+level M4 pins meet the spine's M5 straps.
+
+Flip-chip bumps of 16 um stand on a 43.2 um grid for each rail, centred on
+the die. The VSS grid is shifted by half a pitch in x and in y, so the
+nearest bumps of the two rails are 30.5 um apart. Each bump feeds every M9
+strap of its rail under its pad, at five points 3.2 um apart along the
+strap. The following table gives the pad centres.
+
+=====  ==========================  ==========================  =====
+Net    Columns (x)                 Rows (y)                    Bumps
+=====  ==========================  ==========================  =====
+VDD    16.1 um, every 43.2 um      12.0 um, every 43.2 um      48
+VSS    37.7 um, every 43.2 um      33.6 um, every 43.2 um      40
+=====  ==========================  ==========================  =====
+
+The grid of engine_signoff_1 had no M7 straps. Its M8 and M9 straps were
+1.6 um wide at 21.6 um for each net, VDD and VSS 1.2 um apart, and stacked
+vias from M6 to M9 met the spine's and the slices' M6 straps. The via pads
+on M7 took the strap's width and gave 256 markers of M7.W.2. Its bumps stood
+on every second M9 strap of each net (Babol-PQS integration notes, section
+3.3). Straps of the 2.0 um M8 and M9 maximum gained only about a tenth of the drop
+in the layout tool's analysis, and the drop followed the distance from each
+slice to the nearest bump of the net (engine_signoff_1).
+
+10.6 Clock trees and slice port budgets
+---------------------------------------
+
+The tree builder is asked for at most 30 ps of skew at both levels, with a
+BUFx12f root buffer and BUFx4 to BUFx12f in the tree. The SRAM clock pins
+are taken off while the tree is built. Each SRAM then gets a leaf buffer of
+its own at its clock pin, driven from the same net as the nearest register's
+leaf buffer. Sign-off bounds the skew of the port registers at 5% of the
+period (45.5 ps at 909 ps, as reported in slice_signoff_1). The following
+table gives the measured figures.
+
+==============================  ================  ================
+Figure                          Slice             Engine
+==============================  ================  ================
+Run                             slice_signoff_2   engine_signoff_1
+Latency at SS                   199 ps            312 ps
+Skew                            50.7 ps           27.9 ps
+Port register skew              26.3 ps           11.3 ps
+Clock slew at the registers     21.7 ps           26.1 ps
+==============================  ================  ================
+
+The engine balances its trees to the slices. The slices' clock pins are fed
+from the port through one buffer, and buffers at the root of the engine's
+tree delay it until its registers are clocked no more than 8 ps before the
+slices' registers. Their latency is the slice pin's arrival plus the slice
+view's insertion delay, 221.2 ps at SS in engine_clock. In that run the
+balance brought the engine's registers from 225.4 ps to 335.5 ps, against
+338.7 ps inside the slices. The fabric tree is delayed to the core tree's
+latency in the same way, because both clocks come in phase from the tester
+in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
+(engine_clock).
+
+Both ends of every slice port are registered, and the engine's register sits
+in the spine next to the slice pins, so the engine's half of a port path
+holds only a clock-to-output and the spine wire. The period is therefore
+split evenly. The slice's functional constraints leave 455 ps of the 909 ps
+outside the slice on every port, counted from the mean clock arrival of the
+slice's registers. The slice has the remaining 454 ps, of which 27 ps is
+setup uncertainty. The engine's constraints hold no budget for the slice
+ports. The engine times those paths through the slice's timing view, so its
+register and wire have whatever the slice leaves, at least 455 ps. The
+split holds only while both ends of a port are clocked together, which the
+balance above ensures.
 
 11. Verification
 ================
