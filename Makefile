@@ -301,9 +301,11 @@ engine-check-db:
 # ==========================================================================
 # Hand-off views
 # ==========================================================================
-# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
-# each level, under build/handoff/LEVEL.
-HANDOFF := build/handoff
+# GDS, abstract, Liberty per corner, netlist, parasitics and resolved
+# constraints of both levels in both revisions, under build/handoff/LEVEL.
+# The ECO engine's own views are made in eco/eco.mk.
+HANDOFF     := build/handoff
+HANDOFF_SDC := build/handoff_sdc
 
 $(SLICE)/final/pqs_slice.spef: $(SLICE)/final/final.odb flow/spef.tcl
 	$(call layout,flow/spef.tcl,$(SLICE)/final/spef.log,REPORT_LEVEL=pqs_slice)
@@ -319,25 +321,65 @@ $(ENGINE)/abstract/pqs_engine.lef: $(ENGINE)/abstract/inputs.sha
 	$(call layout,flow/pqs_engine/abstract.tcl,$(ENGINE)/abstract/abstract_tt.log,FLOW_CORNER=TT)
 	$(call layout,flow/pqs_engine/abstract.tcl,$(ENGINE)/abstract/abstract_ff.log,FLOW_CORNER=FF)
 
-# $(call handoff,LEVEL,BUILD,SDC FILES)
+# --------------------------------------------------------------------------
+# Resolved constraints
+# --------------------------------------------------------------------------
+# The chip team has neither the project nor the sign-off helper, so each
+# mode's SDC is written out as the final layout evaluates it, every value
+# and reference register in place. The layout tool's figures for the
+# project's SDC are written beside it.
+# $(call resolve_sdc,LEVEL,ENVIRONMENT)
+define resolve_sdc
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)/func.log,$(2) HANDOFF_MODE=func HANDOFF_OUT=$(HANDOFF_SDC)/$(1))
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)/shift.log,$(2) HANDOFF_MODE=shift HANDOFF_OUT=$(HANDOFF_SDC)/$(1))
+endef
+
+$(HANDOFF_SDC)/pqs_slice/func.sdc $(HANDOFF_SDC)/pqs_slice/shift.sdc &: $(SLICE)/final/final.odb $(SLICE_SDC) flow/handoff_sdc.tcl
+	$(call resolve_sdc,pqs_slice,REPORT_LEVEL=pqs_slice)
+
+$(HANDOFF_SDC)/pqs_engine/func.sdc $(HANDOFF_SDC)/pqs_engine/shift.sdc &: $(ENGINE)/final/final.odb $(SLICE)/abstract/pqs_slice.lef $(ENGINE_SDC) flow/handoff_sdc.tcl
+	$(call resolve_sdc,pqs_engine,REPORT_LEVEL=pqs_engine)
+
+$(HANDOFF_SDC)/pqs_slice_eco/func.sdc $(HANDOFF_SDC)/pqs_slice_eco/shift.sdc &: $(ECO_SLICE)/final/final.odb $(SLICE_SDC) flow/handoff_sdc.tcl
+	$(call resolve_sdc,pqs_slice_eco,REPORT_LEVEL=pqs_slice FLOW_BUILD=$(ECO_SLICE))
+
+$(HANDOFF_SDC)/pqs_engine_eco/func.sdc $(HANDOFF_SDC)/pqs_engine_eco/shift.sdc &: $(ECO_ENGINE_VIEWS)/final/final.odb $(ECO_SLICE)/abstract/pqs_slice.lef $(ENGINE_SDC) flow/handoff_sdc.tcl
+	$(call resolve_sdc,pqs_engine_eco,REPORT_LEVEL=pqs_engine $(ECO_ENGINE_SETTINGS))
+
+# --------------------------------------------------------------------------
+# Hand-off folders
+# --------------------------------------------------------------------------
+# $(call handoff,LEVEL,DESIGN,GDS,LEF,LIBERTY FOLDER,NETLIST,SPEF)
 define handoff
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/liberty $(HANDOFF)/$(1)/sdc
-	cp $(2)/final/$(1).gds $(2)/final/$(1).spef $(2)/abstract/$(1).lef $(HANDOFF)/$(1)/
-	cp $(2)/final/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/liberty/
-	cp $(3) $(HANDOFF)/$(1)/sdc/
-	cd $(HANDOFF)/$(1) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cp $(3) $(HANDOFF)/$(1)/$(2).gds
+	cp $(4) $(HANDOFF)/$(1)/$(2).lef
+	cp $(5)/$(2)_ss.lib $(5)/$(2)_tt.lib $(5)/$(2)_ff.lib $(HANDOFF)/$(1)/liberty/
+	cp $(6) $(HANDOFF)/$(1)/$(2).v
+	cp $(7) $(HANDOFF)/$(1)/$(2).spef
+	cp $(HANDOFF_SDC)/$(1)/func.sdc $(HANDOFF_SDC)/$(1)/shift.sdc $(HANDOFF)/$(1)/sdc/
+	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 endef
 
-.PHONY: handoff slice-handoff engine-handoff
-handoff: slice-handoff engine-handoff
+.PHONY: handoff slice-handoff engine-handoff eco-slice-handoff eco-engine-handoff
+handoff: slice-handoff engine-handoff eco-slice-handoff eco-engine-handoff
 
-slice-handoff: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.spef $(SLICE)/abstract/pqs_slice.lef
-	$(call handoff,pqs_slice,$(SLICE),$(SLICE_SDC))
+slice-handoff: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.spef $(SLICE)/abstract/pqs_slice.lef $(HANDOFF_SDC)/pqs_slice/func.sdc
+	$(call handoff,pqs_slice,pqs_slice,$(SLICE)/final/pqs_slice.gds,$(SLICE)/abstract/pqs_slice.lef,$(SLICE)/abstract,$(SLICE)/final/final.v,$(SLICE)/final/pqs_slice.spef)
 
-engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $(ENGINE)/abstract/pqs_engine.lef
-	$(call handoff,pqs_engine,$(ENGINE),$(ENGINE_SDC))
+engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $(ENGINE)/abstract/pqs_engine.lef $(HANDOFF_SDC)/pqs_engine/func.sdc
+	$(call handoff,pqs_engine,pqs_engine,$(ENGINE)/final/pqs_engine.gds,$(ENGINE)/abstract/pqs_engine.lef,$(ENGINE)/abstract,$(ENGINE)/final/final.v,$(ENGINE)/final/pqs_engine.spef)
+
+eco-slice-handoff: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.spef $(ECO_SLICE)/abstract/pqs_slice.lef $(HANDOFF_SDC)/pqs_slice_eco/func.sdc
+	$(call handoff,pqs_slice_eco,pqs_slice,$(ECO_SLICE)/final/pqs_slice.gds,$(ECO_SLICE)/abstract/pqs_slice.lef,$(ECO_SLICE)/abstract,$(ECO_SLICE)/final/final.v,$(ECO_SLICE)/final/pqs_slice.spef)
+
+# The chip places either engine revision in the same place, so the ECO
+# engine's abstract must be the base engine's, byte for byte.
+eco-engine-handoff: $(ECO_ENGINE)/pqs_engine.gds $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef $(ENGINE)/abstract/pqs_engine.lef $(HANDOFF_SDC)/pqs_engine_eco/func.sdc \
+                    $(ECO_ENGINE_VIEWS)/final/final.figures
+	cmp $(ENGINE)/abstract/pqs_engine.lef $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef
+	$(call handoff,pqs_engine_eco,pqs_engine,$(ECO_ENGINE)/pqs_engine.gds,$(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef,$(ECO_ENGINE_VIEWS)/abstract,$(ECO_ENGINE_VIEWS)/final/final.v,$(ECO_ENGINE_VIEWS)/final/pqs_engine.spef)
 
 # ==========================================================================
 # Sign-off

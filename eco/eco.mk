@@ -12,6 +12,7 @@ ECO_SIGNOFF := build/signoff_full
 eco-help:
 	@echo "ECO:      eco-rtl eco-bench eco-synth eco-slice eco-gds eco-equivalence eco-report"
 	@echo "          eco-abstract eco-engine-gds eco-signoff-slice eco-signoff-engine eco"
+	@echo "Hand-off: eco-lef-check eco-lef-check-fault"
 
 # --------------------------------------------------------------------------
 # Patched RTL
@@ -60,8 +61,10 @@ $(ECO_SLICE)/synth/pqs_slice.v: $(ECO_SLICE)/synth/inputs.sha
 # The routed base is copied first, so that a rerun of the base flow during
 # the ECO does not mix two databases. The copy follows the base by content
 # and never starts the base flow itself.
-ECO_BASE_STAGE := $(SLICE)/final
-ECO_LIBS := $(call slow_libs,L SL)
+# Expanded when used, because the root Makefile reads this file before it
+# names the slice's build folder and the kit's libraries.
+ECO_BASE_STAGE = $(SLICE)/final
+ECO_LIBS = $(call slow_libs,L SL)
 
 .PHONY: eco-plan
 eco-plan: $(ECO_SLICE)/plan/plan.tcl
@@ -163,3 +166,59 @@ eco-signoff-slice: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice
 
 eco-signoff-engine: $(ECO_ENGINE)/pqs_engine.gds $(ECO_SLICE)/abstract/pqs_slice.lef
 	signoff run signoff/pqs_engine_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/pqs_engine_eco
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# Recipes name the base levels by variable, which the root Makefile sets
+# only after this file is read.
+$(ECO_SLICE)/final/pqs_slice.spef: $(ECO_SLICE)/final/final.odb flow/spef.tcl
+	$(call layout,flow/spef.tcl,$(ECO_SLICE)/final/spef.log,REPORT_LEVEL=pqs_slice FLOW_BUILD=$(ECO_SLICE))
+
+# The engine of the ECO revision has the base engine's database, netlist
+# and parasitics, as long as its DEF copy still matches the base. Its timing
+# views and final report are made again with the ECO slice's views.
+ECO_ENGINE_VIEWS    := build/handoff_views/pqs_engine_eco
+ECO_ENGINE_SETTINGS := FLOW_BUILD=$(ECO_ENGINE_VIEWS) SLICE_BUILD=$(ECO_SLICE)
+
+$(ECO_ENGINE_VIEWS)/inputs.sha: $(ECO_ENGINE)/final.def FORCE
+	@cmp -s $(ECO_ENGINE)/final.def $(ENGINE)/final/final.def || { echo "eco: $(ECO_ENGINE)/final.def differs from the base engine"; exit 1; }
+	@$(STAMP) $@ $(ENGINE)/final/final.odb $(ENGINE)/final/final.v $(ENGINE)/final/pqs_engine.spef
+
+$(ECO_ENGINE_VIEWS)/final/final.odb: $(ECO_ENGINE_VIEWS)/inputs.sha
+	mkdir -p $(ECO_ENGINE_VIEWS)/final
+	cp $(ENGINE)/final/final.odb $(ENGINE)/final/final.v $(ENGINE)/final/pqs_engine.spef $(ECO_ENGINE_VIEWS)/final/
+
+$(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef: $(ECO_ENGINE_VIEWS)/final/final.odb $(ECO_SLICE)/abstract/pqs_slice.lef flow/pqs_engine/abstract.tcl
+	$(call layout,flow/pqs_engine/abstract.tcl,$(ECO_ENGINE_VIEWS)/abstract/abstract_ss.log,$(ECO_ENGINE_SETTINGS) FLOW_CORNER=SS)
+	$(call layout,flow/pqs_engine/abstract.tcl,$(ECO_ENGINE_VIEWS)/abstract/abstract_tt.log,$(ECO_ENGINE_SETTINGS) FLOW_CORNER=TT)
+	$(call layout,flow/pqs_engine/abstract.tcl,$(ECO_ENGINE_VIEWS)/abstract/abstract_ff.log,$(ECO_ENGINE_SETTINGS) FLOW_CORNER=FF)
+
+$(ECO_ENGINE_VIEWS)/final/final.figures: $(ECO_ENGINE_VIEWS)/final/final.odb $(ECO_SLICE)/abstract/pqs_slice.lef flow/report.tcl
+	$(call layout,flow/report.tcl,$(ECO_ENGINE_VIEWS)/final/report_ss.log,$(ECO_ENGINE_SETTINGS) REPORT_LEVEL=pqs_engine REPORT_STAGE=final FLOW_CORNER=SS)
+	$(call layout,flow/report.tcl,$(ECO_ENGINE_VIEWS)/final/report_ff.log,$(ECO_ENGINE_SETTINGS) REPORT_LEVEL=pqs_engine REPORT_STAGE=final FLOW_CORNER=FF)
+	@cat $(ECO_ENGINE_VIEWS)/final/final.figures $(ECO_ENGINE_VIEWS)/final/final_ff.figures
+
+# --------------------------------------------------------------------------
+# Abstracts of both revisions
+# --------------------------------------------------------------------------
+# The chip takes either revision without a change, so outline, pins and
+# obstructions of each level must be equal. A copy of the engine's abstract
+# with one pin shape moved by 0.1 um must fail.
+.PHONY: eco-lef-check eco-lef-check-fault
+ECO_LEF_FAULT := build/handoff_check_fault/lef
+
+eco-lef-check:
+	@status=0; \
+	python3 scripts/lef_compare.py $(SLICE)/abstract/pqs_slice.lef $(ECO_SLICE)/abstract/pqs_slice.lef || status=1; \
+	python3 scripts/lef_compare.py $(ENGINE)/abstract/pqs_engine.lef $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef || status=1; \
+	exit $$status
+
+eco-lef-check-fault:
+	mkdir -p $(ECO_LEF_FAULT)
+	awk '!moved && $$1 == "RECT" {$$2 += 0.1; $$4 += 0.1; moved = 1} {print}' \
+	    $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef > $(ECO_LEF_FAULT)/pqs_engine.lef
+	if python3 scripts/lef_compare.py $(ENGINE)/abstract/pqs_engine.lef $(ECO_LEF_FAULT)/pqs_engine.lef; then \
+	    echo "eco-lef-check passed an abstract with a pin shape moved"; exit 1; \
+	fi
+	@echo "eco-lef-check failed on the damaged abstract as it must"

@@ -221,3 +221,49 @@ check-targets-fault:
 	fi
 	grep -h 'MISS .*slvt' $(CHECKS)/targets_fault/run.log
 	@echo "check-targets failed on the damaged netlist as it must"
+
+# ==========================================================================
+# Hand-off constraints
+# ==========================================================================
+# Each level's hand-off netlist, parasitics and resolved SDC are copied to a
+# folder of their own and timed there by sta at SS and FF, with the kit's
+# Liberty and the slice's hand-off views. A warning fails, and so does a
+# slack more than 1 ps from the layout tool's for the project's SDC. The
+# flow's final report is printed beside it. Every run goes on where another
+# failed, and runs go side by side with make -j.
+.PHONY: handoff-check handoff-check-fault
+HANDOFF_CHECK     ?= build/handoff_check
+HANDOFF_CHECK_RUNS := pqs_slice/func pqs_slice/shift pqs_engine/func pqs_engine/shift \
+                      pqs_slice_eco/func pqs_slice_eco/shift pqs_engine_eco/func pqs_engine_eco/shift
+
+handoff_libs = $(foreach vt,L SL,$(foreach group,INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(PLATFORM_LIBS)/asap7sc7p5t_$(group))) \
+    $(PLATFORM_LIBS)/fakeram7_128x64.lib $(PLATFORM_LIBS)/fakeram_256x128.lib
+
+# $(call handoff_check,LEVEL,MODE,CHECK_DIR)
+define handoff_check
+	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_FF="$(call handoff_libs,FF)" scripts/handoff_check.sh \
+	    build/handoff/$(1) $(2) $(3) build/handoff_sdc/$(1)/$(2).figures \
+	    $(if $(filter pqs_engine_eco,$(1)),$(ECO_ENGINE_VIEWS),build/$(1))/final \
+	    $(if $(filter pqs_engine,$(1)),build/handoff/pqs_slice/liberty,$(if $(filter pqs_engine_eco,$(1)),build/handoff/pqs_slice_eco/liberty))
+endef
+
+handoff-check:
+	@$(MAKE) --no-print-directory --keep-going --output-sync=target -f $(firstword $(MAKEFILE_LIST)) \
+	    $(addprefix handoff-check-,$(subst /,-,$(HANDOFF_CHECK_RUNS)))
+
+handoff-check-%:
+	$(call handoff_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(HANDOFF_CHECK)/$(subst -,/,$*))
+
+# Must fail: the slice's functional SDC with the port ctl_start renamed
+handoff-check-fault:
+	mkdir -p build/handoff_check_fault
+	sed 's/\<ctl_start\>/ctl_strat/' build/handoff/pqs_slice/sdc/func.sdc > build/handoff_check_fault/func.sdc
+	! cmp -s build/handoff/pqs_slice/sdc/func.sdc build/handoff_check_fault/func.sdc
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-pqs_slice-func \
+	    HANDOFF_CHECK=build/handoff_check_fault CHECK_SDC=$(CURDIR)/build/handoff_check_fault/func.sdc \
+	    > build/handoff_check_fault/run.log 2>&1; then \
+	    echo "handoff-check passed an SDC with a port renamed"; exit 1; \
+	fi
+	grep -h 'FAIL' build/handoff_check_fault/run.log
+	@echo "handoff-check failed on the damaged SDC as it must"
