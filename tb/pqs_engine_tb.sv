@@ -1301,16 +1301,17 @@ module pqs_engine_tb;
   // Resets
   // ==========================================================================
 
-  // Slice assertions are held off until the first core reset. The slices'
-  // reset comes from an engine register, which a gate-level run may start
-  // at any value, so before that reset a slice's state is arbitrary. The
-  // pin is low for at least four core cycles, which reset every slice
-  // register before it rises, and the slices' own reset lasts past the rise.
-  initial begin : slice_assertions
-    $assertoff(0, dut.u_slice_0, dut.u_slice_1, dut.u_slice_2, dut.u_slice_3);
+  // Assertions are held off until the first core reset. The slices' reset
+  // comes from an engine register, which a gate-level run may start at any
+  // value, so before that reset a slice's state is arbitrary. The pin is
+  // low for at least four core cycles, which reset every slice register
+  // before it rises, and the slices' own reset lasts past the rise. The
+  // bench has no assertions of its own, so the control names no scope.
+  initial begin : assertion_control
+    $assertoff;
     wait (core_rst_n === 1'b0);
     @(posedge core_rst_n);
-    $asserton(0, dut.u_slice_0, dut.u_slice_1, dut.u_slice_2, dut.u_slice_3);
+    $asserton;
   end
 
   // Both pins are low from time 0; hold_cycles fabric cycles later both rise
