@@ -39,8 +39,10 @@ proc clock_source_port {net} {
 # buffer of the nearest register that the same port clocks through buffers
 # alone, driven from that leaf buffer's input and placed at the pin. The
 # macro is then clocked with the registers that it talks to, never through
-# a clock gate, and its pin and wire load no register's leaf.
-proc clock_attach_leaves {detached} {
+# a clock gate, and its pin and wire load no register's leaf. With levels
+# above 0 the buffer is driven that many tree buffers nearer the root, so
+# that the macro is clocked ahead of its registers.
+proc clock_attach_leaves {detached {levels 0}} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set leaves {}
@@ -74,6 +76,14 @@ proc clock_attach_leaves {detached} {
             if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
         }
         set parent [[$leaf_buffer findITerm A] getNet]
+        for {set level 0} {$level < $levels && ![llength [$parent getBTerms]]} {incr level} {
+            set upper ""
+            foreach driver [$parent getITerms] {
+                if {[$driver isOutputSignal]} { set upper [$driver getInst] }
+            }
+            if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
+            set parent [[$upper findITerm A] getNet]
+        }
         set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_leaf]
         $buffer setLocation [expr {min($px, [[$block getCoreArea] xMax] - [[$leaf_buffer getMaster] getWidth])}] $py
         $buffer setPlacementStatus PLACED

@@ -5,7 +5,19 @@
 # Gives the logic cells on every path into the pins that is within margin
 # of failing the SLVT cell of the same function and drive, round by round,
 # until no such path is left or a round changes nothing. Registers, clock
-# gates and taps keep their flavour. Returns the cells swapped.
+# gates, taps and the clock tree keep their flavour: a path holds its launch
+# clock's buffers too, and an SLVT tree buffer clocks its branch early.
+# Returns the cells swapped.
+proc repair_drives_clock {inst} {
+    if {$inst eq "NULL"} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 proc repair_slvt_paths {pins margin {rounds 8}} {
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -19,6 +31,7 @@ proc repair_slvt_paths {pins margin {rounds 8}} {
                 set cell [get_property $inst ref_name]
                 if {[regexp {^(SDF|DFF|ICG|TAP)} $cell]} continue
                 if {![regsub {_ASAP7_75t_L$} $cell _ASAP7_75t_SL fast]} continue
+                if {[repair_drives_clock [sta::sta_to_db_inst $inst]]} continue
                 replace_cell $inst [lindex [get_lib_cells */$fast] 0]
                 incr changed
             }

@@ -181,3 +181,149 @@ proc scan_drive_port {name net} {
     $bterm connect $net
     if {$old ne "NULL" && $old ne $net} { scan_drop_tie $old }
 }
+
+# --------------------------------------------------------------------------
+# Order by clock leaf
+# --------------------------------------------------------------------------
+proc scan_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Flops of the chain that ends at a scan output, first flop first, with the
+# net on the first flop's scan input and the pin that takes the last flop's
+# output towards the port. Buffers and inverters on the way are passed.
+proc scan_chain_flops {scan_out} {
+    set block [ord::get_db_block]
+    set load [$block findBTerm $scan_out]
+    set net [$load getNet]
+    set flops {}
+    set tail ""
+    while {1} {
+        set driver [scan_net_driver $net]
+        if {$driver eq ""} {
+            if {![llength [$net getBTerms]] || ![llength $flops]} { error "scan: no chain behind $scan_out" }
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {$tail eq ""} { set tail $load }
+            if {[llength $flops] > 100000} { error "scan: $scan_out chain does not end" }
+            lappend flops $inst
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set sinks [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr sinks }
+            }
+            if {$tail eq "" && $sinks == 1} { set load [$inst findITerm A] }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan: $master [$inst getName] on the way to $scan_out"
+        }
+    }
+    set head [[[lindex $flops end] findITerm SI] getNet]
+    return [list [lreverse $flops] $head $tail]
+}
+
+# Removes the buffers and inverters left driving nothing, back to the
+# first cell that still has a load
+proc scan_drop_dangling {net} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return 0 }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return [expr {1 + [scan_drop_dangling $input]}]
+}
+
+# Mean of early and late clock arrival at a pin, at one scene
+proc scan_clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "scan: no rising clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Orders each chain anew once the clock tree stands, keeping its flops,
+# ports and length. The flops of one leaf net follow each other, so that
+# most shifts see no skew. The leaf groups keep their order along the
+# chain, and within each stretch of about segment flops the later clocked
+# groups come first: a shift from a later to an earlier clock needs no hold
+# buffer. Runs on placed wires and before any hold repair.
+proc scan_order_by_leaf {scan_out {segment 64} {scene FF}} {
+    set moved 0
+    set dropped 0
+    foreach port $scan_out {
+        lassign [scan_chain_flops $port] flops head tail
+
+        set groups [dict create]
+        set index 0
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+            incr index
+        }
+        set entries {}
+        dict for {leaf members} $groups {
+            set sum 0
+            foreach member $members { incr sum [lindex $member 0] }
+            set pin [get_pins [[lindex $members 0 1] getName]/CLK]
+            lappend entries [list [expr {double($sum) / [llength $members]}] [scan_clock_arrival $pin $scene] $members]
+        }
+
+        set ordered {}
+        set stretch {}
+        set count 0
+        set entries [lsort -real -index 0 $entries]
+        foreach entry $entries {
+            lappend stretch $entry
+            incr count [llength [lindex $entry 2]]
+            if {$count < $segment && $entry ne [lindex $entries end]} continue
+            foreach group [lsort -real -decreasing -index 1 $stretch] {
+                foreach member [lindex $group 2] { lappend ordered [lindex $member 1] }
+            }
+            set stretch {}
+            set count 0
+        }
+        if {[llength $ordered] != [llength $flops]} { error "scan: $port has [llength $ordered] of [llength $flops] flops" }
+
+        set previous $head
+        set released {}
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $previous} {
+                lappend released [[$si getNet] getName]
+                $si disconnect
+                $si connect $previous
+                incr moved
+            }
+            set previous [[$inst findITerm QN] getNet]
+        }
+        if {[$tail getNet] ne $previous} {
+            lappend released [[$tail getNet] getName]
+            $tail disconnect
+            $tail connect $previous
+        }
+        # Looked up by name, because an earlier removal may have taken the net.
+        foreach name [lsort -unique $released] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL"} { incr dropped [scan_drop_dangling $net] }
+        }
+        puts "scan: $port in [dict size $groups] leaf groups, [llength $ordered] flops"
+    }
+    puts "scan: $moved scan inputs moved, $dropped cells left without load removed"
+    return $moved
+}

@@ -13,7 +13,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # The banks' clock pins are taken off while the tree is built. Left on, they
 # get a macro tree of their own that clocks them well ahead of the address
 # and data registers, which then need a chain of hold buffers on every pin.
-# After the tree each bank hangs on the leaf net of its nearest register.
+# After the tree each bank hangs one level above the leaf of its nearest
+# register: on the leaf's own parent it came out up to 53 ps behind the
+# registers that feed it, against a hold time of 50 ps at its inputs.
 set banks [clock_detach $bank_ram clk]
 
 # The tree is routed on M4 to M6; its wires are priced on M5, whose
@@ -22,26 +24,48 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 30
-clock_attach_leaves $banks
+clock_attach_leaves $banks [flow_setting CLOCK_BANK_LEVELS 1]
 
 # Port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+# The chains were stitched by place before the tree, across leaves. Each is
+# ordered again with the flops of a leaf together, so that shift needs few
+# hold buffers; flops, ports and lengths stay.
+if {[flow_setting CLOCK_SCAN_ORDER 1]} {
+    scan_order_by_leaf {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+    estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-# Hold is repaired at both corners with 10 ps in hand, because flat timing
-# reads a block's hold a few ps worse than the block alone.
-estimate_parasitics -placement
 repair_timing -setup -setup_margin [flow_setting CLOCK_SETUP_MARGIN 20] -skip_pin_swap
 
 # The grants must keep 40 ps for the ECO after routing, which took up to
 # 30 ps from them. Their paths within 70 ps take SLVT first, before any
 # other change, because the allocation loop is where the budget allows it.
 repair_slvt_paths [get_pins u_allocator.grant_*/D] 70
-repair_timing -hold -hold_margin 10
+
+# Hold into the banks is repaired with 10 ps in hand, because extraction
+# reads it up to 14 ps worse there than placed wires do. Every other path
+# gets none here, and the route stage repairs it again on global routes.
+# The ports need no more: the engine's flat timing gives them about 45 ps
+# of hold beyond the slice's own 0 ps budget.
+set others [concat \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name != CLK"] \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"] \
+    [all_outputs]]
+set_false_path -hold -to $others
+repair_timing -hold -hold_margin [flow_setting CLOCK_BANK_HOLD_MARGIN 10]
+unset_path_exceptions -hold -to $others
+repair_timing -hold -hold_margin [flow_setting CLOCK_HOLD_MARGIN 0]
 detailed_placement
 check_placement -verbose
 

@@ -22,8 +22,6 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 # Slew is repaired with 15% in hand and on the nets of case-analysis ports
 # too: the routed scan enable tree came out 13% over the limit without it.
-# Hold is repaired with 14 ps in hand: on extracted wires the table write
-# data into the banks came out up to 14 ps worse at FF than on global routes.
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin 15
 
@@ -34,7 +32,19 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 14
+
+# Hold into the banks is repaired with 14 ps in hand: on extracted wires
+# the table write data into the banks came out up to 14 ps worse at FF than
+# on global routes. Every other path keeps 4 ps, which covers what
+# extraction takes from it.
+set others [concat \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name != CLK"] \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"] \
+    [all_outputs]]
+set_false_path -hold -to $others
+repair_timing -hold -hold_margin [flow_setting ROUTE_BANK_HOLD_MARGIN 14]
+unset_path_exceptions -hold -to $others
+repair_timing -hold -hold_margin [flow_setting ROUTE_HOLD_MARGIN 4]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
