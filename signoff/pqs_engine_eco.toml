@@ -36,167 +36,162 @@ workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M9",   14.000,    5.615], ["M9",   14.000,    8.815], ["M9",   14.000,   12.015], ["M9",   14.000,   15.215], ["M9",   14.000,   18.415],
-    ["M9",   22.000,    5.615], ["M9",   22.000,    8.815], ["M9",   22.000,   12.015], ["M9",   22.000,   15.215], ["M9",   22.000,   18.415],
-    ["M9",   14.000,   48.815], ["M9",   14.000,   52.015], ["M9",   14.000,   55.215], ["M9",   14.000,   58.415], ["M9",   14.000,   61.615],
-    ["M9",   22.000,   48.815], ["M9",   22.000,   52.015], ["M9",   22.000,   55.215], ["M9",   22.000,   58.415], ["M9",   22.000,   61.615],
-    ["M9",   14.000,   92.015], ["M9",   14.000,   95.215], ["M9",   14.000,   98.415], ["M9",   14.000,  101.615], ["M9",   14.000,  104.815],
-    ["M9",   22.000,   92.015], ["M9",   22.000,   95.215], ["M9",   22.000,   98.415], ["M9",   22.000,  101.615], ["M9",   22.000,  104.815],
-    ["M9",   14.000,  135.215], ["M9",   14.000,  138.415], ["M9",   14.000,  141.615], ["M9",   14.000,  144.815], ["M9",   14.000,  148.015],
-    ["M9",   22.000,  135.215], ["M9",   22.000,  138.415], ["M9",   22.000,  141.615], ["M9",   22.000,  144.815], ["M9",   22.000,  148.015],
-    ["M9",   14.000,  178.415], ["M9",   14.000,  181.615], ["M9",   14.000,  184.815], ["M9",   14.000,  188.015], ["M9",   14.000,  191.215],
-    ["M9",   22.000,  178.415], ["M9",   22.000,  181.615], ["M9",   22.000,  184.815], ["M9",   22.000,  188.015], ["M9",   22.000,  191.215],
-    ["M9",   14.000,  221.615], ["M9",   14.000,  224.815], ["M9",   14.000,  228.015], ["M9",   14.000,  231.215], ["M9",   14.000,  234.415],
-    ["M9",   22.000,  221.615], ["M9",   22.000,  224.815], ["M9",   22.000,  228.015], ["M9",   22.000,  231.215], ["M9",   22.000,  234.415],
-    ["M9",   54.000,    5.615], ["M9",   54.000,    8.815], ["M9",   54.000,   12.015], ["M9",   54.000,   15.215], ["M9",   54.000,   18.415],
-    ["M9",   62.000,    5.615], ["M9",   62.000,    8.815], ["M9",   62.000,   12.015], ["M9",   62.000,   15.215], ["M9",   62.000,   18.415],
-    ["M9",   54.000,   48.815], ["M9",   54.000,   52.015], ["M9",   54.000,   55.215], ["M9",   54.000,   58.415], ["M9",   54.000,   61.615],
-    ["M9",   62.000,   48.815], ["M9",   62.000,   52.015], ["M9",   62.000,   55.215], ["M9",   62.000,   58.415], ["M9",   62.000,   61.615],
-    ["M9",   54.000,   92.015], ["M9",   54.000,   95.215], ["M9",   54.000,   98.415], ["M9",   54.000,  101.615], ["M9",   54.000,  104.815],
-    ["M9",   62.000,   92.015], ["M9",   62.000,   95.215], ["M9",   62.000,   98.415], ["M9",   62.000,  101.615], ["M9",   62.000,  104.815],
-    ["M9",   54.000,  135.215], ["M9",   54.000,  138.415], ["M9",   54.000,  141.615], ["M9",   54.000,  144.815], ["M9",   54.000,  148.015],
-    ["M9",   62.000,  135.215], ["M9",   62.000,  138.415], ["M9",   62.000,  141.615], ["M9",   62.000,  144.815], ["M9",   62.000,  148.015],
-    ["M9",   54.000,  178.415], ["M9",   54.000,  181.615], ["M9",   54.000,  184.815], ["M9",   54.000,  188.015], ["M9",   54.000,  191.215],
-    ["M9",   62.000,  178.415], ["M9",   62.000,  181.615], ["M9",   62.000,  184.815], ["M9",   62.000,  188.015], ["M9",   62.000,  191.215],
-    ["M9",   54.000,  221.615], ["M9",   54.000,  224.815], ["M9",   54.000,  228.015], ["M9",   54.000,  231.215], ["M9",   54.000,  234.415],
-    ["M9",   62.000,  221.615], ["M9",   62.000,  224.815], ["M9",   62.000,  228.015], ["M9",   62.000,  231.215], ["M9",   62.000,  234.415],
-    ["M9",  102.000,    5.615], ["M9",  102.000,    8.815], ["M9",  102.000,   12.015], ["M9",  102.000,   15.215], ["M9",  102.000,   18.415],
-    ["M9",  102.000,   48.815], ["M9",  102.000,   52.015], ["M9",  102.000,   55.215], ["M9",  102.000,   58.415], ["M9",  102.000,   61.615],
-    ["M9",  102.000,   92.015], ["M9",  102.000,   95.215], ["M9",  102.000,   98.415], ["M9",  102.000,  101.615], ["M9",  102.000,  104.815],
-    ["M9",  102.000,  135.215], ["M9",  102.000,  138.415], ["M9",  102.000,  141.615], ["M9",  102.000,  144.815], ["M9",  102.000,  148.015],
-    ["M9",  102.000,  178.415], ["M9",  102.000,  181.615], ["M9",  102.000,  184.815], ["M9",  102.000,  188.015], ["M9",  102.000,  191.215],
-    ["M9",  102.000,  221.615], ["M9",  102.000,  224.815], ["M9",  102.000,  228.015], ["M9",  102.000,  231.215], ["M9",  102.000,  234.415],
-    ["M9",  142.000,    5.615], ["M9",  142.000,    8.815], ["M9",  142.000,   12.015], ["M9",  142.000,   15.215], ["M9",  142.000,   18.415],
-    ["M9",  150.000,    5.615], ["M9",  150.000,    8.815], ["M9",  150.000,   12.015], ["M9",  150.000,   15.215], ["M9",  150.000,   18.415],
-    ["M9",  142.000,   48.815], ["M9",  142.000,   52.015], ["M9",  142.000,   55.215], ["M9",  142.000,   58.415], ["M9",  142.000,   61.615],
-    ["M9",  150.000,   48.815], ["M9",  150.000,   52.015], ["M9",  150.000,   55.215], ["M9",  150.000,   58.415], ["M9",  150.000,   61.615],
-    ["M9",  142.000,   92.015], ["M9",  142.000,   95.215], ["M9",  142.000,   98.415], ["M9",  142.000,  101.615], ["M9",  142.000,  104.815],
-    ["M9",  150.000,   92.015], ["M9",  150.000,   95.215], ["M9",  150.000,   98.415], ["M9",  150.000,  101.615], ["M9",  150.000,  104.815],
-    ["M9",  142.000,  135.215], ["M9",  142.000,  138.415], ["M9",  142.000,  141.615], ["M9",  142.000,  144.815], ["M9",  142.000,  148.015],
-    ["M9",  150.000,  135.215], ["M9",  150.000,  138.415], ["M9",  150.000,  141.615], ["M9",  150.000,  144.815], ["M9",  150.000,  148.015],
-    ["M9",  142.000,  178.415], ["M9",  142.000,  181.615], ["M9",  142.000,  184.815], ["M9",  142.000,  188.015], ["M9",  142.000,  191.215],
-    ["M9",  150.000,  178.415], ["M9",  150.000,  181.615], ["M9",  150.000,  184.815], ["M9",  150.000,  188.015], ["M9",  150.000,  191.215],
-    ["M9",  142.000,  221.615], ["M9",  142.000,  224.815], ["M9",  142.000,  228.015], ["M9",  142.000,  231.215], ["M9",  142.000,  234.415],
-    ["M9",  150.000,  221.615], ["M9",  150.000,  224.815], ["M9",  150.000,  228.015], ["M9",  150.000,  231.215], ["M9",  150.000,  234.415],
-    ["M9",  182.000,    5.615], ["M9",  182.000,    8.815], ["M9",  182.000,   12.015], ["M9",  182.000,   15.215], ["M9",  182.000,   18.415],
-    ["M9",  190.000,    5.615], ["M9",  190.000,    8.815], ["M9",  190.000,   12.015], ["M9",  190.000,   15.215], ["M9",  190.000,   18.415],
-    ["M9",  182.000,   48.815], ["M9",  182.000,   52.015], ["M9",  182.000,   55.215], ["M9",  182.000,   58.415], ["M9",  182.000,   61.615],
-    ["M9",  190.000,   48.815], ["M9",  190.000,   52.015], ["M9",  190.000,   55.215], ["M9",  190.000,   58.415], ["M9",  190.000,   61.615],
-    ["M9",  182.000,   92.015], ["M9",  182.000,   95.215], ["M9",  182.000,   98.415], ["M9",  182.000,  101.615], ["M9",  182.000,  104.815],
-    ["M9",  190.000,   92.015], ["M9",  190.000,   95.215], ["M9",  190.000,   98.415], ["M9",  190.000,  101.615], ["M9",  190.000,  104.815],
-    ["M9",  182.000,  135.215], ["M9",  182.000,  138.415], ["M9",  182.000,  141.615], ["M9",  182.000,  144.815], ["M9",  182.000,  148.015],
-    ["M9",  190.000,  135.215], ["M9",  190.000,  138.415], ["M9",  190.000,  141.615], ["M9",  190.000,  144.815], ["M9",  190.000,  148.015],
-    ["M9",  182.000,  178.415], ["M9",  182.000,  181.615], ["M9",  182.000,  184.815], ["M9",  182.000,  188.015], ["M9",  182.000,  191.215],
-    ["M9",  190.000,  178.415], ["M9",  190.000,  181.615], ["M9",  190.000,  184.815], ["M9",  190.000,  188.015], ["M9",  190.000,  191.215],
-    ["M9",  182.000,  221.615], ["M9",  182.000,  224.815], ["M9",  182.000,  228.015], ["M9",  182.000,  231.215], ["M9",  182.000,  234.415],
-    ["M9",  190.000,  221.615], ["M9",  190.000,  224.815], ["M9",  190.000,  228.015], ["M9",  190.000,  231.215], ["M9",  190.000,  234.415],
-    ["M9",  230.000,    5.615], ["M9",  230.000,    8.815], ["M9",  230.000,   12.015], ["M9",  230.000,   15.215], ["M9",  230.000,   18.415],
-    ["M9",  238.000,    5.615], ["M9",  238.000,    8.815], ["M9",  238.000,   12.015], ["M9",  238.000,   15.215], ["M9",  238.000,   18.415],
-    ["M9",  230.000,   48.815], ["M9",  230.000,   52.015], ["M9",  230.000,   55.215], ["M9",  230.000,   58.415], ["M9",  230.000,   61.615],
-    ["M9",  238.000,   48.815], ["M9",  238.000,   52.015], ["M9",  238.000,   55.215], ["M9",  238.000,   58.415], ["M9",  238.000,   61.615],
-    ["M9",  230.000,   92.015], ["M9",  230.000,   95.215], ["M9",  230.000,   98.415], ["M9",  230.000,  101.615], ["M9",  230.000,  104.815],
-    ["M9",  238.000,   92.015], ["M9",  238.000,   95.215], ["M9",  238.000,   98.415], ["M9",  238.000,  101.615], ["M9",  238.000,  104.815],
-    ["M9",  230.000,  135.215], ["M9",  230.000,  138.415], ["M9",  230.000,  141.615], ["M9",  230.000,  144.815], ["M9",  230.000,  148.015],
-    ["M9",  238.000,  135.215], ["M9",  238.000,  138.415], ["M9",  238.000,  141.615], ["M9",  238.000,  144.815], ["M9",  238.000,  148.015],
-    ["M9",  230.000,  178.415], ["M9",  230.000,  181.615], ["M9",  230.000,  184.815], ["M9",  230.000,  188.015], ["M9",  230.000,  191.215],
-    ["M9",  238.000,  178.415], ["M9",  238.000,  181.615], ["M9",  238.000,  184.815], ["M9",  238.000,  188.015], ["M9",  238.000,  191.215],
-    ["M9",  230.000,  221.615], ["M9",  230.000,  224.815], ["M9",  230.000,  228.015], ["M9",  230.000,  231.215], ["M9",  230.000,  234.415],
-    ["M9",  238.000,  221.615], ["M9",  238.000,  224.815], ["M9",  238.000,  228.015], ["M9",  238.000,  231.215], ["M9",  238.000,  234.415],
-    ["M9",  270.000,    5.615], ["M9",  270.000,    8.815], ["M9",  270.000,   12.015], ["M9",  270.000,   15.215], ["M9",  270.000,   18.415],
-    ["M9",  278.000,    5.615], ["M9",  278.000,    8.815], ["M9",  278.000,   12.015], ["M9",  278.000,   15.215], ["M9",  278.000,   18.415],
-    ["M9",  270.000,   48.815], ["M9",  270.000,   52.015], ["M9",  270.000,   55.215], ["M9",  270.000,   58.415], ["M9",  270.000,   61.615],
-    ["M9",  278.000,   48.815], ["M9",  278.000,   52.015], ["M9",  278.000,   55.215], ["M9",  278.000,   58.415], ["M9",  278.000,   61.615],
-    ["M9",  270.000,   92.015], ["M9",  270.000,   95.215], ["M9",  270.000,   98.415], ["M9",  270.000,  101.615], ["M9",  270.000,  104.815],
-    ["M9",  278.000,   92.015], ["M9",  278.000,   95.215], ["M9",  278.000,   98.415], ["M9",  278.000,  101.615], ["M9",  278.000,  104.815],
-    ["M9",  270.000,  135.215], ["M9",  270.000,  138.415], ["M9",  270.000,  141.615], ["M9",  270.000,  144.815], ["M9",  270.000,  148.015],
-    ["M9",  278.000,  135.215], ["M9",  278.000,  138.415], ["M9",  278.000,  141.615], ["M9",  278.000,  144.815], ["M9",  278.000,  148.015],
-    ["M9",  270.000,  178.415], ["M9",  270.000,  181.615], ["M9",  270.000,  184.815], ["M9",  270.000,  188.015], ["M9",  270.000,  191.215],
-    ["M9",  278.000,  178.415], ["M9",  278.000,  181.615], ["M9",  278.000,  184.815], ["M9",  278.000,  188.015], ["M9",  278.000,  191.215],
-    ["M9",  270.000,  221.615], ["M9",  270.000,  224.815], ["M9",  270.000,  228.015], ["M9",  270.000,  231.215], ["M9",  270.000,  234.415],
-    ["M9",  278.000,  221.615], ["M9",  278.000,  224.815], ["M9",  278.000,  228.015], ["M9",  278.000,  231.215], ["M9",  278.000,  234.415],
-    ["M9",  318.000,    5.615], ["M9",  318.000,    8.815], ["M9",  318.000,   12.015], ["M9",  318.000,   15.215], ["M9",  318.000,   18.415],
-    ["M9",  318.000,   48.815], ["M9",  318.000,   52.015], ["M9",  318.000,   55.215], ["M9",  318.000,   58.415], ["M9",  318.000,   61.615],
-    ["M9",  318.000,   92.015], ["M9",  318.000,   95.215], ["M9",  318.000,   98.415], ["M9",  318.000,  101.615], ["M9",  318.000,  104.815],
-    ["M9",  318.000,  135.215], ["M9",  318.000,  138.415], ["M9",  318.000,  141.615], ["M9",  318.000,  144.815], ["M9",  318.000,  148.015],
-    ["M9",  318.000,  178.415], ["M9",  318.000,  181.615], ["M9",  318.000,  184.815], ["M9",  318.000,  188.015], ["M9",  318.000,  191.215],
-    ["M9",  318.000,  221.615], ["M9",  318.000,  224.815], ["M9",  318.000,  228.015], ["M9",  318.000,  231.215], ["M9",  318.000,  234.415],
+    ["M9",   14.000,    3.725], ["M9",   14.000,    6.925], ["M9",   14.000,   10.125], ["M9",   14.000,   13.325], ["M9",   14.000,   16.525],
+    ["M9",   14.000,   46.925], ["M9",   14.000,   50.125], ["M9",   14.000,   53.325], ["M9",   14.000,   56.525], ["M9",   14.000,   59.725],
+    ["M9",   14.000,   90.125], ["M9",   14.000,   93.325], ["M9",   14.000,   96.525], ["M9",   14.000,   99.725], ["M9",   14.000,  102.925],
+    ["M9",   14.000,  133.325], ["M9",   14.000,  136.525], ["M9",   14.000,  139.725], ["M9",   14.000,  142.925], ["M9",   14.000,  146.125],
+    ["M9",   14.000,  176.525], ["M9",   14.000,  179.725], ["M9",   14.000,  182.925], ["M9",   14.000,  186.125], ["M9",   14.000,  189.325],
+    ["M9",   14.000,  219.725], ["M9",   14.000,  222.925], ["M9",   14.000,  226.125], ["M9",   14.000,  229.325], ["M9",   14.000,  232.525],
+    ["M9",   54.000,    3.725], ["M9",   54.000,    6.925], ["M9",   54.000,   10.125], ["M9",   54.000,   13.325], ["M9",   54.000,   16.525],
+    ["M9",   62.000,    3.725], ["M9",   62.000,    6.925], ["M9",   62.000,   10.125], ["M9",   62.000,   13.325], ["M9",   62.000,   16.525],
+    ["M9",   54.000,   46.925], ["M9",   54.000,   50.125], ["M9",   54.000,   53.325], ["M9",   54.000,   56.525], ["M9",   54.000,   59.725],
+    ["M9",   62.000,   46.925], ["M9",   62.000,   50.125], ["M9",   62.000,   53.325], ["M9",   62.000,   56.525], ["M9",   62.000,   59.725],
+    ["M9",   54.000,   90.125], ["M9",   54.000,   93.325], ["M9",   54.000,   96.525], ["M9",   54.000,   99.725], ["M9",   54.000,  102.925],
+    ["M9",   62.000,   90.125], ["M9",   62.000,   93.325], ["M9",   62.000,   96.525], ["M9",   62.000,   99.725], ["M9",   62.000,  102.925],
+    ["M9",   54.000,  133.325], ["M9",   54.000,  136.525], ["M9",   54.000,  139.725], ["M9",   54.000,  142.925], ["M9",   54.000,  146.125],
+    ["M9",   62.000,  133.325], ["M9",   62.000,  136.525], ["M9",   62.000,  139.725], ["M9",   62.000,  142.925], ["M9",   62.000,  146.125],
+    ["M9",   54.000,  176.525], ["M9",   54.000,  179.725], ["M9",   54.000,  182.925], ["M9",   54.000,  186.125], ["M9",   54.000,  189.325],
+    ["M9",   62.000,  176.525], ["M9",   62.000,  179.725], ["M9",   62.000,  182.925], ["M9",   62.000,  186.125], ["M9",   62.000,  189.325],
+    ["M9",   54.000,  219.725], ["M9",   54.000,  222.925], ["M9",   54.000,  226.125], ["M9",   54.000,  229.325], ["M9",   54.000,  232.525],
+    ["M9",   62.000,  219.725], ["M9",   62.000,  222.925], ["M9",   62.000,  226.125], ["M9",   62.000,  229.325], ["M9",   62.000,  232.525],
+    ["M9",   94.000,    3.725], ["M9",   94.000,    6.925], ["M9",   94.000,   10.125], ["M9",   94.000,   13.325], ["M9",   94.000,   16.525],
+    ["M9",  102.000,    3.725], ["M9",  102.000,    6.925], ["M9",  102.000,   10.125], ["M9",  102.000,   13.325], ["M9",  102.000,   16.525],
+    ["M9",   94.000,   46.925], ["M9",   94.000,   50.125], ["M9",   94.000,   53.325], ["M9",   94.000,   56.525], ["M9",   94.000,   59.725],
+    ["M9",  102.000,   46.925], ["M9",  102.000,   50.125], ["M9",  102.000,   53.325], ["M9",  102.000,   56.525], ["M9",  102.000,   59.725],
+    ["M9",   94.000,   90.125], ["M9",   94.000,   93.325], ["M9",   94.000,   96.525], ["M9",   94.000,   99.725], ["M9",   94.000,  102.925],
+    ["M9",  102.000,   90.125], ["M9",  102.000,   93.325], ["M9",  102.000,   96.525], ["M9",  102.000,   99.725], ["M9",  102.000,  102.925],
+    ["M9",   94.000,  133.325], ["M9",   94.000,  136.525], ["M9",   94.000,  139.725], ["M9",   94.000,  142.925], ["M9",   94.000,  146.125],
+    ["M9",  102.000,  133.325], ["M9",  102.000,  136.525], ["M9",  102.000,  139.725], ["M9",  102.000,  142.925], ["M9",  102.000,  146.125],
+    ["M9",   94.000,  176.525], ["M9",   94.000,  179.725], ["M9",   94.000,  182.925], ["M9",   94.000,  186.125], ["M9",   94.000,  189.325],
+    ["M9",  102.000,  176.525], ["M9",  102.000,  179.725], ["M9",  102.000,  182.925], ["M9",  102.000,  186.125], ["M9",  102.000,  189.325],
+    ["M9",   94.000,  219.725], ["M9",   94.000,  222.925], ["M9",   94.000,  226.125], ["M9",   94.000,  229.325], ["M9",   94.000,  232.525],
+    ["M9",  102.000,  219.725], ["M9",  102.000,  222.925], ["M9",  102.000,  226.125], ["M9",  102.000,  229.325], ["M9",  102.000,  232.525],
+    ["M9",  142.000,    3.725], ["M9",  142.000,    6.925], ["M9",  142.000,   10.125], ["M9",  142.000,   13.325], ["M9",  142.000,   16.525],
+    ["M9",  150.000,    3.725], ["M9",  150.000,    6.925], ["M9",  150.000,   10.125], ["M9",  150.000,   13.325], ["M9",  150.000,   16.525],
+    ["M9",  142.000,   46.925], ["M9",  142.000,   50.125], ["M9",  142.000,   53.325], ["M9",  142.000,   56.525], ["M9",  142.000,   59.725],
+    ["M9",  150.000,   46.925], ["M9",  150.000,   50.125], ["M9",  150.000,   53.325], ["M9",  150.000,   56.525], ["M9",  150.000,   59.725],
+    ["M9",  142.000,   90.125], ["M9",  142.000,   93.325], ["M9",  142.000,   96.525], ["M9",  142.000,   99.725], ["M9",  142.000,  102.925],
+    ["M9",  150.000,   90.125], ["M9",  150.000,   93.325], ["M9",  150.000,   96.525], ["M9",  150.000,   99.725], ["M9",  150.000,  102.925],
+    ["M9",  142.000,  133.325], ["M9",  142.000,  136.525], ["M9",  142.000,  139.725], ["M9",  142.000,  142.925], ["M9",  142.000,  146.125],
+    ["M9",  150.000,  133.325], ["M9",  150.000,  136.525], ["M9",  150.000,  139.725], ["M9",  150.000,  142.925], ["M9",  150.000,  146.125],
+    ["M9",  142.000,  176.525], ["M9",  142.000,  179.725], ["M9",  142.000,  182.925], ["M9",  142.000,  186.125], ["M9",  142.000,  189.325],
+    ["M9",  150.000,  176.525], ["M9",  150.000,  179.725], ["M9",  150.000,  182.925], ["M9",  150.000,  186.125], ["M9",  150.000,  189.325],
+    ["M9",  142.000,  219.725], ["M9",  142.000,  222.925], ["M9",  142.000,  226.125], ["M9",  142.000,  229.325], ["M9",  142.000,  232.525],
+    ["M9",  150.000,  219.725], ["M9",  150.000,  222.925], ["M9",  150.000,  226.125], ["M9",  150.000,  229.325], ["M9",  150.000,  232.525],
+    ["M9",  182.000,    3.725], ["M9",  182.000,    6.925], ["M9",  182.000,   10.125], ["M9",  182.000,   13.325], ["M9",  182.000,   16.525],
+    ["M9",  190.000,    3.725], ["M9",  190.000,    6.925], ["M9",  190.000,   10.125], ["M9",  190.000,   13.325], ["M9",  190.000,   16.525],
+    ["M9",  182.000,   46.925], ["M9",  182.000,   50.125], ["M9",  182.000,   53.325], ["M9",  182.000,   56.525], ["M9",  182.000,   59.725],
+    ["M9",  190.000,   46.925], ["M9",  190.000,   50.125], ["M9",  190.000,   53.325], ["M9",  190.000,   56.525], ["M9",  190.000,   59.725],
+    ["M9",  182.000,   90.125], ["M9",  182.000,   93.325], ["M9",  182.000,   96.525], ["M9",  182.000,   99.725], ["M9",  182.000,  102.925],
+    ["M9",  190.000,   90.125], ["M9",  190.000,   93.325], ["M9",  190.000,   96.525], ["M9",  190.000,   99.725], ["M9",  190.000,  102.925],
+    ["M9",  182.000,  133.325], ["M9",  182.000,  136.525], ["M9",  182.000,  139.725], ["M9",  182.000,  142.925], ["M9",  182.000,  146.125],
+    ["M9",  190.000,  133.325], ["M9",  190.000,  136.525], ["M9",  190.000,  139.725], ["M9",  190.000,  142.925], ["M9",  190.000,  146.125],
+    ["M9",  182.000,  176.525], ["M9",  182.000,  179.725], ["M9",  182.000,  182.925], ["M9",  182.000,  186.125], ["M9",  182.000,  189.325],
+    ["M9",  190.000,  176.525], ["M9",  190.000,  179.725], ["M9",  190.000,  182.925], ["M9",  190.000,  186.125], ["M9",  190.000,  189.325],
+    ["M9",  182.000,  219.725], ["M9",  182.000,  222.925], ["M9",  182.000,  226.125], ["M9",  182.000,  229.325], ["M9",  182.000,  232.525],
+    ["M9",  190.000,  219.725], ["M9",  190.000,  222.925], ["M9",  190.000,  226.125], ["M9",  190.000,  229.325], ["M9",  190.000,  232.525],
+    ["M9",  230.000,    3.725], ["M9",  230.000,    6.925], ["M9",  230.000,   10.125], ["M9",  230.000,   13.325], ["M9",  230.000,   16.525],
+    ["M9",  230.000,   46.925], ["M9",  230.000,   50.125], ["M9",  230.000,   53.325], ["M9",  230.000,   56.525], ["M9",  230.000,   59.725],
+    ["M9",  230.000,   90.125], ["M9",  230.000,   93.325], ["M9",  230.000,   96.525], ["M9",  230.000,   99.725], ["M9",  230.000,  102.925],
+    ["M9",  230.000,  133.325], ["M9",  230.000,  136.525], ["M9",  230.000,  139.725], ["M9",  230.000,  142.925], ["M9",  230.000,  146.125],
+    ["M9",  230.000,  176.525], ["M9",  230.000,  179.725], ["M9",  230.000,  182.925], ["M9",  230.000,  186.125], ["M9",  230.000,  189.325],
+    ["M9",  230.000,  219.725], ["M9",  230.000,  222.925], ["M9",  230.000,  226.125], ["M9",  230.000,  229.325], ["M9",  230.000,  232.525],
+    ["M9",  270.000,    3.725], ["M9",  270.000,    6.925], ["M9",  270.000,   10.125], ["M9",  270.000,   13.325], ["M9",  270.000,   16.525],
+    ["M9",  278.000,    3.725], ["M9",  278.000,    6.925], ["M9",  278.000,   10.125], ["M9",  278.000,   13.325], ["M9",  278.000,   16.525],
+    ["M9",  270.000,   46.925], ["M9",  270.000,   50.125], ["M9",  270.000,   53.325], ["M9",  270.000,   56.525], ["M9",  270.000,   59.725],
+    ["M9",  278.000,   46.925], ["M9",  278.000,   50.125], ["M9",  278.000,   53.325], ["M9",  278.000,   56.525], ["M9",  278.000,   59.725],
+    ["M9",  270.000,   90.125], ["M9",  270.000,   93.325], ["M9",  270.000,   96.525], ["M9",  270.000,   99.725], ["M9",  270.000,  102.925],
+    ["M9",  278.000,   90.125], ["M9",  278.000,   93.325], ["M9",  278.000,   96.525], ["M9",  278.000,   99.725], ["M9",  278.000,  102.925],
+    ["M9",  270.000,  133.325], ["M9",  270.000,  136.525], ["M9",  270.000,  139.725], ["M9",  270.000,  142.925], ["M9",  270.000,  146.125],
+    ["M9",  278.000,  133.325], ["M9",  278.000,  136.525], ["M9",  278.000,  139.725], ["M9",  278.000,  142.925], ["M9",  278.000,  146.125],
+    ["M9",  270.000,  176.525], ["M9",  270.000,  179.725], ["M9",  270.000,  182.925], ["M9",  270.000,  186.125], ["M9",  270.000,  189.325],
+    ["M9",  278.000,  176.525], ["M9",  278.000,  179.725], ["M9",  278.000,  182.925], ["M9",  278.000,  186.125], ["M9",  278.000,  189.325],
+    ["M9",  270.000,  219.725], ["M9",  270.000,  222.925], ["M9",  270.000,  226.125], ["M9",  270.000,  229.325], ["M9",  270.000,  232.525],
+    ["M9",  278.000,  219.725], ["M9",  278.000,  222.925], ["M9",  278.000,  226.125], ["M9",  278.000,  229.325], ["M9",  278.000,  232.525],
+    ["M9",  310.000,    3.725], ["M9",  310.000,    6.925], ["M9",  310.000,   10.125], ["M9",  310.000,   13.325], ["M9",  310.000,   16.525],
+    ["M9",  318.000,    3.725], ["M9",  318.000,    6.925], ["M9",  318.000,   10.125], ["M9",  318.000,   13.325], ["M9",  318.000,   16.525],
+    ["M9",  310.000,   46.925], ["M9",  310.000,   50.125], ["M9",  310.000,   53.325], ["M9",  310.000,   56.525], ["M9",  310.000,   59.725],
+    ["M9",  318.000,   46.925], ["M9",  318.000,   50.125], ["M9",  318.000,   53.325], ["M9",  318.000,   56.525], ["M9",  318.000,   59.725],
+    ["M9",  310.000,   90.125], ["M9",  310.000,   93.325], ["M9",  310.000,   96.525], ["M9",  310.000,   99.725], ["M9",  310.000,  102.925],
+    ["M9",  318.000,   90.125], ["M9",  318.000,   93.325], ["M9",  318.000,   96.525], ["M9",  318.000,   99.725], ["M9",  318.000,  102.925],
+    ["M9",  310.000,  133.325], ["M9",  310.000,  136.525], ["M9",  310.000,  139.725], ["M9",  310.000,  142.925], ["M9",  310.000,  146.125],
+    ["M9",  318.000,  133.325], ["M9",  318.000,  136.525], ["M9",  318.000,  139.725], ["M9",  318.000,  142.925], ["M9",  318.000,  146.125],
+    ["M9",  310.000,  176.525], ["M9",  310.000,  179.725], ["M9",  310.000,  182.925], ["M9",  310.000,  186.125], ["M9",  310.000,  189.325],
+    ["M9",  318.000,  176.525], ["M9",  318.000,  179.725], ["M9",  318.000,  182.925], ["M9",  318.000,  186.125], ["M9",  318.000,  189.325],
+    ["M9",  310.000,  219.725], ["M9",  310.000,  222.925], ["M9",  310.000,  226.125], ["M9",  310.000,  229.325], ["M9",  310.000,  232.525],
+    ["M9",  318.000,  219.725], ["M9",  318.000,  222.925], ["M9",  318.000,  226.125], ["M9",  318.000,  229.325], ["M9",  318.000,  232.525],
 ]
 sources.VSS = [
-    ["M9",   34.000,   27.215], ["M9",   34.000,   30.415], ["M9",   34.000,   33.615], ["M9",   34.000,   36.815], ["M9",   34.000,   40.015],
-    ["M9",   42.000,   27.215], ["M9",   42.000,   30.415], ["M9",   42.000,   33.615], ["M9",   42.000,   36.815], ["M9",   42.000,   40.015],
-    ["M9",   34.000,   70.415], ["M9",   34.000,   73.615], ["M9",   34.000,   76.815], ["M9",   34.000,   80.015], ["M9",   34.000,   83.215],
-    ["M9",   42.000,   70.415], ["M9",   42.000,   73.615], ["M9",   42.000,   76.815], ["M9",   42.000,   80.015], ["M9",   42.000,   83.215],
-    ["M9",   34.000,  113.615], ["M9",   34.000,  116.815], ["M9",   34.000,  120.015], ["M9",   34.000,  123.215], ["M9",   34.000,  126.415],
-    ["M9",   42.000,  113.615], ["M9",   42.000,  116.815], ["M9",   42.000,  120.015], ["M9",   42.000,  123.215], ["M9",   42.000,  126.415],
-    ["M9",   34.000,  156.815], ["M9",   34.000,  160.015], ["M9",   34.000,  163.215], ["M9",   34.000,  166.415], ["M9",   34.000,  169.615],
-    ["M9",   42.000,  156.815], ["M9",   42.000,  160.015], ["M9",   42.000,  163.215], ["M9",   42.000,  166.415], ["M9",   42.000,  169.615],
-    ["M9",   34.000,  200.015], ["M9",   34.000,  203.215], ["M9",   34.000,  206.415], ["M9",   34.000,  209.615], ["M9",   34.000,  212.815],
-    ["M9",   42.000,  200.015], ["M9",   42.000,  203.215], ["M9",   42.000,  206.415], ["M9",   42.000,  209.615], ["M9",   42.000,  212.815],
-    ["M9",   74.000,   27.215], ["M9",   74.000,   30.415], ["M9",   74.000,   33.615], ["M9",   74.000,   36.815], ["M9",   74.000,   40.015],
-    ["M9",   82.000,   27.215], ["M9",   82.000,   30.415], ["M9",   82.000,   33.615], ["M9",   82.000,   36.815], ["M9",   82.000,   40.015],
-    ["M9",   74.000,   70.415], ["M9",   74.000,   73.615], ["M9",   74.000,   76.815], ["M9",   74.000,   80.015], ["M9",   74.000,   83.215],
-    ["M9",   82.000,   70.415], ["M9",   82.000,   73.615], ["M9",   82.000,   76.815], ["M9",   82.000,   80.015], ["M9",   82.000,   83.215],
-    ["M9",   74.000,  113.615], ["M9",   74.000,  116.815], ["M9",   74.000,  120.015], ["M9",   74.000,  123.215], ["M9",   74.000,  126.415],
-    ["M9",   82.000,  113.615], ["M9",   82.000,  116.815], ["M9",   82.000,  120.015], ["M9",   82.000,  123.215], ["M9",   82.000,  126.415],
-    ["M9",   74.000,  156.815], ["M9",   74.000,  160.015], ["M9",   74.000,  163.215], ["M9",   74.000,  166.415], ["M9",   74.000,  169.615],
-    ["M9",   82.000,  156.815], ["M9",   82.000,  160.015], ["M9",   82.000,  163.215], ["M9",   82.000,  166.415], ["M9",   82.000,  169.615],
-    ["M9",   74.000,  200.015], ["M9",   74.000,  203.215], ["M9",   74.000,  206.415], ["M9",   74.000,  209.615], ["M9",   74.000,  212.815],
-    ["M9",   82.000,  200.015], ["M9",   82.000,  203.215], ["M9",   82.000,  206.415], ["M9",   82.000,  209.615], ["M9",   82.000,  212.815],
-    ["M9",  122.000,   27.215], ["M9",  122.000,   30.415], ["M9",  122.000,   33.615], ["M9",  122.000,   36.815], ["M9",  122.000,   40.015],
-    ["M9",  130.000,   27.215], ["M9",  130.000,   30.415], ["M9",  130.000,   33.615], ["M9",  130.000,   36.815], ["M9",  130.000,   40.015],
-    ["M9",  122.000,   70.415], ["M9",  122.000,   73.615], ["M9",  122.000,   76.815], ["M9",  122.000,   80.015], ["M9",  122.000,   83.215],
-    ["M9",  130.000,   70.415], ["M9",  130.000,   73.615], ["M9",  130.000,   76.815], ["M9",  130.000,   80.015], ["M9",  130.000,   83.215],
-    ["M9",  122.000,  113.615], ["M9",  122.000,  116.815], ["M9",  122.000,  120.015], ["M9",  122.000,  123.215], ["M9",  122.000,  126.415],
-    ["M9",  130.000,  113.615], ["M9",  130.000,  116.815], ["M9",  130.000,  120.015], ["M9",  130.000,  123.215], ["M9",  130.000,  126.415],
-    ["M9",  122.000,  156.815], ["M9",  122.000,  160.015], ["M9",  122.000,  163.215], ["M9",  122.000,  166.415], ["M9",  122.000,  169.615],
-    ["M9",  130.000,  156.815], ["M9",  130.000,  160.015], ["M9",  130.000,  163.215], ["M9",  130.000,  166.415], ["M9",  130.000,  169.615],
-    ["M9",  122.000,  200.015], ["M9",  122.000,  203.215], ["M9",  122.000,  206.415], ["M9",  122.000,  209.615], ["M9",  122.000,  212.815],
-    ["M9",  130.000,  200.015], ["M9",  130.000,  203.215], ["M9",  130.000,  206.415], ["M9",  130.000,  209.615], ["M9",  130.000,  212.815],
-    ["M9",  162.000,   27.215], ["M9",  162.000,   30.415], ["M9",  162.000,   33.615], ["M9",  162.000,   36.815], ["M9",  162.000,   40.015],
-    ["M9",  170.000,   27.215], ["M9",  170.000,   30.415], ["M9",  170.000,   33.615], ["M9",  170.000,   36.815], ["M9",  170.000,   40.015],
-    ["M9",  162.000,   70.415], ["M9",  162.000,   73.615], ["M9",  162.000,   76.815], ["M9",  162.000,   80.015], ["M9",  162.000,   83.215],
-    ["M9",  170.000,   70.415], ["M9",  170.000,   73.615], ["M9",  170.000,   76.815], ["M9",  170.000,   80.015], ["M9",  170.000,   83.215],
-    ["M9",  162.000,  113.615], ["M9",  162.000,  116.815], ["M9",  162.000,  120.015], ["M9",  162.000,  123.215], ["M9",  162.000,  126.415],
-    ["M9",  170.000,  113.615], ["M9",  170.000,  116.815], ["M9",  170.000,  120.015], ["M9",  170.000,  123.215], ["M9",  170.000,  126.415],
-    ["M9",  162.000,  156.815], ["M9",  162.000,  160.015], ["M9",  162.000,  163.215], ["M9",  162.000,  166.415], ["M9",  162.000,  169.615],
-    ["M9",  170.000,  156.815], ["M9",  170.000,  160.015], ["M9",  170.000,  163.215], ["M9",  170.000,  166.415], ["M9",  170.000,  169.615],
-    ["M9",  162.000,  200.015], ["M9",  162.000,  203.215], ["M9",  162.000,  206.415], ["M9",  162.000,  209.615], ["M9",  162.000,  212.815],
-    ["M9",  170.000,  200.015], ["M9",  170.000,  203.215], ["M9",  170.000,  206.415], ["M9",  170.000,  209.615], ["M9",  170.000,  212.815],
-    ["M9",  210.000,   27.215], ["M9",  210.000,   30.415], ["M9",  210.000,   33.615], ["M9",  210.000,   36.815], ["M9",  210.000,   40.015],
-    ["M9",  210.000,   70.415], ["M9",  210.000,   73.615], ["M9",  210.000,   76.815], ["M9",  210.000,   80.015], ["M9",  210.000,   83.215],
-    ["M9",  210.000,  113.615], ["M9",  210.000,  116.815], ["M9",  210.000,  120.015], ["M9",  210.000,  123.215], ["M9",  210.000,  126.415],
-    ["M9",  210.000,  156.815], ["M9",  210.000,  160.015], ["M9",  210.000,  163.215], ["M9",  210.000,  166.415], ["M9",  210.000,  169.615],
-    ["M9",  210.000,  200.015], ["M9",  210.000,  203.215], ["M9",  210.000,  206.415], ["M9",  210.000,  209.615], ["M9",  210.000,  212.815],
-    ["M9",  250.000,   27.215], ["M9",  250.000,   30.415], ["M9",  250.000,   33.615], ["M9",  250.000,   36.815], ["M9",  250.000,   40.015],
-    ["M9",  258.000,   27.215], ["M9",  258.000,   30.415], ["M9",  258.000,   33.615], ["M9",  258.000,   36.815], ["M9",  258.000,   40.015],
-    ["M9",  250.000,   70.415], ["M9",  250.000,   73.615], ["M9",  250.000,   76.815], ["M9",  250.000,   80.015], ["M9",  250.000,   83.215],
-    ["M9",  258.000,   70.415], ["M9",  258.000,   73.615], ["M9",  258.000,   76.815], ["M9",  258.000,   80.015], ["M9",  258.000,   83.215],
-    ["M9",  250.000,  113.615], ["M9",  250.000,  116.815], ["M9",  250.000,  120.015], ["M9",  250.000,  123.215], ["M9",  250.000,  126.415],
-    ["M9",  258.000,  113.615], ["M9",  258.000,  116.815], ["M9",  258.000,  120.015], ["M9",  258.000,  123.215], ["M9",  258.000,  126.415],
-    ["M9",  250.000,  156.815], ["M9",  250.000,  160.015], ["M9",  250.000,  163.215], ["M9",  250.000,  166.415], ["M9",  250.000,  169.615],
-    ["M9",  258.000,  156.815], ["M9",  258.000,  160.015], ["M9",  258.000,  163.215], ["M9",  258.000,  166.415], ["M9",  258.000,  169.615],
-    ["M9",  250.000,  200.015], ["M9",  250.000,  203.215], ["M9",  250.000,  206.415], ["M9",  250.000,  209.615], ["M9",  250.000,  212.815],
-    ["M9",  258.000,  200.015], ["M9",  258.000,  203.215], ["M9",  258.000,  206.415], ["M9",  258.000,  209.615], ["M9",  258.000,  212.815],
-    ["M9",  290.000,   27.215], ["M9",  290.000,   30.415], ["M9",  290.000,   33.615], ["M9",  290.000,   36.815], ["M9",  290.000,   40.015],
-    ["M9",  298.000,   27.215], ["M9",  298.000,   30.415], ["M9",  298.000,   33.615], ["M9",  298.000,   36.815], ["M9",  298.000,   40.015],
-    ["M9",  290.000,   70.415], ["M9",  290.000,   73.615], ["M9",  290.000,   76.815], ["M9",  290.000,   80.015], ["M9",  290.000,   83.215],
-    ["M9",  298.000,   70.415], ["M9",  298.000,   73.615], ["M9",  298.000,   76.815], ["M9",  298.000,   80.015], ["M9",  298.000,   83.215],
-    ["M9",  290.000,  113.615], ["M9",  290.000,  116.815], ["M9",  290.000,  120.015], ["M9",  290.000,  123.215], ["M9",  290.000,  126.415],
-    ["M9",  298.000,  113.615], ["M9",  298.000,  116.815], ["M9",  298.000,  120.015], ["M9",  298.000,  123.215], ["M9",  298.000,  126.415],
-    ["M9",  290.000,  156.815], ["M9",  290.000,  160.015], ["M9",  290.000,  163.215], ["M9",  290.000,  166.415], ["M9",  290.000,  169.615],
-    ["M9",  298.000,  156.815], ["M9",  298.000,  160.015], ["M9",  298.000,  163.215], ["M9",  298.000,  166.415], ["M9",  298.000,  169.615],
-    ["M9",  290.000,  200.015], ["M9",  290.000,  203.215], ["M9",  290.000,  206.415], ["M9",  290.000,  209.615], ["M9",  290.000,  212.815],
-    ["M9",  298.000,  200.015], ["M9",  298.000,  203.215], ["M9",  298.000,  206.415], ["M9",  298.000,  209.615], ["M9",  298.000,  212.815],
-    ["M9",  338.000,   27.215], ["M9",  338.000,   30.415], ["M9",  338.000,   33.615], ["M9",  338.000,   36.815], ["M9",  338.000,   40.015],
-    ["M9",  346.000,   27.215], ["M9",  346.000,   30.415], ["M9",  346.000,   33.615], ["M9",  346.000,   36.815], ["M9",  346.000,   40.015],
-    ["M9",  338.000,   70.415], ["M9",  338.000,   73.615], ["M9",  338.000,   76.815], ["M9",  338.000,   80.015], ["M9",  338.000,   83.215],
-    ["M9",  346.000,   70.415], ["M9",  346.000,   73.615], ["M9",  346.000,   76.815], ["M9",  346.000,   80.015], ["M9",  346.000,   83.215],
-    ["M9",  338.000,  113.615], ["M9",  338.000,  116.815], ["M9",  338.000,  120.015], ["M9",  338.000,  123.215], ["M9",  338.000,  126.415],
-    ["M9",  346.000,  113.615], ["M9",  346.000,  116.815], ["M9",  346.000,  120.015], ["M9",  346.000,  123.215], ["M9",  346.000,  126.415],
-    ["M9",  338.000,  156.815], ["M9",  338.000,  160.015], ["M9",  338.000,  163.215], ["M9",  338.000,  166.415], ["M9",  338.000,  169.615],
-    ["M9",  346.000,  156.815], ["M9",  346.000,  160.015], ["M9",  346.000,  163.215], ["M9",  346.000,  166.415], ["M9",  346.000,  169.615],
-    ["M9",  338.000,  200.015], ["M9",  338.000,  203.215], ["M9",  338.000,  206.415], ["M9",  338.000,  209.615], ["M9",  338.000,  212.815],
-    ["M9",  346.000,  200.015], ["M9",  346.000,  203.215], ["M9",  346.000,  206.415], ["M9",  346.000,  209.615], ["M9",  346.000,  212.815],
+    ["M9",   34.000,   25.325], ["M9",   34.000,   28.525], ["M9",   34.000,   31.725], ["M9",   34.000,   34.925], ["M9",   34.000,   38.125],
+    ["M9",   42.000,   25.325], ["M9",   42.000,   28.525], ["M9",   42.000,   31.725], ["M9",   42.000,   34.925], ["M9",   42.000,   38.125],
+    ["M9",   34.000,   68.525], ["M9",   34.000,   71.725], ["M9",   34.000,   74.925], ["M9",   34.000,   78.125], ["M9",   34.000,   81.325],
+    ["M9",   42.000,   68.525], ["M9",   42.000,   71.725], ["M9",   42.000,   74.925], ["M9",   42.000,   78.125], ["M9",   42.000,   81.325],
+    ["M9",   34.000,  111.725], ["M9",   34.000,  114.925], ["M9",   34.000,  118.125], ["M9",   34.000,  121.325], ["M9",   34.000,  124.525],
+    ["M9",   42.000,  111.725], ["M9",   42.000,  114.925], ["M9",   42.000,  118.125], ["M9",   42.000,  121.325], ["M9",   42.000,  124.525],
+    ["M9",   34.000,  154.925], ["M9",   34.000,  158.125], ["M9",   34.000,  161.325], ["M9",   34.000,  164.525], ["M9",   34.000,  167.725],
+    ["M9",   42.000,  154.925], ["M9",   42.000,  158.125], ["M9",   42.000,  161.325], ["M9",   42.000,  164.525], ["M9",   42.000,  167.725],
+    ["M9",   34.000,  198.125], ["M9",   34.000,  201.325], ["M9",   34.000,  204.525], ["M9",   34.000,  207.725], ["M9",   34.000,  210.925],
+    ["M9",   42.000,  198.125], ["M9",   42.000,  201.325], ["M9",   42.000,  204.525], ["M9",   42.000,  207.725], ["M9",   42.000,  210.925],
+    ["M9",   74.000,   25.325], ["M9",   74.000,   28.525], ["M9",   74.000,   31.725], ["M9",   74.000,   34.925], ["M9",   74.000,   38.125],
+    ["M9",   82.000,   25.325], ["M9",   82.000,   28.525], ["M9",   82.000,   31.725], ["M9",   82.000,   34.925], ["M9",   82.000,   38.125],
+    ["M9",   74.000,   68.525], ["M9",   74.000,   71.725], ["M9",   74.000,   74.925], ["M9",   74.000,   78.125], ["M9",   74.000,   81.325],
+    ["M9",   82.000,   68.525], ["M9",   82.000,   71.725], ["M9",   82.000,   74.925], ["M9",   82.000,   78.125], ["M9",   82.000,   81.325],
+    ["M9",   74.000,  111.725], ["M9",   74.000,  114.925], ["M9",   74.000,  118.125], ["M9",   74.000,  121.325], ["M9",   74.000,  124.525],
+    ["M9",   82.000,  111.725], ["M9",   82.000,  114.925], ["M9",   82.000,  118.125], ["M9",   82.000,  121.325], ["M9",   82.000,  124.525],
+    ["M9",   74.000,  154.925], ["M9",   74.000,  158.125], ["M9",   74.000,  161.325], ["M9",   74.000,  164.525], ["M9",   74.000,  167.725],
+    ["M9",   82.000,  154.925], ["M9",   82.000,  158.125], ["M9",   82.000,  161.325], ["M9",   82.000,  164.525], ["M9",   82.000,  167.725],
+    ["M9",   74.000,  198.125], ["M9",   74.000,  201.325], ["M9",   74.000,  204.525], ["M9",   74.000,  207.725], ["M9",   74.000,  210.925],
+    ["M9",   82.000,  198.125], ["M9",   82.000,  201.325], ["M9",   82.000,  204.525], ["M9",   82.000,  207.725], ["M9",   82.000,  210.925],
+    ["M9",  122.000,   25.325], ["M9",  122.000,   28.525], ["M9",  122.000,   31.725], ["M9",  122.000,   34.925], ["M9",  122.000,   38.125],
+    ["M9",  122.000,   68.525], ["M9",  122.000,   71.725], ["M9",  122.000,   74.925], ["M9",  122.000,   78.125], ["M9",  122.000,   81.325],
+    ["M9",  122.000,  111.725], ["M9",  122.000,  114.925], ["M9",  122.000,  118.125], ["M9",  122.000,  121.325], ["M9",  122.000,  124.525],
+    ["M9",  122.000,  154.925], ["M9",  122.000,  158.125], ["M9",  122.000,  161.325], ["M9",  122.000,  164.525], ["M9",  122.000,  167.725],
+    ["M9",  122.000,  198.125], ["M9",  122.000,  201.325], ["M9",  122.000,  204.525], ["M9",  122.000,  207.725], ["M9",  122.000,  210.925],
+    ["M9",  162.000,   25.325], ["M9",  162.000,   28.525], ["M9",  162.000,   31.725], ["M9",  162.000,   34.925], ["M9",  162.000,   38.125],
+    ["M9",  170.000,   25.325], ["M9",  170.000,   28.525], ["M9",  170.000,   31.725], ["M9",  170.000,   34.925], ["M9",  170.000,   38.125],
+    ["M9",  162.000,   68.525], ["M9",  162.000,   71.725], ["M9",  162.000,   74.925], ["M9",  162.000,   78.125], ["M9",  162.000,   81.325],
+    ["M9",  170.000,   68.525], ["M9",  170.000,   71.725], ["M9",  170.000,   74.925], ["M9",  170.000,   78.125], ["M9",  170.000,   81.325],
+    ["M9",  162.000,  111.725], ["M9",  162.000,  114.925], ["M9",  162.000,  118.125], ["M9",  162.000,  121.325], ["M9",  162.000,  124.525],
+    ["M9",  170.000,  111.725], ["M9",  170.000,  114.925], ["M9",  170.000,  118.125], ["M9",  170.000,  121.325], ["M9",  170.000,  124.525],
+    ["M9",  162.000,  154.925], ["M9",  162.000,  158.125], ["M9",  162.000,  161.325], ["M9",  162.000,  164.525], ["M9",  162.000,  167.725],
+    ["M9",  170.000,  154.925], ["M9",  170.000,  158.125], ["M9",  170.000,  161.325], ["M9",  170.000,  164.525], ["M9",  170.000,  167.725],
+    ["M9",  162.000,  198.125], ["M9",  162.000,  201.325], ["M9",  162.000,  204.525], ["M9",  162.000,  207.725], ["M9",  162.000,  210.925],
+    ["M9",  170.000,  198.125], ["M9",  170.000,  201.325], ["M9",  170.000,  204.525], ["M9",  170.000,  207.725], ["M9",  170.000,  210.925],
+    ["M9",  202.000,   25.325], ["M9",  202.000,   28.525], ["M9",  202.000,   31.725], ["M9",  202.000,   34.925], ["M9",  202.000,   38.125],
+    ["M9",  210.000,   25.325], ["M9",  210.000,   28.525], ["M9",  210.000,   31.725], ["M9",  210.000,   34.925], ["M9",  210.000,   38.125],
+    ["M9",  202.000,   68.525], ["M9",  202.000,   71.725], ["M9",  202.000,   74.925], ["M9",  202.000,   78.125], ["M9",  202.000,   81.325],
+    ["M9",  210.000,   68.525], ["M9",  210.000,   71.725], ["M9",  210.000,   74.925], ["M9",  210.000,   78.125], ["M9",  210.000,   81.325],
+    ["M9",  202.000,  111.725], ["M9",  202.000,  114.925], ["M9",  202.000,  118.125], ["M9",  202.000,  121.325], ["M9",  202.000,  124.525],
+    ["M9",  210.000,  111.725], ["M9",  210.000,  114.925], ["M9",  210.000,  118.125], ["M9",  210.000,  121.325], ["M9",  210.000,  124.525],
+    ["M9",  202.000,  154.925], ["M9",  202.000,  158.125], ["M9",  202.000,  161.325], ["M9",  202.000,  164.525], ["M9",  202.000,  167.725],
+    ["M9",  210.000,  154.925], ["M9",  210.000,  158.125], ["M9",  210.000,  161.325], ["M9",  210.000,  164.525], ["M9",  210.000,  167.725],
+    ["M9",  202.000,  198.125], ["M9",  202.000,  201.325], ["M9",  202.000,  204.525], ["M9",  202.000,  207.725], ["M9",  202.000,  210.925],
+    ["M9",  210.000,  198.125], ["M9",  210.000,  201.325], ["M9",  210.000,  204.525], ["M9",  210.000,  207.725], ["M9",  210.000,  210.925],
+    ["M9",  250.000,   25.325], ["M9",  250.000,   28.525], ["M9",  250.000,   31.725], ["M9",  250.000,   34.925], ["M9",  250.000,   38.125],
+    ["M9",  258.000,   25.325], ["M9",  258.000,   28.525], ["M9",  258.000,   31.725], ["M9",  258.000,   34.925], ["M9",  258.000,   38.125],
+    ["M9",  250.000,   68.525], ["M9",  250.000,   71.725], ["M9",  250.000,   74.925], ["M9",  250.000,   78.125], ["M9",  250.000,   81.325],
+    ["M9",  258.000,   68.525], ["M9",  258.000,   71.725], ["M9",  258.000,   74.925], ["M9",  258.000,   78.125], ["M9",  258.000,   81.325],
+    ["M9",  250.000,  111.725], ["M9",  250.000,  114.925], ["M9",  250.000,  118.125], ["M9",  250.000,  121.325], ["M9",  250.000,  124.525],
+    ["M9",  258.000,  111.725], ["M9",  258.000,  114.925], ["M9",  258.000,  118.125], ["M9",  258.000,  121.325], ["M9",  258.000,  124.525],
+    ["M9",  250.000,  154.925], ["M9",  250.000,  158.125], ["M9",  250.000,  161.325], ["M9",  250.000,  164.525], ["M9",  250.000,  167.725],
+    ["M9",  258.000,  154.925], ["M9",  258.000,  158.125], ["M9",  258.000,  161.325], ["M9",  258.000,  164.525], ["M9",  258.000,  167.725],
+    ["M9",  250.000,  198.125], ["M9",  250.000,  201.325], ["M9",  250.000,  204.525], ["M9",  250.000,  207.725], ["M9",  250.000,  210.925],
+    ["M9",  258.000,  198.125], ["M9",  258.000,  201.325], ["M9",  258.000,  204.525], ["M9",  258.000,  207.725], ["M9",  258.000,  210.925],
+    ["M9",  290.000,   25.325], ["M9",  290.000,   28.525], ["M9",  290.000,   31.725], ["M9",  290.000,   34.925], ["M9",  290.000,   38.125],
+    ["M9",  298.000,   25.325], ["M9",  298.000,   28.525], ["M9",  298.000,   31.725], ["M9",  298.000,   34.925], ["M9",  298.000,   38.125],
+    ["M9",  290.000,   68.525], ["M9",  290.000,   71.725], ["M9",  290.000,   74.925], ["M9",  290.000,   78.125], ["M9",  290.000,   81.325],
+    ["M9",  298.000,   68.525], ["M9",  298.000,   71.725], ["M9",  298.000,   74.925], ["M9",  298.000,   78.125], ["M9",  298.000,   81.325],
+    ["M9",  290.000,  111.725], ["M9",  290.000,  114.925], ["M9",  290.000,  118.125], ["M9",  290.000,  121.325], ["M9",  290.000,  124.525],
+    ["M9",  298.000,  111.725], ["M9",  298.000,  114.925], ["M9",  298.000,  118.125], ["M9",  298.000,  121.325], ["M9",  298.000,  124.525],
+    ["M9",  290.000,  154.925], ["M9",  290.000,  158.125], ["M9",  290.000,  161.325], ["M9",  290.000,  164.525], ["M9",  290.000,  167.725],
+    ["M9",  298.000,  154.925], ["M9",  298.000,  158.125], ["M9",  298.000,  161.325], ["M9",  298.000,  164.525], ["M9",  298.000,  167.725],
+    ["M9",  290.000,  198.125], ["M9",  290.000,  201.325], ["M9",  290.000,  204.525], ["M9",  290.000,  207.725], ["M9",  290.000,  210.925],
+    ["M9",  298.000,  198.125], ["M9",  298.000,  201.325], ["M9",  298.000,  204.525], ["M9",  298.000,  207.725], ["M9",  298.000,  210.925],
+    ["M9",  338.000,   25.325], ["M9",  338.000,   28.525], ["M9",  338.000,   31.725], ["M9",  338.000,   34.925], ["M9",  338.000,   38.125],
+    ["M9",  338.000,   68.525], ["M9",  338.000,   71.725], ["M9",  338.000,   74.925], ["M9",  338.000,   78.125], ["M9",  338.000,   81.325],
+    ["M9",  338.000,  111.725], ["M9",  338.000,  114.925], ["M9",  338.000,  118.125], ["M9",  338.000,  121.325], ["M9",  338.000,  124.525],
+    ["M9",  338.000,  154.925], ["M9",  338.000,  158.125], ["M9",  338.000,  161.325], ["M9",  338.000,  164.525], ["M9",  338.000,  167.725],
+    ["M9",  338.000,  198.125], ["M9",  338.000,  201.325], ["M9",  338.000,  204.525], ["M9",  338.000,  207.725], ["M9",  338.000,  210.925],
 ]
 
 # Codebook SRAM, typical view only

@@ -17,28 +17,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine grid and mesh
 # --------------------------------------------------------------------------
 # Rails and M5/M6 straps as in the slice. Upright M7 straps of 0.544 um, the
-# widest that M7 allows, run over the whole die at the slices' stack pitch,
-# VDD on the slice centres' lattice and VSS half a pitch from it, so that
-# they land on every slice's pin sites in each orientation. Level M8 and
+# widest that M7 allows, run over the whole die at a 27th of the distance
+# between the slices' two columns, VDD on the slice centres' lattice and
+# VSS half a pitch from it, so that they land on every slice's pin sites in
+# each orientation; the slice draws its pins on the same lattice. Level M8 and
 # upright M9 straps of 1.6 um every 8 um for each rail carry the bumps'
 # current across the die; M8 and M9 hold no signal. Sixteen cuts at each
 # crossing above M7 are far more than the current needs, and keep the via
 # count that the layout checks read within bounds.
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set stack_pitch [flow_setting STACK_PITCH 7.668]
 set m7_width 0.544
 set slice_centres {}
 foreach inst [macro_instances pqs_slice] {
     set box [$inst getBBox]
-    lappend slice_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    lappend slice_centres [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set lattice [lindex $slice_centres 0]
-foreach centre $slice_centres {
-    set steps [expr {($centre - $lattice) / $stack_pitch}]
-    if {abs($steps - round($steps)) > 1e-4} {
-        error "power: slice centre $centre um is off the M7 lattice of $stack_pitch um from $lattice um"
-    }
-}
+set slice_centres [lsort -integer -unique $slice_centres]
+if {[llength $slice_centres] != 2} { error "power: slices stand in [llength $slice_centres] columns, not two" }
+set stack_pitch [expr {([lindex $slice_centres 1] - [lindex $slice_centres 0]) / 27 / double($unit)}]
+set lattice [expr {[lindex $slice_centres 0] / double($unit)}]
 set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($unit)}]
 set m7_offset [expr {$lattice - $core_lx}]
 set m7_offset [expr {$m7_offset - $stack_pitch * floor($m7_offset / $stack_pitch)}]
@@ -71,6 +68,30 @@ define_pdn_grid -name codebook -voltage_domains CORE -macro -cells $codebook_ram
 add_pdn_connect -grid codebook -layers {M4 M5}
 
 pdngen
+
+# Every supply pin site of every slice must meet its strap.
+foreach inst [macro_instances pqs_slice] {
+    set box [$inst getBBox]
+    set sites 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] { incr sites [llength [$mpin getGeometry]] }
+    }
+    set landed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]} continue
+                if {[$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                if {[[$via getBottomLayer] getName] eq "M6"} { incr landed }
+            }
+        }
+    }
+    puts "power: [$inst getName] has $landed of $sites supply pin sites on a strap"
+    if {$landed != $sites} { error "power: [$inst getName] has [expr {$sites - $landed}] supply pin sites off the M7 straps" }
+}
 
 # --------------------------------------------------------------------------
 # Bumps

@@ -38,18 +38,27 @@ pdngen
 # --------------------------------------------------------------------------
 # Supply pins
 # --------------------------------------------------------------------------
-# The engine's upright M7 straps land on the M6 straps at a fixed pitch from
-# the slice's vertical centre line, VDD on even and VSS on odd multiples of
-# half the pitch. Each landing is a pin of its own, 0.544 um wide like the
-# M7 strap, so that the engine's drop analysis draws the slice's current
-# where the mesh feeds it and not at the centre of a strap. The pattern is
-# symmetric about both centre lines, so every orientation lands. The same
-# sites feed the slice's own drop analysis.
-set stack_pitch [flow_setting STACK_PITCH 7.668]
-set pin_width 0.544
+# The engine's upright M7 straps land on the M6 straps on a lattice of
+# half-pitch steps from the slice's vertical centre line, VDD on even and
+# VSS on odd steps. The pitch is a 27th of the distance between the west
+# and east slices' centres in the engine, which the engine's floorplan
+# sets from the slice's width and the 88.48 um spine, so that the lattice
+# of both columns of slices is one. Each landing is a pin of its own, 0.544
+# um wide like the M7 strap, so that the engine's drop analysis draws the
+# slice's current where the mesh feeds it and not at the centre of a strap.
+# The pattern is symmetric about both centre lines, so every orientation
+# lands. The same sites feed the slice's own drop analysis.
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
+set slice_width [expr {[$die xMax] - [$die xMin]}]
+set site [expr {round(0.054 * $unit)}]
+set engine_sites [expr {(2 * $slice_width + round(88.48 * $unit) + $site - 1) / $site}]
+set centre_distance [expr {$engine_sites * $site - $slice_width}]
+if {$centre_distance % 54} { error "power: slice centres $centre_distance units apart, not on whole sites" }
+set stack_pitch [expr {$centre_distance / 27 / double($unit)}]
+set pin_width 0.544
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $unit}]
+puts "power: engine slice centres [expr {$centre_distance / double($unit)}] um apart, M7 stack pitch $stack_pitch um"
 set sources [open $build/power/sources.toml w]
 foreach net_name {VDD VSS} parity {0 1} {
     set net [[ord::get_db_block] findNet $net_name]
