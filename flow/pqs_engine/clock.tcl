@@ -121,7 +121,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # Trees
 # --------------------------------------------------------------------------
 # The slices' and the codebook's clock pins are taken off while the trees
-# are built, so that neither gets a macro tree of its own.
+# are built, so that neither gets a macro tree of its own. Each codebook
+# SRAM then hangs one level above the leaf of its nearest register, which
+# clocks it ahead of the registers that feed it and spares hold buffers on
+# its inputs, as in the slice.
 set slices [clock_detach pqs_slice core_clk]
 set codebook [clock_detach $codebook_ram clk]
 
@@ -129,7 +132,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 30
-clock_attach_leaves $codebook
+clock_attach_leaves $codebook [flow_setting CLOCK_CODEBOOK_LEVELS 1]
 
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -151,6 +154,14 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+# As in the slice, the chains stitched before the trees are ordered again
+# with the flops of each leaf together, so that shift needs few hold buffers.
+estimate_parasitics -placement
+scan_order_by_leaf {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -165,9 +176,22 @@ flow_check_rules $build/clock clock
 # Scan shift times both clocks together, so the fabric registers that feed
 # the codebook SRAMs need hold buffers that the functional mode, with no
 # hold check across the clocks, never asks for. The shift constraints
-# replace the functional ones for this repair alone.
+# replace the functional ones for this repair alone. Paths between two
+# registers of one clock, and the data ports' paths, have the same hold
+# check in both modes and were repaired above; the crossings and the reset
+# pins are repaired here.
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
+set core_registers [all_registers -clock core_clk]
+set fabric_registers [all_registers -clock fabric_clk]
+set data_ports [lmap port [all_inputs] {
+    if {[get_property $port name] in {core_clk fabric_clk core_rst_n fabric_rst_n}} continue
+    set port
+}]
+set_false_path -hold -from $core_registers -to $core_registers
+set_false_path -hold -from $fabric_registers -to $fabric_registers
+set_false_path -hold -from $data_ports
+set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -38,9 +38,25 @@ repair_timing -hold -hold_margin 5
 # Shift times both clocks together, and its crossing paths have no hold
 # check in the functional mode. They are repaired again under the shift
 # constraints, because the clock stage repairs them on placement estimates,
-# from which the ready synchronizer's hold fell by 28 ps once routed.
+# from which the ready synchronizer's hold fell by 28 ps once routed. The
+# shift constraints replace the functional ones here. Paths between two
+# registers of one clock, and the data ports' paths, have the same hold
+# check in both modes and were repaired above; repaired again here, with
+# the shift mode's long period, they took buffers on paths that are
+# critical in the functional mode. The crossings and the reset pins, which
+# have a hold check in shift alone, are repaired here.
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
+set core_registers [all_registers -clock core_clk]
+set fabric_registers [all_registers -clock fabric_clk]
+set data_ports [lmap port [all_inputs] {
+    if {[get_property $port name] in {core_clk fabric_clk core_rst_n fabric_rst_n}} continue
+    set port
+}]
+set_false_path -hold -from $core_registers -to $core_registers
+set_false_path -hold -from $fabric_registers -to $fabric_registers
+set_false_path -hold -from $data_ports
+set_false_path -hold -to [all_outputs]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
 
