@@ -326,24 +326,35 @@ $(ENGINE)/abstract/pqs_engine.lef: $(ENGINE)/abstract/inputs.sha
 # --------------------------------------------------------------------------
 # The chip team has neither the project nor the sign-off helper, so each
 # mode's SDC is written out as the final layout evaluates it, every value
-# and reference register in place. The layout tool's figures for the
-# project's SDC are written beside it.
+# and reference register in place. Each corner is resolved in a session of
+# its own, loaded as the final report loads it, because the helper's
+# reference register depends on the corners loaded. The layout tool's
+# figures for the project's SDC are written beside each file.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# $(call resolved_sdc,LEVEL): the level's files, one a mode and corner
+resolved_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(1)/$(mode)_$(call lowercase,$(corner)).sdc))
+
 # $(call resolve_sdc,LEVEL,ENVIRONMENT)
-define resolve_sdc
-	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)/func.log,$(2) HANDOFF_MODE=func HANDOFF_OUT=$(HANDOFF_SDC)/$(1))
-	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)/shift.log,$(2) HANDOFF_MODE=shift HANDOFF_OUT=$(HANDOFF_SDC)/$(1))
+resolve_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call resolve_sdc_session,$(1),$(2),$(mode),$(corner))))
+
+define resolve_sdc_session
+$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)/$(3)_$(call lowercase,$(4)).log,$(2) HANDOFF_MODE=$(3) FLOW_CORNER=$(4) HANDOFF_OUT=$(HANDOFF_SDC)/$(1))
+
 endef
 
-$(HANDOFF_SDC)/pqs_slice/func.sdc $(HANDOFF_SDC)/pqs_slice/shift.sdc &: $(SLICE)/final/final.odb $(SLICE_SDC) flow/handoff_sdc.tcl
+$(call resolved_sdc,pqs_slice) &: $(SLICE)/final/final.odb $(SLICE_SDC) flow/handoff_sdc.tcl
 	$(call resolve_sdc,pqs_slice,REPORT_LEVEL=pqs_slice)
 
-$(HANDOFF_SDC)/pqs_engine/func.sdc $(HANDOFF_SDC)/pqs_engine/shift.sdc &: $(ENGINE)/final/final.odb $(SLICE)/abstract/pqs_slice.lef $(ENGINE_SDC) flow/handoff_sdc.tcl
+$(call resolved_sdc,pqs_engine) &: $(ENGINE)/final/final.odb $(SLICE)/abstract/pqs_slice.lef $(ENGINE_SDC) flow/handoff_sdc.tcl
 	$(call resolve_sdc,pqs_engine,REPORT_LEVEL=pqs_engine)
 
-$(HANDOFF_SDC)/pqs_slice_eco/func.sdc $(HANDOFF_SDC)/pqs_slice_eco/shift.sdc &: $(ECO_SLICE)/final/final.odb $(SLICE_SDC) flow/handoff_sdc.tcl
+$(call resolved_sdc,pqs_slice_eco) &: $(ECO_SLICE)/final/final.odb $(SLICE_SDC) flow/handoff_sdc.tcl
 	$(call resolve_sdc,pqs_slice_eco,REPORT_LEVEL=pqs_slice FLOW_BUILD=$(ECO_SLICE))
 
-$(HANDOFF_SDC)/pqs_engine_eco/func.sdc $(HANDOFF_SDC)/pqs_engine_eco/shift.sdc &: $(ECO_ENGINE_VIEWS)/final/final.odb $(ECO_SLICE)/abstract/pqs_slice.lef $(ENGINE_SDC) flow/handoff_sdc.tcl
+$(call resolved_sdc,pqs_engine_eco) &: $(ECO_ENGINE_VIEWS)/final/final.odb $(ECO_SLICE)/abstract/pqs_slice.lef $(ENGINE_SDC) flow/handoff_sdc.tcl
 	$(call resolve_sdc,pqs_engine_eco,REPORT_LEVEL=pqs_engine $(ECO_ENGINE_SETTINGS))
 
 # --------------------------------------------------------------------------
@@ -358,25 +369,25 @@ define handoff
 	cp $(5)/$(2)_ss.lib $(5)/$(2)_tt.lib $(5)/$(2)_ff.lib $(HANDOFF)/$(1)/liberty/
 	cp $(6) $(HANDOFF)/$(1)/$(2).v
 	cp $(7) $(HANDOFF)/$(1)/$(2).spef
-	cp $(HANDOFF_SDC)/$(1)/func.sdc $(HANDOFF_SDC)/$(1)/shift.sdc $(HANDOFF)/$(1)/sdc/
+	cp $(call resolved_sdc,$(1)) $(HANDOFF)/$(1)/sdc/
 	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 endef
 
 .PHONY: handoff slice-handoff engine-handoff eco-slice-handoff eco-engine-handoff
 handoff: slice-handoff engine-handoff eco-slice-handoff eco-engine-handoff
 
-slice-handoff: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.spef $(SLICE)/abstract/pqs_slice.lef $(HANDOFF_SDC)/pqs_slice/func.sdc
+slice-handoff: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.spef $(SLICE)/abstract/pqs_slice.lef $(call resolved_sdc,pqs_slice)
 	$(call handoff,pqs_slice,pqs_slice,$(SLICE)/final/pqs_slice.gds,$(SLICE)/abstract/pqs_slice.lef,$(SLICE)/abstract,$(SLICE)/final/final.v,$(SLICE)/final/pqs_slice.spef)
 
-engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $(ENGINE)/abstract/pqs_engine.lef $(HANDOFF_SDC)/pqs_engine/func.sdc
+engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $(ENGINE)/abstract/pqs_engine.lef $(call resolved_sdc,pqs_engine)
 	$(call handoff,pqs_engine,pqs_engine,$(ENGINE)/final/pqs_engine.gds,$(ENGINE)/abstract/pqs_engine.lef,$(ENGINE)/abstract,$(ENGINE)/final/final.v,$(ENGINE)/final/pqs_engine.spef)
 
-eco-slice-handoff: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.spef $(ECO_SLICE)/abstract/pqs_slice.lef $(HANDOFF_SDC)/pqs_slice_eco/func.sdc
+eco-slice-handoff: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.spef $(ECO_SLICE)/abstract/pqs_slice.lef $(call resolved_sdc,pqs_slice_eco)
 	$(call handoff,pqs_slice_eco,pqs_slice,$(ECO_SLICE)/final/pqs_slice.gds,$(ECO_SLICE)/abstract/pqs_slice.lef,$(ECO_SLICE)/abstract,$(ECO_SLICE)/final/final.v,$(ECO_SLICE)/final/pqs_slice.spef)
 
 # The chip places either engine revision in the same place, so the ECO
 # engine's abstract must be the base engine's, byte for byte.
-eco-engine-handoff: $(ECO_ENGINE)/pqs_engine.gds $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef $(ENGINE)/abstract/pqs_engine.lef $(HANDOFF_SDC)/pqs_engine_eco/func.sdc \
+eco-engine-handoff: $(ECO_ENGINE)/pqs_engine.gds $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef $(ENGINE)/abstract/pqs_engine.lef $(call resolved_sdc,pqs_engine_eco) \
                     $(ECO_ENGINE_VIEWS)/final/final.figures
 	cmp $(ENGINE)/abstract/pqs_engine.lef $(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef
 	$(call handoff,pqs_engine_eco,pqs_engine,$(ECO_ENGINE)/pqs_engine.gds,$(ECO_ENGINE_VIEWS)/abstract/pqs_engine.lef,$(ECO_ENGINE_VIEWS)/abstract,$(ECO_ENGINE_VIEWS)/final/final.v,$(ECO_ENGINE_VIEWS)/final/pqs_engine.spef)

@@ -3,11 +3,11 @@
 # ==========================================================================
 
 set level [expr {[info exists ::env(REPORT_LEVEL)] ? $::env(REPORT_LEVEL) : "pqs_slice"}]
-set corners {SS TT FF}
 source flow/$level/setup.tcl
 set mode [flow_setting HANDOFF_MODE func]
 set out  [flow_setting HANDOFF_OUT build/handoff_sdc/$design]
 set sdc  [set ${mode}_sdc]
+set resolved ${mode}_[string tolower $corner]
 
 # --------------------------------------------------------------------------
 # Recording
@@ -78,8 +78,10 @@ foreach command $query_commands {
 # --------------------------------------------------------------------------
 # Final layout and mode constraints
 # --------------------------------------------------------------------------
-# As the final report loads them, except that the SDC is sourced, so that
-# each command keeps its file and line.
+# One corner, as the final report loads it, except that the SDC is
+# sourced, so that each command keeps its file and line. The sign-off
+# helper picks its reference register from the corners loaded, so a file
+# written with several corners would not time as the final report does.
 set ::clock_tree_built 1
 read_db $build/final/final.odb
 source $sdc
@@ -100,11 +102,10 @@ extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rule
 # Reference figures
 # --------------------------------------------------------------------------
 file mkdir $out
-set figures [open $out/$mode.figures w]
-foreach corner $corners {
-    puts $figures [format "%-24s %.3f" setup_slack_${corner}_ps [sta::worst_slack -max -scene $corner]]
-    puts $figures [format "%-24s %.3f" hold_slack_${corner}_ps [sta::worst_slack -min -scene $corner]]
-}
+set figures [open $out/$resolved.figures w]
+puts $figures [format "%-24s %s" corner $corner]
+puts $figures [format "%-24s %.3f" setup_slack_ps [sta::worst_slack -max]]
+puts $figures [format "%-24s %.3f" hold_slack_ps [sta::worst_slack -min]]
 close $figures
 
 # --------------------------------------------------------------------------
@@ -201,7 +202,7 @@ proc comment_paragraph {paragraph kept} {
 # --------------------------------------------------------------------------
 set description [lindex [regexp -inline {^#\s*\S+\s+(.*)$} [lindex $source_lines([file normalize $sdc]) 1]] 1]
 set rule "# [string repeat = 74]"
-set text [list $rule "# $mode.sdc  $description, resolved" $rule \
+set text [list $rule "# $resolved.sdc  $description, resolved at $corner" $rule \
     "# Written by flow/handoff_sdc.tcl from $sdc" \
     "# on $build/final/final.odb. Units are ps and fF."]
 
@@ -237,12 +238,11 @@ foreach call $recorded {
     if {$index == $last_clock} {
         lappend text "" "# Routed clock tree" "set_propagated_clock \[all_clocks\]"
         foreach {clock pin} $references {
-            set means [lmap corner $corners { format "%s %.1f ps" $corner [mean_clock_arrival $clock $corner] }]
             lappend text "" \
                 "# Port delays of $clock count from the clock arrival at" \
                 "# $pin, the register nearest the mean arrival" \
-                "# at SS, TT and FF together ([join $means {, }]" \
-                "# on the extracted layout). A session of one corner may choose another."
+                "# at $corner ([format %.1f [mean_clock_arrival $clock $corner]] ps on the extracted layout). Each corner has a" \
+                "# file of its own, because its reference register can differ."
         }
     }
     incr index
@@ -250,7 +250,7 @@ foreach call $recorded {
 
 set text [join $text "\n"]
 if {[regexp {_[0-9a-f]+_p_[A-Za-z]+} $text object]} { error "handoff_sdc: object $object left unresolved" }
-set handle [open $out/$mode.sdc w]
+set handle [open $out/$resolved.sdc w]
 puts $handle $text
 close $handle
-puts "handoff_sdc: $out/$mode.sdc, [llength $recorded] constraints"
+puts "handoff_sdc: $out/$resolved.sdc, [llength $recorded] constraints"

@@ -225,16 +225,20 @@ check-targets-fault:
 # ==========================================================================
 # Hand-off constraints
 # ==========================================================================
-# Each level's hand-off netlist, parasitics and resolved SDC are copied to a
-# folder of their own and timed there by sta at SS and FF, with the kit's
-# Liberty and the slice's hand-off views. A warning fails, and so does a
-# slack more than 1 ps from the layout tool's for the project's SDC. The
-# flow's final report is printed beside it. Every run goes on where another
+# Each level's hand-off netlist, parasitics and resolved SDC files are
+# copied to a folder of their own and read there by sta at SS, TT and FF,
+# with the kit's Liberty and the slice's hand-off views. A warning fails.
+# Functional slacks at SS and FF must be within 1 ps of the flow's final
+# report. In shift mode sta holds the clock gates' test enable as a
+# constant and stops their clocks, so the layout tool times the same files
+# again in the same folder, and its slacks must be within 1 ps of the
+# flow's figures for the project's SDC. Every run goes on where another
 # failed, and runs go side by side with make -j.
 .PHONY: handoff-check handoff-check-fault
-HANDOFF_CHECK     ?= build/handoff_check
+HANDOFF_CHECK      ?= build/handoff_check
 HANDOFF_CHECK_RUNS := pqs_slice/func pqs_slice/shift pqs_engine/func pqs_engine/shift \
                       pqs_slice_eco/func pqs_slice_eco/shift pqs_engine_eco/func pqs_engine_eco/shift
+HANDOFF_FAULT      := build/handoff_check_fault
 
 handoff_libs = $(foreach vt,L SL,$(foreach group,INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
     OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(PLATFORM_LIBS)/asap7sc7p5t_$(group))) \
@@ -242,10 +246,12 @@ handoff_libs = $(foreach vt,L SL,$(foreach group,INVBUF_$(vt)VT_$(1)_nldm_220122
 
 # $(call handoff_check,LEVEL,MODE,CHECK_DIR)
 define handoff_check
-	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_FF="$(call handoff_libs,FF)" scripts/handoff_check.sh \
-	    build/handoff/$(1) $(2) $(3) build/handoff_sdc/$(1)/$(2).figures \
+	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" HANDOFF_LIBS_FF="$(call handoff_libs,FF)" \
+	HANDOFF_LEFS="$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x128.lef" \
+	HANDOFF_LAYOUT="$(LAYOUT_TOOL) -no_splash -threads 1 -exit" scripts/handoff_check.sh \
+	    $(HANDOFF)/$(1) $(2) $(3) $(HANDOFF_SDC)/$(1) \
 	    $(if $(filter pqs_engine_eco,$(1)),$(ECO_ENGINE_VIEWS),build/$(1))/final \
-	    $(if $(filter pqs_engine,$(1)),build/handoff/pqs_slice/liberty,$(if $(filter pqs_engine_eco,$(1)),build/handoff/pqs_slice_eco/liberty))
+	    $(if $(filter pqs_engine,$(1)),$(HANDOFF)/pqs_slice,$(if $(filter pqs_engine_eco,$(1)),$(HANDOFF)/pqs_slice_eco))
 endef
 
 handoff-check:
@@ -255,15 +261,18 @@ handoff-check:
 handoff-check-%:
 	$(call handoff_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(HANDOFF_CHECK)/$(subst -,/,$*))
 
-# Must fail: the slice's functional SDC with the port ctl_start renamed
+# Must fail: the slice's functional SDC files with the port ctl_start renamed
 handoff-check-fault:
-	mkdir -p build/handoff_check_fault
-	sed 's/\<ctl_start\>/ctl_strat/' build/handoff/pqs_slice/sdc/func.sdc > build/handoff_check_fault/func.sdc
-	! cmp -s build/handoff/pqs_slice/sdc/func.sdc build/handoff_check_fault/func.sdc
+	rm -rf $(HANDOFF_FAULT)/sdc
+	mkdir -p $(HANDOFF_FAULT)/sdc
+	for corner in ss tt ff; do \
+	    sed 's/\<ctl_start\>/ctl_strat/' $(HANDOFF)/pqs_slice/sdc/func_$$corner.sdc > $(HANDOFF_FAULT)/sdc/func_$$corner.sdc; \
+	    ! cmp -s $(HANDOFF)/pqs_slice/sdc/func_$$corner.sdc $(HANDOFF_FAULT)/sdc/func_$$corner.sdc || exit 1; \
+	done
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-pqs_slice-func \
-	    HANDOFF_CHECK=build/handoff_check_fault CHECK_SDC=$(CURDIR)/build/handoff_check_fault/func.sdc \
-	    > build/handoff_check_fault/run.log 2>&1; then \
-	    echo "handoff-check passed an SDC with a port renamed"; exit 1; \
+	    HANDOFF_CHECK=$(HANDOFF_FAULT) CHECK_SDC_DIR=$(CURDIR)/$(HANDOFF_FAULT)/sdc \
+	    > $(HANDOFF_FAULT)/run.log 2>&1; then \
+	    echo "handoff-check passed SDC files with a port renamed"; exit 1; \
 	fi
-	grep -h 'FAIL' build/handoff_check_fault/run.log
-	@echo "handoff-check failed on the damaged SDC as it must"
+	grep -h 'FAIL' $(HANDOFF_FAULT)/run.log
+	@echo "handoff-check failed on the damaged SDC files as it must"
