@@ -397,7 +397,8 @@ eco-engine-handoff: $(ECO_ENGINE)/pqs_engine.gds $(ECO_ENGINE_VIEWS)/abstract/pq
 # ==========================================================================
 # Both levels and both revisions from their sources to GDS, the whole
 # sign-off run of each, then the project's own checks and the hand-off
-# views. Independent steps run side by side, but only one engine run of
+# views with their standalone check and the comparison of both revisions'
+# abstracts. Independent steps run side by side, but only one engine run of
 # the sign-off command at a time, for its memory. Every step runs even
 # where one before it failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--release gives the release runs.
@@ -408,11 +409,12 @@ PROJECT_CHECKS ?= check-scan check-reset-x flat-timing check-targets
 .PHONY: signoff signoff-slice signoff-engine signoff-checks
 signoff:
 	@failed=""; \
-	$(MAKE) -k -j3 slice-gds slice-abstract engine-synth eco-synth || failed="$$failed slice"; \
-	$(MAKE) -k -j3 signoff-slice engine-gds eco-signoff-slice || failed="$$failed slice-signoff"; \
-	$(MAKE) -k -j3 signoff-engine signoff-checks eco-engine-gds || failed="$$failed engine-signoff"; \
-	$(MAKE) eco-signoff-engine || failed="$$failed eco-engine-signoff"; \
+	$(MAKE) -k -j3 slice-gds slice-abstract engine-synth eco-synth || failed="$$failed slice-gds,engine-synth,eco-synth"; \
+	$(MAKE) -k -j3 signoff-slice engine-gds eco-signoff-slice || failed="$$failed signoff-slice,engine-gds,eco-signoff-slice"; \
+	$(MAKE) -k -j3 signoff-engine signoff-checks eco-engine-gds || failed="$$failed signoff-engine,signoff-checks,eco-engine-gds"; \
+	$(MAKE) eco-signoff-engine || failed="$$failed eco-signoff-engine"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) -k -j4 handoff-check eco-lef-check || failed="$$failed handoff-check,eco-lef-check"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 signoff-slice: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/abstract/pqs_slice.lef
