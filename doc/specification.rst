@@ -732,20 +732,20 @@ Each net has one M5 and one M6 strap in every 5.4 um, VDD and VSS side by
 side. The banks' level M4 supply pins meet the M5 straps that cross them.
 
 The supply pins are pin sites of 0.544 um cut along the M6 straps, where
-the engine's M7 straps land. They stand every 3.834 um from the slice's
-vertical centre line, VDD at even and VSS at odd multiples, so the pattern
-is symmetric about both centre lines and lands in every orientation. The
-slice's own drop analysis feeds the slice at the same sites. The abstract
-of the signed-off slice (slice_signoff_2) predates the pin sites and has
-the whole M6 straps as its supply pins, 21 for each net.
+the engine's M7 straps land. They stand on a lattice of half-pitch steps
+from the slice's vertical centre line, VDD at even and VSS at odd steps, so
+the pattern is symmetric about both centre lines and lands in every
+orientation. The pitch is a 27th of the distance between the centres of the
+west and the east slices in the engine. That distance is the engine's die
+width less one slice width, a whole number of 0.054 um sites, so its 27th
+lies on the 2 nm grid and its half on the 1 nm grid. The slice computes it
+from its own width and the 88.48 um spine as the engine's floorplan does.
+The slice's own drop analysis feeds the slice at the same sites.
 
 10.5 Engine grid
 ----------------
 
-This subsection gives the engine's grid as the flow now builds it. It
-replaces the grid of engine_signoff_1, whose via stacks broke the M7 width
-rule, and no run record gives its figures yet. The following table gives the
-grid.
+The following table gives the engine's grid.
 
 =======  ===================  =========  =========  ============  ====================
 Layer    Direction            Width      Spacing    Pitch (net)   Extent
@@ -753,31 +753,26 @@ Layer    Direction            Width      Spacing    Pitch (net)   Extent
 M1, M2   level, on the rows   0.018 um   \-         0.54 um       spine
 M5       upright              0.120 um   0.072 um   5.4 um        spine
 M6       level                0.288 um   0.096 um   5.4 um        spine
-M7       upright              0.544 um   3.290 um   7.668 um      whole die
+M7       upright              0.544 um   a half     slice         whole die
+                                         pitch      lattice
 M8       level                1.6 um     2.4 um     8.0 um        whole die
 M9       upright              1.6 um     2.4 um     8.0 um        whole die, supply pins
 =======  ===================  =========  =========  ============  ====================
 
 The M7 straps keep within the 0.64 um width limit of M7 (M7.W.2). Their
-pitch is the slices' stack pitch, with VDD on the lattice of the slice
-centres and VSS half a pitch from it, so they land on every slice's pin
-sites in each orientation. The flow stops if a slice centre is off that
-lattice. The slices' pin sites and the spine's M6 straps meet M7 through
-vias, M7 meets M8 and M8 meets M9. M8 and M9 hold no signal. The codebook's
-level M4 pins meet the spine's M5 straps.
+pitch is the slices' stack pitch (section 10.4), with VDD on the lattice of
+the slice centres and VSS half a pitch from it, so they land on every
+slice's pin sites in each orientation. The flow stops unless every slice
+pin site meets its strap. The slices' pin sites and the spine's M6 straps
+meet M7 through vias, M7 meets M8 and M8 meets M9, with at most 4 x 4 cuts
+at each crossing above M7. M8 and M9 hold no signal. The codebook's level
+M4 pins meet the spine's M5 straps.
 
 Flip-chip bumps of 16 um stand on a 43.2 um grid for each rail, centred on
 the die. The VSS grid is shifted by half a pitch in x and in y, so the
 nearest bumps of the two rails are 30.5 um apart. Each bump feeds every M9
 strap of its rail under its pad, at five points 3.2 um apart along the
-strap. The following table gives the pad centres.
-
-=====  ==========================  ==========================  =====
-Net    Columns (x)                 Rows (y)                    Bumps
-=====  ==========================  ==========================  =====
-VDD    16.1 um, every 43.2 um      12.0 um, every 43.2 um      48
-VSS    37.7 um, every 43.2 um      33.6 um, every 43.2 um      40
-=====  ==========================  ==========================  =====
+strap. The integration notes give the pad centres.
 
 The grid of engine_signoff_1 had no M7 straps. Its M8 and M9 straps were
 1.6 um wide at 21.6 um for each net, VDD and VSS 1.2 um apart, and stacked
@@ -820,6 +815,14 @@ latency in the same way, because both clocks come in phase from the tester
 in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
 (engine_clock).
 
+Hold is repaired with 10 ps in hand at the clock stage and 14 ps on global
+routes into the SRAMs, whose inputs read up to 14 ps worse once extracted,
+and with 0 and 4 ps on every other path, which moves by under 4 ps. The
+chains are stitched by place after the first placement and ordered again
+by clock leaf after the tree, so that a shift crosses few leaves. The
+SRAMs' clock pins hang one tree level above the leaf of their nearest
+register, which clocks them ahead of the registers that feed them.
+
 Both ends of every slice port are registered, and the engine's register sits
 in the spine next to the slice pins, so the engine's half of a port path
 holds only a clock-to-output and the spine wire. The period is therefore
@@ -830,7 +833,11 @@ setup uncertainty. The engine's constraints hold no budget for the slice
 ports. The engine times those paths through the slice's timing view, so its
 register and wire have whatever the slice leaves, at least 455 ps. The
 split holds only while both ends of a port are clocked together, which the
-balance above ensures.
+balance above ensures. For hold, a data input of the slice changes no
+sooner than 15 ps after the mean clock arrival: the engine's register takes
+at least 25 ps from clock to output at FF and is clocked within 8 ps of the
+slice's registers. The scan inputs and the scan enable come from the
+engine's ports through buffers alone and have no such budget.
 
 11. Verification
 ================
