@@ -13,9 +13,10 @@ The plan was reviewed before any design work, independently of its writing
 and from the requirements and the plan alone. Each finding below was shown
 with a failing case. The first round gave R1 to R16 and the second
 round C1 to C5. The changes that the specification makes to the plan were
-reviewed in the same way, and gave S1 onwards. The cover column names the
-testbench run (``slice:NAME`` or ``engine:NAME``, the ``+test=`` plusarg) or
-the layout run that covers the finding.
+reviewed in the same way, and gave S1 onwards, and the rework of the grid,
+the hold repair and the slice's port budgets gave L1 onwards. The cover
+column names the testbench run (``slice:NAME`` or ``engine:NAME``, the
+``+test=`` plusarg) or the layout run that covers the finding.
 
 2. First round
 ==============
@@ -214,3 +215,56 @@ the idle rule against stale idle levels for empty, one-vector and odd lists,
 the held codebook reads, the two-step lane load, the completion wait
 (at most LANES - 1 cycles), the 20-bit sum, the ECO rule's rate (6.52 to 6.61
 lookups per cycle), the sizes and pin counts, and LANES = 6 and 7.
+
+5. Review of the layout rework
+==============================
+
+The rework of the grid, the hold repair and the slice's port budgets
+(specification, sections 10.4 to 10.6) was reviewed in the same way, from
+the requirements and the specification alone, with the cases worked by
+hand and in a small sheet model of the bump pattern. The following table
+lists the faults shown and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - L1
+     - serious
+     - The 15 ps hold budget at the slice's data inputs, worked at FF with FF delays taken as 0.55 of SS, 5% derates on the unshared clock paths and the 8 ps balance bound, leaves 3.6 ps; the plan gave latencies at SS alone and named two different slice latencies (199 ps and 221.2 ps).
+     - No change to the budget: the interface is timed flat at FF with the derates and both netlists, where it keeps 34.4 ps of hold into the slices and 52.3 ps out of them. The specification now gives the FF figures and names the slice view's insertion delay as the balance's reference.
+     - flat-timing in release_1 (func and shift, SS and FF)
+   * - L2
+     - serious
+     - With 43.2 um per rail and the grid centred, the die's corners stand up to 59 um from the nearest VDD bump on the outline of the plan's table, four times the VSS worst case in an isotropic sheet model.
+     - No change: the pattern, centred on the built die, leaves at most 36 um to a VDD bump and 47 um to a VSS bump from a corner, and sign-off's drop stays within the 2.0% share on both rails. The integration notes give the pattern.
+     - ir in release_1
+   * - L3
+     - minor
+     - The lattice has no rule for its outermost sites: for a slice 3.8 um narrower a site would cross the slice's edge.
+     - No fault in the flow: a site is drawn only where it lies wholly on its M6 strap, and the straps span the core, which is centred, so the sites stay inside and symmetric. The specification now says so.
+     - power stage of the slice; pin sites checked at the engine (630 of 630)
+   * - L4
+     - minor
+     - 43.2 um is not a multiple of the 8.0 um M9 pitch, so one bump column in five has one strap of its rail under its pad where the others have two.
+     - No change: the drop is within the share with the pattern as it is. A 40.0 um pitch per rail would place every bump between two straps of its rail.
+     - ir in release_1
+   * - L5
+     - minor
+     - The chains mix core_clk and fabric_clk flops with no lockup latch, so shift relies on the tester launching both clocks in phase; a 10 ps skew between the two tester channels would break the fabric-to-core steps.
+     - Open: the integration notes state the phase that the tester must keep, from the shift hold measured at the crossings of the chains. A lockup latch at each change of clock, or a chain of its own for the fabric flops, would remove the condition.
+     - check-scan (in phase); integration notes, section on test
+
+The following cases were worked as well and held: the lattice arithmetic
+on the 2 nm grid for any whole-site slice width, all four orientations,
+strap widths against M7.W.2 and the M8 and M9 maximum, the 4 x 4 cut
+arrays, the pads inside the die, the 1.0% plus 2.0% split, the 455 and
+454 ps setup split with the engine's own derates, the result stream's
+410 ps budget after the balance, the slices' chains running port to port,
+the SRAM leaf buffers, the hold margins by endpoint class, and the ECO
+revision against the new budgets.

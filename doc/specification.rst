@@ -839,6 +839,36 @@ at least 25 ps from clock to output at FF and is clocked within 8 ps of the
 slice's registers. The scan inputs and the scan enable come from the
 engine's ports through buffers alone and have no such budget.
 
+10.7 Cells as placed
+--------------------
+
+The requirements estimate about 23,000 cells a slice and 15,000 of the
+top's own, about 107,000 in all. Synthesis gives 23,313 and 15,721. The
+layout adds the clock trees, hold buffers, setup and slew repair, port
+buffers and the scan enable trees, none of which the estimate holds. The
+following table gives the planned size from the breakdown of the release
+layouts (run record slice_cells_1).
+
+===========================  ==========  ==========
+Kind                         Slice       Top
+===========================  ==========  ==========
+Synthesized                  23,313      15,721
+Clock tree                   1,095       469
+Hold buffers                 1,493       2,963
+Setup repair                 1,171       652
+Slew and capacitance         114         1,524
+Scan enable tree             526         462
+Port buffers                 326         561
+Removed by repair            -190        -4
+Standard cells               27,848      22,348
+With the SRAMs and slices    27,856      22,356
+===========================  ==========  ==========
+
+Four slices and the top come to about 133,800 cells as placed, 25% over
+the estimate. The function is neither padded nor cut: the excess is the
+layout's, and the run record slice_cells_1 (section 5) names what remains
+to be tried.
+
 11. Verification
 ================
 
