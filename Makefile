@@ -401,9 +401,11 @@ eco-engine-handoff: $(ECO_ENGINE)/pqs_engine.gds $(ECO_ENGINE_VIEWS)/abstract/pq
 # abstracts. Independent steps run side by side, but only one engine run of
 # the sign-off command at a time, for its memory. Every step runs even
 # where one before it failed, and the target fails if any did.
-# SIGNOFF_FLAGS=--release gives the release runs.
+# Each run records its figures in runs/signoff.csv, which is committed with
+# the run's record, so that a later run is compared with them;
+# SIGNOFF_FLAGS=--release gives the release runs instead.
 SIGNOFF_OUT    := build/signoff_full
-SIGNOFF_FLAGS  ?=
+SIGNOFF_FLAGS  ?= --record
 PROJECT_CHECKS ?= check-scan check-reset-x flat-timing check-targets
 
 .PHONY: signoff signoff-slice signoff-engine signoff-checks
