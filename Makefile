@@ -398,9 +398,10 @@ eco-engine-handoff: $(ECO_ENGINE)/pqs_engine.gds $(ECO_ENGINE_VIEWS)/abstract/pq
 # Both levels and both revisions from their sources to GDS, the whole
 # sign-off run of each, then the project's own checks and the hand-off
 # views with their standalone check and the comparison of both revisions'
-# abstracts. Independent steps run side by side, but only one engine run of
-# the sign-off command at a time, for its memory. Every step runs even
-# where one before it failed, and the target fails if any did.
+# abstracts. Independent steps run side by side, the engine's two runs of
+# the sign-off command among them (about 11 GB each at their peak). Every
+# step runs even where one before it failed, and the target fails if any
+# did.
 # Each run records its figures in runs/signoff.csv, which is committed with
 # the run's record, so that a later run is compared with them;
 # SIGNOFF_FLAGS=--release gives the release runs instead.
@@ -413,8 +414,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) -k -j3 slice-gds slice-abstract engine-synth eco-synth || failed="$$failed slice-gds,engine-synth,eco-synth"; \
 	$(MAKE) -k -j3 signoff-slice engine-gds eco-signoff-slice || failed="$$failed signoff-slice,engine-gds,eco-signoff-slice"; \
-	$(MAKE) -k -j3 signoff-engine signoff-checks eco-engine-gds || failed="$$failed signoff-engine,signoff-checks,eco-engine-gds"; \
-	$(MAKE) eco-signoff-engine || failed="$$failed eco-signoff-engine"; \
+	$(MAKE) -k -j3 signoff-engine eco-signoff-engine signoff-checks || failed="$$failed signoff-engine,eco-signoff-engine,signoff-checks"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) -k -j4 handoff-check eco-lef-check || failed="$$failed handoff-check,eco-lef-check"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
