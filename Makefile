@@ -382,7 +382,7 @@ slice-handoff: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.spef $(SLIC
 engine-handoff: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.spef $(ENGINE)/abstract/pqs_engine.lef $(call resolved_sdc,pqs_engine)
 	$(call handoff,pqs_engine,pqs_engine,$(ENGINE)/final/pqs_engine.gds,$(ENGINE)/abstract/pqs_engine.lef,$(ENGINE)/abstract,$(ENGINE)/final/final.v,$(ENGINE)/final/pqs_engine.spef)
 
-eco-slice-handoff: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.spef $(ECO_SLICE)/abstract/pqs_slice.lef $(call resolved_sdc,pqs_slice_eco)
+eco-slice-handoff: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.spef $(ECO_SLICE)/abstract/pqs_slice.lef $(call resolved_sdc,pqs_slice_eco) $(ECO_SLICE)/final/final.figures
 	$(call handoff,pqs_slice_eco,pqs_slice,$(ECO_SLICE)/final/pqs_slice.gds,$(ECO_SLICE)/abstract/pqs_slice.lef,$(ECO_SLICE)/abstract,$(ECO_SLICE)/final/final.v,$(ECO_SLICE)/final/pqs_slice.spef)
 
 # The chip places either engine revision in the same place, so the ECO

@@ -95,10 +95,13 @@ $(ECO_SLICE)/final/final.odb: $(ECO_SLICE)/plan/plan.tcl flow/pqs_slice/eco.tcl 
 	$(call layout,flow/pqs_slice/eco.tcl,$(ECO_SLICE)/final/eco.log,FLOW_BUILD=$(ECO_SLICE) ECO_BASE=$(ECO_SLICE)/base/final.odb ECO_PLAN=$(ECO_SLICE)/plan/plan.tcl)
 	@cat $(ECO_SLICE)/final/eco.figures
 
-eco-report: $(ECO_SLICE)/final/final.odb
+eco-report: $(ECO_SLICE)/final/final.figures
+	@cat $(ECO_SLICE)/final/final.figures $(ECO_SLICE)/final/final_ff.figures
+
+# The hand-off check compares the ECO slice's standalone slacks with these.
+$(ECO_SLICE)/final/final.figures: $(ECO_SLICE)/final/final.odb flow/report.tcl
 	$(call layout,flow/report.tcl,$(ECO_SLICE)/final/report_ss.log,FLOW_BUILD=$(ECO_SLICE) REPORT_LEVEL=pqs_slice REPORT_STAGE=final FLOW_CORNER=SS)
 	$(call layout,flow/report.tcl,$(ECO_SLICE)/final/report_ff.log,FLOW_BUILD=$(ECO_SLICE) REPORT_LEVEL=pqs_slice REPORT_STAGE=final FLOW_CORNER=FF)
-	@cat $(ECO_SLICE)/final/final.figures $(ECO_SLICE)/final/final_ff.figures
 
 eco-gds: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice.png
 
