@@ -237,7 +237,7 @@ lists the faults shown and what was done.
    * - L1
      - serious
      - The 15 ps hold budget at the slice's data inputs, worked at FF with FF delays taken as 0.55 of SS, 5% derates on the unshared clock paths and the 8 ps balance bound, leaves 3.6 ps; the plan gave latencies at SS alone and named two different slice latencies (199 ps and 221.2 ps).
-     - No change to the budget: the interface is timed flat at FF with the derates and both netlists, where it keeps 34.4 ps of hold into the slices and 52.3 ps out of them. The specification now gives the FF figures and names the slice view's insertion delay as the balance's reference.
+     - No change to the budget: the interface is timed flat at FF with the derates and both netlists, where it keeps 33.3 ps of hold into the slices and 52.9 ps out of them. The specification now gives the FF figures and names the slice view's insertion delay as the balance's reference.
      - flat-timing in release_1 (func and shift, SS and FF)
    * - L2
      - serious

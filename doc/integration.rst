@@ -19,11 +19,11 @@ The following table gives the outline of both levels.
 ================  =====================  =====================
 Figure            ``pqs_engine``         ``pqs_slice``
 ================  =====================  =====================
-Die               356.238 x 240.030 um   133.866 x 113.940 um
+Die               350.622 x 236.250 um   131.058 x 112.050 um
 Aspect            1.48:1                 1.17:1
 Signal layers     M2 to M7               M2 to M6
 Signal pins       657                    328
-Supply pins       M9 straps              M6 straps
+Supply pins       M9 straps              M6 pin sites
 SRAM macros       4 x 256 x 128          8 x 128 x 64
 ================  =====================  =====================
 
@@ -45,15 +45,15 @@ outside the engine.
 ======================  =====  =====  ==================  ======  =====================
 Interface               Pins   Edge   Span (x)            Layers  Budget outside
 ======================  =====  =====  ==================  ======  =====================
-Code stream             315    south  179.9 to 204.0 um   M3, M5  455 ps
-Query stream            131    south  157.2 to 181.0 um   M3, M5  365 ps
-``core_clk``            1      south  190.2 um            M3
-``core_rst_n``          1      south  160.6 um            M3
-Result stream           67     north  197.1 to 203.5 um   M3, M5  410 ps
-Scan and test           42     north  195.9 to 202.5 um   M3, M5  300 ps on the chains
-AHB-Lite                98     north  152.7 to 160.4 um   M3, M5  1,000 ps on ``fabric_clk``
-``fabric_clk``          1      north  155.3 um            M3
-``fabric_rst_n``        1      north  159.9 um            M3
+Code stream             315    south  177.2 to 200.9 um   M3, M5  455 ps
+Query stream            131    south  154.7 to 178.2 um   M3, M5  365 ps
+``core_clk``            1      south  187.4 um            M3
+``core_rst_n``          1      south  164.3 um            M3
+Result stream           67     north  194.3 to 200.7 um   M3, M5  410 ps
+Scan and test           42     north  193.0 to 199.8 um   M3, M5  300 ps on the chains
+AHB-Lite                98     north  149.9 to 157.5 um   M3, M5  1,000 ps on ``fabric_clk``
+``fabric_clk``          1      north  152.6 um            M3
+``fabric_rst_n``        1      north  157.2 um            M3
 ======================  =====  =====  ==================  ======  =====================
 
 Budgets are the input and output delays of the chip's side, counted from
@@ -68,74 +68,67 @@ side.
 3.1 Supply pins
 ---------------
 
-The engine's supply pins are its M9 straps, 17 for each net, 1.6 um wide
-and running from 1.07 um to 238.96 um in y. The VDD straps are centred at
-4.8 um and every 21.6 um after, and each VSS strap lies 2.8 um west of a VDD
-strap (1.2 um apart). The slices' supply pins are their M6 straps, which the
-engine's grid feeds from above. Inside a slice, the M6 straps are fed only
-from above.
+The engine's supply pins are its M9 straps, 1.6 um wide and running over
+the die's height from 1.07 um. VDD straps are centred at 6.0 um and every
+8.0 um after (43 straps), VSS straps at 2.0 um and every 8.0 um after (44
+straps). The slices' supply pins are 0.544 um pin sites on their M6 straps
+where the engine's M7 straps land, 315 for each net in each slice.
 
 3.2 Grid
 --------
 
-The engine's mesh is on M8 (level) and M9 (upright) over the whole die, with
-straps of 1.6 um at a pitch of 21.6 um for each net. Stacked vias from M6 to
-M9 meet each slice's M6 straps and the spine's own M6 straps. The spine has
-rails on M1 and M2 and straps on M5 and M6 at 5.4 um, as the slices have.
-
-This is the grid of the delivered views, analysed in engine_signoff_1. It is
-being reworked with M7 straps of 0.544 um, within the 0.64 um limit of M7,
-and with the slices' supply pins cut to short shapes at the via stack
-sites, which also changes the bump pattern. The Babol-PQS specification,
-section 10.5, gives the reworked grid, which no run has measured yet.
+The engine's grid has rails on M1 and M2 and straps on M5 and M6 every
+5.4 um in the spine, as the slices have. Upright M7 straps of 0.544 um run
+over the whole die on the slices' lattice, every 8.132 um for each net
+(a 27th of the 219.564 um between the two columns of slice centres), and
+meet the slices' pin sites and the spine's M6 straps. Level M8 and upright
+M9 straps of 1.6 um, every 8.0 um for each net, carry the current across
+the die; M8 and M9 hold no signal. The Babol-PQS specification, sections
+10.4 and 10.5, derives the grid.
 
 3.3 Bumps
 ---------
 
-The engine is fed from flip-chip bumps placed directly over its M9 straps.
-Each bump has a 16 um pad and lands on one strap of its own net. Bumps of
-one net stand on a square grid of 43.2 um, which is every second strap of
-that net. The VSS grid is shifted against the VDD grid by half a pitch
-(21.6 um) in y, and in x by 18.8 um to the next VSS strap east. Each bump
-then has bumps of the other net on its diagonals, 28.6 um away on one side
-and 32.6 um away on the other.
+The engine was analysed with flip-chip bumps of 16 um on a 43.2 um grid
+for each net, centred on the die. The VSS grid is shifted against the VDD
+grid by half a pitch in x and in y, so the nearest bumps of the two nets
+stand 30.5 um apart. Each bump feeds every M9 strap of its net under its
+pad. The following table gives the pad centres in engine coordinates from
+the die's lower left corner.
 
-The following table gives the bump pattern that the engine was analysed
-with in engine_signoff_1, as pad centres in engine coordinates from the
-die's lower left corner.
+======  ============================  =============================  =====
+Net     Columns (x)                   Rows (y)                       Bumps
+======  ============================  =============================  =====
+VDD     13.31 um, then every 43.2 um  10.125 um, then every 43.2 um  48
+VSS     34.91 um, then every 43.2 um  31.725 um, then every 43.2 um  40
+======  ============================  =============================  =====
 
-======  ============================  ============================  =====
-Net     Columns (x)                   Rows (y)                      Bumps
-======  ============================  ============================  =====
-VDD     26.4 um, then every 43.2 um   10.0 um, then every 43.2 um   48
-VSS     45.2 um, then every 43.2 um   31.6 um, then every 43.2 um   40
-======  ============================  ============================  =====
-
-For these views the chip must place its bumps on this pattern, or give the
-engine an equivalent redistribution that feeds every listed point. For the
-static drop analysis each bump is modelled as five feed points along its
-strap, 3.2 um apart under the pad.
+The chip must place its bumps on this pattern, or give the engine a
+redistribution that feeds every listed pad with no more resistance. For the
+static drop analysis each bump is modelled as five feed points 3.2 um
+apart along each M9 strap of its net under the pad.
 
 3.4 Drop budget
 ---------------
 
 The static drop limit of 3% per rail is split as 1.0% inside each slice and
 2.0% in the engine's grid. The slice figure is taken with the slice fed at
-its own M6 pins, and the engine figure with the engine fed at the bumps
-above, each slice counted at its own measured power (52.5 mW on the
-workload, slice_signoff_2). The SRAMs are counted at 2.0 mW for each
-128 x 64 macro and 4.5 mW for each 256 x 128 macro. The following table
-gives the measured figures.
+its pin sites, and the engine figure with the engine fed at the bumps
+above, each slice counted at its own measured power. The SRAMs are counted
+at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro. The
+following table gives the figures of the release run (release_1).
 
-=============  ======  ================  ==================
-Level          Share   Measured          Run
-=============  ======  ================  ==================
-Slice          1.0%    0.58% (4.1 mV)    slice_signoff_2
-Engine, VDD    2.0%    3.13% (21.9 mV)   engine_signoff_1
-Engine, VSS    2.0%    8.47% (59.3 mV)   engine_signoff_1
-=============  ======  ================  ==================
+=============  ======  ================
+Level          Share   Measured
+=============  ======  ================
+Slice, VDD     1.0%    0.87% (6.1 mV)
+Slice, VSS     1.0%    0.72%
+Engine, VDD    2.0%    0.89% (6.2 mV)
+Engine, VSS    2.0%    0.83% (5.8 mV)
+=============  ======  ================
 
-The engine does not yet meet its share (section 10).
+The engine's worst points lie at the codebook SRAMs' supply pins. The drops
+of the two levels add to at most 1.76%.
 
 4. Clocks
 =========
@@ -147,27 +140,31 @@ slices' insertion delay, so that the registers on both sides of every slice
 port are clocked together. ``fabric_clk`` enters on the north edge, and its
 tree is delayed to the latency of the core tree, because in scan shift both
 clocks come in phase from the tester and are timed together. Each codebook
-SRAM has a leaf buffer of its own at its clock pin, driven from the same net
-as the nearest core register's leaf buffer.
+SRAM has a leaf buffer of its own at its clock pin, driven one tree level
+above the leaf of its nearest core register.
 
 The port budgets of section 2 count from the mean clock arrival at the
 engine's registers. The chip's tree must therefore clock the registers at
 the far end of each port at that insertion delay. The Liberty views give the
 tree delay of each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and they are the authority for the chip's tree
-builder. The following table gives the sign-off figures of engine_signoff_1.
+builder. The following table gives the sign-off figures of run release_2.
 
 ==============  =====  =========================  ==========================
 Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
 ==============  =====  =========================  ==========================
-``core_clk``    south  290 / 218 / 178 ps         10.2 ps (at most 45.5 ps)
-``fabric_clk``  north  312 / 233 / 189 ps         2.1 ps (at most 100 ps)
+``core_clk``    south  299 / 224 / 182 ps         21.9 ps (at most 45.5 ps)
+``fabric_clk``  north  309 / 231 / 186 ps         1.8 ps (at most 100 ps)
 ==============  =====  =========================  ==========================
 
-Over both clocks and modes the skew is 27.9 ps, the port register skew at
-most 11.3 ps and the clock slew at the registers 26.1 ps. The two clocks are
-asynchronous in ``func``. In ``shift`` both pins must be driven in phase from
-one source at 100 MHz.
+Over both clocks and modes the skew is 31.1 ps and the clock slew at the
+registers 28.4 ps. The two clocks are asynchronous in ``func``. In
+``shift`` both pins must be driven from one source at 100 MHz. The chains
+step between flops of the two clocks without a lockup latch: the steps
+from ``core_clk`` to ``fabric_clk`` flops keep 19.5 ps of hold at FF and
+those the other way 48.2 ps (the layout tool's extraction of the release
+layout), so at the pins ``fabric_clk`` may lag ``core_clk`` by at most
+19 ps and lead it by at most 48 ps.
 
 5. Resets
 =========
@@ -247,14 +244,17 @@ In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0. In
 ``shift`` both are 1, both clocks run at 100 MHz, and the tester has 2.5 ns
 on each side of every port. The following table gives the chains.
 
-=========================  =================  =============================  ===============================
-Chains                     Ports              Flops                          Source
-=========================  =================  =============================  ===============================
-Engine, 4 chains           bits 3:0           1,081, 1,082, 1,082, 1,082     4,327 scan flops of the
-                                                                             engine_signoff_1 layout in
-                                                                             four equal parts
-Slice i, chain j           bit 4 + 4i + j     1,776 each                     slice_place_2
-=========================  =================  =============================  ===============================
+=========================  =================  ===============================
+Chains                     Ports              Flops
+=========================  =================  ===============================
+Engine, 4 chains           bits 3:0           1,081, 1,082, 1,082, 1,082
+Slice i, chain j           bit 4 + 4i + j     1,776 each
+=========================  =================  ===============================
+
+The lengths are those of the scan shift check of run release_2, which
+shifts every chain of the routed netlists. The chains are ordered by clock
+leaf after the tree, so the order of flops along a chain is that of the
+delivered netlist.
 
 ASAP7 scan flops have only an inverted output, so each chain inverts at
 every flop. The test program takes each chain's polarity from the delivered
@@ -288,51 +288,50 @@ Item                            Base                            ECO
 ==============================  ==============================  ==================================
 RTL                             frozen at commit db78d6d        the base with the patch in
                                                                 ``eco/``, applied to a copy
-Built with                      ``make handoff``                ``make eco``
-Engine GDS                      ``build/handoff/pqs_engine``    ``build/pqs_engine_eco``
-Slice views                     ``build/handoff/pqs_slice``     ``build/pqs_slice_eco``
-Slice layout                    slice_signoff_2                 187 cells added, 68 removed,
-                                                                none moved, 378 swapped to
-                                                                SLVT, 634 nets routed again
-Slice setup / hold at sign-off  +43.3 / +9.7 ps                 +37.0 / +9.4 ps
-Slice power (workload)          52.5 mW                         52.7 mW
+Hand-off folder                 ``build/handoff/pqs_engine``,   ``build/handoff/pqs_engine_eco``,
+                                ``build/handoff/pqs_slice``     ``build/handoff/pqs_slice_eco``
+Slice layout                    the base flow                   the base with 187 cells added,
+                                                                67 removed, none moved
+Slice setup / hold at sign-off  +57.8 / +7.3 ps                 +40.0 / +7.3 ps
+Slice power (workload)          52.4 mW                         52.6 mW
 Slice lookups per cycle         6.527                           6.568
-Engine vectors per cycle        1.633                           1.642
-Slice sign-off                  PASS (slice_signoff_2)          PASS (slice_eco_1)
-Engine sign-off                 FAIL (section 10)               not run whole
+Slice sign-off                  PASS (release_2)                PASS (release_2)
+Engine sign-off                 PASS (release_2)                PASS (release_2)
 ==============================  ==============================  ==================================
 
 Results of both revisions hold the same distances. The order of the IDs
 among equal distances can differ, as the interface specification allows.
 
-The ECO revision has no hand-off folder of its own. Its engine is the base
-engine's layout streamed with the ECO slice's GDS, and its slice netlist and
-views are those under ``build/pqs_slice_eco``. The engine's abstract, its
-own netlist and its pins are the base's, and sign-off finds no change in
-them. The engine's timing views are written from the base only. With the
-ECO slice's views the engine's timing was checked alone (slice_eco_1,
-setup +30.0 ps, hold +0.4 ps).
+Both revisions are built by ``make signoff``; ``make handoff`` then writes
+a hand-off folder for each. The ECO engine is the base engine's layout
+streamed with the ECO slice's GDS: its netlist, parasitics, pins and
+abstract are the base's, and ``make eco-lef-check`` finds outline, pins and
+obstructions of both revisions' abstracts equal at both levels. Its timing
+views are written again with the ECO slice's views. The chip places either
+revision unchanged and selects it by the folder that it takes.
 
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of both levels under ``build/handoff``,
-one folder for each level with a ``MANIFEST`` of checksums. The following
-table lists the files of one level.
+``make handoff`` writes the views of both levels in both revisions under
+``build/handoff`` (``pqs_slice``, ``pqs_engine``, ``pqs_slice_eco``,
+``pqs_engine_eco``), one folder for each with a ``MANIFEST`` of checksums.
+The following table lists the files of one folder.
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``LEVEL.gds``               merged layout, the kit's cells and the slices
-                            included, the SRAMs as empty cells
-``LEVEL.lef``               abstract, every used layer blocked over the die
-``LEVEL.v``                 final netlist
-``LEVEL.spef``              parasitics extracted from the final layout
-``liberty/LEVEL_ss.lib``    timing view at SS (0.63 V, 100 C)
-``liberty/LEVEL_tt.lib``    timing view at TT
-``liberty/LEVEL_ff.lib``    timing view at FF
-``sdc/``                    constraints of both modes
-==========================  ==================================================
+==============================  ================================================
+File                            Contents
+==============================  ================================================
+``LEVEL.gds``                   merged layout, the kit's cells and the slices
+                                included, the SRAMs as empty cells
+``LEVEL.lef``                   abstract, every used layer blocked over the die
+``LEVEL.v``                     final netlist
+``LEVEL.spef``                  parasitics extracted from the final layout
+``liberty/LEVEL_ss.lib``        timing view at SS (0.63 V, 100 C)
+``liberty/LEVEL_tt.lib``        timing view at TT
+``liberty/LEVEL_ff.lib``        timing view at FF
+``sdc/MODE_CORNER.sdc``         resolved constraints of ``func`` and ``shift``
+                                at SS, TT and FF
+==============================  ================================================
 
 Each timing view is written in a session that has only its own corner
 loaded, from the functional constraints without their port drivers, so that
@@ -340,29 +339,23 @@ the chip's own drivers are counted once and every view has its own
 clock-to-output delays. The views are written from the final, filled
 layout with extracted parasitics.
 
-The functional and shift constraints source the common file by its
-project path (``constraints/``) and the sign-off tool's procedure for the
-mean clock arrival, so they are read from the project root on a machine
-that has that tool.
+The constraints stand alone: every value is in place, with no sourced file
+and no procedure, and each port's delay is given against the register
+clock pin whose arrival is the mean of that corner. ``make handoff-check``
+reads each file on the hand-off netlist and SPEF in a folder of its own,
+with only the kit's views. In ``func`` the slacks of sta there equal the
+flow's final report within 1 ps. In ``shift`` sta holds the clock gates'
+test enable at 1 and then passes no clock through them, so the shift
+slacks are compared in a session of the layout tool in the same folder
+instead; sta reads the shift files with no warning.
 
 10. Open items
 ==============
 
-The engine is not signed off. The following items are open.
+Every level of both revisions passes sign-off (release_2). The following
+items are open.
 
-- The engine's static drop exceeds its 2.0% share on both rails (section
-  3.4). The drop is set by the distance from each slice to the nearest bump
-  of each net. With the VSS bumps moved to the places of the VDD bumps,
-  which lie within 5 um of every slice centre, the VSS drop fell to less
-  than half in the layout tool's own analysis. Both nets cannot have a
-  16 um pad that close to every slice centre, and straps of the largest
-  width on M8 and M9 gained only a tenth.
-- The engine's GDS breaks the M7 width rule (M7.W.2) in 256 places, where
-  the grid's stacked vias from M6 to M9 land on M7 pads as wide as the M9
-  straps. The reworked grid (section 3.2) keeps M7 within 0.64 um, and its
-  drop has not been measured.
-- In engine_signoff_1 every gate-level run of the engine stopped on a slice
-  assertion that was active before the first reset. The synthesized logic
-  is not affected.
-- With both levels timed flat, shift hold at FF is 0.2 ps short inside a
-  slice.
+- The cell count as placed is 25% over the requirements' estimate (Babol-PQS
+  specification, section 10.7).
+- The chains change clock without a lockup latch, so the two shift clocks
+  must keep the phase of section 4.

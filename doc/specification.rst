@@ -592,11 +592,11 @@ area.
 Figure                             Value           Source
 =================================  ==============  ==========================
 Synthesized cells, LANES = 8       3,691 um2       slice_lanes
-Same, every flop as its scan twin  4,327 um2       slice_place_1
-Growth to the routed layout        1.228           slice_signoff_1
-Cells counted                      5,314 um2       4,327 x 1.228
+Same, every flop as its scan twin  4,346 um2       floorplan of the frozen netlist
+Growth to the routed layout        1.156           slice_cells_1
+Cells counted                      5,024 um2       4,346 x 1.156
 Eight banks of 16.72 x 21.60 um    2,889 um2       kit LEF
-Core at 56%                        14,648 um2      (5,314 + 2,889) / 0.56
+Core at 56%                        14,130 um2      (5,024 + 2,889) / 0.56
 =================================  ==============  ==========================
 
 The slice's proportions come from the engine (section 10.2). The engine's
@@ -605,28 +605,28 @@ its width holds two slices and the 88.48 um spine. A slice of height H is
 therefore 0.75 (2H + 10) - 44.24 um wide. This makes the slice wider than
 tall, so the bank rows run along its long north and south edges, and the
 pins sit on the short edge that faces the spine. The core lies 1.08 um
-inside each edge. With the core area above this gives H = 113.6 um and a
-width of 133.6 um. The codebook must also fit north of the north slices'
+inside each edge. With the core area above this gives H = 111.8 um and a
+width of 131.0 um. The codebook must also fit north of the north slices'
 pin band, which needs H of at least 106.2 um and does not bind.
 
 The floorplan rounds the core up to whole rows (0.270 um) and sites
 (0.054 um), and repeats the calculation from the netlist at every run. The
-following table gives the outline built from the signed-off netlist.
+following table gives the outline of the release layout.
 
 ==============================  =========================  =================
 Figure                          Value                      Source
 ==============================  =========================  =================
-Die                             133.866 x 113.940 um       slice abstract
-Core                            131.706 x 111.780 um       414 rows of 2,439 sites
-Core area                       14,722 um2                 slice_signoff_2
+Die                             131.058 x 112.050 um       slice abstract
+Core                            128.898 x 109.890 um       407 rows of 2,387 sites
+Core area                       14,165 um2                 release_2
 Aspect                          1.17:1
-Utilization (cells and banks)   56.03%                     slice_signoff_2
+Utilization (cells and banks)   55.9%                      release_2
 ==============================  =========================  =================
 
 Along the core width, the 16.2 um pin corner and the four banks of a row
-leave 48.6 um. This gives 12.16 um between an outer bank and its neighbour
-and 24.31 um in the middle channel. The two rows take 43.2 um of the core
-height and leave 68.6 um between them.
+leave 45.8 um. This gives 11.45 um between an outer bank and its neighbour
+and 22.91 um in the middle channel. The two rows take 43.2 um of the core
+height and leave 66.7 um between them.
 
 The 328 signal pins are M4 pins on the east edge, one M4 track (0.048 um)
 apart, in a 20 um band that ends 1.08 um below the slice's north edge.
@@ -668,12 +668,12 @@ gives its figures in die coordinates.
 ===============================  =====================  =======================================
 Figure                           Value                  Derivation
 ===============================  =====================  =======================================
-Width                            356.238 um             2 x 133.866 + 88.48 = 356.212 um, up to 6,597 sites
-Height                           240.030 um             2 x 113.94 + 10 = 237.88 um, down to 881 rows, and 1.08 um at the north and south edges
+Width                            350.622 um             2 x 131.058 + 88.48 = 350.596 um, up to 6,493 sites
+Height                           236.250 um             2 x 112.05 + 10 = 234.10 um, down to 867 rows, and 1.08 um at the north and south edges
 Aspect                           1.48:1                 required about 1.5:1
 North to south slice             9.94 um                at most 10 um, north slices one M4 track low
-Codebook                         146.1 to 230.1 um      centre line + 5 + 20 (pin band) + 1.08
-North of the codebook            9.9 um                 result, AHB-Lite slave, crossing
+Codebook                         144.2 to 228.2 um      centre line + 5 + 20 (pin band) + 1.08
+North of the codebook            8.0 um                 result, AHB-Lite slave, crossing
 ===============================  =====================  =======================================
 
 The core stops 1.08 um short of the north and south edges, so that the
@@ -689,10 +689,10 @@ bands, with the spans taken from the engine's abstract.
 =====================  ==================  =========================================  =====
 Band                   Span (x)            Ports                                      Pins
 =====================  ==================  =========================================  =====
-South, spine           157.2 to 204.0 um   code and query streams (446), core clock   448
+South, spine           154.7 to 200.9 um   code and query streams (446), core clock   448
                                            and reset
-North, west channel    152.7 to 160.4 um   AHB-Lite (98), fabric clock and reset      100
-North, east channel    195.9 to 203.5 um   result stream (67), scan and test (42)     109
+North, west channel    149.9 to 157.5 um   AHB-Lite (98), fabric clock and reset      100
+North, east channel    193.0 to 200.7 um   result stream (67), scan and test (42)     109
 =====================  ==================  =========================================  =====
 
 10.3 Drop budget
@@ -708,12 +708,14 @@ measured figures.
 =============  ======  ================  ==================
 Level          Share   Measured          Run
 =============  ======  ================  ==================
-Slice          1.0%    0.58% (4.1 mV)    slice_signoff_2
-Engine, VDD    2.0%    3.13% (21.9 mV)   engine_signoff_1
-Engine, VSS    2.0%    8.47% (59.3 mV)   engine_signoff_1
+Slice, VDD     1.0%    0.87% (6.1 mV)    release_2
+Slice, VSS     1.0%    0.72%             release_2
+Engine, VDD    2.0%    0.89% (6.2 mV)    release_2
+Engine, VSS    2.0%    0.83% (5.8 mV)    release_2
 =============  ======  ================  ==================
 
-The engine's figures were measured on the earlier grid (section 10.5).
+On the earlier grid, with whole M6 straps as the slices' supply pins, the
+engine read 3.13% on VDD and 8.47% on VSS (engine_signoff_1).
 
 10.4 Slice grid
 ---------------
@@ -740,6 +742,10 @@ west and the east slices in the engine. That distance is the engine's die
 width less one slice width, a whole number of 0.054 um sites, so its 27th
 lies on the 2 nm grid and its half on the 1 nm grid. The slice computes it
 from its own width and the 88.48 um spine as the engine's floorplan does.
+A site is drawn only where it lies wholly on its M6 strap; the straps span
+the core, which is centred in the slice, so the sites stay inside the slice
+and symmetric whatever its width. In the release layout the pitch is
+8.132 um (219.564 um between the slice columns) and each net has 315 sites.
 The slice's own drop analysis feeds the slice at the same sites.
 
 10.5 Engine grid
@@ -789,31 +795,33 @@ slice to the nearest bump of the net (engine_signoff_1).
 The tree builder is asked for at most 30 ps of skew at both levels, with a
 BUFx12f root buffer and BUFx4 to BUFx12f in the tree. The SRAM clock pins
 are taken off while the tree is built. Each SRAM then gets a leaf buffer of
-its own at its clock pin, driven from the same net as the nearest register's
-leaf buffer. Sign-off bounds the skew of the port registers at 5% of the
-period (45.5 ps at 909 ps, as reported in slice_signoff_1). The following
-table gives the measured figures.
+its own at its clock pin, driven one tree level above the leaf buffer of
+its nearest register. Sign-off bounds the skew of the port registers at
+5% of the period (45.5 ps at 909 ps). The following table gives the
+sign-off figures of run release_2.
 
 ==============================  ================  ================
 Figure                          Slice             Engine
 ==============================  ================  ================
-Run                             slice_signoff_2   engine_signoff_1
-Latency at SS                   199 ps            312 ps
-Skew                            50.7 ps           27.9 ps
-Port register skew              26.3 ps           11.3 ps
-Clock slew at the registers     21.7 ps           26.1 ps
+Latency at SS                   214 ps            299 ps
+Latency at FF                   126 ps            182 ps
+Skew                            17.1 ps           31.1 ps
+Port register skew              12.0 ps           21.9 ps
+Clock slew at the registers     23.8 ps           28.4 ps
 ==============================  ================  ================
 
 The engine balances its trees to the slices. The slices' clock pins are fed
 from the port through one buffer, and buffers at the root of the engine's
 tree delay it until its registers are clocked no more than 8 ps before the
-slices' registers. Their latency is the slice pin's arrival plus the slice
-view's insertion delay, 221.2 ps at SS in engine_clock. In that run the
-balance brought the engine's registers from 225.4 ps to 335.5 ps, against
-338.7 ps inside the slices. The fabric tree is delayed to the core tree's
-latency in the same way, because both clocks come in phase from the tester
-in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
-(engine_clock).
+slices' registers at SS. The reference is the slice pin's arrival plus the
+insertion delay that the slice's SS view gives (201.4 ps), 316.9 ps on
+placed wires in release_2, where the balance brought the engine's
+registers from 231.6 ps to 310.3 ps. The fabric tree is delayed to the core
+tree's latency in the same way, because both clocks come in phase from the
+tester in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
+(engine_clock). The balance is not repeated at FF; the flat timing of both
+levels at FF, with the derates, covers the ports there (33.3 ps of hold
+into the slices and 52.9 ps out of them).
 
 Hold is repaired with 10 ps in hand at the clock stage and 14 ps on global
 routes into the SRAMs, whose inputs read up to 14 ps worse once extracted,
@@ -853,19 +861,19 @@ layouts (run record slice_cells_1).
 Kind                         Slice       Top
 ===========================  ==========  ==========
 Synthesized                  23,313      15,721
-Clock tree                   1,095       469
-Hold buffers                 1,493       2,963
-Setup repair                 1,171       652
-Slew and capacitance         114         1,524
-Scan enable tree             526         462
-Port buffers                 326         561
+Clock tree                   1,095       486
+Hold buffers                 1,493       2,978
+Setup repair                 1,171       658
+Slew and capacitance         114         1,596
+Scan enable tree             526         468
+Port buffers                 326         557
 Removed by repair            -190        -4
-Standard cells               27,848      22,348
-With the SRAMs and slices    27,856      22,356
+Standard cells               27,848      22,460
+With the SRAMs and slices    27,856      22,468
 ===========================  ==========  ==========
 
-Four slices and the top come to about 133,800 cells as placed, 25% over
-the estimate. The function is neither padded nor cut: the excess is the
+Four slices and the top come to 133,852 cells as placed, 25.1% over the
+estimate. The function is neither padded nor cut: the excess is the
 layout's, and the run record slice_cells_1 (section 5) names what remains
 to be tried.
 

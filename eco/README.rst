@@ -89,35 +89,33 @@ base reruns the plan and the layout ECO.
 3. Results
 ==========
 
-The following table gives the figures of the ECO on the routed base of
-this revision. Slacks are from the layout tool's extraction, with 5% OCV
-and 27 ps of setup uncertainty.
+The following table gives the figures of the ECO on the final base, from
+run release_2 (the ECO script's own figures and sign-off's).
 
 ====================================  ==================
 Figure                                Value
 ====================================  ==================
 Cells added                           187
-Cells removed                         68
+Cells removed                         67
 Cells moved                           0
-Cells swapped to SLVT                 378 (2.4% SLVT)
-Nets routed again                     634
+Cells swapped to SLVT                 332
+Nets routed again                     482
 Router violations, antenna faults     0, 0
-Setup slack at SS, bank pointers      +32.3 ps
-Setup slack at SS, grant registers    +46.1 ps
-Setup slack at SS, lane state         +46.8 ps
-Hold slack at SS / FF                 +29.4 / +10.1 ps
-Sign-off setup / hold slack           +37.0 / +9.4 ps
-Power (workload scan), static drop    52.7 mW, 0.58%
+Sign-off setup / hold slack           +40.0 / +7.3 ps
+Power (workload scan), static drop    52.6 mW, 0.87%
 ====================================  ==================
 
 The ECO netlist is proved equal to the patched RTL, and the base netlist
 against the same RTL fails as it must. Every run of the slice testbench in
 ECO mode passes on the patched RTL (6.568 lookups per cycle in the
-workload run), and the skewed run in ECO mode fails on the base RTL.
+workload run) and, in sign-off's gate-level runs, on the ECO netlist, each
+comparing every lane's grant in every cycle with the updated model; the
+skewed run in ECO mode fails on the base RTL.
 
 The engine testbench has no ECO mode. It checks the result lists, not the
 grants, and passes unchanged on the patched RTL (1.642 vectors per cycle in
 the workload run). The engine of the ECO revision is the base engine layout
 with the ECO slice's views, which have the base slice's pins and outline.
-The sign-off runs and their open items are recorded in the run record
-"Bank pointer ECO, first sign-off".
+The engine of the ECO revision passes its own sign-off run
+(``signoff/pqs_engine_eco.toml``), whose frozen table holds the outline,
+pins, SRAM placement, clock tree and top to the base engine's.

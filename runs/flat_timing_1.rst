@@ -63,18 +63,19 @@ crossings and the reset pins (commit 3d752dd).
 ==========
 
 The following table gives the flat timing of the layouts before and after
-(worst hold, ps).
+(worst hold, ps). The after column is the project's check in the release
+run (release_2).
 
 =================  ===================  =======================
-Run                engine_signoff_1     release_1 layouts
+Run                engine_signoff_1     release_2
 =================  ===================  =======================
 func, SS           passed               25.4
 func, FF           passed               7.5
 shift, SS          passed               25.4
 shift, FF          -0.2                 7.5
-Into slices, FF    52.6                 34.4
+Into slices, FF    52.6                 33.3
+Out of slices, FF  45.6                 52.9
 =================  ===================  =======================
 
-The release layouts' figures were read on the layouts of the main build at
-commit 3d752dd, whose flow the release run repeats; runs/release_1.rst
-gives the release run's own check.
+The worst hold of the release run lies inside a slice in both modes, and
+its setup is +20.1 ps at SS in the functional mode.

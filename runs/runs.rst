@@ -36,6 +36,14 @@ engine_clock         f07548f  engine  timing and crossings    0 (+53.3)         
 engine_signoff_1     ca919b6  engine  sign-off, FAIL          0 (+30.0)           0      +0.4      0         256    3,415
 slice_eco_1          f2b264f  slice   ECO, sign-off FAIL      0 (+37.0)           0      +9.4      -         0      5,370
 slice_eco_1          f2b264f  slice   ECO, sign-off PASS      0 (+37.0)           0      +9.4      -         0      5,298
+slice_cells_1        6cd49d2  slice   detailed route          0 (+44.4)           0      +7.6 FF   0         0      5,023
+power_grid_2         02e97bb  engine  sign-off, stopped       -                   -      -         -         -      -
+release_1            43855cb  slice   sign-off, FAIL record   0 (+57.8)           0      +7.3 FF   0         0      4,957
+release_1            43855cb  engine  sign-off, FAIL record   0 (+24.0)           0      +9.8 FF   0         0      3,381
+release_2            9797f41  slice   sign-off, PASS          0 (+57.8)           0      +7.3 FF   0         0      4,957
+release_2            9797f41  slice   ECO, sign-off PASS      0 (+40.0)           0      +7.3 FF   -         0      4,967
+release_2            9797f41  engine  sign-off, PASS          0 (+24.0)           0      +9.8 FF   0         0      3,381
+release_2            9797f41  engine  ECO, sign-off PASS      0 (+24.0)           0      +9.8 FF   0         0      3,381
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the

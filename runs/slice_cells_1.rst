@@ -98,25 +98,25 @@ Commits 6cd49d2, 9dd5df4 and 3d752dd:
 ==========
 
 The following table compares the routed levels before and after. The
-slice_cells_1 row is the slice on its old floorplan with the first three
-fixes; the last rows are the layouts of the release run (runs/release_1.rst)
-on the outline that follows from the new growth.
+slice_cells_1 column is the slice on its old floorplan with the first three
+fixes, in the layout tool's figures; the other columns give sign-off's
+figures of slice_signoff_2, engine_signoff_1 and the release run
+(release_2), whose slice has the outline that follows from the new growth.
 
-==================================  ========  ========  ==========  ==========
-Figure                              Before    Cells 1   Release     Release
-                                    (slice)   (slice)   (slice)     (engine)
-==================================  ========  ========  ==========  ==========
-Cells                               32,530    28,048    27,856      22,356
-Hold buffers                        5,876     1,605     1,493       2,963
-Setup slack at SS, routed (ps)      43.3      44.4      48.8        30.7
-Hold slack at FF, routed (ps)       9.7       7.6       7.5         9.2
-Grant registers at SS (ps)          54.0      79.8      see run     \-
-==================================  ========  ========  ==========  ==========
+==================================  ==========  ========  ==========  ==========  ==========
+Figure                              Slice       Cells 1   Slice       Engine      Engine
+                                    before      (slice)   release     before      release
+==================================  ==========  ========  ==========  ==========  ==========
+Cells as placed                     32,530      28,048    27,848      23,056      22,460
+Hold buffers                        5,876       1,605     1,493       3,856       2,978
+Setup slack at SS (ps)              +43.3       +44.4     +57.8       +30.0       +24.0
+Hold slack at FF (ps)               +9.7        +7.6      +7.3        +0.4        +9.8
+Clock skew (ps)                     50.7        \-        17.1        27.9        31.1
+==================================  ==========  ========  ==========  ==========  ==========
 
-The before column gives sign-off's figures of slice_signoff_2, the others
-the layout tool's final report. The whole engine came from 153,176 cells to
-about 133,800 (four slices and the engine's own), against about 107,000
-within 15% in the targets check, which therefore still misses (section 5).
+The whole engine came from 153,176 cells to 133,852 (four slices and the
+engine's own), against about 107,000 within 15% in the targets check, which
+therefore still misses (section 5).
 
 5. What remains
 ===============
@@ -127,7 +127,7 @@ needs on the grant registers (1,171), the hold buffers (1,493), the scan
 enable tree (526) and the port buffers (326). Built with the gated nets left
 to their gates, the tree lost 916 buffers but gave 153 ps of slew at the
 registers and took 16 ps from the allocation loop, so the gates would have
-to be sized up first; this was not tried. The engine's 1,643 slew buffers
+to be sized up first; this was not tried. The engine's 1,480 slew buffers
 on global routes sit on short nets (under 50 um) behind one-drive cells and
 were not looked into further. The specification gives the planned size with
 this breakdown (section 10.7).
