@@ -2,9 +2,9 @@
 .. engine_signoff_1.rst  First whole sign-off runs of the engine
 .. ==========================================================================
 
-=================================
+==================================
 Engine to GDS, first sign-off runs
-=================================
+==================================
 
 1. Run
 ======

@@ -22,17 +22,17 @@ checks were run by the sign-off command with ``--only
 bench,coverage,mutants`` on the RTL of db78d6d; the layout figures are those
 of the whole runs named.
 
-==============================  =====================  =====================
-Check                           ``pqs_slice``          ``pqs_engine``
-==============================  =====================  =====================
-Testbench runs                  8 of 8 pass            11 of 11 pass
-Line coverage                   100% (333 of 333)      100% (765 of 765)
-Branch coverage                 100% (104 of 104)      100% (334 of 334)
-Mutants, all modules            30 of 30               28 of 30
-Mutants, control logic          18 of 20               19 of 20
-Throughput figure               6.527 lookups/cycle    1.633 vectors/cycle
+==============================  ======================  ======================
+Check                           ``pqs_slice``           ``pqs_engine``
+==============================  ======================  ======================
+Testbench runs                  8 of 8 pass             11 of 11 pass
+Line coverage                   100% (333 of 333)       100% (765 of 765)
+Branch coverage                 100% (104 of 104)       100% (334 of 334)
+Mutants, all modules            30 of 30                28 of 30
+Mutants, control logic          18 of 20                19 of 20
+Throughput figure               6.527 lookups/cycle     1.633 vectors/cycle
 Whole sign-off run              PASS (slice_signoff_2)  FAIL (engine_signoff_1)
-==============================  =====================  =====================
+==============================  ======================  ======================
 
 Coverage became part of CI at the freeze.
 
@@ -43,6 +43,9 @@ The slices' assertions are disabled only while the slice reset is unknown.
 At the engine the slice reset comes from a register, which gate-level
 simulation starts at a random known value, so the assertions check the bank
 pointers before the first reset and every gate-level run of the engine
-fails (pending item ``pqs_engine:gatesim:*``). The assertions need a guard
-that holds them until a reset has been seen, in a form that the testbench
-simulator supports. The synthesized logic is not affected.
+fails (pending item ``pqs_engine:gatesim:*`` at the time). The assertions
+needed a guard that holds them until a reset has been seen, in a form that
+the testbench simulator supports. The synthesized logic is not affected.
+The engine's testbench now holds every assertion off until the first rise
+of ``core_rst_n`` (commit 93b05ec), and the gate-level runs pass
+(release_2).

@@ -2,9 +2,9 @@
 .. slice_signoff_1.rst  First whole sign-off run of the slice
 .. ==========================================================================
 
-===============================
+================================
 Slice to GDS, first sign-off run
-===============================
+================================
 
 1. Run
 ======
