@@ -99,7 +99,15 @@ memory (section 2); it was not run again in this round. The release bars
 were therefore not applied, and the pending list holds two rows of the
 project's own checks.
 
-6. Pictures
+6. Continuous integration
+=========================
+
+``.ci/run`` passed on commit 121bf56 in a fresh clone with an empty HOME
+(5 passed, 0 failed: the reference model, the slice's and the engine's
+testbenches with coverage and mutants, the slice flow through placement
+with its checks and equivalence, and the early sign-off of both levels).
+
+7. Pictures
 ===========
 
 ``runs/pqs_slice.png`` and ``runs/pqs_engine.png`` are the pictures of this
