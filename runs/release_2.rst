@@ -93,11 +93,21 @@ cell of one path (``signoff/pending``).
 5. Release runs
 ===============
 
-``signoff run --release`` was started on the two slices of this build
-beside the engine's sign-off runs and stopped when the machine ran out of
-memory (section 2); it was not run again in this round. The release bars
-were therefore not applied, and the pending list holds two rows of the
-project's own checks.
+``signoff run --release`` was first started on the two slices beside the
+engine's sign-off runs and stopped when the machine ran out of memory
+(section 2). After the whole run it was run again on the release build,
+one level beside another, with the pending list of the release commit:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pqs_engine: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pqs_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check compares each run with the figures committed from the
+release run and passes. The release runs of the two ECO levels were still
+running when this record was written.
 
 6. Continuous integration
 =========================
