@@ -15,7 +15,7 @@ patches a copy of the RTL, synthesizes it with the base recipe, writes the
 netlist patch, runs ``flow/pqs_slice/eco.tcl`` on a copy of the routed base,
 streams the GDS, and runs ``signoff run signoff/pqs_slice_eco.toml --out
 build/signoff_full/pqs_slice_eco``. The ECO netlist was proved against the
-patched RTL with ``eco-eqcheck`` before sign-off.
+patched RTL with ``eco-equivalence`` before sign-off.
 
 2. Sign-off report
 ==================
