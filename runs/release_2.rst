@@ -104,10 +104,13 @@ one level beside another, with the pending list of the release commit:
    SIGNOFF PASS pqs_engine: 31 passed; not applicable: frozen, antenna, rebuilt
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS pqs_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pqs_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pqs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The record check compares each run with the figures committed from the
-release run and passes. The release runs of the two ECO levels were still
-running when this record was written.
+release run and passes at all four levels.
 
 6. Continuous integration
 =========================
