@@ -36,7 +36,7 @@ foreach extra [setting SYNTH_EXTRA_LIBS] {
 # flops and the latches have none. Scan flops and clock gates are placed by
 # the flow and by clock gating, never by mapping.
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx* SDF* ICG*]
-unset_dont_use ICGx1_ASAP7_75t_*
+unset_dont_use ICGx4_ASAP7_75t_*
 
 # --------------------------------------------------------------------------
 # Design
@@ -56,8 +56,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Clock gates on load-enabled registers, allocation loop excluded
-set gating_options [list -cells ICGx1_ASAP7_75t_[lindex [setting SYNTH_VT L] 0]]
+# Clock gates on load-enabled registers, allocation loop excluded. ICGx4
+# has nearly the area of ICGx1 and drives a set of about 15 registers;
+# with ICGx1 every set was split into gates of five to seven registers,
+# 947 in a slice, and the tree builder put a buffer under each.
+set gating_options [list -cells ICGx4_ASAP7_75t_[lindex [setting SYNTH_VT L] 0]]
 if {[setting SYNTH_GATING_EXCEPT] ne ""} {
     lappend gating_options -except [setting SYNTH_GATING_EXCEPT]
 }
