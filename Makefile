@@ -13,7 +13,7 @@ include tools/tools.mk
 
 SLICE  := build/pqs_slice
 ENGINE := build/pqs_engine
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/report.tcl
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/report.tcl tools/layout_options.tcl
 STAMP  := scripts/stamp.sh
 PLATFORM      := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LIBS := $(PLATFORM)/lib/NLDM

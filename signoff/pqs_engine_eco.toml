@@ -36,162 +36,153 @@ workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M9",   14.000,    3.725], ["M9",   14.000,    6.925], ["M9",   14.000,   10.125], ["M9",   14.000,   13.325], ["M9",   14.000,   16.525],
-    ["M9",   14.000,   46.925], ["M9",   14.000,   50.125], ["M9",   14.000,   53.325], ["M9",   14.000,   56.525], ["M9",   14.000,   59.725],
-    ["M9",   14.000,   90.125], ["M9",   14.000,   93.325], ["M9",   14.000,   96.525], ["M9",   14.000,   99.725], ["M9",   14.000,  102.925],
-    ["M9",   14.000,  133.325], ["M9",   14.000,  136.525], ["M9",   14.000,  139.725], ["M9",   14.000,  142.925], ["M9",   14.000,  146.125],
-    ["M9",   14.000,  176.525], ["M9",   14.000,  179.725], ["M9",   14.000,  182.925], ["M9",   14.000,  186.125], ["M9",   14.000,  189.325],
-    ["M9",   14.000,  219.725], ["M9",   14.000,  222.925], ["M9",   14.000,  226.125], ["M9",   14.000,  229.325], ["M9",   14.000,  232.525],
-    ["M9",   54.000,    3.725], ["M9",   54.000,    6.925], ["M9",   54.000,   10.125], ["M9",   54.000,   13.325], ["M9",   54.000,   16.525],
-    ["M9",   62.000,    3.725], ["M9",   62.000,    6.925], ["M9",   62.000,   10.125], ["M9",   62.000,   13.325], ["M9",   62.000,   16.525],
-    ["M9",   54.000,   46.925], ["M9",   54.000,   50.125], ["M9",   54.000,   53.325], ["M9",   54.000,   56.525], ["M9",   54.000,   59.725],
-    ["M9",   62.000,   46.925], ["M9",   62.000,   50.125], ["M9",   62.000,   53.325], ["M9",   62.000,   56.525], ["M9",   62.000,   59.725],
-    ["M9",   54.000,   90.125], ["M9",   54.000,   93.325], ["M9",   54.000,   96.525], ["M9",   54.000,   99.725], ["M9",   54.000,  102.925],
-    ["M9",   62.000,   90.125], ["M9",   62.000,   93.325], ["M9",   62.000,   96.525], ["M9",   62.000,   99.725], ["M9",   62.000,  102.925],
-    ["M9",   54.000,  133.325], ["M9",   54.000,  136.525], ["M9",   54.000,  139.725], ["M9",   54.000,  142.925], ["M9",   54.000,  146.125],
-    ["M9",   62.000,  133.325], ["M9",   62.000,  136.525], ["M9",   62.000,  139.725], ["M9",   62.000,  142.925], ["M9",   62.000,  146.125],
-    ["M9",   54.000,  176.525], ["M9",   54.000,  179.725], ["M9",   54.000,  182.925], ["M9",   54.000,  186.125], ["M9",   54.000,  189.325],
-    ["M9",   62.000,  176.525], ["M9",   62.000,  179.725], ["M9",   62.000,  182.925], ["M9",   62.000,  186.125], ["M9",   62.000,  189.325],
-    ["M9",   54.000,  219.725], ["M9",   54.000,  222.925], ["M9",   54.000,  226.125], ["M9",   54.000,  229.325], ["M9",   54.000,  232.525],
-    ["M9",   62.000,  219.725], ["M9",   62.000,  222.925], ["M9",   62.000,  226.125], ["M9",   62.000,  229.325], ["M9",   62.000,  232.525],
-    ["M9",   94.000,    3.725], ["M9",   94.000,    6.925], ["M9",   94.000,   10.125], ["M9",   94.000,   13.325], ["M9",   94.000,   16.525],
-    ["M9",  102.000,    3.725], ["M9",  102.000,    6.925], ["M9",  102.000,   10.125], ["M9",  102.000,   13.325], ["M9",  102.000,   16.525],
-    ["M9",   94.000,   46.925], ["M9",   94.000,   50.125], ["M9",   94.000,   53.325], ["M9",   94.000,   56.525], ["M9",   94.000,   59.725],
-    ["M9",  102.000,   46.925], ["M9",  102.000,   50.125], ["M9",  102.000,   53.325], ["M9",  102.000,   56.525], ["M9",  102.000,   59.725],
-    ["M9",   94.000,   90.125], ["M9",   94.000,   93.325], ["M9",   94.000,   96.525], ["M9",   94.000,   99.725], ["M9",   94.000,  102.925],
-    ["M9",  102.000,   90.125], ["M9",  102.000,   93.325], ["M9",  102.000,   96.525], ["M9",  102.000,   99.725], ["M9",  102.000,  102.925],
-    ["M9",   94.000,  133.325], ["M9",   94.000,  136.525], ["M9",   94.000,  139.725], ["M9",   94.000,  142.925], ["M9",   94.000,  146.125],
-    ["M9",  102.000,  133.325], ["M9",  102.000,  136.525], ["M9",  102.000,  139.725], ["M9",  102.000,  142.925], ["M9",  102.000,  146.125],
-    ["M9",   94.000,  176.525], ["M9",   94.000,  179.725], ["M9",   94.000,  182.925], ["M9",   94.000,  186.125], ["M9",   94.000,  189.325],
-    ["M9",  102.000,  176.525], ["M9",  102.000,  179.725], ["M9",  102.000,  182.925], ["M9",  102.000,  186.125], ["M9",  102.000,  189.325],
-    ["M9",   94.000,  219.725], ["M9",   94.000,  222.925], ["M9",   94.000,  226.125], ["M9",   94.000,  229.325], ["M9",   94.000,  232.525],
-    ["M9",  102.000,  219.725], ["M9",  102.000,  222.925], ["M9",  102.000,  226.125], ["M9",  102.000,  229.325], ["M9",  102.000,  232.525],
-    ["M9",  142.000,    3.725], ["M9",  142.000,    6.925], ["M9",  142.000,   10.125], ["M9",  142.000,   13.325], ["M9",  142.000,   16.525],
-    ["M9",  150.000,    3.725], ["M9",  150.000,    6.925], ["M9",  150.000,   10.125], ["M9",  150.000,   13.325], ["M9",  150.000,   16.525],
-    ["M9",  142.000,   46.925], ["M9",  142.000,   50.125], ["M9",  142.000,   53.325], ["M9",  142.000,   56.525], ["M9",  142.000,   59.725],
-    ["M9",  150.000,   46.925], ["M9",  150.000,   50.125], ["M9",  150.000,   53.325], ["M9",  150.000,   56.525], ["M9",  150.000,   59.725],
-    ["M9",  142.000,   90.125], ["M9",  142.000,   93.325], ["M9",  142.000,   96.525], ["M9",  142.000,   99.725], ["M9",  142.000,  102.925],
-    ["M9",  150.000,   90.125], ["M9",  150.000,   93.325], ["M9",  150.000,   96.525], ["M9",  150.000,   99.725], ["M9",  150.000,  102.925],
-    ["M9",  142.000,  133.325], ["M9",  142.000,  136.525], ["M9",  142.000,  139.725], ["M9",  142.000,  142.925], ["M9",  142.000,  146.125],
-    ["M9",  150.000,  133.325], ["M9",  150.000,  136.525], ["M9",  150.000,  139.725], ["M9",  150.000,  142.925], ["M9",  150.000,  146.125],
-    ["M9",  142.000,  176.525], ["M9",  142.000,  179.725], ["M9",  142.000,  182.925], ["M9",  142.000,  186.125], ["M9",  142.000,  189.325],
-    ["M9",  150.000,  176.525], ["M9",  150.000,  179.725], ["M9",  150.000,  182.925], ["M9",  150.000,  186.125], ["M9",  150.000,  189.325],
-    ["M9",  142.000,  219.725], ["M9",  142.000,  222.925], ["M9",  142.000,  226.125], ["M9",  142.000,  229.325], ["M9",  142.000,  232.525],
-    ["M9",  150.000,  219.725], ["M9",  150.000,  222.925], ["M9",  150.000,  226.125], ["M9",  150.000,  229.325], ["M9",  150.000,  232.525],
-    ["M9",  182.000,    3.725], ["M9",  182.000,    6.925], ["M9",  182.000,   10.125], ["M9",  182.000,   13.325], ["M9",  182.000,   16.525],
-    ["M9",  190.000,    3.725], ["M9",  190.000,    6.925], ["M9",  190.000,   10.125], ["M9",  190.000,   13.325], ["M9",  190.000,   16.525],
-    ["M9",  182.000,   46.925], ["M9",  182.000,   50.125], ["M9",  182.000,   53.325], ["M9",  182.000,   56.525], ["M9",  182.000,   59.725],
-    ["M9",  190.000,   46.925], ["M9",  190.000,   50.125], ["M9",  190.000,   53.325], ["M9",  190.000,   56.525], ["M9",  190.000,   59.725],
-    ["M9",  182.000,   90.125], ["M9",  182.000,   93.325], ["M9",  182.000,   96.525], ["M9",  182.000,   99.725], ["M9",  182.000,  102.925],
-    ["M9",  190.000,   90.125], ["M9",  190.000,   93.325], ["M9",  190.000,   96.525], ["M9",  190.000,   99.725], ["M9",  190.000,  102.925],
-    ["M9",  182.000,  133.325], ["M9",  182.000,  136.525], ["M9",  182.000,  139.725], ["M9",  182.000,  142.925], ["M9",  182.000,  146.125],
-    ["M9",  190.000,  133.325], ["M9",  190.000,  136.525], ["M9",  190.000,  139.725], ["M9",  190.000,  142.925], ["M9",  190.000,  146.125],
-    ["M9",  182.000,  176.525], ["M9",  182.000,  179.725], ["M9",  182.000,  182.925], ["M9",  182.000,  186.125], ["M9",  182.000,  189.325],
-    ["M9",  190.000,  176.525], ["M9",  190.000,  179.725], ["M9",  190.000,  182.925], ["M9",  190.000,  186.125], ["M9",  190.000,  189.325],
-    ["M9",  182.000,  219.725], ["M9",  182.000,  222.925], ["M9",  182.000,  226.125], ["M9",  182.000,  229.325], ["M9",  182.000,  232.525],
-    ["M9",  190.000,  219.725], ["M9",  190.000,  222.925], ["M9",  190.000,  226.125], ["M9",  190.000,  229.325], ["M9",  190.000,  232.525],
-    ["M9",  230.000,    3.725], ["M9",  230.000,    6.925], ["M9",  230.000,   10.125], ["M9",  230.000,   13.325], ["M9",  230.000,   16.525],
-    ["M9",  230.000,   46.925], ["M9",  230.000,   50.125], ["M9",  230.000,   53.325], ["M9",  230.000,   56.525], ["M9",  230.000,   59.725],
-    ["M9",  230.000,   90.125], ["M9",  230.000,   93.325], ["M9",  230.000,   96.525], ["M9",  230.000,   99.725], ["M9",  230.000,  102.925],
-    ["M9",  230.000,  133.325], ["M9",  230.000,  136.525], ["M9",  230.000,  139.725], ["M9",  230.000,  142.925], ["M9",  230.000,  146.125],
-    ["M9",  230.000,  176.525], ["M9",  230.000,  179.725], ["M9",  230.000,  182.925], ["M9",  230.000,  186.125], ["M9",  230.000,  189.325],
-    ["M9",  230.000,  219.725], ["M9",  230.000,  222.925], ["M9",  230.000,  226.125], ["M9",  230.000,  229.325], ["M9",  230.000,  232.525],
-    ["M9",  270.000,    3.725], ["M9",  270.000,    6.925], ["M9",  270.000,   10.125], ["M9",  270.000,   13.325], ["M9",  270.000,   16.525],
-    ["M9",  278.000,    3.725], ["M9",  278.000,    6.925], ["M9",  278.000,   10.125], ["M9",  278.000,   13.325], ["M9",  278.000,   16.525],
-    ["M9",  270.000,   46.925], ["M9",  270.000,   50.125], ["M9",  270.000,   53.325], ["M9",  270.000,   56.525], ["M9",  270.000,   59.725],
-    ["M9",  278.000,   46.925], ["M9",  278.000,   50.125], ["M9",  278.000,   53.325], ["M9",  278.000,   56.525], ["M9",  278.000,   59.725],
-    ["M9",  270.000,   90.125], ["M9",  270.000,   93.325], ["M9",  270.000,   96.525], ["M9",  270.000,   99.725], ["M9",  270.000,  102.925],
-    ["M9",  278.000,   90.125], ["M9",  278.000,   93.325], ["M9",  278.000,   96.525], ["M9",  278.000,   99.725], ["M9",  278.000,  102.925],
-    ["M9",  270.000,  133.325], ["M9",  270.000,  136.525], ["M9",  270.000,  139.725], ["M9",  270.000,  142.925], ["M9",  270.000,  146.125],
-    ["M9",  278.000,  133.325], ["M9",  278.000,  136.525], ["M9",  278.000,  139.725], ["M9",  278.000,  142.925], ["M9",  278.000,  146.125],
-    ["M9",  270.000,  176.525], ["M9",  270.000,  179.725], ["M9",  270.000,  182.925], ["M9",  270.000,  186.125], ["M9",  270.000,  189.325],
-    ["M9",  278.000,  176.525], ["M9",  278.000,  179.725], ["M9",  278.000,  182.925], ["M9",  278.000,  186.125], ["M9",  278.000,  189.325],
-    ["M9",  270.000,  219.725], ["M9",  270.000,  222.925], ["M9",  270.000,  226.125], ["M9",  270.000,  229.325], ["M9",  270.000,  232.525],
-    ["M9",  278.000,  219.725], ["M9",  278.000,  222.925], ["M9",  278.000,  226.125], ["M9",  278.000,  229.325], ["M9",  278.000,  232.525],
-    ["M9",  310.000,    3.725], ["M9",  310.000,    6.925], ["M9",  310.000,   10.125], ["M9",  310.000,   13.325], ["M9",  310.000,   16.525],
-    ["M9",  318.000,    3.725], ["M9",  318.000,    6.925], ["M9",  318.000,   10.125], ["M9",  318.000,   13.325], ["M9",  318.000,   16.525],
-    ["M9",  310.000,   46.925], ["M9",  310.000,   50.125], ["M9",  310.000,   53.325], ["M9",  310.000,   56.525], ["M9",  310.000,   59.725],
-    ["M9",  318.000,   46.925], ["M9",  318.000,   50.125], ["M9",  318.000,   53.325], ["M9",  318.000,   56.525], ["M9",  318.000,   59.725],
-    ["M9",  310.000,   90.125], ["M9",  310.000,   93.325], ["M9",  310.000,   96.525], ["M9",  310.000,   99.725], ["M9",  310.000,  102.925],
-    ["M9",  318.000,   90.125], ["M9",  318.000,   93.325], ["M9",  318.000,   96.525], ["M9",  318.000,   99.725], ["M9",  318.000,  102.925],
-    ["M9",  310.000,  133.325], ["M9",  310.000,  136.525], ["M9",  310.000,  139.725], ["M9",  310.000,  142.925], ["M9",  310.000,  146.125],
-    ["M9",  318.000,  133.325], ["M9",  318.000,  136.525], ["M9",  318.000,  139.725], ["M9",  318.000,  142.925], ["M9",  318.000,  146.125],
-    ["M9",  310.000,  176.525], ["M9",  310.000,  179.725], ["M9",  310.000,  182.925], ["M9",  310.000,  186.125], ["M9",  310.000,  189.325],
-    ["M9",  318.000,  176.525], ["M9",  318.000,  179.725], ["M9",  318.000,  182.925], ["M9",  318.000,  186.125], ["M9",  318.000,  189.325],
-    ["M9",  310.000,  219.725], ["M9",  310.000,  222.925], ["M9",  310.000,  226.125], ["M9",  310.000,  229.325], ["M9",  310.000,  232.525],
-    ["M9",  318.000,  219.725], ["M9",  318.000,  222.925], ["M9",  318.000,  226.125], ["M9",  318.000,  229.325], ["M9",  318.000,  232.525],
+    ["M9",    6.000,   12.095], ["M9",    6.000,   15.295], ["M9",    6.000,   18.495], ["M9",    6.000,   21.695], ["M9",    6.000,   24.895],
+    ["M9",   14.000,   12.095], ["M9",   14.000,   15.295], ["M9",   14.000,   18.495], ["M9",   14.000,   21.695], ["M9",   14.000,   24.895],
+    ["M9",    6.000,   55.295], ["M9",    6.000,   58.495], ["M9",    6.000,   61.695], ["M9",    6.000,   64.895], ["M9",    6.000,   68.095],
+    ["M9",   14.000,   55.295], ["M9",   14.000,   58.495], ["M9",   14.000,   61.695], ["M9",   14.000,   64.895], ["M9",   14.000,   68.095],
+    ["M9",    6.000,   98.495], ["M9",    6.000,  101.695], ["M9",    6.000,  104.895], ["M9",    6.000,  108.095], ["M9",    6.000,  111.295],
+    ["M9",   14.000,   98.495], ["M9",   14.000,  101.695], ["M9",   14.000,  104.895], ["M9",   14.000,  108.095], ["M9",   14.000,  111.295],
+    ["M9",    6.000,  141.695], ["M9",    6.000,  144.895], ["M9",    6.000,  148.095], ["M9",    6.000,  151.295], ["M9",    6.000,  154.495],
+    ["M9",   14.000,  141.695], ["M9",   14.000,  144.895], ["M9",   14.000,  148.095], ["M9",   14.000,  151.295], ["M9",   14.000,  154.495],
+    ["M9",    6.000,  184.895], ["M9",    6.000,  188.095], ["M9",    6.000,  191.295], ["M9",    6.000,  194.495], ["M9",    6.000,  197.695],
+    ["M9",   14.000,  184.895], ["M9",   14.000,  188.095], ["M9",   14.000,  191.295], ["M9",   14.000,  194.495], ["M9",   14.000,  197.695],
+    ["M9",   46.000,   12.095], ["M9",   46.000,   15.295], ["M9",   46.000,   18.495], ["M9",   46.000,   21.695], ["M9",   46.000,   24.895],
+    ["M9",   54.000,   12.095], ["M9",   54.000,   15.295], ["M9",   54.000,   18.495], ["M9",   54.000,   21.695], ["M9",   54.000,   24.895],
+    ["M9",   46.000,   55.295], ["M9",   46.000,   58.495], ["M9",   46.000,   61.695], ["M9",   46.000,   64.895], ["M9",   46.000,   68.095],
+    ["M9",   54.000,   55.295], ["M9",   54.000,   58.495], ["M9",   54.000,   61.695], ["M9",   54.000,   64.895], ["M9",   54.000,   68.095],
+    ["M9",   46.000,   98.495], ["M9",   46.000,  101.695], ["M9",   46.000,  104.895], ["M9",   46.000,  108.095], ["M9",   46.000,  111.295],
+    ["M9",   54.000,   98.495], ["M9",   54.000,  101.695], ["M9",   54.000,  104.895], ["M9",   54.000,  108.095], ["M9",   54.000,  111.295],
+    ["M9",   46.000,  141.695], ["M9",   46.000,  144.895], ["M9",   46.000,  148.095], ["M9",   46.000,  151.295], ["M9",   46.000,  154.495],
+    ["M9",   54.000,  141.695], ["M9",   54.000,  144.895], ["M9",   54.000,  148.095], ["M9",   54.000,  151.295], ["M9",   54.000,  154.495],
+    ["M9",   46.000,  184.895], ["M9",   46.000,  188.095], ["M9",   46.000,  191.295], ["M9",   46.000,  194.495], ["M9",   46.000,  197.695],
+    ["M9",   54.000,  184.895], ["M9",   54.000,  188.095], ["M9",   54.000,  191.295], ["M9",   54.000,  194.495], ["M9",   54.000,  197.695],
+    ["M9",   94.000,   12.095], ["M9",   94.000,   15.295], ["M9",   94.000,   18.495], ["M9",   94.000,   21.695], ["M9",   94.000,   24.895],
+    ["M9",  102.000,   12.095], ["M9",  102.000,   15.295], ["M9",  102.000,   18.495], ["M9",  102.000,   21.695], ["M9",  102.000,   24.895],
+    ["M9",   94.000,   55.295], ["M9",   94.000,   58.495], ["M9",   94.000,   61.695], ["M9",   94.000,   64.895], ["M9",   94.000,   68.095],
+    ["M9",  102.000,   55.295], ["M9",  102.000,   58.495], ["M9",  102.000,   61.695], ["M9",  102.000,   64.895], ["M9",  102.000,   68.095],
+    ["M9",   94.000,   98.495], ["M9",   94.000,  101.695], ["M9",   94.000,  104.895], ["M9",   94.000,  108.095], ["M9",   94.000,  111.295],
+    ["M9",  102.000,   98.495], ["M9",  102.000,  101.695], ["M9",  102.000,  104.895], ["M9",  102.000,  108.095], ["M9",  102.000,  111.295],
+    ["M9",   94.000,  141.695], ["M9",   94.000,  144.895], ["M9",   94.000,  148.095], ["M9",   94.000,  151.295], ["M9",   94.000,  154.495],
+    ["M9",  102.000,  141.695], ["M9",  102.000,  144.895], ["M9",  102.000,  148.095], ["M9",  102.000,  151.295], ["M9",  102.000,  154.495],
+    ["M9",   94.000,  184.895], ["M9",   94.000,  188.095], ["M9",   94.000,  191.295], ["M9",   94.000,  194.495], ["M9",   94.000,  197.695],
+    ["M9",  102.000,  184.895], ["M9",  102.000,  188.095], ["M9",  102.000,  191.295], ["M9",  102.000,  194.495], ["M9",  102.000,  197.695],
+    ["M9",  134.000,   12.095], ["M9",  134.000,   15.295], ["M9",  134.000,   18.495], ["M9",  134.000,   21.695], ["M9",  134.000,   24.895],
+    ["M9",  142.000,   12.095], ["M9",  142.000,   15.295], ["M9",  142.000,   18.495], ["M9",  142.000,   21.695], ["M9",  142.000,   24.895],
+    ["M9",  134.000,   55.295], ["M9",  134.000,   58.495], ["M9",  134.000,   61.695], ["M9",  134.000,   64.895], ["M9",  134.000,   68.095],
+    ["M9",  142.000,   55.295], ["M9",  142.000,   58.495], ["M9",  142.000,   61.695], ["M9",  142.000,   64.895], ["M9",  142.000,   68.095],
+    ["M9",  134.000,   98.495], ["M9",  134.000,  101.695], ["M9",  134.000,  104.895], ["M9",  134.000,  108.095], ["M9",  134.000,  111.295],
+    ["M9",  142.000,   98.495], ["M9",  142.000,  101.695], ["M9",  142.000,  104.895], ["M9",  142.000,  108.095], ["M9",  142.000,  111.295],
+    ["M9",  134.000,  141.695], ["M9",  134.000,  144.895], ["M9",  134.000,  148.095], ["M9",  134.000,  151.295], ["M9",  134.000,  154.495],
+    ["M9",  142.000,  141.695], ["M9",  142.000,  144.895], ["M9",  142.000,  148.095], ["M9",  142.000,  151.295], ["M9",  142.000,  154.495],
+    ["M9",  134.000,  184.895], ["M9",  134.000,  188.095], ["M9",  134.000,  191.295], ["M9",  134.000,  194.495], ["M9",  134.000,  197.695],
+    ["M9",  142.000,  184.895], ["M9",  142.000,  188.095], ["M9",  142.000,  191.295], ["M9",  142.000,  194.495], ["M9",  142.000,  197.695],
+    ["M9",  182.000,   12.095], ["M9",  182.000,   15.295], ["M9",  182.000,   18.495], ["M9",  182.000,   21.695], ["M9",  182.000,   24.895],
+    ["M9",  182.000,   55.295], ["M9",  182.000,   58.495], ["M9",  182.000,   61.695], ["M9",  182.000,   64.895], ["M9",  182.000,   68.095],
+    ["M9",  182.000,   98.495], ["M9",  182.000,  101.695], ["M9",  182.000,  104.895], ["M9",  182.000,  108.095], ["M9",  182.000,  111.295],
+    ["M9",  182.000,  141.695], ["M9",  182.000,  144.895], ["M9",  182.000,  148.095], ["M9",  182.000,  151.295], ["M9",  182.000,  154.495],
+    ["M9",  182.000,  184.895], ["M9",  182.000,  188.095], ["M9",  182.000,  191.295], ["M9",  182.000,  194.495], ["M9",  182.000,  197.695],
+    ["M9",  222.000,   12.095], ["M9",  222.000,   15.295], ["M9",  222.000,   18.495], ["M9",  222.000,   21.695], ["M9",  222.000,   24.895],
+    ["M9",  230.000,   12.095], ["M9",  230.000,   15.295], ["M9",  230.000,   18.495], ["M9",  230.000,   21.695], ["M9",  230.000,   24.895],
+    ["M9",  222.000,   55.295], ["M9",  222.000,   58.495], ["M9",  222.000,   61.695], ["M9",  222.000,   64.895], ["M9",  222.000,   68.095],
+    ["M9",  230.000,   55.295], ["M9",  230.000,   58.495], ["M9",  230.000,   61.695], ["M9",  230.000,   64.895], ["M9",  230.000,   68.095],
+    ["M9",  222.000,   98.495], ["M9",  222.000,  101.695], ["M9",  222.000,  104.895], ["M9",  222.000,  108.095], ["M9",  222.000,  111.295],
+    ["M9",  230.000,   98.495], ["M9",  230.000,  101.695], ["M9",  230.000,  104.895], ["M9",  230.000,  108.095], ["M9",  230.000,  111.295],
+    ["M9",  222.000,  141.695], ["M9",  222.000,  144.895], ["M9",  222.000,  148.095], ["M9",  222.000,  151.295], ["M9",  222.000,  154.495],
+    ["M9",  230.000,  141.695], ["M9",  230.000,  144.895], ["M9",  230.000,  148.095], ["M9",  230.000,  151.295], ["M9",  230.000,  154.495],
+    ["M9",  222.000,  184.895], ["M9",  222.000,  188.095], ["M9",  222.000,  191.295], ["M9",  222.000,  194.495], ["M9",  222.000,  197.695],
+    ["M9",  230.000,  184.895], ["M9",  230.000,  188.095], ["M9",  230.000,  191.295], ["M9",  230.000,  194.495], ["M9",  230.000,  197.695],
+    ["M9",  262.000,   12.095], ["M9",  262.000,   15.295], ["M9",  262.000,   18.495], ["M9",  262.000,   21.695], ["M9",  262.000,   24.895],
+    ["M9",  270.000,   12.095], ["M9",  270.000,   15.295], ["M9",  270.000,   18.495], ["M9",  270.000,   21.695], ["M9",  270.000,   24.895],
+    ["M9",  262.000,   55.295], ["M9",  262.000,   58.495], ["M9",  262.000,   61.695], ["M9",  262.000,   64.895], ["M9",  262.000,   68.095],
+    ["M9",  270.000,   55.295], ["M9",  270.000,   58.495], ["M9",  270.000,   61.695], ["M9",  270.000,   64.895], ["M9",  270.000,   68.095],
+    ["M9",  262.000,   98.495], ["M9",  262.000,  101.695], ["M9",  262.000,  104.895], ["M9",  262.000,  108.095], ["M9",  262.000,  111.295],
+    ["M9",  270.000,   98.495], ["M9",  270.000,  101.695], ["M9",  270.000,  104.895], ["M9",  270.000,  108.095], ["M9",  270.000,  111.295],
+    ["M9",  262.000,  141.695], ["M9",  262.000,  144.895], ["M9",  262.000,  148.095], ["M9",  262.000,  151.295], ["M9",  262.000,  154.495],
+    ["M9",  270.000,  141.695], ["M9",  270.000,  144.895], ["M9",  270.000,  148.095], ["M9",  270.000,  151.295], ["M9",  270.000,  154.495],
+    ["M9",  262.000,  184.895], ["M9",  262.000,  188.095], ["M9",  262.000,  191.295], ["M9",  262.000,  194.495], ["M9",  262.000,  197.695],
+    ["M9",  270.000,  184.895], ["M9",  270.000,  188.095], ["M9",  270.000,  191.295], ["M9",  270.000,  194.495], ["M9",  270.000,  197.695],
+    ["M9",  310.000,   12.095], ["M9",  310.000,   15.295], ["M9",  310.000,   18.495], ["M9",  310.000,   21.695], ["M9",  310.000,   24.895],
+    ["M9",  318.000,   12.095], ["M9",  318.000,   15.295], ["M9",  318.000,   18.495], ["M9",  318.000,   21.695], ["M9",  318.000,   24.895],
+    ["M9",  310.000,   55.295], ["M9",  310.000,   58.495], ["M9",  310.000,   61.695], ["M9",  310.000,   64.895], ["M9",  310.000,   68.095],
+    ["M9",  318.000,   55.295], ["M9",  318.000,   58.495], ["M9",  318.000,   61.695], ["M9",  318.000,   64.895], ["M9",  318.000,   68.095],
+    ["M9",  310.000,   98.495], ["M9",  310.000,  101.695], ["M9",  310.000,  104.895], ["M9",  310.000,  108.095], ["M9",  310.000,  111.295],
+    ["M9",  318.000,   98.495], ["M9",  318.000,  101.695], ["M9",  318.000,  104.895], ["M9",  318.000,  108.095], ["M9",  318.000,  111.295],
+    ["M9",  310.000,  141.695], ["M9",  310.000,  144.895], ["M9",  310.000,  148.095], ["M9",  310.000,  151.295], ["M9",  310.000,  154.495],
+    ["M9",  318.000,  141.695], ["M9",  318.000,  144.895], ["M9",  318.000,  148.095], ["M9",  318.000,  151.295], ["M9",  318.000,  154.495],
+    ["M9",  310.000,  184.895], ["M9",  310.000,  188.095], ["M9",  310.000,  191.295], ["M9",  310.000,  194.495], ["M9",  310.000,  197.695],
+    ["M9",  318.000,  184.895], ["M9",  318.000,  188.095], ["M9",  318.000,  191.295], ["M9",  318.000,  194.495], ["M9",  318.000,  197.695],
 ]
 sources.VSS = [
-    ["M9",   34.000,   25.325], ["M9",   34.000,   28.525], ["M9",   34.000,   31.725], ["M9",   34.000,   34.925], ["M9",   34.000,   38.125],
-    ["M9",   42.000,   25.325], ["M9",   42.000,   28.525], ["M9",   42.000,   31.725], ["M9",   42.000,   34.925], ["M9",   42.000,   38.125],
-    ["M9",   34.000,   68.525], ["M9",   34.000,   71.725], ["M9",   34.000,   74.925], ["M9",   34.000,   78.125], ["M9",   34.000,   81.325],
-    ["M9",   42.000,   68.525], ["M9",   42.000,   71.725], ["M9",   42.000,   74.925], ["M9",   42.000,   78.125], ["M9",   42.000,   81.325],
-    ["M9",   34.000,  111.725], ["M9",   34.000,  114.925], ["M9",   34.000,  118.125], ["M9",   34.000,  121.325], ["M9",   34.000,  124.525],
-    ["M9",   42.000,  111.725], ["M9",   42.000,  114.925], ["M9",   42.000,  118.125], ["M9",   42.000,  121.325], ["M9",   42.000,  124.525],
-    ["M9",   34.000,  154.925], ["M9",   34.000,  158.125], ["M9",   34.000,  161.325], ["M9",   34.000,  164.525], ["M9",   34.000,  167.725],
-    ["M9",   42.000,  154.925], ["M9",   42.000,  158.125], ["M9",   42.000,  161.325], ["M9",   42.000,  164.525], ["M9",   42.000,  167.725],
-    ["M9",   34.000,  198.125], ["M9",   34.000,  201.325], ["M9",   34.000,  204.525], ["M9",   34.000,  207.725], ["M9",   34.000,  210.925],
-    ["M9",   42.000,  198.125], ["M9",   42.000,  201.325], ["M9",   42.000,  204.525], ["M9",   42.000,  207.725], ["M9",   42.000,  210.925],
-    ["M9",   74.000,   25.325], ["M9",   74.000,   28.525], ["M9",   74.000,   31.725], ["M9",   74.000,   34.925], ["M9",   74.000,   38.125],
-    ["M9",   82.000,   25.325], ["M9",   82.000,   28.525], ["M9",   82.000,   31.725], ["M9",   82.000,   34.925], ["M9",   82.000,   38.125],
-    ["M9",   74.000,   68.525], ["M9",   74.000,   71.725], ["M9",   74.000,   74.925], ["M9",   74.000,   78.125], ["M9",   74.000,   81.325],
-    ["M9",   82.000,   68.525], ["M9",   82.000,   71.725], ["M9",   82.000,   74.925], ["M9",   82.000,   78.125], ["M9",   82.000,   81.325],
-    ["M9",   74.000,  111.725], ["M9",   74.000,  114.925], ["M9",   74.000,  118.125], ["M9",   74.000,  121.325], ["M9",   74.000,  124.525],
-    ["M9",   82.000,  111.725], ["M9",   82.000,  114.925], ["M9",   82.000,  118.125], ["M9",   82.000,  121.325], ["M9",   82.000,  124.525],
-    ["M9",   74.000,  154.925], ["M9",   74.000,  158.125], ["M9",   74.000,  161.325], ["M9",   74.000,  164.525], ["M9",   74.000,  167.725],
-    ["M9",   82.000,  154.925], ["M9",   82.000,  158.125], ["M9",   82.000,  161.325], ["M9",   82.000,  164.525], ["M9",   82.000,  167.725],
-    ["M9",   74.000,  198.125], ["M9",   74.000,  201.325], ["M9",   74.000,  204.525], ["M9",   74.000,  207.725], ["M9",   74.000,  210.925],
-    ["M9",   82.000,  198.125], ["M9",   82.000,  201.325], ["M9",   82.000,  204.525], ["M9",   82.000,  207.725], ["M9",   82.000,  210.925],
-    ["M9",  122.000,   25.325], ["M9",  122.000,   28.525], ["M9",  122.000,   31.725], ["M9",  122.000,   34.925], ["M9",  122.000,   38.125],
-    ["M9",  122.000,   68.525], ["M9",  122.000,   71.725], ["M9",  122.000,   74.925], ["M9",  122.000,   78.125], ["M9",  122.000,   81.325],
-    ["M9",  122.000,  111.725], ["M9",  122.000,  114.925], ["M9",  122.000,  118.125], ["M9",  122.000,  121.325], ["M9",  122.000,  124.525],
-    ["M9",  122.000,  154.925], ["M9",  122.000,  158.125], ["M9",  122.000,  161.325], ["M9",  122.000,  164.525], ["M9",  122.000,  167.725],
-    ["M9",  122.000,  198.125], ["M9",  122.000,  201.325], ["M9",  122.000,  204.525], ["M9",  122.000,  207.725], ["M9",  122.000,  210.925],
-    ["M9",  162.000,   25.325], ["M9",  162.000,   28.525], ["M9",  162.000,   31.725], ["M9",  162.000,   34.925], ["M9",  162.000,   38.125],
-    ["M9",  170.000,   25.325], ["M9",  170.000,   28.525], ["M9",  170.000,   31.725], ["M9",  170.000,   34.925], ["M9",  170.000,   38.125],
-    ["M9",  162.000,   68.525], ["M9",  162.000,   71.725], ["M9",  162.000,   74.925], ["M9",  162.000,   78.125], ["M9",  162.000,   81.325],
-    ["M9",  170.000,   68.525], ["M9",  170.000,   71.725], ["M9",  170.000,   74.925], ["M9",  170.000,   78.125], ["M9",  170.000,   81.325],
-    ["M9",  162.000,  111.725], ["M9",  162.000,  114.925], ["M9",  162.000,  118.125], ["M9",  162.000,  121.325], ["M9",  162.000,  124.525],
-    ["M9",  170.000,  111.725], ["M9",  170.000,  114.925], ["M9",  170.000,  118.125], ["M9",  170.000,  121.325], ["M9",  170.000,  124.525],
-    ["M9",  162.000,  154.925], ["M9",  162.000,  158.125], ["M9",  162.000,  161.325], ["M9",  162.000,  164.525], ["M9",  162.000,  167.725],
-    ["M9",  170.000,  154.925], ["M9",  170.000,  158.125], ["M9",  170.000,  161.325], ["M9",  170.000,  164.525], ["M9",  170.000,  167.725],
-    ["M9",  162.000,  198.125], ["M9",  162.000,  201.325], ["M9",  162.000,  204.525], ["M9",  162.000,  207.725], ["M9",  162.000,  210.925],
-    ["M9",  170.000,  198.125], ["M9",  170.000,  201.325], ["M9",  170.000,  204.525], ["M9",  170.000,  207.725], ["M9",  170.000,  210.925],
-    ["M9",  202.000,   25.325], ["M9",  202.000,   28.525], ["M9",  202.000,   31.725], ["M9",  202.000,   34.925], ["M9",  202.000,   38.125],
-    ["M9",  210.000,   25.325], ["M9",  210.000,   28.525], ["M9",  210.000,   31.725], ["M9",  210.000,   34.925], ["M9",  210.000,   38.125],
-    ["M9",  202.000,   68.525], ["M9",  202.000,   71.725], ["M9",  202.000,   74.925], ["M9",  202.000,   78.125], ["M9",  202.000,   81.325],
-    ["M9",  210.000,   68.525], ["M9",  210.000,   71.725], ["M9",  210.000,   74.925], ["M9",  210.000,   78.125], ["M9",  210.000,   81.325],
-    ["M9",  202.000,  111.725], ["M9",  202.000,  114.925], ["M9",  202.000,  118.125], ["M9",  202.000,  121.325], ["M9",  202.000,  124.525],
-    ["M9",  210.000,  111.725], ["M9",  210.000,  114.925], ["M9",  210.000,  118.125], ["M9",  210.000,  121.325], ["M9",  210.000,  124.525],
-    ["M9",  202.000,  154.925], ["M9",  202.000,  158.125], ["M9",  202.000,  161.325], ["M9",  202.000,  164.525], ["M9",  202.000,  167.725],
-    ["M9",  210.000,  154.925], ["M9",  210.000,  158.125], ["M9",  210.000,  161.325], ["M9",  210.000,  164.525], ["M9",  210.000,  167.725],
-    ["M9",  202.000,  198.125], ["M9",  202.000,  201.325], ["M9",  202.000,  204.525], ["M9",  202.000,  207.725], ["M9",  202.000,  210.925],
-    ["M9",  210.000,  198.125], ["M9",  210.000,  201.325], ["M9",  210.000,  204.525], ["M9",  210.000,  207.725], ["M9",  210.000,  210.925],
-    ["M9",  250.000,   25.325], ["M9",  250.000,   28.525], ["M9",  250.000,   31.725], ["M9",  250.000,   34.925], ["M9",  250.000,   38.125],
-    ["M9",  258.000,   25.325], ["M9",  258.000,   28.525], ["M9",  258.000,   31.725], ["M9",  258.000,   34.925], ["M9",  258.000,   38.125],
-    ["M9",  250.000,   68.525], ["M9",  250.000,   71.725], ["M9",  250.000,   74.925], ["M9",  250.000,   78.125], ["M9",  250.000,   81.325],
-    ["M9",  258.000,   68.525], ["M9",  258.000,   71.725], ["M9",  258.000,   74.925], ["M9",  258.000,   78.125], ["M9",  258.000,   81.325],
-    ["M9",  250.000,  111.725], ["M9",  250.000,  114.925], ["M9",  250.000,  118.125], ["M9",  250.000,  121.325], ["M9",  250.000,  124.525],
-    ["M9",  258.000,  111.725], ["M9",  258.000,  114.925], ["M9",  258.000,  118.125], ["M9",  258.000,  121.325], ["M9",  258.000,  124.525],
-    ["M9",  250.000,  154.925], ["M9",  250.000,  158.125], ["M9",  250.000,  161.325], ["M9",  250.000,  164.525], ["M9",  250.000,  167.725],
-    ["M9",  258.000,  154.925], ["M9",  258.000,  158.125], ["M9",  258.000,  161.325], ["M9",  258.000,  164.525], ["M9",  258.000,  167.725],
-    ["M9",  250.000,  198.125], ["M9",  250.000,  201.325], ["M9",  250.000,  204.525], ["M9",  250.000,  207.725], ["M9",  250.000,  210.925],
-    ["M9",  258.000,  198.125], ["M9",  258.000,  201.325], ["M9",  258.000,  204.525], ["M9",  258.000,  207.725], ["M9",  258.000,  210.925],
-    ["M9",  290.000,   25.325], ["M9",  290.000,   28.525], ["M9",  290.000,   31.725], ["M9",  290.000,   34.925], ["M9",  290.000,   38.125],
-    ["M9",  298.000,   25.325], ["M9",  298.000,   28.525], ["M9",  298.000,   31.725], ["M9",  298.000,   34.925], ["M9",  298.000,   38.125],
-    ["M9",  290.000,   68.525], ["M9",  290.000,   71.725], ["M9",  290.000,   74.925], ["M9",  290.000,   78.125], ["M9",  290.000,   81.325],
-    ["M9",  298.000,   68.525], ["M9",  298.000,   71.725], ["M9",  298.000,   74.925], ["M9",  298.000,   78.125], ["M9",  298.000,   81.325],
-    ["M9",  290.000,  111.725], ["M9",  290.000,  114.925], ["M9",  290.000,  118.125], ["M9",  290.000,  121.325], ["M9",  290.000,  124.525],
-    ["M9",  298.000,  111.725], ["M9",  298.000,  114.925], ["M9",  298.000,  118.125], ["M9",  298.000,  121.325], ["M9",  298.000,  124.525],
-    ["M9",  290.000,  154.925], ["M9",  290.000,  158.125], ["M9",  290.000,  161.325], ["M9",  290.000,  164.525], ["M9",  290.000,  167.725],
-    ["M9",  298.000,  154.925], ["M9",  298.000,  158.125], ["M9",  298.000,  161.325], ["M9",  298.000,  164.525], ["M9",  298.000,  167.725],
-    ["M9",  290.000,  198.125], ["M9",  290.000,  201.325], ["M9",  290.000,  204.525], ["M9",  290.000,  207.725], ["M9",  290.000,  210.925],
-    ["M9",  298.000,  198.125], ["M9",  298.000,  201.325], ["M9",  298.000,  204.525], ["M9",  298.000,  207.725], ["M9",  298.000,  210.925],
-    ["M9",  338.000,   25.325], ["M9",  338.000,   28.525], ["M9",  338.000,   31.725], ["M9",  338.000,   34.925], ["M9",  338.000,   38.125],
-    ["M9",  338.000,   68.525], ["M9",  338.000,   71.725], ["M9",  338.000,   74.925], ["M9",  338.000,   78.125], ["M9",  338.000,   81.325],
-    ["M9",  338.000,  111.725], ["M9",  338.000,  114.925], ["M9",  338.000,  118.125], ["M9",  338.000,  121.325], ["M9",  338.000,  124.525],
-    ["M9",  338.000,  154.925], ["M9",  338.000,  158.125], ["M9",  338.000,  161.325], ["M9",  338.000,  164.525], ["M9",  338.000,  167.725],
-    ["M9",  338.000,  198.125], ["M9",  338.000,  201.325], ["M9",  338.000,  204.525], ["M9",  338.000,  207.725], ["M9",  338.000,  210.925],
+    ["M9",   26.000,   33.695], ["M9",   26.000,   36.895], ["M9",   26.000,   40.095], ["M9",   26.000,   43.295], ["M9",   26.000,   46.495],
+    ["M9",   34.000,   33.695], ["M9",   34.000,   36.895], ["M9",   34.000,   40.095], ["M9",   34.000,   43.295], ["M9",   34.000,   46.495],
+    ["M9",   26.000,   76.895], ["M9",   26.000,   80.095], ["M9",   26.000,   83.295], ["M9",   26.000,   86.495], ["M9",   26.000,   89.695],
+    ["M9",   34.000,   76.895], ["M9",   34.000,   80.095], ["M9",   34.000,   83.295], ["M9",   34.000,   86.495], ["M9",   34.000,   89.695],
+    ["M9",   26.000,  120.095], ["M9",   26.000,  123.295], ["M9",   26.000,  126.495], ["M9",   26.000,  129.695], ["M9",   26.000,  132.895],
+    ["M9",   34.000,  120.095], ["M9",   34.000,  123.295], ["M9",   34.000,  126.495], ["M9",   34.000,  129.695], ["M9",   34.000,  132.895],
+    ["M9",   26.000,  163.295], ["M9",   26.000,  166.495], ["M9",   26.000,  169.695], ["M9",   26.000,  172.895], ["M9",   26.000,  176.095],
+    ["M9",   34.000,  163.295], ["M9",   34.000,  166.495], ["M9",   34.000,  169.695], ["M9",   34.000,  172.895], ["M9",   34.000,  176.095],
+    ["M9",   26.000,  206.495], ["M9",   26.000,  209.695], ["M9",   26.000,  212.895], ["M9",   26.000,  216.095], ["M9",   26.000,  219.295],
+    ["M9",   34.000,  206.495], ["M9",   34.000,  209.695], ["M9",   34.000,  212.895], ["M9",   34.000,  216.095], ["M9",   34.000,  219.295],
+    ["M9",   74.000,   33.695], ["M9",   74.000,   36.895], ["M9",   74.000,   40.095], ["M9",   74.000,   43.295], ["M9",   74.000,   46.495],
+    ["M9",   74.000,   76.895], ["M9",   74.000,   80.095], ["M9",   74.000,   83.295], ["M9",   74.000,   86.495], ["M9",   74.000,   89.695],
+    ["M9",   74.000,  120.095], ["M9",   74.000,  123.295], ["M9",   74.000,  126.495], ["M9",   74.000,  129.695], ["M9",   74.000,  132.895],
+    ["M9",   74.000,  163.295], ["M9",   74.000,  166.495], ["M9",   74.000,  169.695], ["M9",   74.000,  172.895], ["M9",   74.000,  176.095],
+    ["M9",   74.000,  206.495], ["M9",   74.000,  209.695], ["M9",   74.000,  212.895], ["M9",   74.000,  216.095], ["M9",   74.000,  219.295],
+    ["M9",  114.000,   33.695], ["M9",  114.000,   36.895], ["M9",  114.000,   40.095], ["M9",  114.000,   43.295], ["M9",  114.000,   46.495],
+    ["M9",  122.000,   33.695], ["M9",  122.000,   36.895], ["M9",  122.000,   40.095], ["M9",  122.000,   43.295], ["M9",  122.000,   46.495],
+    ["M9",  114.000,   76.895], ["M9",  114.000,   80.095], ["M9",  114.000,   83.295], ["M9",  114.000,   86.495], ["M9",  114.000,   89.695],
+    ["M9",  122.000,   76.895], ["M9",  122.000,   80.095], ["M9",  122.000,   83.295], ["M9",  122.000,   86.495], ["M9",  122.000,   89.695],
+    ["M9",  114.000,  120.095], ["M9",  114.000,  123.295], ["M9",  114.000,  126.495], ["M9",  114.000,  129.695], ["M9",  114.000,  132.895],
+    ["M9",  122.000,  120.095], ["M9",  122.000,  123.295], ["M9",  122.000,  126.495], ["M9",  122.000,  129.695], ["M9",  122.000,  132.895],
+    ["M9",  114.000,  163.295], ["M9",  114.000,  166.495], ["M9",  114.000,  169.695], ["M9",  114.000,  172.895], ["M9",  114.000,  176.095],
+    ["M9",  122.000,  163.295], ["M9",  122.000,  166.495], ["M9",  122.000,  169.695], ["M9",  122.000,  172.895], ["M9",  122.000,  176.095],
+    ["M9",  114.000,  206.495], ["M9",  114.000,  209.695], ["M9",  114.000,  212.895], ["M9",  114.000,  216.095], ["M9",  114.000,  219.295],
+    ["M9",  122.000,  206.495], ["M9",  122.000,  209.695], ["M9",  122.000,  212.895], ["M9",  122.000,  216.095], ["M9",  122.000,  219.295],
+    ["M9",  154.000,   33.695], ["M9",  154.000,   36.895], ["M9",  154.000,   40.095], ["M9",  154.000,   43.295], ["M9",  154.000,   46.495],
+    ["M9",  162.000,   33.695], ["M9",  162.000,   36.895], ["M9",  162.000,   40.095], ["M9",  162.000,   43.295], ["M9",  162.000,   46.495],
+    ["M9",  154.000,   76.895], ["M9",  154.000,   80.095], ["M9",  154.000,   83.295], ["M9",  154.000,   86.495], ["M9",  154.000,   89.695],
+    ["M9",  162.000,   76.895], ["M9",  162.000,   80.095], ["M9",  162.000,   83.295], ["M9",  162.000,   86.495], ["M9",  162.000,   89.695],
+    ["M9",  154.000,  120.095], ["M9",  154.000,  123.295], ["M9",  154.000,  126.495], ["M9",  154.000,  129.695], ["M9",  154.000,  132.895],
+    ["M9",  162.000,  120.095], ["M9",  162.000,  123.295], ["M9",  162.000,  126.495], ["M9",  162.000,  129.695], ["M9",  162.000,  132.895],
+    ["M9",  154.000,  163.295], ["M9",  154.000,  166.495], ["M9",  154.000,  169.695], ["M9",  154.000,  172.895], ["M9",  154.000,  176.095],
+    ["M9",  162.000,  163.295], ["M9",  162.000,  166.495], ["M9",  162.000,  169.695], ["M9",  162.000,  172.895], ["M9",  162.000,  176.095],
+    ["M9",  154.000,  206.495], ["M9",  154.000,  209.695], ["M9",  154.000,  212.895], ["M9",  154.000,  216.095], ["M9",  154.000,  219.295],
+    ["M9",  162.000,  206.495], ["M9",  162.000,  209.695], ["M9",  162.000,  212.895], ["M9",  162.000,  216.095], ["M9",  162.000,  219.295],
+    ["M9",  202.000,   33.695], ["M9",  202.000,   36.895], ["M9",  202.000,   40.095], ["M9",  202.000,   43.295], ["M9",  202.000,   46.495],
+    ["M9",  210.000,   33.695], ["M9",  210.000,   36.895], ["M9",  210.000,   40.095], ["M9",  210.000,   43.295], ["M9",  210.000,   46.495],
+    ["M9",  202.000,   76.895], ["M9",  202.000,   80.095], ["M9",  202.000,   83.295], ["M9",  202.000,   86.495], ["M9",  202.000,   89.695],
+    ["M9",  210.000,   76.895], ["M9",  210.000,   80.095], ["M9",  210.000,   83.295], ["M9",  210.000,   86.495], ["M9",  210.000,   89.695],
+    ["M9",  202.000,  120.095], ["M9",  202.000,  123.295], ["M9",  202.000,  126.495], ["M9",  202.000,  129.695], ["M9",  202.000,  132.895],
+    ["M9",  210.000,  120.095], ["M9",  210.000,  123.295], ["M9",  210.000,  126.495], ["M9",  210.000,  129.695], ["M9",  210.000,  132.895],
+    ["M9",  202.000,  163.295], ["M9",  202.000,  166.495], ["M9",  202.000,  169.695], ["M9",  202.000,  172.895], ["M9",  202.000,  176.095],
+    ["M9",  210.000,  163.295], ["M9",  210.000,  166.495], ["M9",  210.000,  169.695], ["M9",  210.000,  172.895], ["M9",  210.000,  176.095],
+    ["M9",  202.000,  206.495], ["M9",  202.000,  209.695], ["M9",  202.000,  212.895], ["M9",  202.000,  216.095], ["M9",  202.000,  219.295],
+    ["M9",  210.000,  206.495], ["M9",  210.000,  209.695], ["M9",  210.000,  212.895], ["M9",  210.000,  216.095], ["M9",  210.000,  219.295],
+    ["M9",  242.000,   33.695], ["M9",  242.000,   36.895], ["M9",  242.000,   40.095], ["M9",  242.000,   43.295], ["M9",  242.000,   46.495],
+    ["M9",  250.000,   33.695], ["M9",  250.000,   36.895], ["M9",  250.000,   40.095], ["M9",  250.000,   43.295], ["M9",  250.000,   46.495],
+    ["M9",  242.000,   76.895], ["M9",  242.000,   80.095], ["M9",  242.000,   83.295], ["M9",  242.000,   86.495], ["M9",  242.000,   89.695],
+    ["M9",  250.000,   76.895], ["M9",  250.000,   80.095], ["M9",  250.000,   83.295], ["M9",  250.000,   86.495], ["M9",  250.000,   89.695],
+    ["M9",  242.000,  120.095], ["M9",  242.000,  123.295], ["M9",  242.000,  126.495], ["M9",  242.000,  129.695], ["M9",  242.000,  132.895],
+    ["M9",  250.000,  120.095], ["M9",  250.000,  123.295], ["M9",  250.000,  126.495], ["M9",  250.000,  129.695], ["M9",  250.000,  132.895],
+    ["M9",  242.000,  163.295], ["M9",  242.000,  166.495], ["M9",  242.000,  169.695], ["M9",  242.000,  172.895], ["M9",  242.000,  176.095],
+    ["M9",  250.000,  163.295], ["M9",  250.000,  166.495], ["M9",  250.000,  169.695], ["M9",  250.000,  172.895], ["M9",  250.000,  176.095],
+    ["M9",  242.000,  206.495], ["M9",  242.000,  209.695], ["M9",  242.000,  212.895], ["M9",  242.000,  216.095], ["M9",  242.000,  219.295],
+    ["M9",  250.000,  206.495], ["M9",  250.000,  209.695], ["M9",  250.000,  212.895], ["M9",  250.000,  216.095], ["M9",  250.000,  219.295],
+    ["M9",  290.000,   33.695], ["M9",  290.000,   36.895], ["M9",  290.000,   40.095], ["M9",  290.000,   43.295], ["M9",  290.000,   46.495],
+    ["M9",  290.000,   76.895], ["M9",  290.000,   80.095], ["M9",  290.000,   83.295], ["M9",  290.000,   86.495], ["M9",  290.000,   89.695],
+    ["M9",  290.000,  120.095], ["M9",  290.000,  123.295], ["M9",  290.000,  126.495], ["M9",  290.000,  129.695], ["M9",  290.000,  132.895],
+    ["M9",  290.000,  163.295], ["M9",  290.000,  166.495], ["M9",  290.000,  169.695], ["M9",  290.000,  172.895], ["M9",  290.000,  176.095],
+    ["M9",  290.000,  206.495], ["M9",  290.000,  209.695], ["M9",  290.000,  212.895], ["M9",  290.000,  216.095], ["M9",  290.000,  219.295],
+    ["M9",  330.000,   33.695], ["M9",  330.000,   36.895], ["M9",  330.000,   40.095], ["M9",  330.000,   43.295], ["M9",  330.000,   46.495],
+    ["M9",  338.000,   33.695], ["M9",  338.000,   36.895], ["M9",  338.000,   40.095], ["M9",  338.000,   43.295], ["M9",  338.000,   46.495],
+    ["M9",  330.000,   76.895], ["M9",  330.000,   80.095], ["M9",  330.000,   83.295], ["M9",  330.000,   86.495], ["M9",  330.000,   89.695],
+    ["M9",  338.000,   76.895], ["M9",  338.000,   80.095], ["M9",  338.000,   83.295], ["M9",  338.000,   86.495], ["M9",  338.000,   89.695],
+    ["M9",  330.000,  120.095], ["M9",  330.000,  123.295], ["M9",  330.000,  126.495], ["M9",  330.000,  129.695], ["M9",  330.000,  132.895],
+    ["M9",  338.000,  120.095], ["M9",  338.000,  123.295], ["M9",  338.000,  126.495], ["M9",  338.000,  129.695], ["M9",  338.000,  132.895],
+    ["M9",  330.000,  163.295], ["M9",  330.000,  166.495], ["M9",  330.000,  169.695], ["M9",  330.000,  172.895], ["M9",  330.000,  176.095],
+    ["M9",  338.000,  163.295], ["M9",  338.000,  166.495], ["M9",  338.000,  169.695], ["M9",  338.000,  172.895], ["M9",  338.000,  176.095],
+    ["M9",  330.000,  206.495], ["M9",  330.000,  209.695], ["M9",  330.000,  212.895], ["M9",  330.000,  216.095], ["M9",  330.000,  219.295],
+    ["M9",  338.000,  206.495], ["M9",  338.000,  209.695], ["M9",  338.000,  212.895], ["M9",  338.000,  216.095], ["M9",  338.000,  219.295],
 ]
 
 # Codebook SRAM, typical view only

@@ -77,134 +77,132 @@ workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M6",    8.605,  109.977], ["M6",   16.737,  109.977], ["M6",   24.869,  109.977], ["M6",   33.001,  109.977], ["M6",   41.133,  109.977],
-    ["M6",   49.265,  109.977], ["M6",   57.397,  109.977], ["M6",   65.529,  109.977], ["M6",   73.661,  109.977], ["M6",   81.793,  109.977],
-    ["M6",   89.925,  109.977], ["M6",   98.057,  109.977], ["M6",  106.189,  109.977], ["M6",  114.321,  109.977], ["M6",  122.453,  109.977],
-    ["M6",    8.605,  104.577], ["M6",   16.737,  104.577], ["M6",   24.869,  104.577], ["M6",   33.001,  104.577], ["M6",   41.133,  104.577],
-    ["M6",   49.265,  104.577], ["M6",   57.397,  104.577], ["M6",   65.529,  104.577], ["M6",   73.661,  104.577], ["M6",   81.793,  104.577],
-    ["M6",   89.925,  104.577], ["M6",   98.057,  104.577], ["M6",  106.189,  104.577], ["M6",  114.321,  104.577], ["M6",  122.453,  104.577],
-    ["M6",    8.605,   99.177], ["M6",   16.737,   99.177], ["M6",   24.869,   99.177], ["M6",   33.001,   99.177], ["M6",   41.133,   99.177],
-    ["M6",   49.265,   99.177], ["M6",   57.397,   99.177], ["M6",   65.529,   99.177], ["M6",   73.661,   99.177], ["M6",   81.793,   99.177],
-    ["M6",   89.925,   99.177], ["M6",   98.057,   99.177], ["M6",  106.189,   99.177], ["M6",  114.321,   99.177], ["M6",  122.453,   99.177],
-    ["M6",    8.605,   93.777], ["M6",   16.737,   93.777], ["M6",   24.869,   93.777], ["M6",   33.001,   93.777], ["M6",   41.133,   93.777],
-    ["M6",   49.265,   93.777], ["M6",   57.397,   93.777], ["M6",   65.529,   93.777], ["M6",   73.661,   93.777], ["M6",   81.793,   93.777],
-    ["M6",   89.925,   93.777], ["M6",   98.057,   93.777], ["M6",  106.189,   93.777], ["M6",  114.321,   93.777], ["M6",  122.453,   93.777],
-    ["M6",    8.605,   88.377], ["M6",   16.737,   88.377], ["M6",   24.869,   88.377], ["M6",   33.001,   88.377], ["M6",   41.133,   88.377],
-    ["M6",   49.265,   88.377], ["M6",   57.397,   88.377], ["M6",   65.529,   88.377], ["M6",   73.661,   88.377], ["M6",   81.793,   88.377],
-    ["M6",   89.925,   88.377], ["M6",   98.057,   88.377], ["M6",  106.189,   88.377], ["M6",  114.321,   88.377], ["M6",  122.453,   88.377],
-    ["M6",    8.605,   82.977], ["M6",   16.737,   82.977], ["M6",   24.869,   82.977], ["M6",   33.001,   82.977], ["M6",   41.133,   82.977],
-    ["M6",   49.265,   82.977], ["M6",   57.397,   82.977], ["M6",   65.529,   82.977], ["M6",   73.661,   82.977], ["M6",   81.793,   82.977],
-    ["M6",   89.925,   82.977], ["M6",   98.057,   82.977], ["M6",  106.189,   82.977], ["M6",  114.321,   82.977], ["M6",  122.453,   82.977],
-    ["M6",    8.605,   77.577], ["M6",   16.737,   77.577], ["M6",   24.869,   77.577], ["M6",   33.001,   77.577], ["M6",   41.133,   77.577],
-    ["M6",   49.265,   77.577], ["M6",   57.397,   77.577], ["M6",   65.529,   77.577], ["M6",   73.661,   77.577], ["M6",   81.793,   77.577],
-    ["M6",   89.925,   77.577], ["M6",   98.057,   77.577], ["M6",  106.189,   77.577], ["M6",  114.321,   77.577], ["M6",  122.453,   77.577],
-    ["M6",    8.605,   72.177], ["M6",   16.737,   72.177], ["M6",   24.869,   72.177], ["M6",   33.001,   72.177], ["M6",   41.133,   72.177],
-    ["M6",   49.265,   72.177], ["M6",   57.397,   72.177], ["M6",   65.529,   72.177], ["M6",   73.661,   72.177], ["M6",   81.793,   72.177],
-    ["M6",   89.925,   72.177], ["M6",   98.057,   72.177], ["M6",  106.189,   72.177], ["M6",  114.321,   72.177], ["M6",  122.453,   72.177],
-    ["M6",    8.605,   66.777], ["M6",   16.737,   66.777], ["M6",   24.869,   66.777], ["M6",   33.001,   66.777], ["M6",   41.133,   66.777],
-    ["M6",   49.265,   66.777], ["M6",   57.397,   66.777], ["M6",   65.529,   66.777], ["M6",   73.661,   66.777], ["M6",   81.793,   66.777],
-    ["M6",   89.925,   66.777], ["M6",   98.057,   66.777], ["M6",  106.189,   66.777], ["M6",  114.321,   66.777], ["M6",  122.453,   66.777],
-    ["M6",    8.605,   61.377], ["M6",   16.737,   61.377], ["M6",   24.869,   61.377], ["M6",   33.001,   61.377], ["M6",   41.133,   61.377],
-    ["M6",   49.265,   61.377], ["M6",   57.397,   61.377], ["M6",   65.529,   61.377], ["M6",   73.661,   61.377], ["M6",   81.793,   61.377],
-    ["M6",   89.925,   61.377], ["M6",   98.057,   61.377], ["M6",  106.189,   61.377], ["M6",  114.321,   61.377], ["M6",  122.453,   61.377],
-    ["M6",    8.605,   55.977], ["M6",   16.737,   55.977], ["M6",   24.869,   55.977], ["M6",   33.001,   55.977], ["M6",   41.133,   55.977],
-    ["M6",   49.265,   55.977], ["M6",   57.397,   55.977], ["M6",   65.529,   55.977], ["M6",   73.661,   55.977], ["M6",   81.793,   55.977],
-    ["M6",   89.925,   55.977], ["M6",   98.057,   55.977], ["M6",  106.189,   55.977], ["M6",  114.321,   55.977], ["M6",  122.453,   55.977],
-    ["M6",    8.605,   50.577], ["M6",   16.737,   50.577], ["M6",   24.869,   50.577], ["M6",   33.001,   50.577], ["M6",   41.133,   50.577],
-    ["M6",   49.265,   50.577], ["M6",   57.397,   50.577], ["M6",   65.529,   50.577], ["M6",   73.661,   50.577], ["M6",   81.793,   50.577],
-    ["M6",   89.925,   50.577], ["M6",   98.057,   50.577], ["M6",  106.189,   50.577], ["M6",  114.321,   50.577], ["M6",  122.453,   50.577],
-    ["M6",    8.605,   45.177], ["M6",   16.737,   45.177], ["M6",   24.869,   45.177], ["M6",   33.001,   45.177], ["M6",   41.133,   45.177],
-    ["M6",   49.265,   45.177], ["M6",   57.397,   45.177], ["M6",   65.529,   45.177], ["M6",   73.661,   45.177], ["M6",   81.793,   45.177],
-    ["M6",   89.925,   45.177], ["M6",   98.057,   45.177], ["M6",  106.189,   45.177], ["M6",  114.321,   45.177], ["M6",  122.453,   45.177],
-    ["M6",    8.605,   39.777], ["M6",   16.737,   39.777], ["M6",   24.869,   39.777], ["M6",   33.001,   39.777], ["M6",   41.133,   39.777],
-    ["M6",   49.265,   39.777], ["M6",   57.397,   39.777], ["M6",   65.529,   39.777], ["M6",   73.661,   39.777], ["M6",   81.793,   39.777],
-    ["M6",   89.925,   39.777], ["M6",   98.057,   39.777], ["M6",  106.189,   39.777], ["M6",  114.321,   39.777], ["M6",  122.453,   39.777],
-    ["M6",    8.605,   34.377], ["M6",   16.737,   34.377], ["M6",   24.869,   34.377], ["M6",   33.001,   34.377], ["M6",   41.133,   34.377],
-    ["M6",   49.265,   34.377], ["M6",   57.397,   34.377], ["M6",   65.529,   34.377], ["M6",   73.661,   34.377], ["M6",   81.793,   34.377],
-    ["M6",   89.925,   34.377], ["M6",   98.057,   34.377], ["M6",  106.189,   34.377], ["M6",  114.321,   34.377], ["M6",  122.453,   34.377],
-    ["M6",    8.605,   28.977], ["M6",   16.737,   28.977], ["M6",   24.869,   28.977], ["M6",   33.001,   28.977], ["M6",   41.133,   28.977],
-    ["M6",   49.265,   28.977], ["M6",   57.397,   28.977], ["M6",   65.529,   28.977], ["M6",   73.661,   28.977], ["M6",   81.793,   28.977],
-    ["M6",   89.925,   28.977], ["M6",   98.057,   28.977], ["M6",  106.189,   28.977], ["M6",  114.321,   28.977], ["M6",  122.453,   28.977],
-    ["M6",    8.605,   23.577], ["M6",   16.737,   23.577], ["M6",   24.869,   23.577], ["M6",   33.001,   23.577], ["M6",   41.133,   23.577],
-    ["M6",   49.265,   23.577], ["M6",   57.397,   23.577], ["M6",   65.529,   23.577], ["M6",   73.661,   23.577], ["M6",   81.793,   23.577],
-    ["M6",   89.925,   23.577], ["M6",   98.057,   23.577], ["M6",  106.189,   23.577], ["M6",  114.321,   23.577], ["M6",  122.453,   23.577],
-    ["M6",    8.605,   18.177], ["M6",   16.737,   18.177], ["M6",   24.869,   18.177], ["M6",   33.001,   18.177], ["M6",   41.133,   18.177],
-    ["M6",   49.265,   18.177], ["M6",   57.397,   18.177], ["M6",   65.529,   18.177], ["M6",   73.661,   18.177], ["M6",   81.793,   18.177],
-    ["M6",   89.925,   18.177], ["M6",   98.057,   18.177], ["M6",  106.189,   18.177], ["M6",  114.321,   18.177], ["M6",  122.453,   18.177],
-    ["M6",    8.605,   12.777], ["M6",   16.737,   12.777], ["M6",   24.869,   12.777], ["M6",   33.001,   12.777], ["M6",   41.133,   12.777],
-    ["M6",   49.265,   12.777], ["M6",   57.397,   12.777], ["M6",   65.529,   12.777], ["M6",   73.661,   12.777], ["M6",   81.793,   12.777],
-    ["M6",   89.925,   12.777], ["M6",   98.057,   12.777], ["M6",  106.189,   12.777], ["M6",  114.321,   12.777], ["M6",  122.453,   12.777],
-    ["M6",    8.605,    7.377], ["M6",   16.737,    7.377], ["M6",   24.869,    7.377], ["M6",   33.001,    7.377], ["M6",   41.133,    7.377],
-    ["M6",   49.265,    7.377], ["M6",   57.397,    7.377], ["M6",   65.529,    7.377], ["M6",   73.661,    7.377], ["M6",   81.793,    7.377],
-    ["M6",   89.925,    7.377], ["M6",   98.057,    7.377], ["M6",  106.189,    7.377], ["M6",  114.321,    7.377], ["M6",  122.453,    7.377],
-    ["M6",    8.605,    1.977], ["M6",   16.737,    1.977], ["M6",   24.869,    1.977], ["M6",   33.001,    1.977], ["M6",   41.133,    1.977],
-    ["M6",   49.265,    1.977], ["M6",   57.397,    1.977], ["M6",   65.529,    1.977], ["M6",   73.661,    1.977], ["M6",   81.793,    1.977],
-    ["M6",   89.925,    1.977], ["M6",   98.057,    1.977], ["M6",  106.189,    1.977], ["M6",  114.321,    1.977], ["M6",  122.453,    1.977],
+    ["M6",    7.747,  104.577], ["M6",   15.747,  104.577], ["M6",   23.747,  104.577], ["M6",   31.747,  104.577], ["M6",   39.747,  104.577],
+    ["M6",   47.747,  104.577], ["M6",   55.747,  104.577], ["M6",   63.747,  104.577], ["M6",   71.747,  104.577], ["M6",   79.747,  104.577],
+    ["M6",   87.747,  104.577], ["M6",   95.747,  104.577], ["M6",  103.747,  104.577], ["M6",  111.747,  104.577], ["M6",  119.747,  104.577],
+    ["M6",    7.747,   99.177], ["M6",   15.747,   99.177], ["M6",   23.747,   99.177], ["M6",   31.747,   99.177], ["M6",   39.747,   99.177],
+    ["M6",   47.747,   99.177], ["M6",   55.747,   99.177], ["M6",   63.747,   99.177], ["M6",   71.747,   99.177], ["M6",   79.747,   99.177],
+    ["M6",   87.747,   99.177], ["M6",   95.747,   99.177], ["M6",  103.747,   99.177], ["M6",  111.747,   99.177], ["M6",  119.747,   99.177],
+    ["M6",    7.747,   93.777], ["M6",   15.747,   93.777], ["M6",   23.747,   93.777], ["M6",   31.747,   93.777], ["M6",   39.747,   93.777],
+    ["M6",   47.747,   93.777], ["M6",   55.747,   93.777], ["M6",   63.747,   93.777], ["M6",   71.747,   93.777], ["M6",   79.747,   93.777],
+    ["M6",   87.747,   93.777], ["M6",   95.747,   93.777], ["M6",  103.747,   93.777], ["M6",  111.747,   93.777], ["M6",  119.747,   93.777],
+    ["M6",    7.747,   88.377], ["M6",   15.747,   88.377], ["M6",   23.747,   88.377], ["M6",   31.747,   88.377], ["M6",   39.747,   88.377],
+    ["M6",   47.747,   88.377], ["M6",   55.747,   88.377], ["M6",   63.747,   88.377], ["M6",   71.747,   88.377], ["M6",   79.747,   88.377],
+    ["M6",   87.747,   88.377], ["M6",   95.747,   88.377], ["M6",  103.747,   88.377], ["M6",  111.747,   88.377], ["M6",  119.747,   88.377],
+    ["M6",    7.747,   82.977], ["M6",   15.747,   82.977], ["M6",   23.747,   82.977], ["M6",   31.747,   82.977], ["M6",   39.747,   82.977],
+    ["M6",   47.747,   82.977], ["M6",   55.747,   82.977], ["M6",   63.747,   82.977], ["M6",   71.747,   82.977], ["M6",   79.747,   82.977],
+    ["M6",   87.747,   82.977], ["M6",   95.747,   82.977], ["M6",  103.747,   82.977], ["M6",  111.747,   82.977], ["M6",  119.747,   82.977],
+    ["M6",    7.747,   77.577], ["M6",   15.747,   77.577], ["M6",   23.747,   77.577], ["M6",   31.747,   77.577], ["M6",   39.747,   77.577],
+    ["M6",   47.747,   77.577], ["M6",   55.747,   77.577], ["M6",   63.747,   77.577], ["M6",   71.747,   77.577], ["M6",   79.747,   77.577],
+    ["M6",   87.747,   77.577], ["M6",   95.747,   77.577], ["M6",  103.747,   77.577], ["M6",  111.747,   77.577], ["M6",  119.747,   77.577],
+    ["M6",    7.747,   72.177], ["M6",   15.747,   72.177], ["M6",   23.747,   72.177], ["M6",   31.747,   72.177], ["M6",   39.747,   72.177],
+    ["M6",   47.747,   72.177], ["M6",   55.747,   72.177], ["M6",   63.747,   72.177], ["M6",   71.747,   72.177], ["M6",   79.747,   72.177],
+    ["M6",   87.747,   72.177], ["M6",   95.747,   72.177], ["M6",  103.747,   72.177], ["M6",  111.747,   72.177], ["M6",  119.747,   72.177],
+    ["M6",    7.747,   66.777], ["M6",   15.747,   66.777], ["M6",   23.747,   66.777], ["M6",   31.747,   66.777], ["M6",   39.747,   66.777],
+    ["M6",   47.747,   66.777], ["M6",   55.747,   66.777], ["M6",   63.747,   66.777], ["M6",   71.747,   66.777], ["M6",   79.747,   66.777],
+    ["M6",   87.747,   66.777], ["M6",   95.747,   66.777], ["M6",  103.747,   66.777], ["M6",  111.747,   66.777], ["M6",  119.747,   66.777],
+    ["M6",    7.747,   61.377], ["M6",   15.747,   61.377], ["M6",   23.747,   61.377], ["M6",   31.747,   61.377], ["M6",   39.747,   61.377],
+    ["M6",   47.747,   61.377], ["M6",   55.747,   61.377], ["M6",   63.747,   61.377], ["M6",   71.747,   61.377], ["M6",   79.747,   61.377],
+    ["M6",   87.747,   61.377], ["M6",   95.747,   61.377], ["M6",  103.747,   61.377], ["M6",  111.747,   61.377], ["M6",  119.747,   61.377],
+    ["M6",    7.747,   55.977], ["M6",   15.747,   55.977], ["M6",   23.747,   55.977], ["M6",   31.747,   55.977], ["M6",   39.747,   55.977],
+    ["M6",   47.747,   55.977], ["M6",   55.747,   55.977], ["M6",   63.747,   55.977], ["M6",   71.747,   55.977], ["M6",   79.747,   55.977],
+    ["M6",   87.747,   55.977], ["M6",   95.747,   55.977], ["M6",  103.747,   55.977], ["M6",  111.747,   55.977], ["M6",  119.747,   55.977],
+    ["M6",    7.747,   50.577], ["M6",   15.747,   50.577], ["M6",   23.747,   50.577], ["M6",   31.747,   50.577], ["M6",   39.747,   50.577],
+    ["M6",   47.747,   50.577], ["M6",   55.747,   50.577], ["M6",   63.747,   50.577], ["M6",   71.747,   50.577], ["M6",   79.747,   50.577],
+    ["M6",   87.747,   50.577], ["M6",   95.747,   50.577], ["M6",  103.747,   50.577], ["M6",  111.747,   50.577], ["M6",  119.747,   50.577],
+    ["M6",    7.747,   45.177], ["M6",   15.747,   45.177], ["M6",   23.747,   45.177], ["M6",   31.747,   45.177], ["M6",   39.747,   45.177],
+    ["M6",   47.747,   45.177], ["M6",   55.747,   45.177], ["M6",   63.747,   45.177], ["M6",   71.747,   45.177], ["M6",   79.747,   45.177],
+    ["M6",   87.747,   45.177], ["M6",   95.747,   45.177], ["M6",  103.747,   45.177], ["M6",  111.747,   45.177], ["M6",  119.747,   45.177],
+    ["M6",    7.747,   39.777], ["M6",   15.747,   39.777], ["M6",   23.747,   39.777], ["M6",   31.747,   39.777], ["M6",   39.747,   39.777],
+    ["M6",   47.747,   39.777], ["M6",   55.747,   39.777], ["M6",   63.747,   39.777], ["M6",   71.747,   39.777], ["M6",   79.747,   39.777],
+    ["M6",   87.747,   39.777], ["M6",   95.747,   39.777], ["M6",  103.747,   39.777], ["M6",  111.747,   39.777], ["M6",  119.747,   39.777],
+    ["M6",    7.747,   34.377], ["M6",   15.747,   34.377], ["M6",   23.747,   34.377], ["M6",   31.747,   34.377], ["M6",   39.747,   34.377],
+    ["M6",   47.747,   34.377], ["M6",   55.747,   34.377], ["M6",   63.747,   34.377], ["M6",   71.747,   34.377], ["M6",   79.747,   34.377],
+    ["M6",   87.747,   34.377], ["M6",   95.747,   34.377], ["M6",  103.747,   34.377], ["M6",  111.747,   34.377], ["M6",  119.747,   34.377],
+    ["M6",    7.747,   28.977], ["M6",   15.747,   28.977], ["M6",   23.747,   28.977], ["M6",   31.747,   28.977], ["M6",   39.747,   28.977],
+    ["M6",   47.747,   28.977], ["M6",   55.747,   28.977], ["M6",   63.747,   28.977], ["M6",   71.747,   28.977], ["M6",   79.747,   28.977],
+    ["M6",   87.747,   28.977], ["M6",   95.747,   28.977], ["M6",  103.747,   28.977], ["M6",  111.747,   28.977], ["M6",  119.747,   28.977],
+    ["M6",    7.747,   23.577], ["M6",   15.747,   23.577], ["M6",   23.747,   23.577], ["M6",   31.747,   23.577], ["M6",   39.747,   23.577],
+    ["M6",   47.747,   23.577], ["M6",   55.747,   23.577], ["M6",   63.747,   23.577], ["M6",   71.747,   23.577], ["M6",   79.747,   23.577],
+    ["M6",   87.747,   23.577], ["M6",   95.747,   23.577], ["M6",  103.747,   23.577], ["M6",  111.747,   23.577], ["M6",  119.747,   23.577],
+    ["M6",    7.747,   18.177], ["M6",   15.747,   18.177], ["M6",   23.747,   18.177], ["M6",   31.747,   18.177], ["M6",   39.747,   18.177],
+    ["M6",   47.747,   18.177], ["M6",   55.747,   18.177], ["M6",   63.747,   18.177], ["M6",   71.747,   18.177], ["M6",   79.747,   18.177],
+    ["M6",   87.747,   18.177], ["M6",   95.747,   18.177], ["M6",  103.747,   18.177], ["M6",  111.747,   18.177], ["M6",  119.747,   18.177],
+    ["M6",    7.747,   12.777], ["M6",   15.747,   12.777], ["M6",   23.747,   12.777], ["M6",   31.747,   12.777], ["M6",   39.747,   12.777],
+    ["M6",   47.747,   12.777], ["M6",   55.747,   12.777], ["M6",   63.747,   12.777], ["M6",   71.747,   12.777], ["M6",   79.747,   12.777],
+    ["M6",   87.747,   12.777], ["M6",   95.747,   12.777], ["M6",  103.747,   12.777], ["M6",  111.747,   12.777], ["M6",  119.747,   12.777],
+    ["M6",    7.747,    7.377], ["M6",   15.747,    7.377], ["M6",   23.747,    7.377], ["M6",   31.747,    7.377], ["M6",   39.747,    7.377],
+    ["M6",   47.747,    7.377], ["M6",   55.747,    7.377], ["M6",   63.747,    7.377], ["M6",   71.747,    7.377], ["M6",   79.747,    7.377],
+    ["M6",   87.747,    7.377], ["M6",   95.747,    7.377], ["M6",  103.747,    7.377], ["M6",  111.747,    7.377], ["M6",  119.747,    7.377],
+    ["M6",    7.747,    1.977], ["M6",   15.747,    1.977], ["M6",   23.747,    1.977], ["M6",   31.747,    1.977], ["M6",   39.747,    1.977],
+    ["M6",   47.747,    1.977], ["M6",   55.747,    1.977], ["M6",   63.747,    1.977], ["M6",   71.747,    1.977], ["M6",   79.747,    1.977],
+    ["M6",   87.747,    1.977], ["M6",   95.747,    1.977], ["M6",  103.747,    1.977], ["M6",  111.747,    1.977], ["M6",  119.747,    1.977],
 ]
 sources.VSS = [
-    ["M6",    4.539,  109.593], ["M6",   12.671,  109.593], ["M6",   20.803,  109.593], ["M6",   28.935,  109.593], ["M6",   37.067,  109.593],
-    ["M6",   45.199,  109.593], ["M6",   53.331,  109.593], ["M6",   61.463,  109.593], ["M6",   69.595,  109.593], ["M6",   77.727,  109.593],
-    ["M6",   85.859,  109.593], ["M6",   93.991,  109.593], ["M6",  102.123,  109.593], ["M6",  110.255,  109.593], ["M6",  118.387,  109.593],
-    ["M6",    4.539,  104.193], ["M6",   12.671,  104.193], ["M6",   20.803,  104.193], ["M6",   28.935,  104.193], ["M6",   37.067,  104.193],
-    ["M6",   45.199,  104.193], ["M6",   53.331,  104.193], ["M6",   61.463,  104.193], ["M6",   69.595,  104.193], ["M6",   77.727,  104.193],
-    ["M6",   85.859,  104.193], ["M6",   93.991,  104.193], ["M6",  102.123,  104.193], ["M6",  110.255,  104.193], ["M6",  118.387,  104.193],
-    ["M6",    4.539,   98.793], ["M6",   12.671,   98.793], ["M6",   20.803,   98.793], ["M6",   28.935,   98.793], ["M6",   37.067,   98.793],
-    ["M6",   45.199,   98.793], ["M6",   53.331,   98.793], ["M6",   61.463,   98.793], ["M6",   69.595,   98.793], ["M6",   77.727,   98.793],
-    ["M6",   85.859,   98.793], ["M6",   93.991,   98.793], ["M6",  102.123,   98.793], ["M6",  110.255,   98.793], ["M6",  118.387,   98.793],
-    ["M6",    4.539,   93.393], ["M6",   12.671,   93.393], ["M6",   20.803,   93.393], ["M6",   28.935,   93.393], ["M6",   37.067,   93.393],
-    ["M6",   45.199,   93.393], ["M6",   53.331,   93.393], ["M6",   61.463,   93.393], ["M6",   69.595,   93.393], ["M6",   77.727,   93.393],
-    ["M6",   85.859,   93.393], ["M6",   93.991,   93.393], ["M6",  102.123,   93.393], ["M6",  110.255,   93.393], ["M6",  118.387,   93.393],
-    ["M6",    4.539,   87.993], ["M6",   12.671,   87.993], ["M6",   20.803,   87.993], ["M6",   28.935,   87.993], ["M6",   37.067,   87.993],
-    ["M6",   45.199,   87.993], ["M6",   53.331,   87.993], ["M6",   61.463,   87.993], ["M6",   69.595,   87.993], ["M6",   77.727,   87.993],
-    ["M6",   85.859,   87.993], ["M6",   93.991,   87.993], ["M6",  102.123,   87.993], ["M6",  110.255,   87.993], ["M6",  118.387,   87.993],
-    ["M6",    4.539,   82.593], ["M6",   12.671,   82.593], ["M6",   20.803,   82.593], ["M6",   28.935,   82.593], ["M6",   37.067,   82.593],
-    ["M6",   45.199,   82.593], ["M6",   53.331,   82.593], ["M6",   61.463,   82.593], ["M6",   69.595,   82.593], ["M6",   77.727,   82.593],
-    ["M6",   85.859,   82.593], ["M6",   93.991,   82.593], ["M6",  102.123,   82.593], ["M6",  110.255,   82.593], ["M6",  118.387,   82.593],
-    ["M6",    4.539,   77.193], ["M6",   12.671,   77.193], ["M6",   20.803,   77.193], ["M6",   28.935,   77.193], ["M6",   37.067,   77.193],
-    ["M6",   45.199,   77.193], ["M6",   53.331,   77.193], ["M6",   61.463,   77.193], ["M6",   69.595,   77.193], ["M6",   77.727,   77.193],
-    ["M6",   85.859,   77.193], ["M6",   93.991,   77.193], ["M6",  102.123,   77.193], ["M6",  110.255,   77.193], ["M6",  118.387,   77.193],
-    ["M6",    4.539,   71.793], ["M6",   12.671,   71.793], ["M6",   20.803,   71.793], ["M6",   28.935,   71.793], ["M6",   37.067,   71.793],
-    ["M6",   45.199,   71.793], ["M6",   53.331,   71.793], ["M6",   61.463,   71.793], ["M6",   69.595,   71.793], ["M6",   77.727,   71.793],
-    ["M6",   85.859,   71.793], ["M6",   93.991,   71.793], ["M6",  102.123,   71.793], ["M6",  110.255,   71.793], ["M6",  118.387,   71.793],
-    ["M6",    4.539,   66.393], ["M6",   12.671,   66.393], ["M6",   20.803,   66.393], ["M6",   28.935,   66.393], ["M6",   37.067,   66.393],
-    ["M6",   45.199,   66.393], ["M6",   53.331,   66.393], ["M6",   61.463,   66.393], ["M6",   69.595,   66.393], ["M6",   77.727,   66.393],
-    ["M6",   85.859,   66.393], ["M6",   93.991,   66.393], ["M6",  102.123,   66.393], ["M6",  110.255,   66.393], ["M6",  118.387,   66.393],
-    ["M6",    4.539,   60.993], ["M6",   12.671,   60.993], ["M6",   20.803,   60.993], ["M6",   28.935,   60.993], ["M6",   37.067,   60.993],
-    ["M6",   45.199,   60.993], ["M6",   53.331,   60.993], ["M6",   61.463,   60.993], ["M6",   69.595,   60.993], ["M6",   77.727,   60.993],
-    ["M6",   85.859,   60.993], ["M6",   93.991,   60.993], ["M6",  102.123,   60.993], ["M6",  110.255,   60.993], ["M6",  118.387,   60.993],
-    ["M6",    4.539,   55.593], ["M6",   12.671,   55.593], ["M6",   20.803,   55.593], ["M6",   28.935,   55.593], ["M6",   37.067,   55.593],
-    ["M6",   45.199,   55.593], ["M6",   53.331,   55.593], ["M6",   61.463,   55.593], ["M6",   69.595,   55.593], ["M6",   77.727,   55.593],
-    ["M6",   85.859,   55.593], ["M6",   93.991,   55.593], ["M6",  102.123,   55.593], ["M6",  110.255,   55.593], ["M6",  118.387,   55.593],
-    ["M6",    4.539,   50.193], ["M6",   12.671,   50.193], ["M6",   20.803,   50.193], ["M6",   28.935,   50.193], ["M6",   37.067,   50.193],
-    ["M6",   45.199,   50.193], ["M6",   53.331,   50.193], ["M6",   61.463,   50.193], ["M6",   69.595,   50.193], ["M6",   77.727,   50.193],
-    ["M6",   85.859,   50.193], ["M6",   93.991,   50.193], ["M6",  102.123,   50.193], ["M6",  110.255,   50.193], ["M6",  118.387,   50.193],
-    ["M6",    4.539,   44.793], ["M6",   12.671,   44.793], ["M6",   20.803,   44.793], ["M6",   28.935,   44.793], ["M6",   37.067,   44.793],
-    ["M6",   45.199,   44.793], ["M6",   53.331,   44.793], ["M6",   61.463,   44.793], ["M6",   69.595,   44.793], ["M6",   77.727,   44.793],
-    ["M6",   85.859,   44.793], ["M6",   93.991,   44.793], ["M6",  102.123,   44.793], ["M6",  110.255,   44.793], ["M6",  118.387,   44.793],
-    ["M6",    4.539,   39.393], ["M6",   12.671,   39.393], ["M6",   20.803,   39.393], ["M6",   28.935,   39.393], ["M6",   37.067,   39.393],
-    ["M6",   45.199,   39.393], ["M6",   53.331,   39.393], ["M6",   61.463,   39.393], ["M6",   69.595,   39.393], ["M6",   77.727,   39.393],
-    ["M6",   85.859,   39.393], ["M6",   93.991,   39.393], ["M6",  102.123,   39.393], ["M6",  110.255,   39.393], ["M6",  118.387,   39.393],
-    ["M6",    4.539,   33.993], ["M6",   12.671,   33.993], ["M6",   20.803,   33.993], ["M6",   28.935,   33.993], ["M6",   37.067,   33.993],
-    ["M6",   45.199,   33.993], ["M6",   53.331,   33.993], ["M6",   61.463,   33.993], ["M6",   69.595,   33.993], ["M6",   77.727,   33.993],
-    ["M6",   85.859,   33.993], ["M6",   93.991,   33.993], ["M6",  102.123,   33.993], ["M6",  110.255,   33.993], ["M6",  118.387,   33.993],
-    ["M6",    4.539,   28.593], ["M6",   12.671,   28.593], ["M6",   20.803,   28.593], ["M6",   28.935,   28.593], ["M6",   37.067,   28.593],
-    ["M6",   45.199,   28.593], ["M6",   53.331,   28.593], ["M6",   61.463,   28.593], ["M6",   69.595,   28.593], ["M6",   77.727,   28.593],
-    ["M6",   85.859,   28.593], ["M6",   93.991,   28.593], ["M6",  102.123,   28.593], ["M6",  110.255,   28.593], ["M6",  118.387,   28.593],
-    ["M6",    4.539,   23.193], ["M6",   12.671,   23.193], ["M6",   20.803,   23.193], ["M6",   28.935,   23.193], ["M6",   37.067,   23.193],
-    ["M6",   45.199,   23.193], ["M6",   53.331,   23.193], ["M6",   61.463,   23.193], ["M6",   69.595,   23.193], ["M6",   77.727,   23.193],
-    ["M6",   85.859,   23.193], ["M6",   93.991,   23.193], ["M6",  102.123,   23.193], ["M6",  110.255,   23.193], ["M6",  118.387,   23.193],
-    ["M6",    4.539,   17.793], ["M6",   12.671,   17.793], ["M6",   20.803,   17.793], ["M6",   28.935,   17.793], ["M6",   37.067,   17.793],
-    ["M6",   45.199,   17.793], ["M6",   53.331,   17.793], ["M6",   61.463,   17.793], ["M6",   69.595,   17.793], ["M6",   77.727,   17.793],
-    ["M6",   85.859,   17.793], ["M6",   93.991,   17.793], ["M6",  102.123,   17.793], ["M6",  110.255,   17.793], ["M6",  118.387,   17.793],
-    ["M6",    4.539,   12.393], ["M6",   12.671,   12.393], ["M6",   20.803,   12.393], ["M6",   28.935,   12.393], ["M6",   37.067,   12.393],
-    ["M6",   45.199,   12.393], ["M6",   53.331,   12.393], ["M6",   61.463,   12.393], ["M6",   69.595,   12.393], ["M6",   77.727,   12.393],
-    ["M6",   85.859,   12.393], ["M6",   93.991,   12.393], ["M6",  102.123,   12.393], ["M6",  110.255,   12.393], ["M6",  118.387,   12.393],
-    ["M6",    4.539,    6.993], ["M6",   12.671,    6.993], ["M6",   20.803,    6.993], ["M6",   28.935,    6.993], ["M6",   37.067,    6.993],
-    ["M6",   45.199,    6.993], ["M6",   53.331,    6.993], ["M6",   61.463,    6.993], ["M6",   69.595,    6.993], ["M6",   77.727,    6.993],
-    ["M6",   85.859,    6.993], ["M6",   93.991,    6.993], ["M6",  102.123,    6.993], ["M6",  110.255,    6.993], ["M6",  118.387,    6.993],
-    ["M6",    4.539,    1.593], ["M6",   12.671,    1.593], ["M6",   20.803,    1.593], ["M6",   28.935,    1.593], ["M6",   37.067,    1.593],
-    ["M6",   45.199,    1.593], ["M6",   53.331,    1.593], ["M6",   61.463,    1.593], ["M6",   69.595,    1.593], ["M6",   77.727,    1.593],
-    ["M6",   85.859,    1.593], ["M6",   93.991,    1.593], ["M6",  102.123,    1.593], ["M6",  110.255,    1.593], ["M6",  118.387,    1.593],
+    ["M6",    3.747,  104.193], ["M6",   11.747,  104.193], ["M6",   19.747,  104.193], ["M6",   27.747,  104.193], ["M6",   35.747,  104.193],
+    ["M6",   43.747,  104.193], ["M6",   51.747,  104.193], ["M6",   59.747,  104.193], ["M6",   67.747,  104.193], ["M6",   75.747,  104.193],
+    ["M6",   83.747,  104.193], ["M6",   91.747,  104.193], ["M6",   99.747,  104.193], ["M6",  107.747,  104.193], ["M6",  115.747,  104.193],
+    ["M6",  123.747,  104.193], ["M6",    3.747,   98.793], ["M6",   11.747,   98.793], ["M6",   19.747,   98.793], ["M6",   27.747,   98.793],
+    ["M6",   35.747,   98.793], ["M6",   43.747,   98.793], ["M6",   51.747,   98.793], ["M6",   59.747,   98.793], ["M6",   67.747,   98.793],
+    ["M6",   75.747,   98.793], ["M6",   83.747,   98.793], ["M6",   91.747,   98.793], ["M6",   99.747,   98.793], ["M6",  107.747,   98.793],
+    ["M6",  115.747,   98.793], ["M6",  123.747,   98.793], ["M6",    3.747,   93.393], ["M6",   11.747,   93.393], ["M6",   19.747,   93.393],
+    ["M6",   27.747,   93.393], ["M6",   35.747,   93.393], ["M6",   43.747,   93.393], ["M6",   51.747,   93.393], ["M6",   59.747,   93.393],
+    ["M6",   67.747,   93.393], ["M6",   75.747,   93.393], ["M6",   83.747,   93.393], ["M6",   91.747,   93.393], ["M6",   99.747,   93.393],
+    ["M6",  107.747,   93.393], ["M6",  115.747,   93.393], ["M6",  123.747,   93.393], ["M6",    3.747,   87.993], ["M6",   11.747,   87.993],
+    ["M6",   19.747,   87.993], ["M6",   27.747,   87.993], ["M6",   35.747,   87.993], ["M6",   43.747,   87.993], ["M6",   51.747,   87.993],
+    ["M6",   59.747,   87.993], ["M6",   67.747,   87.993], ["M6",   75.747,   87.993], ["M6",   83.747,   87.993], ["M6",   91.747,   87.993],
+    ["M6",   99.747,   87.993], ["M6",  107.747,   87.993], ["M6",  115.747,   87.993], ["M6",  123.747,   87.993], ["M6",    3.747,   82.593],
+    ["M6",   11.747,   82.593], ["M6",   19.747,   82.593], ["M6",   27.747,   82.593], ["M6",   35.747,   82.593], ["M6",   43.747,   82.593],
+    ["M6",   51.747,   82.593], ["M6",   59.747,   82.593], ["M6",   67.747,   82.593], ["M6",   75.747,   82.593], ["M6",   83.747,   82.593],
+    ["M6",   91.747,   82.593], ["M6",   99.747,   82.593], ["M6",  107.747,   82.593], ["M6",  115.747,   82.593], ["M6",  123.747,   82.593],
+    ["M6",    3.747,   77.193], ["M6",   11.747,   77.193], ["M6",   19.747,   77.193], ["M6",   27.747,   77.193], ["M6",   35.747,   77.193],
+    ["M6",   43.747,   77.193], ["M6",   51.747,   77.193], ["M6",   59.747,   77.193], ["M6",   67.747,   77.193], ["M6",   75.747,   77.193],
+    ["M6",   83.747,   77.193], ["M6",   91.747,   77.193], ["M6",   99.747,   77.193], ["M6",  107.747,   77.193], ["M6",  115.747,   77.193],
+    ["M6",  123.747,   77.193], ["M6",    3.747,   71.793], ["M6",   11.747,   71.793], ["M6",   19.747,   71.793], ["M6",   27.747,   71.793],
+    ["M6",   35.747,   71.793], ["M6",   43.747,   71.793], ["M6",   51.747,   71.793], ["M6",   59.747,   71.793], ["M6",   67.747,   71.793],
+    ["M6",   75.747,   71.793], ["M6",   83.747,   71.793], ["M6",   91.747,   71.793], ["M6",   99.747,   71.793], ["M6",  107.747,   71.793],
+    ["M6",  115.747,   71.793], ["M6",  123.747,   71.793], ["M6",    3.747,   66.393], ["M6",   11.747,   66.393], ["M6",   19.747,   66.393],
+    ["M6",   27.747,   66.393], ["M6",   35.747,   66.393], ["M6",   43.747,   66.393], ["M6",   51.747,   66.393], ["M6",   59.747,   66.393],
+    ["M6",   67.747,   66.393], ["M6",   75.747,   66.393], ["M6",   83.747,   66.393], ["M6",   91.747,   66.393], ["M6",   99.747,   66.393],
+    ["M6",  107.747,   66.393], ["M6",  115.747,   66.393], ["M6",  123.747,   66.393], ["M6",    3.747,   60.993], ["M6",   11.747,   60.993],
+    ["M6",   19.747,   60.993], ["M6",   27.747,   60.993], ["M6",   35.747,   60.993], ["M6",   43.747,   60.993], ["M6",   51.747,   60.993],
+    ["M6",   59.747,   60.993], ["M6",   67.747,   60.993], ["M6",   75.747,   60.993], ["M6",   83.747,   60.993], ["M6",   91.747,   60.993],
+    ["M6",   99.747,   60.993], ["M6",  107.747,   60.993], ["M6",  115.747,   60.993], ["M6",  123.747,   60.993], ["M6",    3.747,   55.593],
+    ["M6",   11.747,   55.593], ["M6",   19.747,   55.593], ["M6",   27.747,   55.593], ["M6",   35.747,   55.593], ["M6",   43.747,   55.593],
+    ["M6",   51.747,   55.593], ["M6",   59.747,   55.593], ["M6",   67.747,   55.593], ["M6",   75.747,   55.593], ["M6",   83.747,   55.593],
+    ["M6",   91.747,   55.593], ["M6",   99.747,   55.593], ["M6",  107.747,   55.593], ["M6",  115.747,   55.593], ["M6",  123.747,   55.593],
+    ["M6",    3.747,   50.193], ["M6",   11.747,   50.193], ["M6",   19.747,   50.193], ["M6",   27.747,   50.193], ["M6",   35.747,   50.193],
+    ["M6",   43.747,   50.193], ["M6",   51.747,   50.193], ["M6",   59.747,   50.193], ["M6",   67.747,   50.193], ["M6",   75.747,   50.193],
+    ["M6",   83.747,   50.193], ["M6",   91.747,   50.193], ["M6",   99.747,   50.193], ["M6",  107.747,   50.193], ["M6",  115.747,   50.193],
+    ["M6",  123.747,   50.193], ["M6",    3.747,   44.793], ["M6",   11.747,   44.793], ["M6",   19.747,   44.793], ["M6",   27.747,   44.793],
+    ["M6",   35.747,   44.793], ["M6",   43.747,   44.793], ["M6",   51.747,   44.793], ["M6",   59.747,   44.793], ["M6",   67.747,   44.793],
+    ["M6",   75.747,   44.793], ["M6",   83.747,   44.793], ["M6",   91.747,   44.793], ["M6",   99.747,   44.793], ["M6",  107.747,   44.793],
+    ["M6",  115.747,   44.793], ["M6",  123.747,   44.793], ["M6",    3.747,   39.393], ["M6",   11.747,   39.393], ["M6",   19.747,   39.393],
+    ["M6",   27.747,   39.393], ["M6",   35.747,   39.393], ["M6",   43.747,   39.393], ["M6",   51.747,   39.393], ["M6",   59.747,   39.393],
+    ["M6",   67.747,   39.393], ["M6",   75.747,   39.393], ["M6",   83.747,   39.393], ["M6",   91.747,   39.393], ["M6",   99.747,   39.393],
+    ["M6",  107.747,   39.393], ["M6",  115.747,   39.393], ["M6",  123.747,   39.393], ["M6",    3.747,   33.993], ["M6",   11.747,   33.993],
+    ["M6",   19.747,   33.993], ["M6",   27.747,   33.993], ["M6",   35.747,   33.993], ["M6",   43.747,   33.993], ["M6",   51.747,   33.993],
+    ["M6",   59.747,   33.993], ["M6",   67.747,   33.993], ["M6",   75.747,   33.993], ["M6",   83.747,   33.993], ["M6",   91.747,   33.993],
+    ["M6",   99.747,   33.993], ["M6",  107.747,   33.993], ["M6",  115.747,   33.993], ["M6",  123.747,   33.993], ["M6",    3.747,   28.593],
+    ["M6",   11.747,   28.593], ["M6",   19.747,   28.593], ["M6",   27.747,   28.593], ["M6",   35.747,   28.593], ["M6",   43.747,   28.593],
+    ["M6",   51.747,   28.593], ["M6",   59.747,   28.593], ["M6",   67.747,   28.593], ["M6",   75.747,   28.593], ["M6",   83.747,   28.593],
+    ["M6",   91.747,   28.593], ["M6",   99.747,   28.593], ["M6",  107.747,   28.593], ["M6",  115.747,   28.593], ["M6",  123.747,   28.593],
+    ["M6",    3.747,   23.193], ["M6",   11.747,   23.193], ["M6",   19.747,   23.193], ["M6",   27.747,   23.193], ["M6",   35.747,   23.193],
+    ["M6",   43.747,   23.193], ["M6",   51.747,   23.193], ["M6",   59.747,   23.193], ["M6",   67.747,   23.193], ["M6",   75.747,   23.193],
+    ["M6",   83.747,   23.193], ["M6",   91.747,   23.193], ["M6",   99.747,   23.193], ["M6",  107.747,   23.193], ["M6",  115.747,   23.193],
+    ["M6",  123.747,   23.193], ["M6",    3.747,   17.793], ["M6",   11.747,   17.793], ["M6",   19.747,   17.793], ["M6",   27.747,   17.793],
+    ["M6",   35.747,   17.793], ["M6",   43.747,   17.793], ["M6",   51.747,   17.793], ["M6",   59.747,   17.793], ["M6",   67.747,   17.793],
+    ["M6",   75.747,   17.793], ["M6",   83.747,   17.793], ["M6",   91.747,   17.793], ["M6",   99.747,   17.793], ["M6",  107.747,   17.793],
+    ["M6",  115.747,   17.793], ["M6",  123.747,   17.793], ["M6",    3.747,   12.393], ["M6",   11.747,   12.393], ["M6",   19.747,   12.393],
+    ["M6",   27.747,   12.393], ["M6",   35.747,   12.393], ["M6",   43.747,   12.393], ["M6",   51.747,   12.393], ["M6",   59.747,   12.393],
+    ["M6",   67.747,   12.393], ["M6",   75.747,   12.393], ["M6",   83.747,   12.393], ["M6",   91.747,   12.393], ["M6",   99.747,   12.393],
+    ["M6",  107.747,   12.393], ["M6",  115.747,   12.393], ["M6",  123.747,   12.393], ["M6",    3.747,    6.993], ["M6",   11.747,    6.993],
+    ["M6",   19.747,    6.993], ["M6",   27.747,    6.993], ["M6",   35.747,    6.993], ["M6",   43.747,    6.993], ["M6",   51.747,    6.993],
+    ["M6",   59.747,    6.993], ["M6",   67.747,    6.993], ["M6",   75.747,    6.993], ["M6",   83.747,    6.993], ["M6",   91.747,    6.993],
+    ["M6",   99.747,    6.993], ["M6",  107.747,    6.993], ["M6",  115.747,    6.993], ["M6",  123.747,    6.993], ["M6",    3.747,    1.593],
+    ["M6",   11.747,    1.593], ["M6",   19.747,    1.593], ["M6",   27.747,    1.593], ["M6",   35.747,    1.593], ["M6",   43.747,    1.593],
+    ["M6",   51.747,    1.593], ["M6",   59.747,    1.593], ["M6",   67.747,    1.593], ["M6",   75.747,    1.593], ["M6",   83.747,    1.593],
+    ["M6",   91.747,    1.593], ["M6",   99.747,    1.593], ["M6",  107.747,    1.593], ["M6",  115.747,    1.593], ["M6",  123.747,    1.593],
 ]
 
 # The floorplan check fails on a copy with one bank turned and one pin moved

@@ -42,3 +42,13 @@ proc repair_slvt_paths {pins margin {rounds 8}} {
     }
     return $swapped
 }
+
+# Hold repair with the kit's delay cells, which the cell lists bar with the
+# other fractional drives. One delay cell gives a hold path the time of
+# three or four buffers of the smallest drive.
+proc repair_hold {margin} {
+    set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    if {[flow_setting HOLD_DELAY_CELLS 1]} { unset_dont_use $delay_cells }
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
+}

@@ -4,6 +4,7 @@
 
 set ::platform_dir $::env(FLOW_HOME)/platforms/asap7
 set ::lib_dir      $::platform_dir/lib/NLDM
+source tools/layout_options.tcl
 
 proc flow_setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

@@ -166,7 +166,7 @@ scan_order_by_leaf {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 
@@ -193,7 +193,7 @@ set_false_path -hold -from $fabric_registers -to $fabric_registers
 set_false_path -hold -from $data_ports
 set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

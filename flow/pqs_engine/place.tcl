@@ -23,7 +23,7 @@ write_db $build/place/global.odb
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-set_max_fanout 24 [current_design]
+set_max_fanout 48 [current_design]
 repair_design -case_ports
 
 # --------------------------------------------------------------------------

@@ -39,7 +39,15 @@ set lattice [expr {[lindex $slice_centres 0] / double($unit)}]
 set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($unit)}]
 set m7_offset [expr {$lattice - $core_lx}]
 set m7_offset [expr {$m7_offset - $stack_pitch * floor($m7_offset / $stack_pitch)}]
-puts "power: M7 straps every [format %.3f $stack_pitch] um, centred from [format %.3f [expr {$core_lx + $m7_offset}]] um"
+
+# A VSS strap ahead of the first VDD strap, where it fits, so that the west
+# slices' outermost VSS sites have a strap too.
+set m7_first POWER
+if {$m7_offset >= ($stack_pitch + $m7_width) / 2} {
+    set m7_offset [expr {$m7_offset - $stack_pitch / 2}]
+    set m7_first GROUND
+}
+puts "power: M7 straps every [format %.3f $stack_pitch] um, centred from [format %.3f [expr {$core_lx + $m7_offset}]] um, $m7_first first"
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -47,7 +55,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$stack_pitch / 2 - $m7_width}] \
-    -pitch $stack_pitch -offset [format %.3f $m7_offset] -starts_with POWER
+    -pitch $stack_pitch -offset [format %.3f $m7_offset] -starts_with $m7_first
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

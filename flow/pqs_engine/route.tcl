@@ -21,19 +21,24 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 # Repair on global routes
 # --------------------------------------------------------------------------
-# Slew is repaired with 15% in hand and on the nets of case-analysis ports
+# Slew is repaired with 30% in hand and on the nets of case-analysis ports
 # too, as in the slice, whose routed scan enable tree was 13% over the limit.
+# The repair also sets its own, tighter slew aims on about 2,000 nets into
+# or over the slices and the codebook SRAMs. With the margin taken off
+# those aims too, it put 1,419 buffers on nets whose slews of 50 to 160 ps
+# lay far inside the cells' 320 ps limit. Those aims keep their own value
+# here, and 148 nets took 155 buffers.
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin 15
+repair_design -case_ports -slew_margin 30 {*}$::layout_options(route_slew_repair)
 
 # The scan enable and test mode are held by case analysis in both modes, so
 # the repair sees no slew on their trees. They are repaired with the case
 # analysis lifted for this step alone.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15
+repair_design -slew_margin 30 {*}$::layout_options(route_slew_repair)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # Shift times both clocks together, and its crossing paths have no hold
 # check in the functional mode. They are repaired again under the shift
@@ -58,7 +63,7 @@ set_false_path -hold -from $fabric_registers -to $fabric_registers
 set_false_path -hold -from $data_ports
 set_false_path -hold -to [all_outputs]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 global_route -start_incremental
 detailed_placement

@@ -15,14 +15,14 @@ flow_wire_rc
 # Cells and banks fill 56% of the core in the routed and filled layout. The
 # synthesized cells, with every flop counted as its scan twin, grow by the
 # tree, the hold buffers and the repairs; the growth is the ratio of routed
-# to estimated cell area in the last routed run (5,023 over 4,346 um2 in
-# slice_cells_1). The engine die is 1.5:1, 10 um lie between a north and a
+# to estimated cell area in the last routed run (4,613 over 4,220 um2 in
+# slice_cells_2, taken as 1.10). The engine die is 1.5:1, 10 um lie between a north and a
 # south slice, and the spine holds four 16.72 um codebook SRAMs, two 9.72 um pin
 # channels and 1.08 um on each side (88.48 um). A slice of height H is then
 # 0.75 (2 H + 10) - 44.24 wide. The codebook SRAMs (84 um) stand north of
 # the north slices' 20 um pin band, which needs H of at least 106.2 um.
 set utilization   0.56
-set growth        [flow_setting FLOORPLAN_GROWTH 1.156]
+set growth        [flow_setting FLOORPLAN_GROWTH 1.10]
 set site_width    0.054
 set row_height    0.270
 set margin        1.08

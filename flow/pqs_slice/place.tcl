@@ -12,7 +12,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # First placement and scan chains
 # --------------------------------------------------------------------------
 set density [flow_setting PLACE_DENSITY 0.66]
-global_placement -timing_driven -density $density -random_seed 1
+
+# The placer's own buffers and sizes are dropped: the repair below aims at
+# 40 ps on the allocation loop and rebuilt them, removing about 700 of its
+# buffers and adding its own, which left about 550 more cells than a repair
+# from the plain netlist.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -random_seed 1
 
 scan_stitch 4 {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 global_placement -incremental -density $density -random_seed 1
@@ -25,7 +30,9 @@ write_db $build/place/global.odb
 # Ports get buffers, and scan_en (held by case analysis) its buffer tree.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-set_max_fanout 24 [current_design]
+# A fanout of 24 split 429 nets with one buffer each; 48 splits 31 and
+# leaves the rest to slew, capacitance and setup repair.
+set_max_fanout 48 [current_design]
 repair_design -case_ports
 
 # --------------------------------------------------------------------------

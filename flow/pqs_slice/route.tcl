@@ -42,9 +42,9 @@ set others [concat \
     [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"] \
     [all_outputs]]
 set_false_path -hold -to $others
-repair_timing -hold -hold_margin [flow_setting ROUTE_BANK_HOLD_MARGIN 14]
+repair_hold [flow_setting ROUTE_BANK_HOLD_MARGIN 14]
 unset_path_exceptions -hold -to $others
-repair_timing -hold -hold_margin [flow_setting ROUTE_HOLD_MARGIN 4]
+repair_hold [flow_setting ROUTE_HOLD_MARGIN 4]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
