@@ -304,7 +304,8 @@ for {set depth 0} {[llength $frontier] && $depth < 32} {incr depth} {
 }
 note scan_enable_sinks $enable_sinks
 note scan_enable_fanout $widest
-if {$widest > 32} { fail "scan_en drives $widest pins from one net, with no buffer tree" }
+# The placement stage limits fanout to 48, which the scan enable tree keeps.
+if {$widest > 48} { fail "scan_en drives $widest pins from one net, more than the tree's fanout of 48" }
 if {$enable_sinks < [dict size $chained]} { fail "scan_en reaches $enable_sinks pins, fewer than the [dict size $chained] scan flops" }
 
 # --------------------------------------------------------------------------

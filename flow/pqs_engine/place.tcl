@@ -23,6 +23,18 @@ write_db $build/place/global.odb
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Every port keeps the buffer beside it, which sign-off asks for. The
+# placer had already buffered query_tvalid, so no port buffer was added
+# there, and setup repair then took the placer's buffer out (release_3,
+# first run).
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_name $port] in {core_clk fabric_clk}} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} { set_dont_touch $cell }
+    }
+}
 set_max_fanout 48 [current_design]
 repair_design -case_ports
 

@@ -38,7 +38,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 {*}$::layout_options(route_slew_repair)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
-repair_hold 5
+
+# Hold keeps 10 ps in hand. The delay cells meet the aim closely, and the
+# extracted layout read the code inputs' paths 6.6 ps worse at FF than the
+# global routes did (release_3, first run: -1.6 ps).
+repair_hold 10
 
 # Shift times both clocks together, and its crossing paths have no hold
 # check in the functional mode. They are repaired again under the shift
