@@ -591,12 +591,12 @@ area.
 =================================  ==============  ==========================
 Figure                             Value           Source
 =================================  ==============  ==========================
-Synthesized cells, LANES = 8       3,691 um2       slice_lanes
-Same, every flop as its scan twin  4,346 um2       floorplan of the frozen netlist
-Growth to the routed layout        1.156           slice_cells_1
-Cells counted                      5,024 um2       4,346 x 1.156
+Synthesized cells, LANES = 8       3,565 um2       synthesis with ICGx4 gates
+Same, every flop as its scan twin  4,220 um2       floorplan of the frozen netlist
+Growth to the routed layout        1.10            cells_2 (4,613 / 4,220)
+Cells counted                      4,642 um2       4,220 x 1.10
 Eight banks of 16.72 x 21.60 um    2,889 um2       kit LEF
-Core at 56%                        14,130 um2      (5,024 + 2,889) / 0.56
+Core at 56%                        13,449 um2      (4,642 + 2,889) / 0.56
 =================================  ==============  ==========================
 
 The slice's proportions come from the engine (section 10.2). The engine's
@@ -605,8 +605,8 @@ its width holds two slices and the 88.48 um spine. A slice of height H is
 therefore 0.75 (2H + 10) - 44.24 um wide. This makes the slice wider than
 tall, so the bank rows run along its long north and south edges, and the
 pins sit on the short edge that faces the spine. The core lies 1.08 um
-inside each edge. With the core area above this gives H = 111.8 um and a
-width of 131.0 um. The codebook must also fit north of the north slices'
+inside each edge. With the core area above this gives H = 109.5 um and a
+width of 127.5 um. The codebook must also fit north of the north slices'
 pin band, which needs H of at least 106.2 um and does not bind.
 
 The floorplan rounds the core up to whole rows (0.270 um) and sites
@@ -616,17 +616,17 @@ following table gives the outline of the release layout.
 ==============================  =========================  =================
 Figure                          Value                      Source
 ==============================  =========================  =================
-Die                             131.058 x 112.050 um       slice abstract
-Core                            128.898 x 109.890 um       407 rows of 2,387 sites
-Core area                       14,165 um2                 release_2
-Aspect                          1.17:1
-Utilization (cells and banks)   55.9%                      release_2
+Die                             127.494 x 109.620 um       slice abstract
+Core                            125.334 x 107.460 um       398 rows of 2,321 sites
+Core area                       13,468 um2                 release_3
+Aspect                          1.16:1
+Utilization (cells and banks)   55.7%                      release_3
 ==============================  =========================  =================
 
 Along the core width, the 16.2 um pin corner and the four banks of a row
-leave 45.8 um. This gives 11.45 um between an outer bank and its neighbour
-and 22.91 um in the middle channel. The two rows take 43.2 um of the core
-height and leave 66.7 um between them.
+leave 42.3 um. This gives 10.56 um between an outer bank and its neighbour
+and 21.13 um in the middle channel. The two rows take 43.2 um of the core
+height and leave 64.3 um between them.
 
 The 328 signal pins are M4 pins on the east edge, one M4 track (0.048 um)
 apart, in a 20 um band that ends 1.08 um below the slice's north edge.
@@ -668,12 +668,12 @@ gives its figures in die coordinates.
 ===============================  =====================  =======================================
 Figure                           Value                  Derivation
 ===============================  =====================  =======================================
-Width                            350.622 um             2 x 131.058 + 88.48 = 350.596 um, up to 6,493 sites
-Height                           236.250 um             2 x 112.05 + 10 = 234.10 um, down to 867 rows, and 1.08 um at the north and south edges
+Width                            343.494 um             2 x 127.494 + 88.48 = 343.468 um, up to 6,361 sites
+Height                           231.390 um             2 x 109.62 + 10 = 229.24 um, down to 849 rows, and 1.08 um at the north and south edges
 Aspect                           1.48:1                 required about 1.5:1
 North to south slice             9.94 um                at most 10 um, north slices one M4 track low
-Codebook                         144.2 to 228.2 um      centre line + 5 + 20 (pin band) + 1.08
-North of the codebook            8.0 um                 result, AHB-Lite slave, crossing
+Codebook                         141.8 to 225.8 um      centre line + 5 + 20 (pin band) + 1.08
+North of the codebook            5.6 um                 result, AHB-Lite slave, crossing
 ===============================  =====================  =======================================
 
 The core stops 1.08 um short of the north and south edges, so that the
@@ -689,10 +689,10 @@ bands, with the spans taken from the engine's abstract.
 =====================  ==================  =========================================  =====
 Band                   Span (x)            Ports                                      Pins
 =====================  ==================  =========================================  =====
-South, spine           154.7 to 200.9 um   code and query streams (446), core clock   448
+South, spine           151.7 to 197.1 um   code and query streams (446), core clock   448
                                            and reset
-North, west channel    149.9 to 157.5 um   AHB-Lite (98), fabric clock and reset      100
-North, east channel    193.0 to 200.7 um   result stream (67), scan and test (42)     109
+North, west channel    146.3 to 154.0 um   AHB-Lite (98), fabric clock and reset      100
+North, east channel    189.5 to 197.2 um   result stream (67), scan and test (42)     109
 =====================  ==================  =========================================  =====
 
 10.3 Drop budget
@@ -708,10 +708,10 @@ measured figures.
 =============  ======  ================  ==================
 Level          Share   Measured          Run
 =============  ======  ================  ==================
-Slice, VDD     1.0%    0.87% (6.1 mV)    release_2
-Slice, VSS     1.0%    0.72%             release_2
-Engine, VDD    2.0%    0.89% (6.2 mV)    release_2
-Engine, VSS    2.0%    0.83% (5.8 mV)    release_2
+Slice, VDD     1.0%    0.82% (5.8 mV)    release_3
+Slice, VSS     1.0%    0.82% (5.7 mV)    release_3
+Engine, VDD    2.0%    1.35% (9.4 mV)    release_3
+Engine, VSS    2.0%    1.08% (7.6 mV)    release_3
 =============  ======  ================  ==================
 
 On the earlier grid, with whole M6 straps as the slices' supply pins, the
@@ -745,7 +745,8 @@ from its own width and the 88.48 um spine as the engine's floorplan does.
 A site is drawn only where it lies wholly on its M6 strap; the straps span
 the core, which is centred in the slice, so the sites stay inside the slice
 and symmetric whatever its width. In the release layout the pitch is
-8.132 um (219.564 um between the slice columns) and each net has 315 sites.
+8.000 um (216.000 um between the slice columns). VDD has 300 sites in 15
+columns and VSS 320 in 16, because the outermost columns fall on VSS.
 The slice's own drop analysis feeds the slice at the same sites.
 
 10.5 Engine grid
@@ -768,8 +769,10 @@ M9       upright              1.6 um     2.4 um     8.0 um        whole die, sup
 The M7 straps keep within the 0.64 um width limit of M7 (M7.W.2). Their
 pitch is the slices' stack pitch (section 10.4), with VDD on the lattice of
 the slice centres and VSS half a pitch from it, so they land on every
-slice's pin sites in each orientation. The flow stops unless every slice
-pin site meets its strap. The slices' pin sites and the spine's M6 straps
+slice's pin sites in each orientation. A VSS strap stands ahead of the
+first VDD strap wherever half a pitch fits there, which the west slices'
+outermost VSS sites need. The flow stops unless every slice pin site meets
+its strap. The slices' pin sites and the spine's M6 straps
 meet M7 through vias, M7 meets M8 and M8 meets M9, with at most 4 x 4 cuts
 at each crossing above M7. M8 and M9 hold no signal. The codebook's level
 M4 pins meet the spine's M5 straps.
@@ -798,34 +801,43 @@ are taken off while the tree is built. Each SRAM then gets a leaf buffer of
 its own at its clock pin, driven one tree level above the leaf buffer of
 its nearest register. Sign-off bounds the skew of the port registers at
 5% of the period (45.5 ps at 909 ps). The following table gives the
-sign-off figures of run release_2.
+sign-off figures of run release_3.
 
 ==============================  ================  ================
 Figure                          Slice             Engine
 ==============================  ================  ================
-Latency at SS                   214 ps            299 ps
-Latency at FF                   126 ps            182 ps
-Skew                            17.1 ps           31.1 ps
-Port register skew              12.0 ps           21.9 ps
-Clock slew at the registers     23.8 ps           28.4 ps
+Latency at SS                   185 ps            306 ps
+Latency at FF                   108 ps            179 ps
+Skew                            33.6 ps           22.3 ps
+Port register skew              18.5 ps           17.9 ps
+Clock slew at the registers     27.3 ps           22.3 ps
 ==============================  ================  ================
+
+The slice's tree came out of the builder with 18.3 ps of skew on placed
+wires. Sign-off reads 33.6 ps over both corners with the derates, which
+is over the builder's 30 ps aim and is paid for in the hold cells of
+section 10.7; the port registers keep 18.5 ps against the 45.5 ps bound.
 
 The engine balances its trees to the slices. The slices' clock pins are fed
 from the port through one buffer, and buffers at the root of the engine's
 tree delay it until its registers are clocked no more than 8 ps before the
 slices' registers at SS. The reference is the slice pin's arrival plus the
-insertion delay that the slice's SS view gives (201.4 ps), 316.9 ps on
-placed wires in release_2, where the balance brought the engine's
-registers from 231.6 ps to 310.3 ps. The fabric tree is delayed to the core
+insertion delay that the slice's SS view gives (167.5 ps), 303.8 ps on
+placed wires in release_3, where the balance brought the engine's
+registers from 225.0 ps to 303.7 ps. The fabric tree is delayed to the core
 tree's latency in the same way, because both clocks come in phase from the
 tester in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
 (engine_clock). The balance is not repeated at FF; the flat timing of both
 levels at FF, with the derates, covers the ports there (33.3 ps of hold
 into the slices and 52.9 ps out of them).
 
-Hold is repaired with 10 ps in hand at the clock stage and 14 ps on global
-routes into the SRAMs, whose inputs read up to 14 ps worse once extracted,
-and with 0 and 4 ps on every other path, which moves by under 4 ps. The
+In the slice, hold is repaired with 10 ps in hand at the clock stage and
+14 ps on global routes into the SRAMs, whose inputs read up to 14 ps worse
+once extracted, and with 0 and 4 ps on every other path, which moves by
+under 4 ps. The engine keeps 5 ps at the clock stage and 10 ps on global
+routes, because its code inputs read 6.6 ps worse once extracted. Hold is
+padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+other repairs do not use. The
 chains are stitched by place after the first placement and ordered again
 by clock leaf after the tree, so that a shift crosses few leaves. The
 SRAMs' clock pins hang one tree level above the leaf of their nearest
@@ -851,31 +863,32 @@ engine's ports through buffers alone and have no such budget.
 --------------------
 
 The requirements estimate about 23,000 cells a slice and 15,000 of the
-top's own, about 107,000 in all. Synthesis gives 23,313 and 15,721. The
-layout adds the clock trees, hold buffers, setup and slew repair, port
+top's own, about 107,000 in all. Synthesis gives 22,688 and 15,676. The
+layout adds the clock trees, hold cells, setup and slew repair, port
 buffers and the scan enable trees, none of which the estimate holds. The
 following table gives the planned size from the breakdown of the release
-layouts (run record slice_cells_1).
+layouts (release_3, run record cells_2).
 
 ===========================  ==========  ==========
 Kind                         Slice       Top
 ===========================  ==========  ==========
-Synthesized                  23,313      15,721
-Clock tree                   1,095       486
-Hold buffers                 1,493       2,978
-Setup repair                 1,171       658
-Slew and capacitance         114         1,596
-Scan enable tree             526         468
-Port buffers                 326         557
-Removed by repair            -190        -4
-Standard cells               27,848      22,460
-With the SRAMs and slices    27,856      22,468
+Synthesized                  22,688      15,676
+Clock tree                   324         343
+Hold cells                   1,072       2,158
+Setup repair                 797         973
+Slew and capacitance         186         152
+Scan enable tree             195         211
+Port buffers                 326         593
+Removed by repair            -114        -4
+Standard cells               25,474      20,102
+With the SRAMs and slices    25,482      20,110
 ===========================  ==========  ==========
 
-Four slices and the top come to 133,852 cells as placed, 25.1% over the
-estimate. The function is neither padded nor cut: the excess is the
-layout's, and the run record slice_cells_1 (section 5) names what remains
-to be tried.
+Four slices and the top come to 121,998 cells as placed, 14.0% over the
+estimate and within the 15% that the targets check allows. The function
+is neither padded nor cut. Of the top's hold cells, 306 stand before the
+slices' inputs, where the slices' timing views ask more hold than the flat
+timing of both levels finds (32.5 ps of hold into the slices at FF).
 
 11. Verification
 ================

@@ -90,19 +90,19 @@ base reruns the plan and the layout ECO.
 ==========
 
 The following table gives the figures of the ECO on the final base, from
-run release_2 (the ECO script's own figures and sign-off's).
+run release_3 (the ECO script's own figures and sign-off's).
 
 ====================================  ==================
 Figure                                Value
 ====================================  ==================
-Cells added                           187
+Cells added                           261
 Cells removed                         67
 Cells moved                           0
-Cells swapped to SLVT                 332
-Nets routed again                     482
+Cells swapped to SLVT                 1,074
+Nets routed again                     640
 Router violations, antenna faults     0, 0
-Sign-off setup / hold slack           +40.0 / +7.3 ps
-Power (workload scan), static drop    52.6 mW, 0.87%
+Sign-off setup / hold slack           +38.0 / +7.5 ps
+Power (workload scan), static drop    50.7 mW, 0.82%
 ====================================  ==================
 
 The ECO netlist is proved equal to the patched RTL, and the base netlist

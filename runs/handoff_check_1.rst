@@ -62,8 +62,13 @@ more pessimistic one for hold, and the flow's hold repair used it.
 =========
 
 No change was made. The check keeps its 1 ps bound against the flow's own
-figure and still fails on this one figure, which stays in signoff/pending
-with this cause. The engine holds 2,897 gates with one net on two inputs
-and the slice 3,116, so the difference can come back on any run where
-such a gate lies on the worst hold path. Sign-off's own hold at FF
+figure and failed on this one figure, which stood in signoff/pending with
+this cause until release_3. The release_2 engine held 2,897 gates with
+one net on two inputs and its slice 3,116, so the difference can come back
+on any run where such a gate lies on the worst hold path. Sign-off's own hold at FF
 (release_2: +9.8 ps) agrees with sta.
+
+In the release_3 layouts no such gate lies on a worst path, and every
+level, mode and corner of the check is within 1 ps (the engine's FF hold:
+9.275 ps in sta, 9.3 ps in the flow). The check passes there, and the
+difference between the timers stays a known weakness of it.

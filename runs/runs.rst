@@ -44,6 +44,14 @@ release_2            9797f41  slice   sign-off, PASS          0 (+57.8)         
 release_2            9797f41  slice   ECO, sign-off PASS      0 (+40.0)           0      +7.3 FF   -         0      4,967
 release_2            9797f41  engine  sign-off, PASS          0 (+24.0)           0      +9.8 FF   0         0      3,381
 release_2            9797f41  engine  ECO, sign-off PASS      0 (+24.0)           0      +9.8 FF   0         0      3,381
+cells_2              ac89449  slice   detailed route (draft)  0 (+43.6)           0      -         0         -      4,613
+cells_2              ac89449  engine  detailed route (draft)  0 (+23.3)           0      -         0         -      -
+release_3            a0e2647  slice   sign-off, FAIL faults   0 (+47.8)           0      +7.4 FF   0         0      4,545
+release_3            a0e2647  engine  sign-off, stopped       -                   -      -0.3 FF   0         -      -
+release_3            79fc3f0  slice   sign-off, PASS          0 (+47.8)           0      +7.4 FF   0         0      4,545
+release_3            79fc3f0  slice   ECO, sign-off PASS      0 (+38.0)           0      +7.5 FF   -         0      4,563
+release_3            79fc3f0  engine  sign-off, PASS          0 (+46.2)           0      +9.2 FF   0         0      3,096
+release_3            79fc3f0  engine  ECO, sign-off PASS      0 (+46.2)           0      +9.2 FF   0         0      3,096
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
