@@ -115,7 +115,15 @@ mode and corner of the hand-off check is within 1 ps of the flow.
 ``signoff run --release`` ran on the release build after the whole run,
 two levels side by side, with an empty pending list.
 
-7. Pictures
+7. Continuous integration
+=========================
+
+``.ci/run`` passed on commit a02a7f2 in a fresh clone with an empty HOME
+(5 passed, 0 failed: the reference model, the slice's and the engine's
+testbenches with coverage and mutants, the slice flow through placement
+with its checks and equivalence, and the early sign-off of both levels).
+
+8. Pictures
 ===========
 
 ``runs/pqs_slice.png`` and ``runs/pqs_engine.png`` are the pictures of this
