@@ -96,7 +96,7 @@ foreach command $query_commands {
 }
 if {![llength $recorded]} { error "handoff_sdc: $sdc set no constraint" }
 
-extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+extract_parasitics {*}$::layout_options(extraction) -ext_model_file $::platform_dir/rcx_patterns.rules
 
 # --------------------------------------------------------------------------
 # Reference figures

@@ -27,8 +27,9 @@ whole run failed slew on the scan enable tree, and was stopped there:
 
 One inverter (``INVx1``) drove 19 scan enable pins, one of them 40 um away.
 The scan enable is held by case analysis in both modes, so the layout tool
-computes no slew on its tree and never repairs it, not even with
-``repair_design -case_ports``, which reaches only the port's own net. The
+computes no slew on its tree and never repairs it, not even with the
+repair option for ports under case analysis, which reaches only the port's
+own net. The
 route stage now lifts the case analysis for one ``repair_design`` call on
 global routes, with 15% of the slew limit in hand. The worst slew slack
 with the scan enable free then came out at +49.6 ps.

@@ -39,7 +39,7 @@ set ::clock_tree_built 1
 flow_load_stage $source_build/$last/$last.odb [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 set_propagated_clock [all_clocks]
 if {$last in {route final}} {
-    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    extract_parasitics {*}$::layout_options(extraction) -ext_model_file $::platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -46,7 +46,7 @@ proc flow_vt_counts {} {
 proc flow_report_stage {folder stage {groups {}} {parasitics placement}} {
     file mkdir $folder
     if {$parasitics eq "extracted"} {
-        extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+        extract_parasitics {*}$::layout_options(extraction) -ext_model_file $::platform_dir/rcx_patterns.rules
     } else {
         estimate_parasitics -$parasitics
     }

@@ -13,7 +13,7 @@ flow_load_stage $build/$stage/$stage.odb $func_sdc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 
 if {$stage in {route final}} {
-    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    extract_parasitics {*}$::layout_options(extraction) -ext_model_file $::platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -131,7 +131,7 @@ set codebook [clock_detach $codebook_ram clk]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30
+    {*}$::layout_options(tree_skew)
 clock_attach_leaves $codebook [flow_setting CLOCK_CODEBOOK_LEVELS 1]
 
 set ::clock_tree_built 1

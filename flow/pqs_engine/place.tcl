@@ -36,7 +36,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 set_max_fanout 48 [current_design]
-repair_design -case_ports
+repair_design {*}$::layout_options(case_ports)
 
 # --------------------------------------------------------------------------
 # Timing repair and legal placement

@@ -29,7 +29,7 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # lay far inside the cells' 320 ps limit. Those aims keep their own value
 # here, and 148 nets took 155 buffers.
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin 30 {*}$::layout_options(route_slew_repair)
+repair_design {*}$::layout_options(case_ports) -slew_margin 30 {*}$::layout_options(route_slew_repair)
 
 # The scan enable and test mode are held by case analysis in both modes, so
 # the repair sees no slew on their trees. They are repaired with the case

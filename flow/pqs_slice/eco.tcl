@@ -277,7 +277,7 @@ check_antennas
 # arrives up to 50 ps before the lanes'. Logic cells on every path within
 # the margin take the SLVT cell of the same footprint, which keeps their
 # wires. Registers and the clock tree keep their cells.
-extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+extract_parasitics {*}$::layout_options(extraction) -ext_model_file $::platform_dir/rcx_patterns.rules
 set margin [flow_setting ECO_SETUP_MARGIN 25]
 set swapped {}
 for {set round 0} {$round < 20} {incr round} {

@@ -33,7 +33,7 @@ buffer_ports -inputs -outputs
 # A fanout of 24 split 429 nets with one buffer each; 48 splits 31 and
 # leaves the rest to slew, capacitance and setup repair.
 set_max_fanout 48 [current_design]
-repair_design -case_ports
+repair_design {*}$::layout_options(case_ports)
 
 # --------------------------------------------------------------------------
 # Timing repair and legal placement

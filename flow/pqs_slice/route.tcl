@@ -23,7 +23,7 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # Slew is repaired with 15% in hand and on the nets of case-analysis ports
 # too: the routed scan enable tree came out 13% over the limit without it.
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin 15
+repair_design {*}$::layout_options(case_ports) -slew_margin 15
 
 # The scan enable is held by case analysis in both modes, so the repair
 # sees no slew on its tree. It is repaired with the case analysis lifted
