@@ -113,7 +113,11 @@ mode and corner of the hand-off check is within 1 ps of the flow.
 ===============
 
 ``signoff run --release`` ran on the release build after the whole run,
-two levels side by side, with an empty pending list.
+two levels side by side, with an empty pending list. Both revisions of the
+slice gave SIGNOFF PASS. The engine's two runs were stopped before a
+verdict when the machine was shut down, and the release build was lost
+with it. The release runs of all four levels were made on the build of run
+release_4, whose figures equal these in every digit.
 
 7. Continuous integration
 =========================

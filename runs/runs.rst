@@ -52,6 +52,10 @@ release_3            79fc3f0  slice   sign-off, PASS          0 (+47.8)         
 release_3            79fc3f0  slice   ECO, sign-off PASS      0 (+38.0)           0      +7.5 FF   -         0      4,563
 release_3            79fc3f0  engine  sign-off, PASS          0 (+46.2)           0      +9.2 FF   0         0      3,096
 release_3            79fc3f0  engine  ECO, sign-off PASS      0 (+46.2)           0      +9.2 FF   0         0      3,096
+release_4            965d63b  slice   sign-off, PASS          0 (+47.8)           0      +7.4 FF   0         0      4,545
+release_4            965d63b  slice   ECO, sign-off PASS      0 (+38.0)           0      +7.5 FF   -         0      4,563
+release_4            965d63b  engine  sign-off, PASS          0 (+46.2)           0      +9.2 FF   0         0      3,096
+release_4            965d63b  engine  ECO, sign-off PASS      0 (+46.2)           0      +9.2 FF   0         0      3,096
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
