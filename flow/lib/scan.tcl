@@ -312,10 +312,15 @@ proc scan_order_by_leaf {scan_out {segment 64} {scene FF}} {
             }
             set previous [[$inst findITerm QN] getNet]
         }
+        # The chain may end on a port buffer that is kept from repair, which
+        # is released for the reconnection alone.
         if {[$tail getNet] ne $previous} {
             lappend released [[$tail getNet] getName]
+            set kept [expr {[string match *dbITerm* $tail] && [[$tail getInst] isDoNotTouch]}]
+            if {$kept} { [$tail getInst] setDoNotTouch 0 }
             $tail disconnect
             $tail connect $previous
+            if {$kept} { [$tail getInst] setDoNotTouch 1 }
         }
         # Looked up by name, because an earlier removal may have taken the net.
         foreach name [lsort -unique $released] {
