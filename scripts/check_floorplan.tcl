@@ -132,19 +132,38 @@ if {$level eq "pqs_engine"} {
             if {$gap > 10.0 || $gap < 0} { fail "channel of [format %.2f $gap] um between the slices" }
         }
     }
-    # Codebook just north of the centre line, from west to east facing east,
-    # west, east, west: two pairs that face each other across their channels
-    set rams {}
+    # Codebook as two pairs, one north and one south of the centre line, each
+    # facing east and west across its channel from west to east, with the
+    # read data pins at the end next to the centre line
+    set pairs [dict create north {} south {}]
     foreach inst $macros {
         if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-        if {[[$inst getBBox] yMin] < [$die yMax] / 2} { fail "codebook [$inst getName] reaches south of the centre line" }
-        lappend rams [list [[$inst getBBox] xMin] $inst]
+        set box [$inst getBBox]
+        if {[$box yMin] >= [$die yMax] / 2} {
+            dict lappend pairs north [list [$box xMin] $inst]
+        } elseif {[$box yMax] <= [$die yMax] / 2} {
+            dict lappend pairs south [list [$box xMin] $inst]
+        } else {
+            fail "codebook [$inst getName] spans the centre line"
+        }
     }
-    foreach entry [lsort -integer -index 0 $rams] want {right left right left} {
-        if {$entry eq ""} { fail "fewer than four codebook SRAMs"; break }
-        set inst [lindex $entry 1]
-        set side [macro_pin_side $inst]
-        if {$side ne $want} { fail "codebook [$inst getName] pins face $side, not $want" }
+    dict for {half entries} $pairs {
+        if {[llength $entries] != 2} { fail "[llength $entries] codebook SRAMs in the $half half, not 2"; continue }
+        foreach entry [lsort -integer -index 0 $entries] want {right left} {
+            set inst [lindex $entry 1]
+            set side [macro_pin_side $inst]
+            if {$side ne $want} { fail "codebook [$inst getName] pins face $side, not $want" }
+            set read_y 0.0
+            set reads 0
+            foreach iterm [$inst getITerms] {
+                if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
+                set read_y [expr {$read_y + ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]
+                incr reads
+            }
+            set box [$inst getBBox]
+            set toward_centre [expr {($read_y / $reads < ([$box yMin] + [$box yMax]) / 2.0) == ($half eq "north")}]
+            if {!$toward_centre} { fail "codebook [$inst getName] read pins face away from the centre line" }
+        }
     }
 }
 

@@ -80,7 +80,8 @@ load_ff = 10
 figure = "bench_engine_vectors_per_cycle"
 min = 1.6
 
-# Outline at RTL freeze: slices at 56% utilization, two by two beside the spine
+# Outline of the area recovery: slices at 56% utilization, two by two beside
+# a spine that holds the codebook as one facing pair in each half
 [[goal]]
 figure = "die_area_um2"
-max = 85600
+max = 72500

@@ -36,153 +36,143 @@ workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M9",    6.000,   12.095], ["M9",    6.000,   15.295], ["M9",    6.000,   18.495], ["M9",    6.000,   21.695], ["M9",    6.000,   24.895],
-    ["M9",   14.000,   12.095], ["M9",   14.000,   15.295], ["M9",   14.000,   18.495], ["M9",   14.000,   21.695], ["M9",   14.000,   24.895],
-    ["M9",    6.000,   55.295], ["M9",    6.000,   58.495], ["M9",    6.000,   61.695], ["M9",    6.000,   64.895], ["M9",    6.000,   68.095],
-    ["M9",   14.000,   55.295], ["M9",   14.000,   58.495], ["M9",   14.000,   61.695], ["M9",   14.000,   64.895], ["M9",   14.000,   68.095],
-    ["M9",    6.000,   98.495], ["M9",    6.000,  101.695], ["M9",    6.000,  104.895], ["M9",    6.000,  108.095], ["M9",    6.000,  111.295],
-    ["M9",   14.000,   98.495], ["M9",   14.000,  101.695], ["M9",   14.000,  104.895], ["M9",   14.000,  108.095], ["M9",   14.000,  111.295],
-    ["M9",    6.000,  141.695], ["M9",    6.000,  144.895], ["M9",    6.000,  148.095], ["M9",    6.000,  151.295], ["M9",    6.000,  154.495],
-    ["M9",   14.000,  141.695], ["M9",   14.000,  144.895], ["M9",   14.000,  148.095], ["M9",   14.000,  151.295], ["M9",   14.000,  154.495],
-    ["M9",    6.000,  184.895], ["M9",    6.000,  188.095], ["M9",    6.000,  191.295], ["M9",    6.000,  194.495], ["M9",    6.000,  197.695],
-    ["M9",   14.000,  184.895], ["M9",   14.000,  188.095], ["M9",   14.000,  191.295], ["M9",   14.000,  194.495], ["M9",   14.000,  197.695],
-    ["M9",   46.000,   12.095], ["M9",   46.000,   15.295], ["M9",   46.000,   18.495], ["M9",   46.000,   21.695], ["M9",   46.000,   24.895],
-    ["M9",   54.000,   12.095], ["M9",   54.000,   15.295], ["M9",   54.000,   18.495], ["M9",   54.000,   21.695], ["M9",   54.000,   24.895],
-    ["M9",   46.000,   55.295], ["M9",   46.000,   58.495], ["M9",   46.000,   61.695], ["M9",   46.000,   64.895], ["M9",   46.000,   68.095],
-    ["M9",   54.000,   55.295], ["M9",   54.000,   58.495], ["M9",   54.000,   61.695], ["M9",   54.000,   64.895], ["M9",   54.000,   68.095],
-    ["M9",   46.000,   98.495], ["M9",   46.000,  101.695], ["M9",   46.000,  104.895], ["M9",   46.000,  108.095], ["M9",   46.000,  111.295],
-    ["M9",   54.000,   98.495], ["M9",   54.000,  101.695], ["M9",   54.000,  104.895], ["M9",   54.000,  108.095], ["M9",   54.000,  111.295],
-    ["M9",   46.000,  141.695], ["M9",   46.000,  144.895], ["M9",   46.000,  148.095], ["M9",   46.000,  151.295], ["M9",   46.000,  154.495],
-    ["M9",   54.000,  141.695], ["M9",   54.000,  144.895], ["M9",   54.000,  148.095], ["M9",   54.000,  151.295], ["M9",   54.000,  154.495],
-    ["M9",   46.000,  184.895], ["M9",   46.000,  188.095], ["M9",   46.000,  191.295], ["M9",   46.000,  194.495], ["M9",   46.000,  197.695],
-    ["M9",   54.000,  184.895], ["M9",   54.000,  188.095], ["M9",   54.000,  191.295], ["M9",   54.000,  194.495], ["M9",   54.000,  197.695],
-    ["M9",   94.000,   12.095], ["M9",   94.000,   15.295], ["M9",   94.000,   18.495], ["M9",   94.000,   21.695], ["M9",   94.000,   24.895],
-    ["M9",  102.000,   12.095], ["M9",  102.000,   15.295], ["M9",  102.000,   18.495], ["M9",  102.000,   21.695], ["M9",  102.000,   24.895],
-    ["M9",   94.000,   55.295], ["M9",   94.000,   58.495], ["M9",   94.000,   61.695], ["M9",   94.000,   64.895], ["M9",   94.000,   68.095],
-    ["M9",  102.000,   55.295], ["M9",  102.000,   58.495], ["M9",  102.000,   61.695], ["M9",  102.000,   64.895], ["M9",  102.000,   68.095],
-    ["M9",   94.000,   98.495], ["M9",   94.000,  101.695], ["M9",   94.000,  104.895], ["M9",   94.000,  108.095], ["M9",   94.000,  111.295],
-    ["M9",  102.000,   98.495], ["M9",  102.000,  101.695], ["M9",  102.000,  104.895], ["M9",  102.000,  108.095], ["M9",  102.000,  111.295],
-    ["M9",   94.000,  141.695], ["M9",   94.000,  144.895], ["M9",   94.000,  148.095], ["M9",   94.000,  151.295], ["M9",   94.000,  154.495],
-    ["M9",  102.000,  141.695], ["M9",  102.000,  144.895], ["M9",  102.000,  148.095], ["M9",  102.000,  151.295], ["M9",  102.000,  154.495],
-    ["M9",   94.000,  184.895], ["M9",   94.000,  188.095], ["M9",   94.000,  191.295], ["M9",   94.000,  194.495], ["M9",   94.000,  197.695],
-    ["M9",  102.000,  184.895], ["M9",  102.000,  188.095], ["M9",  102.000,  191.295], ["M9",  102.000,  194.495], ["M9",  102.000,  197.695],
-    ["M9",  134.000,   12.095], ["M9",  134.000,   15.295], ["M9",  134.000,   18.495], ["M9",  134.000,   21.695], ["M9",  134.000,   24.895],
-    ["M9",  142.000,   12.095], ["M9",  142.000,   15.295], ["M9",  142.000,   18.495], ["M9",  142.000,   21.695], ["M9",  142.000,   24.895],
-    ["M9",  134.000,   55.295], ["M9",  134.000,   58.495], ["M9",  134.000,   61.695], ["M9",  134.000,   64.895], ["M9",  134.000,   68.095],
-    ["M9",  142.000,   55.295], ["M9",  142.000,   58.495], ["M9",  142.000,   61.695], ["M9",  142.000,   64.895], ["M9",  142.000,   68.095],
-    ["M9",  134.000,   98.495], ["M9",  134.000,  101.695], ["M9",  134.000,  104.895], ["M9",  134.000,  108.095], ["M9",  134.000,  111.295],
-    ["M9",  142.000,   98.495], ["M9",  142.000,  101.695], ["M9",  142.000,  104.895], ["M9",  142.000,  108.095], ["M9",  142.000,  111.295],
-    ["M9",  134.000,  141.695], ["M9",  134.000,  144.895], ["M9",  134.000,  148.095], ["M9",  134.000,  151.295], ["M9",  134.000,  154.495],
-    ["M9",  142.000,  141.695], ["M9",  142.000,  144.895], ["M9",  142.000,  148.095], ["M9",  142.000,  151.295], ["M9",  142.000,  154.495],
-    ["M9",  134.000,  184.895], ["M9",  134.000,  188.095], ["M9",  134.000,  191.295], ["M9",  134.000,  194.495], ["M9",  134.000,  197.695],
-    ["M9",  142.000,  184.895], ["M9",  142.000,  188.095], ["M9",  142.000,  191.295], ["M9",  142.000,  194.495], ["M9",  142.000,  197.695],
-    ["M9",  182.000,   12.095], ["M9",  182.000,   15.295], ["M9",  182.000,   18.495], ["M9",  182.000,   21.695], ["M9",  182.000,   24.895],
-    ["M9",  182.000,   55.295], ["M9",  182.000,   58.495], ["M9",  182.000,   61.695], ["M9",  182.000,   64.895], ["M9",  182.000,   68.095],
-    ["M9",  182.000,   98.495], ["M9",  182.000,  101.695], ["M9",  182.000,  104.895], ["M9",  182.000,  108.095], ["M9",  182.000,  111.295],
-    ["M9",  182.000,  141.695], ["M9",  182.000,  144.895], ["M9",  182.000,  148.095], ["M9",  182.000,  151.295], ["M9",  182.000,  154.495],
-    ["M9",  182.000,  184.895], ["M9",  182.000,  188.095], ["M9",  182.000,  191.295], ["M9",  182.000,  194.495], ["M9",  182.000,  197.695],
-    ["M9",  222.000,   12.095], ["M9",  222.000,   15.295], ["M9",  222.000,   18.495], ["M9",  222.000,   21.695], ["M9",  222.000,   24.895],
-    ["M9",  230.000,   12.095], ["M9",  230.000,   15.295], ["M9",  230.000,   18.495], ["M9",  230.000,   21.695], ["M9",  230.000,   24.895],
-    ["M9",  222.000,   55.295], ["M9",  222.000,   58.495], ["M9",  222.000,   61.695], ["M9",  222.000,   64.895], ["M9",  222.000,   68.095],
-    ["M9",  230.000,   55.295], ["M9",  230.000,   58.495], ["M9",  230.000,   61.695], ["M9",  230.000,   64.895], ["M9",  230.000,   68.095],
-    ["M9",  222.000,   98.495], ["M9",  222.000,  101.695], ["M9",  222.000,  104.895], ["M9",  222.000,  108.095], ["M9",  222.000,  111.295],
-    ["M9",  230.000,   98.495], ["M9",  230.000,  101.695], ["M9",  230.000,  104.895], ["M9",  230.000,  108.095], ["M9",  230.000,  111.295],
-    ["M9",  222.000,  141.695], ["M9",  222.000,  144.895], ["M9",  222.000,  148.095], ["M9",  222.000,  151.295], ["M9",  222.000,  154.495],
-    ["M9",  230.000,  141.695], ["M9",  230.000,  144.895], ["M9",  230.000,  148.095], ["M9",  230.000,  151.295], ["M9",  230.000,  154.495],
-    ["M9",  222.000,  184.895], ["M9",  222.000,  188.095], ["M9",  222.000,  191.295], ["M9",  222.000,  194.495], ["M9",  222.000,  197.695],
-    ["M9",  230.000,  184.895], ["M9",  230.000,  188.095], ["M9",  230.000,  191.295], ["M9",  230.000,  194.495], ["M9",  230.000,  197.695],
-    ["M9",  262.000,   12.095], ["M9",  262.000,   15.295], ["M9",  262.000,   18.495], ["M9",  262.000,   21.695], ["M9",  262.000,   24.895],
-    ["M9",  270.000,   12.095], ["M9",  270.000,   15.295], ["M9",  270.000,   18.495], ["M9",  270.000,   21.695], ["M9",  270.000,   24.895],
-    ["M9",  262.000,   55.295], ["M9",  262.000,   58.495], ["M9",  262.000,   61.695], ["M9",  262.000,   64.895], ["M9",  262.000,   68.095],
-    ["M9",  270.000,   55.295], ["M9",  270.000,   58.495], ["M9",  270.000,   61.695], ["M9",  270.000,   64.895], ["M9",  270.000,   68.095],
-    ["M9",  262.000,   98.495], ["M9",  262.000,  101.695], ["M9",  262.000,  104.895], ["M9",  262.000,  108.095], ["M9",  262.000,  111.295],
-    ["M9",  270.000,   98.495], ["M9",  270.000,  101.695], ["M9",  270.000,  104.895], ["M9",  270.000,  108.095], ["M9",  270.000,  111.295],
-    ["M9",  262.000,  141.695], ["M9",  262.000,  144.895], ["M9",  262.000,  148.095], ["M9",  262.000,  151.295], ["M9",  262.000,  154.495],
-    ["M9",  270.000,  141.695], ["M9",  270.000,  144.895], ["M9",  270.000,  148.095], ["M9",  270.000,  151.295], ["M9",  270.000,  154.495],
-    ["M9",  262.000,  184.895], ["M9",  262.000,  188.095], ["M9",  262.000,  191.295], ["M9",  262.000,  194.495], ["M9",  262.000,  197.695],
-    ["M9",  270.000,  184.895], ["M9",  270.000,  188.095], ["M9",  270.000,  191.295], ["M9",  270.000,  194.495], ["M9",  270.000,  197.695],
-    ["M9",  310.000,   12.095], ["M9",  310.000,   15.295], ["M9",  310.000,   18.495], ["M9",  310.000,   21.695], ["M9",  310.000,   24.895],
-    ["M9",  318.000,   12.095], ["M9",  318.000,   15.295], ["M9",  318.000,   18.495], ["M9",  318.000,   21.695], ["M9",  318.000,   24.895],
-    ["M9",  310.000,   55.295], ["M9",  310.000,   58.495], ["M9",  310.000,   61.695], ["M9",  310.000,   64.895], ["M9",  310.000,   68.095],
-    ["M9",  318.000,   55.295], ["M9",  318.000,   58.495], ["M9",  318.000,   61.695], ["M9",  318.000,   64.895], ["M9",  318.000,   68.095],
-    ["M9",  310.000,   98.495], ["M9",  310.000,  101.695], ["M9",  310.000,  104.895], ["M9",  310.000,  108.095], ["M9",  310.000,  111.295],
-    ["M9",  318.000,   98.495], ["M9",  318.000,  101.695], ["M9",  318.000,  104.895], ["M9",  318.000,  108.095], ["M9",  318.000,  111.295],
-    ["M9",  310.000,  141.695], ["M9",  310.000,  144.895], ["M9",  310.000,  148.095], ["M9",  310.000,  151.295], ["M9",  310.000,  154.495],
-    ["M9",  318.000,  141.695], ["M9",  318.000,  144.895], ["M9",  318.000,  148.095], ["M9",  318.000,  151.295], ["M9",  318.000,  154.495],
-    ["M9",  310.000,  184.895], ["M9",  310.000,  188.095], ["M9",  310.000,  191.295], ["M9",  310.000,  194.495], ["M9",  310.000,  197.695],
-    ["M9",  318.000,  184.895], ["M9",  318.000,  188.095], ["M9",  318.000,  191.295], ["M9",  318.000,  194.495], ["M9",  318.000,  197.695],
+    ["M9",    6.000,    6.425], ["M9",    6.000,    9.625], ["M9",    6.000,   12.825], ["M9",    6.000,   16.025], ["M9",    6.000,   19.225],
+    ["M9",   14.000,    6.425], ["M9",   14.000,    9.625], ["M9",   14.000,   12.825], ["M9",   14.000,   16.025], ["M9",   14.000,   19.225],
+    ["M9",    6.000,   49.625], ["M9",    6.000,   52.825], ["M9",    6.000,   56.025], ["M9",    6.000,   59.225], ["M9",    6.000,   62.425],
+    ["M9",   14.000,   49.625], ["M9",   14.000,   52.825], ["M9",   14.000,   56.025], ["M9",   14.000,   59.225], ["M9",   14.000,   62.425],
+    ["M9",    6.000,   92.825], ["M9",    6.000,   96.025], ["M9",    6.000,   99.225], ["M9",    6.000,  102.425], ["M9",    6.000,  105.625],
+    ["M9",   14.000,   92.825], ["M9",   14.000,   96.025], ["M9",   14.000,   99.225], ["M9",   14.000,  102.425], ["M9",   14.000,  105.625],
+    ["M9",    6.000,  136.025], ["M9",    6.000,  139.225], ["M9",    6.000,  142.425], ["M9",    6.000,  145.625], ["M9",    6.000,  148.825],
+    ["M9",   14.000,  136.025], ["M9",   14.000,  139.225], ["M9",   14.000,  142.425], ["M9",   14.000,  145.625], ["M9",   14.000,  148.825],
+    ["M9",    6.000,  179.225], ["M9",    6.000,  182.425], ["M9",    6.000,  185.625], ["M9",    6.000,  188.825], ["M9",    6.000,  192.025],
+    ["M9",   14.000,  179.225], ["M9",   14.000,  182.425], ["M9",   14.000,  185.625], ["M9",   14.000,  188.825], ["M9",   14.000,  192.025],
+    ["M9",   54.000,    6.425], ["M9",   54.000,    9.625], ["M9",   54.000,   12.825], ["M9",   54.000,   16.025], ["M9",   54.000,   19.225],
+    ["M9",   62.000,    6.425], ["M9",   62.000,    9.625], ["M9",   62.000,   12.825], ["M9",   62.000,   16.025], ["M9",   62.000,   19.225],
+    ["M9",   54.000,   49.625], ["M9",   54.000,   52.825], ["M9",   54.000,   56.025], ["M9",   54.000,   59.225], ["M9",   54.000,   62.425],
+    ["M9",   62.000,   49.625], ["M9",   62.000,   52.825], ["M9",   62.000,   56.025], ["M9",   62.000,   59.225], ["M9",   62.000,   62.425],
+    ["M9",   54.000,   92.825], ["M9",   54.000,   96.025], ["M9",   54.000,   99.225], ["M9",   54.000,  102.425], ["M9",   54.000,  105.625],
+    ["M9",   62.000,   92.825], ["M9",   62.000,   96.025], ["M9",   62.000,   99.225], ["M9",   62.000,  102.425], ["M9",   62.000,  105.625],
+    ["M9",   54.000,  136.025], ["M9",   54.000,  139.225], ["M9",   54.000,  142.425], ["M9",   54.000,  145.625], ["M9",   54.000,  148.825],
+    ["M9",   62.000,  136.025], ["M9",   62.000,  139.225], ["M9",   62.000,  142.425], ["M9",   62.000,  145.625], ["M9",   62.000,  148.825],
+    ["M9",   54.000,  179.225], ["M9",   54.000,  182.425], ["M9",   54.000,  185.625], ["M9",   54.000,  188.825], ["M9",   54.000,  192.025],
+    ["M9",   62.000,  179.225], ["M9",   62.000,  182.425], ["M9",   62.000,  185.625], ["M9",   62.000,  188.825], ["M9",   62.000,  192.025],
+    ["M9",   94.000,    6.425], ["M9",   94.000,    9.625], ["M9",   94.000,   12.825], ["M9",   94.000,   16.025], ["M9",   94.000,   19.225],
+    ["M9",  102.000,    6.425], ["M9",  102.000,    9.625], ["M9",  102.000,   12.825], ["M9",  102.000,   16.025], ["M9",  102.000,   19.225],
+    ["M9",   94.000,   49.625], ["M9",   94.000,   52.825], ["M9",   94.000,   56.025], ["M9",   94.000,   59.225], ["M9",   94.000,   62.425],
+    ["M9",  102.000,   49.625], ["M9",  102.000,   52.825], ["M9",  102.000,   56.025], ["M9",  102.000,   59.225], ["M9",  102.000,   62.425],
+    ["M9",   94.000,   92.825], ["M9",   94.000,   96.025], ["M9",   94.000,   99.225], ["M9",   94.000,  102.425], ["M9",   94.000,  105.625],
+    ["M9",  102.000,   92.825], ["M9",  102.000,   96.025], ["M9",  102.000,   99.225], ["M9",  102.000,  102.425], ["M9",  102.000,  105.625],
+    ["M9",   94.000,  136.025], ["M9",   94.000,  139.225], ["M9",   94.000,  142.425], ["M9",   94.000,  145.625], ["M9",   94.000,  148.825],
+    ["M9",  102.000,  136.025], ["M9",  102.000,  139.225], ["M9",  102.000,  142.425], ["M9",  102.000,  145.625], ["M9",  102.000,  148.825],
+    ["M9",   94.000,  179.225], ["M9",   94.000,  182.425], ["M9",   94.000,  185.625], ["M9",   94.000,  188.825], ["M9",   94.000,  192.025],
+    ["M9",  102.000,  179.225], ["M9",  102.000,  182.425], ["M9",  102.000,  185.625], ["M9",  102.000,  188.825], ["M9",  102.000,  192.025],
+    ["M9",  142.000,    6.425], ["M9",  142.000,    9.625], ["M9",  142.000,   12.825], ["M9",  142.000,   16.025], ["M9",  142.000,   19.225],
+    ["M9",  142.000,   49.625], ["M9",  142.000,   52.825], ["M9",  142.000,   56.025], ["M9",  142.000,   59.225], ["M9",  142.000,   62.425],
+    ["M9",  142.000,   92.825], ["M9",  142.000,   96.025], ["M9",  142.000,   99.225], ["M9",  142.000,  102.425], ["M9",  142.000,  105.625],
+    ["M9",  142.000,  136.025], ["M9",  142.000,  139.225], ["M9",  142.000,  142.425], ["M9",  142.000,  145.625], ["M9",  142.000,  148.825],
+    ["M9",  142.000,  179.225], ["M9",  142.000,  182.425], ["M9",  142.000,  185.625], ["M9",  142.000,  188.825], ["M9",  142.000,  192.025],
+    ["M9",  182.000,    6.425], ["M9",  182.000,    9.625], ["M9",  182.000,   12.825], ["M9",  182.000,   16.025], ["M9",  182.000,   19.225],
+    ["M9",  190.000,    6.425], ["M9",  190.000,    9.625], ["M9",  190.000,   12.825], ["M9",  190.000,   16.025], ["M9",  190.000,   19.225],
+    ["M9",  182.000,   49.625], ["M9",  182.000,   52.825], ["M9",  182.000,   56.025], ["M9",  182.000,   59.225], ["M9",  182.000,   62.425],
+    ["M9",  190.000,   49.625], ["M9",  190.000,   52.825], ["M9",  190.000,   56.025], ["M9",  190.000,   59.225], ["M9",  190.000,   62.425],
+    ["M9",  182.000,   92.825], ["M9",  182.000,   96.025], ["M9",  182.000,   99.225], ["M9",  182.000,  102.425], ["M9",  182.000,  105.625],
+    ["M9",  190.000,   92.825], ["M9",  190.000,   96.025], ["M9",  190.000,   99.225], ["M9",  190.000,  102.425], ["M9",  190.000,  105.625],
+    ["M9",  182.000,  136.025], ["M9",  182.000,  139.225], ["M9",  182.000,  142.425], ["M9",  182.000,  145.625], ["M9",  182.000,  148.825],
+    ["M9",  190.000,  136.025], ["M9",  190.000,  139.225], ["M9",  190.000,  142.425], ["M9",  190.000,  145.625], ["M9",  190.000,  148.825],
+    ["M9",  182.000,  179.225], ["M9",  182.000,  182.425], ["M9",  182.000,  185.625], ["M9",  182.000,  188.825], ["M9",  182.000,  192.025],
+    ["M9",  190.000,  179.225], ["M9",  190.000,  182.425], ["M9",  190.000,  185.625], ["M9",  190.000,  188.825], ["M9",  190.000,  192.025],
+    ["M9",  222.000,    6.425], ["M9",  222.000,    9.625], ["M9",  222.000,   12.825], ["M9",  222.000,   16.025], ["M9",  222.000,   19.225],
+    ["M9",  230.000,    6.425], ["M9",  230.000,    9.625], ["M9",  230.000,   12.825], ["M9",  230.000,   16.025], ["M9",  230.000,   19.225],
+    ["M9",  222.000,   49.625], ["M9",  222.000,   52.825], ["M9",  222.000,   56.025], ["M9",  222.000,   59.225], ["M9",  222.000,   62.425],
+    ["M9",  230.000,   49.625], ["M9",  230.000,   52.825], ["M9",  230.000,   56.025], ["M9",  230.000,   59.225], ["M9",  230.000,   62.425],
+    ["M9",  222.000,   92.825], ["M9",  222.000,   96.025], ["M9",  222.000,   99.225], ["M9",  222.000,  102.425], ["M9",  222.000,  105.625],
+    ["M9",  230.000,   92.825], ["M9",  230.000,   96.025], ["M9",  230.000,   99.225], ["M9",  230.000,  102.425], ["M9",  230.000,  105.625],
+    ["M9",  222.000,  136.025], ["M9",  222.000,  139.225], ["M9",  222.000,  142.425], ["M9",  222.000,  145.625], ["M9",  222.000,  148.825],
+    ["M9",  230.000,  136.025], ["M9",  230.000,  139.225], ["M9",  230.000,  142.425], ["M9",  230.000,  145.625], ["M9",  230.000,  148.825],
+    ["M9",  222.000,  179.225], ["M9",  222.000,  182.425], ["M9",  222.000,  185.625], ["M9",  222.000,  188.825], ["M9",  222.000,  192.025],
+    ["M9",  230.000,  179.225], ["M9",  230.000,  182.425], ["M9",  230.000,  185.625], ["M9",  230.000,  188.825], ["M9",  230.000,  192.025],
+    ["M9",  270.000,    6.425], ["M9",  270.000,    9.625], ["M9",  270.000,   12.825], ["M9",  270.000,   16.025], ["M9",  270.000,   19.225],
+    ["M9",  278.000,    6.425], ["M9",  278.000,    9.625], ["M9",  278.000,   12.825], ["M9",  278.000,   16.025], ["M9",  278.000,   19.225],
+    ["M9",  270.000,   49.625], ["M9",  270.000,   52.825], ["M9",  270.000,   56.025], ["M9",  270.000,   59.225], ["M9",  270.000,   62.425],
+    ["M9",  278.000,   49.625], ["M9",  278.000,   52.825], ["M9",  278.000,   56.025], ["M9",  278.000,   59.225], ["M9",  278.000,   62.425],
+    ["M9",  270.000,   92.825], ["M9",  270.000,   96.025], ["M9",  270.000,   99.225], ["M9",  270.000,  102.425], ["M9",  270.000,  105.625],
+    ["M9",  278.000,   92.825], ["M9",  278.000,   96.025], ["M9",  278.000,   99.225], ["M9",  278.000,  102.425], ["M9",  278.000,  105.625],
+    ["M9",  270.000,  136.025], ["M9",  270.000,  139.225], ["M9",  270.000,  142.425], ["M9",  270.000,  145.625], ["M9",  270.000,  148.825],
+    ["M9",  278.000,  136.025], ["M9",  278.000,  139.225], ["M9",  278.000,  142.425], ["M9",  278.000,  145.625], ["M9",  278.000,  148.825],
+    ["M9",  270.000,  179.225], ["M9",  270.000,  182.425], ["M9",  270.000,  185.625], ["M9",  270.000,  188.825], ["M9",  270.000,  192.025],
+    ["M9",  278.000,  179.225], ["M9",  278.000,  182.425], ["M9",  278.000,  185.625], ["M9",  278.000,  188.825], ["M9",  278.000,  192.025],
+    ["M9",  310.000,    6.425], ["M9",  310.000,    9.625], ["M9",  310.000,   12.825], ["M9",  310.000,   16.025], ["M9",  310.000,   19.225],
+    ["M9",  318.000,    6.425], ["M9",  318.000,    9.625], ["M9",  318.000,   12.825], ["M9",  318.000,   16.025], ["M9",  318.000,   19.225],
+    ["M9",  310.000,   49.625], ["M9",  310.000,   52.825], ["M9",  310.000,   56.025], ["M9",  310.000,   59.225], ["M9",  310.000,   62.425],
+    ["M9",  318.000,   49.625], ["M9",  318.000,   52.825], ["M9",  318.000,   56.025], ["M9",  318.000,   59.225], ["M9",  318.000,   62.425],
+    ["M9",  310.000,   92.825], ["M9",  310.000,   96.025], ["M9",  310.000,   99.225], ["M9",  310.000,  102.425], ["M9",  310.000,  105.625],
+    ["M9",  318.000,   92.825], ["M9",  318.000,   96.025], ["M9",  318.000,   99.225], ["M9",  318.000,  102.425], ["M9",  318.000,  105.625],
+    ["M9",  310.000,  136.025], ["M9",  310.000,  139.225], ["M9",  310.000,  142.425], ["M9",  310.000,  145.625], ["M9",  310.000,  148.825],
+    ["M9",  318.000,  136.025], ["M9",  318.000,  139.225], ["M9",  318.000,  142.425], ["M9",  318.000,  145.625], ["M9",  318.000,  148.825],
+    ["M9",  310.000,  179.225], ["M9",  310.000,  182.425], ["M9",  310.000,  185.625], ["M9",  310.000,  188.825], ["M9",  310.000,  192.025],
+    ["M9",  318.000,  179.225], ["M9",  318.000,  182.425], ["M9",  318.000,  185.625], ["M9",  318.000,  188.825], ["M9",  318.000,  192.025],
 ]
 sources.VSS = [
-    ["M9",   26.000,   33.695], ["M9",   26.000,   36.895], ["M9",   26.000,   40.095], ["M9",   26.000,   43.295], ["M9",   26.000,   46.495],
-    ["M9",   34.000,   33.695], ["M9",   34.000,   36.895], ["M9",   34.000,   40.095], ["M9",   34.000,   43.295], ["M9",   34.000,   46.495],
-    ["M9",   26.000,   76.895], ["M9",   26.000,   80.095], ["M9",   26.000,   83.295], ["M9",   26.000,   86.495], ["M9",   26.000,   89.695],
-    ["M9",   34.000,   76.895], ["M9",   34.000,   80.095], ["M9",   34.000,   83.295], ["M9",   34.000,   86.495], ["M9",   34.000,   89.695],
-    ["M9",   26.000,  120.095], ["M9",   26.000,  123.295], ["M9",   26.000,  126.495], ["M9",   26.000,  129.695], ["M9",   26.000,  132.895],
-    ["M9",   34.000,  120.095], ["M9",   34.000,  123.295], ["M9",   34.000,  126.495], ["M9",   34.000,  129.695], ["M9",   34.000,  132.895],
-    ["M9",   26.000,  163.295], ["M9",   26.000,  166.495], ["M9",   26.000,  169.695], ["M9",   26.000,  172.895], ["M9",   26.000,  176.095],
-    ["M9",   34.000,  163.295], ["M9",   34.000,  166.495], ["M9",   34.000,  169.695], ["M9",   34.000,  172.895], ["M9",   34.000,  176.095],
-    ["M9",   26.000,  206.495], ["M9",   26.000,  209.695], ["M9",   26.000,  212.895], ["M9",   26.000,  216.095], ["M9",   26.000,  219.295],
-    ["M9",   34.000,  206.495], ["M9",   34.000,  209.695], ["M9",   34.000,  212.895], ["M9",   34.000,  216.095], ["M9",   34.000,  219.295],
-    ["M9",   74.000,   33.695], ["M9",   74.000,   36.895], ["M9",   74.000,   40.095], ["M9",   74.000,   43.295], ["M9",   74.000,   46.495],
-    ["M9",   74.000,   76.895], ["M9",   74.000,   80.095], ["M9",   74.000,   83.295], ["M9",   74.000,   86.495], ["M9",   74.000,   89.695],
-    ["M9",   74.000,  120.095], ["M9",   74.000,  123.295], ["M9",   74.000,  126.495], ["M9",   74.000,  129.695], ["M9",   74.000,  132.895],
-    ["M9",   74.000,  163.295], ["M9",   74.000,  166.495], ["M9",   74.000,  169.695], ["M9",   74.000,  172.895], ["M9",   74.000,  176.095],
-    ["M9",   74.000,  206.495], ["M9",   74.000,  209.695], ["M9",   74.000,  212.895], ["M9",   74.000,  216.095], ["M9",   74.000,  219.295],
-    ["M9",  114.000,   33.695], ["M9",  114.000,   36.895], ["M9",  114.000,   40.095], ["M9",  114.000,   43.295], ["M9",  114.000,   46.495],
-    ["M9",  122.000,   33.695], ["M9",  122.000,   36.895], ["M9",  122.000,   40.095], ["M9",  122.000,   43.295], ["M9",  122.000,   46.495],
-    ["M9",  114.000,   76.895], ["M9",  114.000,   80.095], ["M9",  114.000,   83.295], ["M9",  114.000,   86.495], ["M9",  114.000,   89.695],
-    ["M9",  122.000,   76.895], ["M9",  122.000,   80.095], ["M9",  122.000,   83.295], ["M9",  122.000,   86.495], ["M9",  122.000,   89.695],
-    ["M9",  114.000,  120.095], ["M9",  114.000,  123.295], ["M9",  114.000,  126.495], ["M9",  114.000,  129.695], ["M9",  114.000,  132.895],
-    ["M9",  122.000,  120.095], ["M9",  122.000,  123.295], ["M9",  122.000,  126.495], ["M9",  122.000,  129.695], ["M9",  122.000,  132.895],
-    ["M9",  114.000,  163.295], ["M9",  114.000,  166.495], ["M9",  114.000,  169.695], ["M9",  114.000,  172.895], ["M9",  114.000,  176.095],
-    ["M9",  122.000,  163.295], ["M9",  122.000,  166.495], ["M9",  122.000,  169.695], ["M9",  122.000,  172.895], ["M9",  122.000,  176.095],
-    ["M9",  114.000,  206.495], ["M9",  114.000,  209.695], ["M9",  114.000,  212.895], ["M9",  114.000,  216.095], ["M9",  114.000,  219.295],
-    ["M9",  122.000,  206.495], ["M9",  122.000,  209.695], ["M9",  122.000,  212.895], ["M9",  122.000,  216.095], ["M9",  122.000,  219.295],
-    ["M9",  154.000,   33.695], ["M9",  154.000,   36.895], ["M9",  154.000,   40.095], ["M9",  154.000,   43.295], ["M9",  154.000,   46.495],
-    ["M9",  162.000,   33.695], ["M9",  162.000,   36.895], ["M9",  162.000,   40.095], ["M9",  162.000,   43.295], ["M9",  162.000,   46.495],
-    ["M9",  154.000,   76.895], ["M9",  154.000,   80.095], ["M9",  154.000,   83.295], ["M9",  154.000,   86.495], ["M9",  154.000,   89.695],
-    ["M9",  162.000,   76.895], ["M9",  162.000,   80.095], ["M9",  162.000,   83.295], ["M9",  162.000,   86.495], ["M9",  162.000,   89.695],
-    ["M9",  154.000,  120.095], ["M9",  154.000,  123.295], ["M9",  154.000,  126.495], ["M9",  154.000,  129.695], ["M9",  154.000,  132.895],
-    ["M9",  162.000,  120.095], ["M9",  162.000,  123.295], ["M9",  162.000,  126.495], ["M9",  162.000,  129.695], ["M9",  162.000,  132.895],
-    ["M9",  154.000,  163.295], ["M9",  154.000,  166.495], ["M9",  154.000,  169.695], ["M9",  154.000,  172.895], ["M9",  154.000,  176.095],
-    ["M9",  162.000,  163.295], ["M9",  162.000,  166.495], ["M9",  162.000,  169.695], ["M9",  162.000,  172.895], ["M9",  162.000,  176.095],
-    ["M9",  154.000,  206.495], ["M9",  154.000,  209.695], ["M9",  154.000,  212.895], ["M9",  154.000,  216.095], ["M9",  154.000,  219.295],
-    ["M9",  162.000,  206.495], ["M9",  162.000,  209.695], ["M9",  162.000,  212.895], ["M9",  162.000,  216.095], ["M9",  162.000,  219.295],
-    ["M9",  202.000,   33.695], ["M9",  202.000,   36.895], ["M9",  202.000,   40.095], ["M9",  202.000,   43.295], ["M9",  202.000,   46.495],
-    ["M9",  210.000,   33.695], ["M9",  210.000,   36.895], ["M9",  210.000,   40.095], ["M9",  210.000,   43.295], ["M9",  210.000,   46.495],
-    ["M9",  202.000,   76.895], ["M9",  202.000,   80.095], ["M9",  202.000,   83.295], ["M9",  202.000,   86.495], ["M9",  202.000,   89.695],
-    ["M9",  210.000,   76.895], ["M9",  210.000,   80.095], ["M9",  210.000,   83.295], ["M9",  210.000,   86.495], ["M9",  210.000,   89.695],
-    ["M9",  202.000,  120.095], ["M9",  202.000,  123.295], ["M9",  202.000,  126.495], ["M9",  202.000,  129.695], ["M9",  202.000,  132.895],
-    ["M9",  210.000,  120.095], ["M9",  210.000,  123.295], ["M9",  210.000,  126.495], ["M9",  210.000,  129.695], ["M9",  210.000,  132.895],
-    ["M9",  202.000,  163.295], ["M9",  202.000,  166.495], ["M9",  202.000,  169.695], ["M9",  202.000,  172.895], ["M9",  202.000,  176.095],
-    ["M9",  210.000,  163.295], ["M9",  210.000,  166.495], ["M9",  210.000,  169.695], ["M9",  210.000,  172.895], ["M9",  210.000,  176.095],
-    ["M9",  202.000,  206.495], ["M9",  202.000,  209.695], ["M9",  202.000,  212.895], ["M9",  202.000,  216.095], ["M9",  202.000,  219.295],
-    ["M9",  210.000,  206.495], ["M9",  210.000,  209.695], ["M9",  210.000,  212.895], ["M9",  210.000,  216.095], ["M9",  210.000,  219.295],
-    ["M9",  242.000,   33.695], ["M9",  242.000,   36.895], ["M9",  242.000,   40.095], ["M9",  242.000,   43.295], ["M9",  242.000,   46.495],
-    ["M9",  250.000,   33.695], ["M9",  250.000,   36.895], ["M9",  250.000,   40.095], ["M9",  250.000,   43.295], ["M9",  250.000,   46.495],
-    ["M9",  242.000,   76.895], ["M9",  242.000,   80.095], ["M9",  242.000,   83.295], ["M9",  242.000,   86.495], ["M9",  242.000,   89.695],
-    ["M9",  250.000,   76.895], ["M9",  250.000,   80.095], ["M9",  250.000,   83.295], ["M9",  250.000,   86.495], ["M9",  250.000,   89.695],
-    ["M9",  242.000,  120.095], ["M9",  242.000,  123.295], ["M9",  242.000,  126.495], ["M9",  242.000,  129.695], ["M9",  242.000,  132.895],
-    ["M9",  250.000,  120.095], ["M9",  250.000,  123.295], ["M9",  250.000,  126.495], ["M9",  250.000,  129.695], ["M9",  250.000,  132.895],
-    ["M9",  242.000,  163.295], ["M9",  242.000,  166.495], ["M9",  242.000,  169.695], ["M9",  242.000,  172.895], ["M9",  242.000,  176.095],
-    ["M9",  250.000,  163.295], ["M9",  250.000,  166.495], ["M9",  250.000,  169.695], ["M9",  250.000,  172.895], ["M9",  250.000,  176.095],
-    ["M9",  242.000,  206.495], ["M9",  242.000,  209.695], ["M9",  242.000,  212.895], ["M9",  242.000,  216.095], ["M9",  242.000,  219.295],
-    ["M9",  250.000,  206.495], ["M9",  250.000,  209.695], ["M9",  250.000,  212.895], ["M9",  250.000,  216.095], ["M9",  250.000,  219.295],
-    ["M9",  290.000,   33.695], ["M9",  290.000,   36.895], ["M9",  290.000,   40.095], ["M9",  290.000,   43.295], ["M9",  290.000,   46.495],
-    ["M9",  290.000,   76.895], ["M9",  290.000,   80.095], ["M9",  290.000,   83.295], ["M9",  290.000,   86.495], ["M9",  290.000,   89.695],
-    ["M9",  290.000,  120.095], ["M9",  290.000,  123.295], ["M9",  290.000,  126.495], ["M9",  290.000,  129.695], ["M9",  290.000,  132.895],
-    ["M9",  290.000,  163.295], ["M9",  290.000,  166.495], ["M9",  290.000,  169.695], ["M9",  290.000,  172.895], ["M9",  290.000,  176.095],
-    ["M9",  290.000,  206.495], ["M9",  290.000,  209.695], ["M9",  290.000,  212.895], ["M9",  290.000,  216.095], ["M9",  290.000,  219.295],
-    ["M9",  330.000,   33.695], ["M9",  330.000,   36.895], ["M9",  330.000,   40.095], ["M9",  330.000,   43.295], ["M9",  330.000,   46.495],
-    ["M9",  338.000,   33.695], ["M9",  338.000,   36.895], ["M9",  338.000,   40.095], ["M9",  338.000,   43.295], ["M9",  338.000,   46.495],
-    ["M9",  330.000,   76.895], ["M9",  330.000,   80.095], ["M9",  330.000,   83.295], ["M9",  330.000,   86.495], ["M9",  330.000,   89.695],
-    ["M9",  338.000,   76.895], ["M9",  338.000,   80.095], ["M9",  338.000,   83.295], ["M9",  338.000,   86.495], ["M9",  338.000,   89.695],
-    ["M9",  330.000,  120.095], ["M9",  330.000,  123.295], ["M9",  330.000,  126.495], ["M9",  330.000,  129.695], ["M9",  330.000,  132.895],
-    ["M9",  338.000,  120.095], ["M9",  338.000,  123.295], ["M9",  338.000,  126.495], ["M9",  338.000,  129.695], ["M9",  338.000,  132.895],
-    ["M9",  330.000,  163.295], ["M9",  330.000,  166.495], ["M9",  330.000,  169.695], ["M9",  330.000,  172.895], ["M9",  330.000,  176.095],
-    ["M9",  338.000,  163.295], ["M9",  338.000,  166.495], ["M9",  338.000,  169.695], ["M9",  338.000,  172.895], ["M9",  338.000,  176.095],
-    ["M9",  330.000,  206.495], ["M9",  330.000,  209.695], ["M9",  330.000,  212.895], ["M9",  330.000,  216.095], ["M9",  330.000,  219.295],
-    ["M9",  338.000,  206.495], ["M9",  338.000,  209.695], ["M9",  338.000,  212.895], ["M9",  338.000,  216.095], ["M9",  338.000,  219.295],
+    ["M9",   34.000,   28.025], ["M9",   34.000,   31.225], ["M9",   34.000,   34.425], ["M9",   34.000,   37.625], ["M9",   34.000,   40.825],
+    ["M9",   34.000,   71.225], ["M9",   34.000,   74.425], ["M9",   34.000,   77.625], ["M9",   34.000,   80.825], ["M9",   34.000,   84.025],
+    ["M9",   34.000,  114.425], ["M9",   34.000,  117.625], ["M9",   34.000,  120.825], ["M9",   34.000,  124.025], ["M9",   34.000,  127.225],
+    ["M9",   34.000,  157.625], ["M9",   34.000,  160.825], ["M9",   34.000,  164.025], ["M9",   34.000,  167.225], ["M9",   34.000,  170.425],
+    ["M9",   34.000,  200.825], ["M9",   34.000,  204.025], ["M9",   34.000,  207.225], ["M9",   34.000,  210.425], ["M9",   34.000,  213.625],
+    ["M9",   74.000,   28.025], ["M9",   74.000,   31.225], ["M9",   74.000,   34.425], ["M9",   74.000,   37.625], ["M9",   74.000,   40.825],
+    ["M9",   82.000,   28.025], ["M9",   82.000,   31.225], ["M9",   82.000,   34.425], ["M9",   82.000,   37.625], ["M9",   82.000,   40.825],
+    ["M9",   74.000,   71.225], ["M9",   74.000,   74.425], ["M9",   74.000,   77.625], ["M9",   74.000,   80.825], ["M9",   74.000,   84.025],
+    ["M9",   82.000,   71.225], ["M9",   82.000,   74.425], ["M9",   82.000,   77.625], ["M9",   82.000,   80.825], ["M9",   82.000,   84.025],
+    ["M9",   74.000,  114.425], ["M9",   74.000,  117.625], ["M9",   74.000,  120.825], ["M9",   74.000,  124.025], ["M9",   74.000,  127.225],
+    ["M9",   82.000,  114.425], ["M9",   82.000,  117.625], ["M9",   82.000,  120.825], ["M9",   82.000,  124.025], ["M9",   82.000,  127.225],
+    ["M9",   74.000,  157.625], ["M9",   74.000,  160.825], ["M9",   74.000,  164.025], ["M9",   74.000,  167.225], ["M9",   74.000,  170.425],
+    ["M9",   82.000,  157.625], ["M9",   82.000,  160.825], ["M9",   82.000,  164.025], ["M9",   82.000,  167.225], ["M9",   82.000,  170.425],
+    ["M9",   74.000,  200.825], ["M9",   74.000,  204.025], ["M9",   74.000,  207.225], ["M9",   74.000,  210.425], ["M9",   74.000,  213.625],
+    ["M9",   82.000,  200.825], ["M9",   82.000,  204.025], ["M9",   82.000,  207.225], ["M9",   82.000,  210.425], ["M9",   82.000,  213.625],
+    ["M9",  114.000,   28.025], ["M9",  114.000,   31.225], ["M9",  114.000,   34.425], ["M9",  114.000,   37.625], ["M9",  114.000,   40.825],
+    ["M9",  122.000,   28.025], ["M9",  122.000,   31.225], ["M9",  122.000,   34.425], ["M9",  122.000,   37.625], ["M9",  122.000,   40.825],
+    ["M9",  114.000,   71.225], ["M9",  114.000,   74.425], ["M9",  114.000,   77.625], ["M9",  114.000,   80.825], ["M9",  114.000,   84.025],
+    ["M9",  122.000,   71.225], ["M9",  122.000,   74.425], ["M9",  122.000,   77.625], ["M9",  122.000,   80.825], ["M9",  122.000,   84.025],
+    ["M9",  114.000,  114.425], ["M9",  114.000,  117.625], ["M9",  114.000,  120.825], ["M9",  114.000,  124.025], ["M9",  114.000,  127.225],
+    ["M9",  122.000,  114.425], ["M9",  122.000,  117.625], ["M9",  122.000,  120.825], ["M9",  122.000,  124.025], ["M9",  122.000,  127.225],
+    ["M9",  114.000,  157.625], ["M9",  114.000,  160.825], ["M9",  114.000,  164.025], ["M9",  114.000,  167.225], ["M9",  114.000,  170.425],
+    ["M9",  122.000,  157.625], ["M9",  122.000,  160.825], ["M9",  122.000,  164.025], ["M9",  122.000,  167.225], ["M9",  122.000,  170.425],
+    ["M9",  114.000,  200.825], ["M9",  114.000,  204.025], ["M9",  114.000,  207.225], ["M9",  114.000,  210.425], ["M9",  114.000,  213.625],
+    ["M9",  122.000,  200.825], ["M9",  122.000,  204.025], ["M9",  122.000,  207.225], ["M9",  122.000,  210.425], ["M9",  122.000,  213.625],
+    ["M9",  162.000,   28.025], ["M9",  162.000,   31.225], ["M9",  162.000,   34.425], ["M9",  162.000,   37.625], ["M9",  162.000,   40.825],
+    ["M9",  170.000,   28.025], ["M9",  170.000,   31.225], ["M9",  170.000,   34.425], ["M9",  170.000,   37.625], ["M9",  170.000,   40.825],
+    ["M9",  162.000,   71.225], ["M9",  162.000,   74.425], ["M9",  162.000,   77.625], ["M9",  162.000,   80.825], ["M9",  162.000,   84.025],
+    ["M9",  170.000,   71.225], ["M9",  170.000,   74.425], ["M9",  170.000,   77.625], ["M9",  170.000,   80.825], ["M9",  170.000,   84.025],
+    ["M9",  162.000,  114.425], ["M9",  162.000,  117.625], ["M9",  162.000,  120.825], ["M9",  162.000,  124.025], ["M9",  162.000,  127.225],
+    ["M9",  170.000,  114.425], ["M9",  170.000,  117.625], ["M9",  170.000,  120.825], ["M9",  170.000,  124.025], ["M9",  170.000,  127.225],
+    ["M9",  162.000,  157.625], ["M9",  162.000,  160.825], ["M9",  162.000,  164.025], ["M9",  162.000,  167.225], ["M9",  162.000,  170.425],
+    ["M9",  170.000,  157.625], ["M9",  170.000,  160.825], ["M9",  170.000,  164.025], ["M9",  170.000,  167.225], ["M9",  170.000,  170.425],
+    ["M9",  162.000,  200.825], ["M9",  162.000,  204.025], ["M9",  162.000,  207.225], ["M9",  162.000,  210.425], ["M9",  162.000,  213.625],
+    ["M9",  170.000,  200.825], ["M9",  170.000,  204.025], ["M9",  170.000,  207.225], ["M9",  170.000,  210.425], ["M9",  170.000,  213.625],
+    ["M9",  202.000,   28.025], ["M9",  202.000,   31.225], ["M9",  202.000,   34.425], ["M9",  202.000,   37.625], ["M9",  202.000,   40.825],
+    ["M9",  210.000,   28.025], ["M9",  210.000,   31.225], ["M9",  210.000,   34.425], ["M9",  210.000,   37.625], ["M9",  210.000,   40.825],
+    ["M9",  202.000,   71.225], ["M9",  202.000,   74.425], ["M9",  202.000,   77.625], ["M9",  202.000,   80.825], ["M9",  202.000,   84.025],
+    ["M9",  210.000,   71.225], ["M9",  210.000,   74.425], ["M9",  210.000,   77.625], ["M9",  210.000,   80.825], ["M9",  210.000,   84.025],
+    ["M9",  202.000,  114.425], ["M9",  202.000,  117.625], ["M9",  202.000,  120.825], ["M9",  202.000,  124.025], ["M9",  202.000,  127.225],
+    ["M9",  210.000,  114.425], ["M9",  210.000,  117.625], ["M9",  210.000,  120.825], ["M9",  210.000,  124.025], ["M9",  210.000,  127.225],
+    ["M9",  202.000,  157.625], ["M9",  202.000,  160.825], ["M9",  202.000,  164.025], ["M9",  202.000,  167.225], ["M9",  202.000,  170.425],
+    ["M9",  210.000,  157.625], ["M9",  210.000,  160.825], ["M9",  210.000,  164.025], ["M9",  210.000,  167.225], ["M9",  210.000,  170.425],
+    ["M9",  202.000,  200.825], ["M9",  202.000,  204.025], ["M9",  202.000,  207.225], ["M9",  202.000,  210.425], ["M9",  202.000,  213.625],
+    ["M9",  210.000,  200.825], ["M9",  210.000,  204.025], ["M9",  210.000,  207.225], ["M9",  210.000,  210.425], ["M9",  210.000,  213.625],
+    ["M9",  250.000,   28.025], ["M9",  250.000,   31.225], ["M9",  250.000,   34.425], ["M9",  250.000,   37.625], ["M9",  250.000,   40.825],
+    ["M9",  250.000,   71.225], ["M9",  250.000,   74.425], ["M9",  250.000,   77.625], ["M9",  250.000,   80.825], ["M9",  250.000,   84.025],
+    ["M9",  250.000,  114.425], ["M9",  250.000,  117.625], ["M9",  250.000,  120.825], ["M9",  250.000,  124.025], ["M9",  250.000,  127.225],
+    ["M9",  250.000,  157.625], ["M9",  250.000,  160.825], ["M9",  250.000,  164.025], ["M9",  250.000,  167.225], ["M9",  250.000,  170.425],
+    ["M9",  250.000,  200.825], ["M9",  250.000,  204.025], ["M9",  250.000,  207.225], ["M9",  250.000,  210.425], ["M9",  250.000,  213.625],
+    ["M9",  290.000,   28.025], ["M9",  290.000,   31.225], ["M9",  290.000,   34.425], ["M9",  290.000,   37.625], ["M9",  290.000,   40.825],
+    ["M9",  298.000,   28.025], ["M9",  298.000,   31.225], ["M9",  298.000,   34.425], ["M9",  298.000,   37.625], ["M9",  298.000,   40.825],
+    ["M9",  290.000,   71.225], ["M9",  290.000,   74.425], ["M9",  290.000,   77.625], ["M9",  290.000,   80.825], ["M9",  290.000,   84.025],
+    ["M9",  298.000,   71.225], ["M9",  298.000,   74.425], ["M9",  298.000,   77.625], ["M9",  298.000,   80.825], ["M9",  298.000,   84.025],
+    ["M9",  290.000,  114.425], ["M9",  290.000,  117.625], ["M9",  290.000,  120.825], ["M9",  290.000,  124.025], ["M9",  290.000,  127.225],
+    ["M9",  298.000,  114.425], ["M9",  298.000,  117.625], ["M9",  298.000,  120.825], ["M9",  298.000,  124.025], ["M9",  298.000,  127.225],
+    ["M9",  290.000,  157.625], ["M9",  290.000,  160.825], ["M9",  290.000,  164.025], ["M9",  290.000,  167.225], ["M9",  290.000,  170.425],
+    ["M9",  298.000,  157.625], ["M9",  298.000,  160.825], ["M9",  298.000,  164.025], ["M9",  298.000,  167.225], ["M9",  298.000,  170.425],
+    ["M9",  290.000,  200.825], ["M9",  290.000,  204.025], ["M9",  290.000,  207.225], ["M9",  290.000,  210.425], ["M9",  290.000,  213.625],
+    ["M9",  298.000,  200.825], ["M9",  298.000,  204.025], ["M9",  298.000,  207.225], ["M9",  298.000,  210.425], ["M9",  298.000,  213.625],
 ]
 
 # Codebook SRAM, typical view only

@@ -77,132 +77,146 @@ workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M6",    7.747,  104.577], ["M6",   15.747,  104.577], ["M6",   23.747,  104.577], ["M6",   31.747,  104.577], ["M6",   39.747,  104.577],
-    ["M6",   47.747,  104.577], ["M6",   55.747,  104.577], ["M6",   63.747,  104.577], ["M6",   71.747,  104.577], ["M6",   79.747,  104.577],
-    ["M6",   87.747,  104.577], ["M6",   95.747,  104.577], ["M6",  103.747,  104.577], ["M6",  111.747,  104.577], ["M6",  119.747,  104.577],
-    ["M6",    7.747,   99.177], ["M6",   15.747,   99.177], ["M6",   23.747,   99.177], ["M6",   31.747,   99.177], ["M6",   39.747,   99.177],
-    ["M6",   47.747,   99.177], ["M6",   55.747,   99.177], ["M6",   63.747,   99.177], ["M6",   71.747,   99.177], ["M6",   79.747,   99.177],
-    ["M6",   87.747,   99.177], ["M6",   95.747,   99.177], ["M6",  103.747,   99.177], ["M6",  111.747,   99.177], ["M6",  119.747,   99.177],
-    ["M6",    7.747,   93.777], ["M6",   15.747,   93.777], ["M6",   23.747,   93.777], ["M6",   31.747,   93.777], ["M6",   39.747,   93.777],
-    ["M6",   47.747,   93.777], ["M6",   55.747,   93.777], ["M6",   63.747,   93.777], ["M6",   71.747,   93.777], ["M6",   79.747,   93.777],
-    ["M6",   87.747,   93.777], ["M6",   95.747,   93.777], ["M6",  103.747,   93.777], ["M6",  111.747,   93.777], ["M6",  119.747,   93.777],
-    ["M6",    7.747,   88.377], ["M6",   15.747,   88.377], ["M6",   23.747,   88.377], ["M6",   31.747,   88.377], ["M6",   39.747,   88.377],
-    ["M6",   47.747,   88.377], ["M6",   55.747,   88.377], ["M6",   63.747,   88.377], ["M6",   71.747,   88.377], ["M6",   79.747,   88.377],
-    ["M6",   87.747,   88.377], ["M6",   95.747,   88.377], ["M6",  103.747,   88.377], ["M6",  111.747,   88.377], ["M6",  119.747,   88.377],
-    ["M6",    7.747,   82.977], ["M6",   15.747,   82.977], ["M6",   23.747,   82.977], ["M6",   31.747,   82.977], ["M6",   39.747,   82.977],
-    ["M6",   47.747,   82.977], ["M6",   55.747,   82.977], ["M6",   63.747,   82.977], ["M6",   71.747,   82.977], ["M6",   79.747,   82.977],
-    ["M6",   87.747,   82.977], ["M6",   95.747,   82.977], ["M6",  103.747,   82.977], ["M6",  111.747,   82.977], ["M6",  119.747,   82.977],
-    ["M6",    7.747,   77.577], ["M6",   15.747,   77.577], ["M6",   23.747,   77.577], ["M6",   31.747,   77.577], ["M6",   39.747,   77.577],
-    ["M6",   47.747,   77.577], ["M6",   55.747,   77.577], ["M6",   63.747,   77.577], ["M6",   71.747,   77.577], ["M6",   79.747,   77.577],
-    ["M6",   87.747,   77.577], ["M6",   95.747,   77.577], ["M6",  103.747,   77.577], ["M6",  111.747,   77.577], ["M6",  119.747,   77.577],
-    ["M6",    7.747,   72.177], ["M6",   15.747,   72.177], ["M6",   23.747,   72.177], ["M6",   31.747,   72.177], ["M6",   39.747,   72.177],
-    ["M6",   47.747,   72.177], ["M6",   55.747,   72.177], ["M6",   63.747,   72.177], ["M6",   71.747,   72.177], ["M6",   79.747,   72.177],
-    ["M6",   87.747,   72.177], ["M6",   95.747,   72.177], ["M6",  103.747,   72.177], ["M6",  111.747,   72.177], ["M6",  119.747,   72.177],
-    ["M6",    7.747,   66.777], ["M6",   15.747,   66.777], ["M6",   23.747,   66.777], ["M6",   31.747,   66.777], ["M6",   39.747,   66.777],
-    ["M6",   47.747,   66.777], ["M6",   55.747,   66.777], ["M6",   63.747,   66.777], ["M6",   71.747,   66.777], ["M6",   79.747,   66.777],
-    ["M6",   87.747,   66.777], ["M6",   95.747,   66.777], ["M6",  103.747,   66.777], ["M6",  111.747,   66.777], ["M6",  119.747,   66.777],
-    ["M6",    7.747,   61.377], ["M6",   15.747,   61.377], ["M6",   23.747,   61.377], ["M6",   31.747,   61.377], ["M6",   39.747,   61.377],
-    ["M6",   47.747,   61.377], ["M6",   55.747,   61.377], ["M6",   63.747,   61.377], ["M6",   71.747,   61.377], ["M6",   79.747,   61.377],
-    ["M6",   87.747,   61.377], ["M6",   95.747,   61.377], ["M6",  103.747,   61.377], ["M6",  111.747,   61.377], ["M6",  119.747,   61.377],
-    ["M6",    7.747,   55.977], ["M6",   15.747,   55.977], ["M6",   23.747,   55.977], ["M6",   31.747,   55.977], ["M6",   39.747,   55.977],
-    ["M6",   47.747,   55.977], ["M6",   55.747,   55.977], ["M6",   63.747,   55.977], ["M6",   71.747,   55.977], ["M6",   79.747,   55.977],
-    ["M6",   87.747,   55.977], ["M6",   95.747,   55.977], ["M6",  103.747,   55.977], ["M6",  111.747,   55.977], ["M6",  119.747,   55.977],
-    ["M6",    7.747,   50.577], ["M6",   15.747,   50.577], ["M6",   23.747,   50.577], ["M6",   31.747,   50.577], ["M6",   39.747,   50.577],
-    ["M6",   47.747,   50.577], ["M6",   55.747,   50.577], ["M6",   63.747,   50.577], ["M6",   71.747,   50.577], ["M6",   79.747,   50.577],
-    ["M6",   87.747,   50.577], ["M6",   95.747,   50.577], ["M6",  103.747,   50.577], ["M6",  111.747,   50.577], ["M6",  119.747,   50.577],
-    ["M6",    7.747,   45.177], ["M6",   15.747,   45.177], ["M6",   23.747,   45.177], ["M6",   31.747,   45.177], ["M6",   39.747,   45.177],
-    ["M6",   47.747,   45.177], ["M6",   55.747,   45.177], ["M6",   63.747,   45.177], ["M6",   71.747,   45.177], ["M6",   79.747,   45.177],
-    ["M6",   87.747,   45.177], ["M6",   95.747,   45.177], ["M6",  103.747,   45.177], ["M6",  111.747,   45.177], ["M6",  119.747,   45.177],
-    ["M6",    7.747,   39.777], ["M6",   15.747,   39.777], ["M6",   23.747,   39.777], ["M6",   31.747,   39.777], ["M6",   39.747,   39.777],
-    ["M6",   47.747,   39.777], ["M6",   55.747,   39.777], ["M6",   63.747,   39.777], ["M6",   71.747,   39.777], ["M6",   79.747,   39.777],
-    ["M6",   87.747,   39.777], ["M6",   95.747,   39.777], ["M6",  103.747,   39.777], ["M6",  111.747,   39.777], ["M6",  119.747,   39.777],
-    ["M6",    7.747,   34.377], ["M6",   15.747,   34.377], ["M6",   23.747,   34.377], ["M6",   31.747,   34.377], ["M6",   39.747,   34.377],
-    ["M6",   47.747,   34.377], ["M6",   55.747,   34.377], ["M6",   63.747,   34.377], ["M6",   71.747,   34.377], ["M6",   79.747,   34.377],
-    ["M6",   87.747,   34.377], ["M6",   95.747,   34.377], ["M6",  103.747,   34.377], ["M6",  111.747,   34.377], ["M6",  119.747,   34.377],
-    ["M6",    7.747,   28.977], ["M6",   15.747,   28.977], ["M6",   23.747,   28.977], ["M6",   31.747,   28.977], ["M6",   39.747,   28.977],
-    ["M6",   47.747,   28.977], ["M6",   55.747,   28.977], ["M6",   63.747,   28.977], ["M6",   71.747,   28.977], ["M6",   79.747,   28.977],
-    ["M6",   87.747,   28.977], ["M6",   95.747,   28.977], ["M6",  103.747,   28.977], ["M6",  111.747,   28.977], ["M6",  119.747,   28.977],
-    ["M6",    7.747,   23.577], ["M6",   15.747,   23.577], ["M6",   23.747,   23.577], ["M6",   31.747,   23.577], ["M6",   39.747,   23.577],
-    ["M6",   47.747,   23.577], ["M6",   55.747,   23.577], ["M6",   63.747,   23.577], ["M6",   71.747,   23.577], ["M6",   79.747,   23.577],
-    ["M6",   87.747,   23.577], ["M6",   95.747,   23.577], ["M6",  103.747,   23.577], ["M6",  111.747,   23.577], ["M6",  119.747,   23.577],
-    ["M6",    7.747,   18.177], ["M6",   15.747,   18.177], ["M6",   23.747,   18.177], ["M6",   31.747,   18.177], ["M6",   39.747,   18.177],
-    ["M6",   47.747,   18.177], ["M6",   55.747,   18.177], ["M6",   63.747,   18.177], ["M6",   71.747,   18.177], ["M6",   79.747,   18.177],
-    ["M6",   87.747,   18.177], ["M6",   95.747,   18.177], ["M6",  103.747,   18.177], ["M6",  111.747,   18.177], ["M6",  119.747,   18.177],
-    ["M6",    7.747,   12.777], ["M6",   15.747,   12.777], ["M6",   23.747,   12.777], ["M6",   31.747,   12.777], ["M6",   39.747,   12.777],
-    ["M6",   47.747,   12.777], ["M6",   55.747,   12.777], ["M6",   63.747,   12.777], ["M6",   71.747,   12.777], ["M6",   79.747,   12.777],
-    ["M6",   87.747,   12.777], ["M6",   95.747,   12.777], ["M6",  103.747,   12.777], ["M6",  111.747,   12.777], ["M6",  119.747,   12.777],
-    ["M6",    7.747,    7.377], ["M6",   15.747,    7.377], ["M6",   23.747,    7.377], ["M6",   31.747,    7.377], ["M6",   39.747,    7.377],
-    ["M6",   47.747,    7.377], ["M6",   55.747,    7.377], ["M6",   63.747,    7.377], ["M6",   71.747,    7.377], ["M6",   79.747,    7.377],
-    ["M6",   87.747,    7.377], ["M6",   95.747,    7.377], ["M6",  103.747,    7.377], ["M6",  111.747,    7.377], ["M6",  119.747,    7.377],
-    ["M6",    7.747,    1.977], ["M6",   15.747,    1.977], ["M6",   23.747,    1.977], ["M6",   31.747,    1.977], ["M6",   39.747,    1.977],
-    ["M6",   47.747,    1.977], ["M6",   55.747,    1.977], ["M6",   63.747,    1.977], ["M6",   71.747,    1.977], ["M6",   79.747,    1.977],
-    ["M6",   87.747,    1.977], ["M6",   95.747,    1.977], ["M6",  103.747,    1.977], ["M6",  111.747,    1.977], ["M6",  119.747,    1.977],
+    ["M6",    3.042,   99.177], ["M6",   10.168,   99.177], ["M6",   17.294,   99.177], ["M6",   24.420,   99.177], ["M6",   31.546,   99.177],
+    ["M6",   38.672,   99.177], ["M6",   45.798,   99.177], ["M6",   52.924,   99.177], ["M6",   60.050,   99.177], ["M6",   67.176,   99.177],
+    ["M6",   74.302,   99.177], ["M6",   81.428,   99.177], ["M6",   88.554,   99.177], ["M6",   95.680,   99.177], ["M6",  102.806,   99.177],
+    ["M6",  109.932,   99.177], ["M6",  117.058,   99.177], ["M6",  124.184,   99.177], ["M6",    3.042,   93.777], ["M6",   10.168,   93.777],
+    ["M6",   17.294,   93.777], ["M6",   24.420,   93.777], ["M6",   31.546,   93.777], ["M6",   38.672,   93.777], ["M6",   45.798,   93.777],
+    ["M6",   52.924,   93.777], ["M6",   60.050,   93.777], ["M6",   67.176,   93.777], ["M6",   74.302,   93.777], ["M6",   81.428,   93.777],
+    ["M6",   88.554,   93.777], ["M6",   95.680,   93.777], ["M6",  102.806,   93.777], ["M6",  109.932,   93.777], ["M6",  117.058,   93.777],
+    ["M6",  124.184,   93.777], ["M6",    3.042,   88.377], ["M6",   10.168,   88.377], ["M6",   17.294,   88.377], ["M6",   24.420,   88.377],
+    ["M6",   31.546,   88.377], ["M6",   38.672,   88.377], ["M6",   45.798,   88.377], ["M6",   52.924,   88.377], ["M6",   60.050,   88.377],
+    ["M6",   67.176,   88.377], ["M6",   74.302,   88.377], ["M6",   81.428,   88.377], ["M6",   88.554,   88.377], ["M6",   95.680,   88.377],
+    ["M6",  102.806,   88.377], ["M6",  109.932,   88.377], ["M6",  117.058,   88.377], ["M6",  124.184,   88.377], ["M6",    3.042,   82.977],
+    ["M6",   10.168,   82.977], ["M6",   17.294,   82.977], ["M6",   24.420,   82.977], ["M6",   31.546,   82.977], ["M6",   38.672,   82.977],
+    ["M6",   45.798,   82.977], ["M6",   52.924,   82.977], ["M6",   60.050,   82.977], ["M6",   67.176,   82.977], ["M6",   74.302,   82.977],
+    ["M6",   81.428,   82.977], ["M6",   88.554,   82.977], ["M6",   95.680,   82.977], ["M6",  102.806,   82.977], ["M6",  109.932,   82.977],
+    ["M6",  117.058,   82.977], ["M6",  124.184,   82.977], ["M6",    3.042,   77.577], ["M6",   10.168,   77.577], ["M6",   17.294,   77.577],
+    ["M6",   24.420,   77.577], ["M6",   31.546,   77.577], ["M6",   38.672,   77.577], ["M6",   45.798,   77.577], ["M6",   52.924,   77.577],
+    ["M6",   60.050,   77.577], ["M6",   67.176,   77.577], ["M6",   74.302,   77.577], ["M6",   81.428,   77.577], ["M6",   88.554,   77.577],
+    ["M6",   95.680,   77.577], ["M6",  102.806,   77.577], ["M6",  109.932,   77.577], ["M6",  117.058,   77.577], ["M6",  124.184,   77.577],
+    ["M6",    3.042,   72.177], ["M6",   10.168,   72.177], ["M6",   17.294,   72.177], ["M6",   24.420,   72.177], ["M6",   31.546,   72.177],
+    ["M6",   38.672,   72.177], ["M6",   45.798,   72.177], ["M6",   52.924,   72.177], ["M6",   60.050,   72.177], ["M6",   67.176,   72.177],
+    ["M6",   74.302,   72.177], ["M6",   81.428,   72.177], ["M6",   88.554,   72.177], ["M6",   95.680,   72.177], ["M6",  102.806,   72.177],
+    ["M6",  109.932,   72.177], ["M6",  117.058,   72.177], ["M6",  124.184,   72.177], ["M6",    3.042,   66.777], ["M6",   10.168,   66.777],
+    ["M6",   17.294,   66.777], ["M6",   24.420,   66.777], ["M6",   31.546,   66.777], ["M6",   38.672,   66.777], ["M6",   45.798,   66.777],
+    ["M6",   52.924,   66.777], ["M6",   60.050,   66.777], ["M6",   67.176,   66.777], ["M6",   74.302,   66.777], ["M6",   81.428,   66.777],
+    ["M6",   88.554,   66.777], ["M6",   95.680,   66.777], ["M6",  102.806,   66.777], ["M6",  109.932,   66.777], ["M6",  117.058,   66.777],
+    ["M6",  124.184,   66.777], ["M6",    3.042,   61.377], ["M6",   10.168,   61.377], ["M6",   17.294,   61.377], ["M6",   24.420,   61.377],
+    ["M6",   31.546,   61.377], ["M6",   38.672,   61.377], ["M6",   45.798,   61.377], ["M6",   52.924,   61.377], ["M6",   60.050,   61.377],
+    ["M6",   67.176,   61.377], ["M6",   74.302,   61.377], ["M6",   81.428,   61.377], ["M6",   88.554,   61.377], ["M6",   95.680,   61.377],
+    ["M6",  102.806,   61.377], ["M6",  109.932,   61.377], ["M6",  117.058,   61.377], ["M6",  124.184,   61.377], ["M6",    3.042,   55.977],
+    ["M6",   10.168,   55.977], ["M6",   17.294,   55.977], ["M6",   24.420,   55.977], ["M6",   31.546,   55.977], ["M6",   38.672,   55.977],
+    ["M6",   45.798,   55.977], ["M6",   52.924,   55.977], ["M6",   60.050,   55.977], ["M6",   67.176,   55.977], ["M6",   74.302,   55.977],
+    ["M6",   81.428,   55.977], ["M6",   88.554,   55.977], ["M6",   95.680,   55.977], ["M6",  102.806,   55.977], ["M6",  109.932,   55.977],
+    ["M6",  117.058,   55.977], ["M6",  124.184,   55.977], ["M6",    3.042,   50.577], ["M6",   10.168,   50.577], ["M6",   17.294,   50.577],
+    ["M6",   24.420,   50.577], ["M6",   31.546,   50.577], ["M6",   38.672,   50.577], ["M6",   45.798,   50.577], ["M6",   52.924,   50.577],
+    ["M6",   60.050,   50.577], ["M6",   67.176,   50.577], ["M6",   74.302,   50.577], ["M6",   81.428,   50.577], ["M6",   88.554,   50.577],
+    ["M6",   95.680,   50.577], ["M6",  102.806,   50.577], ["M6",  109.932,   50.577], ["M6",  117.058,   50.577], ["M6",  124.184,   50.577],
+    ["M6",    3.042,   45.177], ["M6",   10.168,   45.177], ["M6",   17.294,   45.177], ["M6",   24.420,   45.177], ["M6",   31.546,   45.177],
+    ["M6",   38.672,   45.177], ["M6",   45.798,   45.177], ["M6",   52.924,   45.177], ["M6",   60.050,   45.177], ["M6",   67.176,   45.177],
+    ["M6",   74.302,   45.177], ["M6",   81.428,   45.177], ["M6",   88.554,   45.177], ["M6",   95.680,   45.177], ["M6",  102.806,   45.177],
+    ["M6",  109.932,   45.177], ["M6",  117.058,   45.177], ["M6",  124.184,   45.177], ["M6",    3.042,   39.777], ["M6",   10.168,   39.777],
+    ["M6",   17.294,   39.777], ["M6",   24.420,   39.777], ["M6",   31.546,   39.777], ["M6",   38.672,   39.777], ["M6",   45.798,   39.777],
+    ["M6",   52.924,   39.777], ["M6",   60.050,   39.777], ["M6",   67.176,   39.777], ["M6",   74.302,   39.777], ["M6",   81.428,   39.777],
+    ["M6",   88.554,   39.777], ["M6",   95.680,   39.777], ["M6",  102.806,   39.777], ["M6",  109.932,   39.777], ["M6",  117.058,   39.777],
+    ["M6",  124.184,   39.777], ["M6",    3.042,   34.377], ["M6",   10.168,   34.377], ["M6",   17.294,   34.377], ["M6",   24.420,   34.377],
+    ["M6",   31.546,   34.377], ["M6",   38.672,   34.377], ["M6",   45.798,   34.377], ["M6",   52.924,   34.377], ["M6",   60.050,   34.377],
+    ["M6",   67.176,   34.377], ["M6",   74.302,   34.377], ["M6",   81.428,   34.377], ["M6",   88.554,   34.377], ["M6",   95.680,   34.377],
+    ["M6",  102.806,   34.377], ["M6",  109.932,   34.377], ["M6",  117.058,   34.377], ["M6",  124.184,   34.377], ["M6",    3.042,   28.977],
+    ["M6",   10.168,   28.977], ["M6",   17.294,   28.977], ["M6",   24.420,   28.977], ["M6",   31.546,   28.977], ["M6",   38.672,   28.977],
+    ["M6",   45.798,   28.977], ["M6",   52.924,   28.977], ["M6",   60.050,   28.977], ["M6",   67.176,   28.977], ["M6",   74.302,   28.977],
+    ["M6",   81.428,   28.977], ["M6",   88.554,   28.977], ["M6",   95.680,   28.977], ["M6",  102.806,   28.977], ["M6",  109.932,   28.977],
+    ["M6",  117.058,   28.977], ["M6",  124.184,   28.977], ["M6",    3.042,   23.577], ["M6",   10.168,   23.577], ["M6",   17.294,   23.577],
+    ["M6",   24.420,   23.577], ["M6",   31.546,   23.577], ["M6",   38.672,   23.577], ["M6",   45.798,   23.577], ["M6",   52.924,   23.577],
+    ["M6",   60.050,   23.577], ["M6",   67.176,   23.577], ["M6",   74.302,   23.577], ["M6",   81.428,   23.577], ["M6",   88.554,   23.577],
+    ["M6",   95.680,   23.577], ["M6",  102.806,   23.577], ["M6",  109.932,   23.577], ["M6",  117.058,   23.577], ["M6",  124.184,   23.577],
+    ["M6",    3.042,   18.177], ["M6",   10.168,   18.177], ["M6",   17.294,   18.177], ["M6",   24.420,   18.177], ["M6",   31.546,   18.177],
+    ["M6",   38.672,   18.177], ["M6",   45.798,   18.177], ["M6",   52.924,   18.177], ["M6",   60.050,   18.177], ["M6",   67.176,   18.177],
+    ["M6",   74.302,   18.177], ["M6",   81.428,   18.177], ["M6",   88.554,   18.177], ["M6",   95.680,   18.177], ["M6",  102.806,   18.177],
+    ["M6",  109.932,   18.177], ["M6",  117.058,   18.177], ["M6",  124.184,   18.177], ["M6",    3.042,   12.777], ["M6",   10.168,   12.777],
+    ["M6",   17.294,   12.777], ["M6",   24.420,   12.777], ["M6",   31.546,   12.777], ["M6",   38.672,   12.777], ["M6",   45.798,   12.777],
+    ["M6",   52.924,   12.777], ["M6",   60.050,   12.777], ["M6",   67.176,   12.777], ["M6",   74.302,   12.777], ["M6",   81.428,   12.777],
+    ["M6",   88.554,   12.777], ["M6",   95.680,   12.777], ["M6",  102.806,   12.777], ["M6",  109.932,   12.777], ["M6",  117.058,   12.777],
+    ["M6",  124.184,   12.777], ["M6",    3.042,    7.377], ["M6",   10.168,    7.377], ["M6",   17.294,    7.377], ["M6",   24.420,    7.377],
+    ["M6",   31.546,    7.377], ["M6",   38.672,    7.377], ["M6",   45.798,    7.377], ["M6",   52.924,    7.377], ["M6",   60.050,    7.377],
+    ["M6",   67.176,    7.377], ["M6",   74.302,    7.377], ["M6",   81.428,    7.377], ["M6",   88.554,    7.377], ["M6",   95.680,    7.377],
+    ["M6",  102.806,    7.377], ["M6",  109.932,    7.377], ["M6",  117.058,    7.377], ["M6",  124.184,    7.377], ["M6",    3.042,    1.977],
+    ["M6",   10.168,    1.977], ["M6",   17.294,    1.977], ["M6",   24.420,    1.977], ["M6",   31.546,    1.977], ["M6",   38.672,    1.977],
+    ["M6",   45.798,    1.977], ["M6",   52.924,    1.977], ["M6",   60.050,    1.977], ["M6",   67.176,    1.977], ["M6",   74.302,    1.977],
+    ["M6",   81.428,    1.977], ["M6",   88.554,    1.977], ["M6",   95.680,    1.977], ["M6",  102.806,    1.977], ["M6",  109.932,    1.977],
+    ["M6",  117.058,    1.977], ["M6",  124.184,    1.977],
 ]
 sources.VSS = [
-    ["M6",    3.747,  104.193], ["M6",   11.747,  104.193], ["M6",   19.747,  104.193], ["M6",   27.747,  104.193], ["M6",   35.747,  104.193],
-    ["M6",   43.747,  104.193], ["M6",   51.747,  104.193], ["M6",   59.747,  104.193], ["M6",   67.747,  104.193], ["M6",   75.747,  104.193],
-    ["M6",   83.747,  104.193], ["M6",   91.747,  104.193], ["M6",   99.747,  104.193], ["M6",  107.747,  104.193], ["M6",  115.747,  104.193],
-    ["M6",  123.747,  104.193], ["M6",    3.747,   98.793], ["M6",   11.747,   98.793], ["M6",   19.747,   98.793], ["M6",   27.747,   98.793],
-    ["M6",   35.747,   98.793], ["M6",   43.747,   98.793], ["M6",   51.747,   98.793], ["M6",   59.747,   98.793], ["M6",   67.747,   98.793],
-    ["M6",   75.747,   98.793], ["M6",   83.747,   98.793], ["M6",   91.747,   98.793], ["M6",   99.747,   98.793], ["M6",  107.747,   98.793],
-    ["M6",  115.747,   98.793], ["M6",  123.747,   98.793], ["M6",    3.747,   93.393], ["M6",   11.747,   93.393], ["M6",   19.747,   93.393],
-    ["M6",   27.747,   93.393], ["M6",   35.747,   93.393], ["M6",   43.747,   93.393], ["M6",   51.747,   93.393], ["M6",   59.747,   93.393],
-    ["M6",   67.747,   93.393], ["M6",   75.747,   93.393], ["M6",   83.747,   93.393], ["M6",   91.747,   93.393], ["M6",   99.747,   93.393],
-    ["M6",  107.747,   93.393], ["M6",  115.747,   93.393], ["M6",  123.747,   93.393], ["M6",    3.747,   87.993], ["M6",   11.747,   87.993],
-    ["M6",   19.747,   87.993], ["M6",   27.747,   87.993], ["M6",   35.747,   87.993], ["M6",   43.747,   87.993], ["M6",   51.747,   87.993],
-    ["M6",   59.747,   87.993], ["M6",   67.747,   87.993], ["M6",   75.747,   87.993], ["M6",   83.747,   87.993], ["M6",   91.747,   87.993],
-    ["M6",   99.747,   87.993], ["M6",  107.747,   87.993], ["M6",  115.747,   87.993], ["M6",  123.747,   87.993], ["M6",    3.747,   82.593],
-    ["M6",   11.747,   82.593], ["M6",   19.747,   82.593], ["M6",   27.747,   82.593], ["M6",   35.747,   82.593], ["M6",   43.747,   82.593],
-    ["M6",   51.747,   82.593], ["M6",   59.747,   82.593], ["M6",   67.747,   82.593], ["M6",   75.747,   82.593], ["M6",   83.747,   82.593],
-    ["M6",   91.747,   82.593], ["M6",   99.747,   82.593], ["M6",  107.747,   82.593], ["M6",  115.747,   82.593], ["M6",  123.747,   82.593],
-    ["M6",    3.747,   77.193], ["M6",   11.747,   77.193], ["M6",   19.747,   77.193], ["M6",   27.747,   77.193], ["M6",   35.747,   77.193],
-    ["M6",   43.747,   77.193], ["M6",   51.747,   77.193], ["M6",   59.747,   77.193], ["M6",   67.747,   77.193], ["M6",   75.747,   77.193],
-    ["M6",   83.747,   77.193], ["M6",   91.747,   77.193], ["M6",   99.747,   77.193], ["M6",  107.747,   77.193], ["M6",  115.747,   77.193],
-    ["M6",  123.747,   77.193], ["M6",    3.747,   71.793], ["M6",   11.747,   71.793], ["M6",   19.747,   71.793], ["M6",   27.747,   71.793],
-    ["M6",   35.747,   71.793], ["M6",   43.747,   71.793], ["M6",   51.747,   71.793], ["M6",   59.747,   71.793], ["M6",   67.747,   71.793],
-    ["M6",   75.747,   71.793], ["M6",   83.747,   71.793], ["M6",   91.747,   71.793], ["M6",   99.747,   71.793], ["M6",  107.747,   71.793],
-    ["M6",  115.747,   71.793], ["M6",  123.747,   71.793], ["M6",    3.747,   66.393], ["M6",   11.747,   66.393], ["M6",   19.747,   66.393],
-    ["M6",   27.747,   66.393], ["M6",   35.747,   66.393], ["M6",   43.747,   66.393], ["M6",   51.747,   66.393], ["M6",   59.747,   66.393],
-    ["M6",   67.747,   66.393], ["M6",   75.747,   66.393], ["M6",   83.747,   66.393], ["M6",   91.747,   66.393], ["M6",   99.747,   66.393],
-    ["M6",  107.747,   66.393], ["M6",  115.747,   66.393], ["M6",  123.747,   66.393], ["M6",    3.747,   60.993], ["M6",   11.747,   60.993],
-    ["M6",   19.747,   60.993], ["M6",   27.747,   60.993], ["M6",   35.747,   60.993], ["M6",   43.747,   60.993], ["M6",   51.747,   60.993],
-    ["M6",   59.747,   60.993], ["M6",   67.747,   60.993], ["M6",   75.747,   60.993], ["M6",   83.747,   60.993], ["M6",   91.747,   60.993],
-    ["M6",   99.747,   60.993], ["M6",  107.747,   60.993], ["M6",  115.747,   60.993], ["M6",  123.747,   60.993], ["M6",    3.747,   55.593],
-    ["M6",   11.747,   55.593], ["M6",   19.747,   55.593], ["M6",   27.747,   55.593], ["M6",   35.747,   55.593], ["M6",   43.747,   55.593],
-    ["M6",   51.747,   55.593], ["M6",   59.747,   55.593], ["M6",   67.747,   55.593], ["M6",   75.747,   55.593], ["M6",   83.747,   55.593],
-    ["M6",   91.747,   55.593], ["M6",   99.747,   55.593], ["M6",  107.747,   55.593], ["M6",  115.747,   55.593], ["M6",  123.747,   55.593],
-    ["M6",    3.747,   50.193], ["M6",   11.747,   50.193], ["M6",   19.747,   50.193], ["M6",   27.747,   50.193], ["M6",   35.747,   50.193],
-    ["M6",   43.747,   50.193], ["M6",   51.747,   50.193], ["M6",   59.747,   50.193], ["M6",   67.747,   50.193], ["M6",   75.747,   50.193],
-    ["M6",   83.747,   50.193], ["M6",   91.747,   50.193], ["M6",   99.747,   50.193], ["M6",  107.747,   50.193], ["M6",  115.747,   50.193],
-    ["M6",  123.747,   50.193], ["M6",    3.747,   44.793], ["M6",   11.747,   44.793], ["M6",   19.747,   44.793], ["M6",   27.747,   44.793],
-    ["M6",   35.747,   44.793], ["M6",   43.747,   44.793], ["M6",   51.747,   44.793], ["M6",   59.747,   44.793], ["M6",   67.747,   44.793],
-    ["M6",   75.747,   44.793], ["M6",   83.747,   44.793], ["M6",   91.747,   44.793], ["M6",   99.747,   44.793], ["M6",  107.747,   44.793],
-    ["M6",  115.747,   44.793], ["M6",  123.747,   44.793], ["M6",    3.747,   39.393], ["M6",   11.747,   39.393], ["M6",   19.747,   39.393],
-    ["M6",   27.747,   39.393], ["M6",   35.747,   39.393], ["M6",   43.747,   39.393], ["M6",   51.747,   39.393], ["M6",   59.747,   39.393],
-    ["M6",   67.747,   39.393], ["M6",   75.747,   39.393], ["M6",   83.747,   39.393], ["M6",   91.747,   39.393], ["M6",   99.747,   39.393],
-    ["M6",  107.747,   39.393], ["M6",  115.747,   39.393], ["M6",  123.747,   39.393], ["M6",    3.747,   33.993], ["M6",   11.747,   33.993],
-    ["M6",   19.747,   33.993], ["M6",   27.747,   33.993], ["M6",   35.747,   33.993], ["M6",   43.747,   33.993], ["M6",   51.747,   33.993],
-    ["M6",   59.747,   33.993], ["M6",   67.747,   33.993], ["M6",   75.747,   33.993], ["M6",   83.747,   33.993], ["M6",   91.747,   33.993],
-    ["M6",   99.747,   33.993], ["M6",  107.747,   33.993], ["M6",  115.747,   33.993], ["M6",  123.747,   33.993], ["M6",    3.747,   28.593],
-    ["M6",   11.747,   28.593], ["M6",   19.747,   28.593], ["M6",   27.747,   28.593], ["M6",   35.747,   28.593], ["M6",   43.747,   28.593],
-    ["M6",   51.747,   28.593], ["M6",   59.747,   28.593], ["M6",   67.747,   28.593], ["M6",   75.747,   28.593], ["M6",   83.747,   28.593],
-    ["M6",   91.747,   28.593], ["M6",   99.747,   28.593], ["M6",  107.747,   28.593], ["M6",  115.747,   28.593], ["M6",  123.747,   28.593],
-    ["M6",    3.747,   23.193], ["M6",   11.747,   23.193], ["M6",   19.747,   23.193], ["M6",   27.747,   23.193], ["M6",   35.747,   23.193],
-    ["M6",   43.747,   23.193], ["M6",   51.747,   23.193], ["M6",   59.747,   23.193], ["M6",   67.747,   23.193], ["M6",   75.747,   23.193],
-    ["M6",   83.747,   23.193], ["M6",   91.747,   23.193], ["M6",   99.747,   23.193], ["M6",  107.747,   23.193], ["M6",  115.747,   23.193],
-    ["M6",  123.747,   23.193], ["M6",    3.747,   17.793], ["M6",   11.747,   17.793], ["M6",   19.747,   17.793], ["M6",   27.747,   17.793],
-    ["M6",   35.747,   17.793], ["M6",   43.747,   17.793], ["M6",   51.747,   17.793], ["M6",   59.747,   17.793], ["M6",   67.747,   17.793],
-    ["M6",   75.747,   17.793], ["M6",   83.747,   17.793], ["M6",   91.747,   17.793], ["M6",   99.747,   17.793], ["M6",  107.747,   17.793],
-    ["M6",  115.747,   17.793], ["M6",  123.747,   17.793], ["M6",    3.747,   12.393], ["M6",   11.747,   12.393], ["M6",   19.747,   12.393],
-    ["M6",   27.747,   12.393], ["M6",   35.747,   12.393], ["M6",   43.747,   12.393], ["M6",   51.747,   12.393], ["M6",   59.747,   12.393],
-    ["M6",   67.747,   12.393], ["M6",   75.747,   12.393], ["M6",   83.747,   12.393], ["M6",   91.747,   12.393], ["M6",   99.747,   12.393],
-    ["M6",  107.747,   12.393], ["M6",  115.747,   12.393], ["M6",  123.747,   12.393], ["M6",    3.747,    6.993], ["M6",   11.747,    6.993],
-    ["M6",   19.747,    6.993], ["M6",   27.747,    6.993], ["M6",   35.747,    6.993], ["M6",   43.747,    6.993], ["M6",   51.747,    6.993],
-    ["M6",   59.747,    6.993], ["M6",   67.747,    6.993], ["M6",   75.747,    6.993], ["M6",   83.747,    6.993], ["M6",   91.747,    6.993],
-    ["M6",   99.747,    6.993], ["M6",  107.747,    6.993], ["M6",  115.747,    6.993], ["M6",  123.747,    6.993], ["M6",    3.747,    1.593],
-    ["M6",   11.747,    1.593], ["M6",   19.747,    1.593], ["M6",   27.747,    1.593], ["M6",   35.747,    1.593], ["M6",   43.747,    1.593],
-    ["M6",   51.747,    1.593], ["M6",   59.747,    1.593], ["M6",   67.747,    1.593], ["M6",   75.747,    1.593], ["M6",   83.747,    1.593],
-    ["M6",   91.747,    1.593], ["M6",   99.747,    1.593], ["M6",  107.747,    1.593], ["M6",  115.747,    1.593], ["M6",  123.747,    1.593],
+    ["M6",    6.605,   98.793], ["M6",   13.731,   98.793], ["M6",   20.857,   98.793], ["M6",   27.983,   98.793], ["M6",   35.109,   98.793],
+    ["M6",   42.235,   98.793], ["M6",   49.361,   98.793], ["M6",   56.487,   98.793], ["M6",   63.613,   98.793], ["M6",   70.739,   98.793],
+    ["M6",   77.865,   98.793], ["M6",   84.991,   98.793], ["M6",   92.117,   98.793], ["M6",   99.243,   98.793], ["M6",  106.369,   98.793],
+    ["M6",  113.495,   98.793], ["M6",  120.621,   98.793], ["M6",  127.747,   98.793], ["M6",    6.605,   93.393], ["M6",   13.731,   93.393],
+    ["M6",   20.857,   93.393], ["M6",   27.983,   93.393], ["M6",   35.109,   93.393], ["M6",   42.235,   93.393], ["M6",   49.361,   93.393],
+    ["M6",   56.487,   93.393], ["M6",   63.613,   93.393], ["M6",   70.739,   93.393], ["M6",   77.865,   93.393], ["M6",   84.991,   93.393],
+    ["M6",   92.117,   93.393], ["M6",   99.243,   93.393], ["M6",  106.369,   93.393], ["M6",  113.495,   93.393], ["M6",  120.621,   93.393],
+    ["M6",  127.747,   93.393], ["M6",    6.605,   87.993], ["M6",   13.731,   87.993], ["M6",   20.857,   87.993], ["M6",   27.983,   87.993],
+    ["M6",   35.109,   87.993], ["M6",   42.235,   87.993], ["M6",   49.361,   87.993], ["M6",   56.487,   87.993], ["M6",   63.613,   87.993],
+    ["M6",   70.739,   87.993], ["M6",   77.865,   87.993], ["M6",   84.991,   87.993], ["M6",   92.117,   87.993], ["M6",   99.243,   87.993],
+    ["M6",  106.369,   87.993], ["M6",  113.495,   87.993], ["M6",  120.621,   87.993], ["M6",  127.747,   87.993], ["M6",    6.605,   82.593],
+    ["M6",   13.731,   82.593], ["M6",   20.857,   82.593], ["M6",   27.983,   82.593], ["M6",   35.109,   82.593], ["M6",   42.235,   82.593],
+    ["M6",   49.361,   82.593], ["M6",   56.487,   82.593], ["M6",   63.613,   82.593], ["M6",   70.739,   82.593], ["M6",   77.865,   82.593],
+    ["M6",   84.991,   82.593], ["M6",   92.117,   82.593], ["M6",   99.243,   82.593], ["M6",  106.369,   82.593], ["M6",  113.495,   82.593],
+    ["M6",  120.621,   82.593], ["M6",  127.747,   82.593], ["M6",    6.605,   77.193], ["M6",   13.731,   77.193], ["M6",   20.857,   77.193],
+    ["M6",   27.983,   77.193], ["M6",   35.109,   77.193], ["M6",   42.235,   77.193], ["M6",   49.361,   77.193], ["M6",   56.487,   77.193],
+    ["M6",   63.613,   77.193], ["M6",   70.739,   77.193], ["M6",   77.865,   77.193], ["M6",   84.991,   77.193], ["M6",   92.117,   77.193],
+    ["M6",   99.243,   77.193], ["M6",  106.369,   77.193], ["M6",  113.495,   77.193], ["M6",  120.621,   77.193], ["M6",  127.747,   77.193],
+    ["M6",    6.605,   71.793], ["M6",   13.731,   71.793], ["M6",   20.857,   71.793], ["M6",   27.983,   71.793], ["M6",   35.109,   71.793],
+    ["M6",   42.235,   71.793], ["M6",   49.361,   71.793], ["M6",   56.487,   71.793], ["M6",   63.613,   71.793], ["M6",   70.739,   71.793],
+    ["M6",   77.865,   71.793], ["M6",   84.991,   71.793], ["M6",   92.117,   71.793], ["M6",   99.243,   71.793], ["M6",  106.369,   71.793],
+    ["M6",  113.495,   71.793], ["M6",  120.621,   71.793], ["M6",  127.747,   71.793], ["M6",    6.605,   66.393], ["M6",   13.731,   66.393],
+    ["M6",   20.857,   66.393], ["M6",   27.983,   66.393], ["M6",   35.109,   66.393], ["M6",   42.235,   66.393], ["M6",   49.361,   66.393],
+    ["M6",   56.487,   66.393], ["M6",   63.613,   66.393], ["M6",   70.739,   66.393], ["M6",   77.865,   66.393], ["M6",   84.991,   66.393],
+    ["M6",   92.117,   66.393], ["M6",   99.243,   66.393], ["M6",  106.369,   66.393], ["M6",  113.495,   66.393], ["M6",  120.621,   66.393],
+    ["M6",  127.747,   66.393], ["M6",    6.605,   60.993], ["M6",   13.731,   60.993], ["M6",   20.857,   60.993], ["M6",   27.983,   60.993],
+    ["M6",   35.109,   60.993], ["M6",   42.235,   60.993], ["M6",   49.361,   60.993], ["M6",   56.487,   60.993], ["M6",   63.613,   60.993],
+    ["M6",   70.739,   60.993], ["M6",   77.865,   60.993], ["M6",   84.991,   60.993], ["M6",   92.117,   60.993], ["M6",   99.243,   60.993],
+    ["M6",  106.369,   60.993], ["M6",  113.495,   60.993], ["M6",  120.621,   60.993], ["M6",  127.747,   60.993], ["M6",    6.605,   55.593],
+    ["M6",   13.731,   55.593], ["M6",   20.857,   55.593], ["M6",   27.983,   55.593], ["M6",   35.109,   55.593], ["M6",   42.235,   55.593],
+    ["M6",   49.361,   55.593], ["M6",   56.487,   55.593], ["M6",   63.613,   55.593], ["M6",   70.739,   55.593], ["M6",   77.865,   55.593],
+    ["M6",   84.991,   55.593], ["M6",   92.117,   55.593], ["M6",   99.243,   55.593], ["M6",  106.369,   55.593], ["M6",  113.495,   55.593],
+    ["M6",  120.621,   55.593], ["M6",  127.747,   55.593], ["M6",    6.605,   50.193], ["M6",   13.731,   50.193], ["M6",   20.857,   50.193],
+    ["M6",   27.983,   50.193], ["M6",   35.109,   50.193], ["M6",   42.235,   50.193], ["M6",   49.361,   50.193], ["M6",   56.487,   50.193],
+    ["M6",   63.613,   50.193], ["M6",   70.739,   50.193], ["M6",   77.865,   50.193], ["M6",   84.991,   50.193], ["M6",   92.117,   50.193],
+    ["M6",   99.243,   50.193], ["M6",  106.369,   50.193], ["M6",  113.495,   50.193], ["M6",  120.621,   50.193], ["M6",  127.747,   50.193],
+    ["M6",    6.605,   44.793], ["M6",   13.731,   44.793], ["M6",   20.857,   44.793], ["M6",   27.983,   44.793], ["M6",   35.109,   44.793],
+    ["M6",   42.235,   44.793], ["M6",   49.361,   44.793], ["M6",   56.487,   44.793], ["M6",   63.613,   44.793], ["M6",   70.739,   44.793],
+    ["M6",   77.865,   44.793], ["M6",   84.991,   44.793], ["M6",   92.117,   44.793], ["M6",   99.243,   44.793], ["M6",  106.369,   44.793],
+    ["M6",  113.495,   44.793], ["M6",  120.621,   44.793], ["M6",  127.747,   44.793], ["M6",    6.605,   39.393], ["M6",   13.731,   39.393],
+    ["M6",   20.857,   39.393], ["M6",   27.983,   39.393], ["M6",   35.109,   39.393], ["M6",   42.235,   39.393], ["M6",   49.361,   39.393],
+    ["M6",   56.487,   39.393], ["M6",   63.613,   39.393], ["M6",   70.739,   39.393], ["M6",   77.865,   39.393], ["M6",   84.991,   39.393],
+    ["M6",   92.117,   39.393], ["M6",   99.243,   39.393], ["M6",  106.369,   39.393], ["M6",  113.495,   39.393], ["M6",  120.621,   39.393],
+    ["M6",  127.747,   39.393], ["M6",    6.605,   33.993], ["M6",   13.731,   33.993], ["M6",   20.857,   33.993], ["M6",   27.983,   33.993],
+    ["M6",   35.109,   33.993], ["M6",   42.235,   33.993], ["M6",   49.361,   33.993], ["M6",   56.487,   33.993], ["M6",   63.613,   33.993],
+    ["M6",   70.739,   33.993], ["M6",   77.865,   33.993], ["M6",   84.991,   33.993], ["M6",   92.117,   33.993], ["M6",   99.243,   33.993],
+    ["M6",  106.369,   33.993], ["M6",  113.495,   33.993], ["M6",  120.621,   33.993], ["M6",  127.747,   33.993], ["M6",    6.605,   28.593],
+    ["M6",   13.731,   28.593], ["M6",   20.857,   28.593], ["M6",   27.983,   28.593], ["M6",   35.109,   28.593], ["M6",   42.235,   28.593],
+    ["M6",   49.361,   28.593], ["M6",   56.487,   28.593], ["M6",   63.613,   28.593], ["M6",   70.739,   28.593], ["M6",   77.865,   28.593],
+    ["M6",   84.991,   28.593], ["M6",   92.117,   28.593], ["M6",   99.243,   28.593], ["M6",  106.369,   28.593], ["M6",  113.495,   28.593],
+    ["M6",  120.621,   28.593], ["M6",  127.747,   28.593], ["M6",    6.605,   23.193], ["M6",   13.731,   23.193], ["M6",   20.857,   23.193],
+    ["M6",   27.983,   23.193], ["M6",   35.109,   23.193], ["M6",   42.235,   23.193], ["M6",   49.361,   23.193], ["M6",   56.487,   23.193],
+    ["M6",   63.613,   23.193], ["M6",   70.739,   23.193], ["M6",   77.865,   23.193], ["M6",   84.991,   23.193], ["M6",   92.117,   23.193],
+    ["M6",   99.243,   23.193], ["M6",  106.369,   23.193], ["M6",  113.495,   23.193], ["M6",  120.621,   23.193], ["M6",  127.747,   23.193],
+    ["M6",    6.605,   17.793], ["M6",   13.731,   17.793], ["M6",   20.857,   17.793], ["M6",   27.983,   17.793], ["M6",   35.109,   17.793],
+    ["M6",   42.235,   17.793], ["M6",   49.361,   17.793], ["M6",   56.487,   17.793], ["M6",   63.613,   17.793], ["M6",   70.739,   17.793],
+    ["M6",   77.865,   17.793], ["M6",   84.991,   17.793], ["M6",   92.117,   17.793], ["M6",   99.243,   17.793], ["M6",  106.369,   17.793],
+    ["M6",  113.495,   17.793], ["M6",  120.621,   17.793], ["M6",  127.747,   17.793], ["M6",    6.605,   12.393], ["M6",   13.731,   12.393],
+    ["M6",   20.857,   12.393], ["M6",   27.983,   12.393], ["M6",   35.109,   12.393], ["M6",   42.235,   12.393], ["M6",   49.361,   12.393],
+    ["M6",   56.487,   12.393], ["M6",   63.613,   12.393], ["M6",   70.739,   12.393], ["M6",   77.865,   12.393], ["M6",   84.991,   12.393],
+    ["M6",   92.117,   12.393], ["M6",   99.243,   12.393], ["M6",  106.369,   12.393], ["M6",  113.495,   12.393], ["M6",  120.621,   12.393],
+    ["M6",  127.747,   12.393], ["M6",    6.605,    6.993], ["M6",   13.731,    6.993], ["M6",   20.857,    6.993], ["M6",   27.983,    6.993],
+    ["M6",   35.109,    6.993], ["M6",   42.235,    6.993], ["M6",   49.361,    6.993], ["M6",   56.487,    6.993], ["M6",   63.613,    6.993],
+    ["M6",   70.739,    6.993], ["M6",   77.865,    6.993], ["M6",   84.991,    6.993], ["M6",   92.117,    6.993], ["M6",   99.243,    6.993],
+    ["M6",  106.369,    6.993], ["M6",  113.495,    6.993], ["M6",  120.621,    6.993], ["M6",  127.747,    6.993], ["M6",    6.605,    1.593],
+    ["M6",   13.731,    1.593], ["M6",   20.857,    1.593], ["M6",   27.983,    1.593], ["M6",   35.109,    1.593], ["M6",   42.235,    1.593],
+    ["M6",   49.361,    1.593], ["M6",   56.487,    1.593], ["M6",   63.613,    1.593], ["M6",   70.739,    1.593], ["M6",   77.865,    1.593],
+    ["M6",   84.991,    1.593], ["M6",   92.117,    1.593], ["M6",   99.243,    1.593], ["M6",  106.369,    1.593], ["M6",  113.495,    1.593],
+    ["M6",  120.621,    1.593], ["M6",  127.747,    1.593],
 ]
 
 # The floorplan check fails on a copy with one bank turned and one pin moved

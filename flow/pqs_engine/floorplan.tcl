@@ -13,19 +13,20 @@ flow_wire_rc
 # Outline
 # --------------------------------------------------------------------------
 # Four slices two by two beside a spine, 10 um between a north and a south
-# slice. The spine holds the codebook in two pairs that face each other
-# across a pin channel: four 16.72 um SRAMs, two 9.72 um channels and 1.08 um
-# toward each slice.
+# slice. The spine holds the codebook as two pairs, one north of the north
+# slices' pin bands and one south of the south slices' bands; each pair faces
+# across its own pin channel.
+source flow/lib/outline.tcl
 set unit         [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice_master [[ord::get_db] findMaster pqs_slice]
 set slice_width  [expr {[$slice_master getWidth] / double($unit)}]
 set slice_height [expr {[$slice_master getHeight] / double($unit)}]
 set codebook     [macro_instances $codebook_ram]
 lassign [macro_size [[lindex $codebook 0] getMaster] R0] ram_width ram_height
-set channel      9.72
-set side_gap     1.08
-set slice_gap    10.0
-set spine_width  [expr {4 * $ram_width + 2 * $channel + 2 * $side_gap}]
+set side_gap     $::outline(side_gap)
+set slice_gap    $::outline(slice_gap)
+set spine_width  $::outline(spine_width)
+set channel      [expr {$spine_width - 2 * $ram_width - 2 * $side_gap}]
 
 set site_width 0.054
 set row_height 0.270
@@ -72,23 +73,42 @@ foreach {name x y orient side} $slice_places {
 # --------------------------------------------------------------------------
 # Codebook
 # --------------------------------------------------------------------------
-# SRAMs 0 and 1 face each other across the west channel, 2 and 3 across the
-# east one, backs toward the slices, just north of the north slices' pin band.
-set pin_band 20.0
-set ram_y [expr {$centre_y + $slice_gap / 2 + $pin_band + $side_gap}]
+# SRAMs 0 and 1 stand north of the north slices' pin bands, 2 and 3 south
+# of the south slices' bands, 1.08 um clear of the pins. In each pair the
+# west SRAM faces east and the east one west, backs toward the slices, and
+# the read data pins lie at the end next to the centre line, where the
+# distance units and the table broadcast are placed.
+proc slice_pin_span {name} {
+    set low 1e12
+    set high -1e12
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set box [$iterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+    }
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {$low / double($unit)}] [expr {$high / double($unit)}]]
+}
+set north_y [expr {[lindex [slice_pin_span u_slice_1] 1] + $side_gap}]
+set south_y [expr {[lindex [slice_pin_span u_slice_0] 0] - $side_gap - $ram_height}]
 set ram_x0 [expr {$slice_width + $side_gap}]
+set ram_x1 [expr {$ram_x0 + $ram_width + $channel}]
 set ram_places [list \
-    0 $ram_x0                                             right \
-    1 [expr {$ram_x0 + $ram_width + $channel}]            left  \
-    2 [expr {$ram_x0 + 2 * $ram_width + $channel}]        right \
-    3 [expr {$ram_x0 + 3 * $ram_width + 2 * $channel}]    left]
-foreach {index x side} $ram_places {
+    0 $ram_x0 $north_y right {R0 MY}   \
+    1 $ram_x1 $north_y left  {R0 MY}   \
+    2 $ram_x0 $south_y right {MX R180} \
+    3 $ram_x1 $south_y left  {MX R180}]
+foreach {index x y side orients} $ram_places {
     set inst [lindex $codebook $index]
-    macro_place_facing $inst $x $ram_y $side
+    macro_place_facing $inst $x $y $side $orients
     macro_snap_to_tracks $inst M5 M4
 }
-set ram_top [expr {$ram_y + $ram_height}]
-puts "floorplan: codebook from [format %.2f $ram_y] to [format %.2f $ram_top] um, die top [format %.2f $die_height] um"
+set core [[ord::get_db_block] getCoreArea]
+if {$north_y + $ram_height > [$core yMax] / double($unit) || $south_y < [$core yMin] / double($unit)} {
+    error "floorplan: the codebook does not fit beside the slices ($south_y to [expr {$north_y + $ram_height}] um)"
+}
+puts "floorplan: codebook from [format %.2f $north_y] and from [format %.2f $south_y] um, channel [format %.2f $channel] um, die top [format %.2f $die_height] um"
 
 # --------------------------------------------------------------------------
 # Taps and keep-outs
@@ -100,11 +120,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-# Streams, core clock and core reset on the south edge of the spine. The
-# result stream, AHB-Lite, fabric clock and reset, and test ports on the
-# north edge, above the two pin channels where the codebook reaches the top.
-set spine_lx [expr {$slice_width + $side_gap}]
-set spine_ux [expr {$die_width - $slice_width - $side_gap}]
+# Streams, core clock and core reset on the south edge, above the south
+# pair's channel. The result stream, AHB-Lite, fabric clock and reset, and
+# test ports on the north edge above the north pair's channel, AHB-Lite in
+# its west half.
 set south {}
 set north_west {}
 set north_east {}
@@ -120,11 +139,12 @@ foreach term [[ord::get_db_block] getBTerms] {
     }
 }
 # Pins keep 1 um from the SRAMs' sides, where the SRAMs block M1 to M4.
-set west_channel [list [expr {$ram_x0 + $ram_width + 1.0}] [expr {$ram_x0 + $ram_width + $channel - 1.0}]]
-set east_channel [list [expr {$ram_x0 + 3 * $ram_width + $channel + 1.0}] [expr {$ram_x0 + 3 * $ram_width + 2 * $channel - 1.0}]]
-set_io_pin_constraint -region bottom:[format %.3f $spine_lx]-[format %.3f $spine_ux] -pin_names $south
-set_io_pin_constraint -region top:[format %.3f [lindex $west_channel 0]]-[format %.3f [lindex $west_channel 1]] -pin_names $north_west
-set_io_pin_constraint -region top:[format %.3f [lindex $east_channel 0]]-[format %.3f [lindex $east_channel 1]] -pin_names $north_east
+set channel_lx [expr {$ram_x0 + $ram_width + 1.0}]
+set channel_ux [expr {$ram_x1 - 1.0}]
+set channel_mid [expr {($channel_lx + $channel_ux) / 2}]
+set_io_pin_constraint -region bottom:[format %.3f $channel_lx]-[format %.3f $channel_ux] -pin_names $south
+set_io_pin_constraint -region top:[format %.3f $channel_lx]-[format %.3f $channel_mid] -pin_names $north_west
+set_io_pin_constraint -region top:[format %.3f $channel_mid]-[format %.3f $channel_ux] -pin_names $north_east
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 flow_save_stage $build/floorplan floorplan

@@ -16,18 +16,20 @@ flow_wire_rc
 # synthesized cells, with every flop counted as its scan twin, grow by the
 # tree, the hold buffers and the repairs; the growth is the ratio of routed
 # to estimated cell area in the last routed run (4,613 over 4,220 um2 in
-# slice_cells_2, taken as 1.10). The engine die is 1.5:1, 10 um lie between a north and a
-# south slice, and the spine holds four 16.72 um codebook SRAMs, two 9.72 um pin
-# channels and 1.08 um on each side (88.48 um). A slice of height H is then
-# 0.75 (2 H + 10) - 44.24 wide. The codebook SRAMs (84 um) stand north of
-# the north slices' 20 um pin band, which needs H of at least 106.2 um.
+# slice_cells_2, taken as 1.10). The engine die is 1.5:1, with two slices
+# and the slice gap in its height and two slices and the spine in its
+# width, so a slice of height H is 0.75 (2 H + gap) - spine / 2 wide. A
+# codebook SRAM and its keep-outs must fit beside the slice above the pin
+# band, which sets the least height.
+source flow/lib/outline.tcl
 set utilization   0.56
 set growth        [flow_setting FLOORPLAN_GROWTH 1.10]
 set site_width    0.054
 set row_height    0.270
 set margin        1.08
-set spine_width   88.48
-set least_height  106.2
+set spine_width   $::outline(spine_width)
+set slice_gap     $::outline(slice_gap)
+set least_height  [expr {$::outline(pin_band) + $::outline(codebook_height) + 2 * $::outline(side_gap)}]
 
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,7 +46,7 @@ set low 10.0
 set high 1000.0
 for {set step 0} {$step < 60} {incr step} {
     set die_height [expr {($low + $high) / 2}]
-    set die_width [expr {0.75 * (2 * $die_height + 10) - $spine_width / 2}]
+    set die_width [expr {0.75 * (2 * $die_height + $slice_gap) - $spine_width / 2}]
     if {($die_width - 2 * $margin) * ($die_height - 2 * $margin) > $core_area} { set high $die_height } else { set low $die_height }
 }
 if {$die_height < $least_height} {
@@ -122,9 +124,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # --------------------------------------------------------------------------
 # All pins on the east edge, which faces the spine, at its north end next to
 # the die's centre line, beside the pin corner that the bank rows leave free.
-# They take every M4 track of the band.
+# They take one M4 track each.
 set die_uy [expr {[[[ord::get_db_block] getDieArea] yMax] / double($unit)}]
-set pin_band 20.0
+set pin_band $::outline(pin_band)
 set pin_top [expr {$die_uy - $margin}]
 set pin_bottom [expr {$pin_top - $pin_band}]
 set_io_pin_constraint -region right:[format %.3f $pin_bottom]-[format %.3f $pin_top] -pin_names [lmap term [[ord::get_db_block] getBTerms] {$term getName}]

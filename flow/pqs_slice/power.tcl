@@ -42,7 +42,7 @@ pdngen
 # half-pitch steps from the slice's vertical centre line, VDD on even and
 # VSS on odd steps. The pitch is a 27th of the distance between the west
 # and east slices' centres in the engine, which the engine's floorplan
-# sets from the slice's width and the 88.48 um spine, so that the lattice
+# sets from the slice's width and the spine, so that the lattice
 # of both columns of slices is one. Each landing is a pin of its own, 0.544
 # um wide like the M7 strap, so that the engine's drop analysis draws the
 # slice's current where the mesh feeds it and not at the centre of a strap.
@@ -52,7 +52,8 @@ set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set slice_width [expr {[$die xMax] - [$die xMin]}]
 set site [expr {round(0.054 * $unit)}]
-set engine_sites [expr {(2 * $slice_width + round(88.48 * $unit) + $site - 1) / $site}]
+source flow/lib/outline.tcl
+set engine_sites [expr {(2 * $slice_width + round($::outline(spine_width) * $unit) + $site - 1) / $site}]
 set centre_distance [expr {$engine_sites * $site - $slice_width}]
 if {$centre_distance % 54} { error "power: slice centres $centre_distance units apart, not on whole sites" }
 set stack_pitch [expr {$centre_distance / 27 / double($unit)}]
