@@ -14,7 +14,9 @@ and from the requirements and the plan alone. Each finding below was shown
 with a failing case. The first round gave R1 to R16 and the second
 round C1 to C5. The changes that the specification makes to the plan were
 reviewed in the same way, and gave S1 onwards, and the rework of the grid,
-the hold repair and the slice's port budgets gave L1 onwards. The cover
+the hold repair and the slice's port budgets gave L1 onwards. The area
+recovery of release 2.0, which splits the codebook into two pairs and
+narrows the spine, gave A1 onwards. The cover
 column names the testbench run (``slice:NAME`` or ``engine:NAME``, the
 ``+test=`` plusarg) or the layout run that covers the finding.
 
@@ -65,7 +67,7 @@ The following table lists the first round's findings.
    * - R7
      - serious
      - At 1.5:1 the spine is too narrow for four codebook macros placed two by two.
-     - The planned back-to-back pairs and spine of about 75 um were replaced. The macros are placed in two pairs that face each other across 9.72 um pin channels, backs toward the slices (S6), north of the north slices' pin band. The distance units are placed in the channels and 1.08 um is kept toward each slice, so the spine was built 88.48 um wide (4 x 16.72 + 2 x 9.72 + 2 x 1.08 um). The slice and the die were derived from it (specification, section 10).
+     - The planned back-to-back pairs and spine of about 75 um were replaced. The macros are placed in two pairs that face each other across 9.72 um pin channels, backs toward the slices (S6), north of the north slices' pin band. The distance units are placed in the channels and 1.08 um is kept toward each slice, so the spine was built 88.48 um wide (4 x 16.72 + 2 x 9.72 + 2 x 1.08 um). The slice and the die were derived from it (specification, section 10). Release 2.0 places one facing pair on each side of the slices' pin bands in a 58.0 um spine (section 6).
      - floorplan check in CI, first placement run (engine_place_1)
    * - R8
      - serious
@@ -268,3 +270,66 @@ arrays, the pads inside the die, the 1.0% plus 2.0% split, the 455 and
 410 ps budget after the balance, the slices' chains running port to port,
 the SRAM leaf buffers, the hold margins by endpoint class, and the ECO
 revision against the new budgets.
+
+6. Review of the area recovery
+==============================
+
+The floorplan of release 2.0 (specification, sections 10.1 and 10.2), with
+one codebook pair on each side of the slices' pin bands, a 58.0 um spine
+and a 16.2 um slice pin band, was reviewed in the same way, from the
+requirements, the architecture plan and the specification alone. The
+following table lists the faults shown and what was done. Every fault was
+in the specification's text; the flow already did what the fix asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - A1
+     - serious
+     - The slice grid section still derived the supply pin pitch from the 88.48 um spine (8.254 um), while the engine's M7 straps follow the 58.0 um spine (7.126 um), so 26 of 31 site columns would miss their straps.
+     - No change to the flow, which takes the spine's width for both levels from one file of outline figures. The specification now says so and gives the 7.126 um pitch and the sites of the release layout.
+     - power stage of the engine (684 of 684 sites on a strap in each slice); ir in the release run
+   * - A2
+     - minor
+     - The drop, clock and cell figures of sections 10.3 to 10.7 were those of the 343.494 um die. The 121,998 cells of release 1.2 left 1,052 cells below the 15% window of the targets check, which a 1% growth of the slice would use up.
+     - The figures were measured again on the new layout and replaced, each with its run. The cell count was taken first, at placement and routing.
+     - check_targets in the release run
+   * - A3
+     - minor
+     - The pin band table and two figures of the slice outline table were left empty.
+     - Filled from the abstracts of the new layout.
+     - floorplan check in CI (pin sides)
+   * - A4
+     - minor
+     - Section 10.1 said that the floorplan rounds rows up; the engine rounds down (807 rows for 217.90 um), and rounding up would give a 10.21 um gap between the slices. The one-track shift of the north slices had no stated reason.
+     - The specification states that the engine rounds down to keep the gap within 10 um, and why the north slices sit one M4 track low.
+     - floorplan check in CI (gap 9.95 um)
+   * - A5
+     - minor
+     - The north SRAMs' clock pins now lie beside the AHB-Lite slave and the crossing, and the leaf rule named the nearest register of any clock.
+     - No change to the flow, which picks only registers that the SRAM's own clock port drives. The specification now names ``core_clk``.
+     - clock stage log (all four SRAMs on ``core_clk`` leaves)
+   * - A6
+     - minor
+     - The farthest read pin lies 60 to 71 um from the table broadcast, not about 58 um, and the write data runs up to 208 um, not about 190 um.
+     - Figures corrected. Neither path misses its budget.
+     - route stage timing; slack in the release run
+
+The following cases were worked as well and held: the die arithmetic
+(71,902 um2 at 1.485:1), the slice core and the gap of under 10 um, both pairs
+inside the core and 1.08 um clear of the pin bands, the 328 slice pins on
+337 M4 tracks, the 448 south pins against about 480 M3 and M5 places and
+the 209 north pins, about 590 signals across the south pair against about
+1,100 M5 tracks, no path that must cross an SRAM east to west, the distance
+units in step, the clock balance against the slices on the smaller die,
+the bump count, and the spine's rows at about 54% on average. The review
+could not settle, for want of figures, the reset gating of ``code_tready``
+and ``result_tvalid`` at opposite edges, the codebook read from the south
+pair to the crossing, and the fill of each spine region; sign-off's port
+budgets and slack cover the first two in the release run.

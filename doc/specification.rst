@@ -601,35 +601,37 @@ Core at 56%                        13,449 um2      (4,642 + 2,889) / 0.56
 
 The slice's proportions come from the engine (section 10.2). The engine's
 die is 1.5:1, its height holds two slices and the 10 um between them, and
-its width holds two slices and the 88.48 um spine. A slice of height H is
-therefore 0.75 (2H + 10) - 44.24 um wide. This makes the slice wider than
+its width holds two slices and the 58.0 um spine. A slice of height H is
+therefore 0.75 (2H + 10) - 29.0 um wide. This makes the slice wider than
 tall, so the bank rows run along its long north and south edges, and the
 pins sit on the short edge that faces the spine. The core lies 1.08 um
-inside each edge. With the core area above this gives H = 109.5 um and a
-width of 127.5 um. The codebook must also fit north of the north slices'
-pin band, which needs H of at least 106.2 um and does not bind.
+inside each edge. With the core area above this gives H = 103.9 um and a
+width of 134.4 um. A codebook SRAM must also fit beside the slice beyond
+its pin band, with 1.08 um on each side, which needs H of at least
+16.2 + 84 + 2 x 1.08 = 102.4 um and does not bind.
 
-The floorplan rounds the core up to whole rows (0.270 um) and sites
-(0.054 um), and repeats the calculation from the netlist at every run. The
-following table gives the outline of the release layout.
+The slice's floorplan rounds the core up to whole rows (0.270 um) and
+sites (0.054 um), and repeats the calculation from the netlist at every
+run. The following table gives the outline of the release layout.
 
 ==============================  =========================  =================
 Figure                          Value                      Source
 ==============================  =========================  =================
-Die                             127.494 x 109.620 um       slice abstract
-Core                            125.334 x 107.460 um       398 rows of 2,321 sites
-Core area                       13,468 um2                 release_3
-Aspect                          1.16:1
-Utilization (cells and banks)   55.7%                      release_3
+Die                             134.352 x 103.950 um       slice abstract
+Core                            132.192 x 101.790 um       377 rows of 2,448 sites
+Core area                       13,456 um2                 release_5
+Aspect                          1.29:1
+Utilization (cells and banks)   55.9%                      release_5
 ==============================  =========================  =================
 
 Along the core width, the 16.2 um pin corner and the four banks of a row
-leave 42.3 um. This gives 10.56 um between an outer bank and its neighbour
-and 21.13 um in the middle channel. The two rows take 43.2 um of the core
-height and leave 64.3 um between them.
+leave 49.1 um. This gives 12.28 um between an outer bank and its neighbour
+and 24.56 um in the middle channel. The two rows take 43.2 um of the core
+height and leave 58.6 um between them.
 
 The 328 signal pins are M4 pins on the east edge, one M4 track (0.048 um)
-apart, in a 20 um band that ends 1.08 um below the slice's north edge.
+apart. They need 15.74 um, and the band is 16.2 um, ending 1.08 um below
+the slice's north edge. Release 1.2 had a 20 um band.
 
 10.2 Top
 --------
@@ -638,29 +640,57 @@ The die is a rectangle of about 1.5:1, wider than tall. A spine runs from the
 south edge to the north edge in the middle. The slices sit two by two beside
 it, with at most 10 um between a north and a south slice: the west slices R0
 (south) and MX (north), the east ones MY (south) and R180 (north), so that
-every slice's pins face the spine near the centre line. Along the spine, from
-south to north, are placed the stream input registers, distribution and the
-query store, the table broadcast and the merge at the centre line, then the
-four codebook SRAMs north of the north slices' pin band, and last the result
-output registers, the AHB-Lite slave and the crossing. The SRAMs stand in
-two pairs that face each other across a shared pin channel, backs toward the
-slices, and the distance units are placed in those channels. The top routes
-over the slices only on M7.
+every slice's pins face the spine near the centre line. The codebook is
+placed as two pairs. SRAMs 0 and 1 stand north of the north slices' pin
+bands and SRAMs 2 and 3 south of the south slices' bands, 1.08 um clear of
+the pins. In each pair the west SRAM faces east and the east one west,
+across a pin channel, with their backs 1.08 um from the slices. Each SRAM
+is oriented so that its read data pins lie at the end next to the centre
+line, and its address, enable and clock pins at the end next to the die
+edge.
+
+Along the spine, from south to north, are placed the query store and the
+stream input registers in the south channel, between the south pins and
+the centre band, distance units 2 and 3 at the south pair's read pins, then the centre band between the two
+pairs, which holds the distribution, the query store, the table broadcast,
+the result merge and the slice port registers, then distance units 0 and
+1 at the north pair's read pins, and last the result output registers, the
+AHB-Lite slave and the crossing in the north channel next to the north
+pins. The top routes over the slices only on M7, and over the SRAMs on M5
+to M7. The stream inputs reach the centre band through the south channel
+and over the south pair.
 
 The following table gives the spine's width.
 
 ======================================  ==========
 Item                                    Width
 ======================================  ==========
-Four codebook SRAMs of 16.72 um         66.88 um
-Two pin channels of 9.72 um             19.44 um
+Two codebook SRAMs of 16.72 um          33.44 um
+One pin channel                         22.40 um
 Keep-out of 1.08 um toward each slice   2.16 um
-Spine                                   88.48 um
+Spine                                   58.00 um
 ======================================  ==========
 
-The plan assumed about 75 um with the pairs back to back (design review,
-R7). Facing pairs keep the SRAMs' pin edges away from the north slices' pins
-(design review, S6), at the cost of the two channels.
+Two SRAMs and the keep-outs need 35.6 um, and the rest of the spine's width
+is the channel, which is sized for the spine's own cells. Release 1.2 placed
+3,095 um2 of them. The rows of the centre band (about 42.4 x 55.8 um) and
+of the two channels (20.2 x 84 um each) hold about 5,770 um2, so those
+cells fill about 54% of them. In the release layout the south channel's
+rows are filled to 47%, the centre band's to 56% and the north channel's
+to 38% (area_1). Each micron of spine costs about 220 um2 of die. Release 1.2 had all four SRAMs north of the centre line, side by side
+in a spine of 88.48 um with two 9.72 um channels (design review, R7 and
+S6), and its south half held little beyond the stream input registers.
+
+The table build keeps its pipeline. Each distance unit's entry register
+feeds the broadcast register at the centre line through the quantizing
+shift alone, and the farthest read pin lies 60 to 71 um from it, so the
+split of the units between the pairs adds one wire of that length to a
+path that starts at a register. The address, enable and write data reach
+both pairs from registers in the spine. The write data comes from the
+crossing's holding registers in the north channel and travels up to
+about 208 um to the south pair. The holding registers are clocked by
+``fabric_clk``, so those paths are crossing paths, held to 909 ps by the
+constraints' maximum delay (section 7.4).
 
 The die follows from the slice abstract and the spine. The following table
 gives its figures in die coordinates.
@@ -668,31 +698,36 @@ gives its figures in die coordinates.
 ===============================  =====================  =======================================
 Figure                           Value                  Derivation
 ===============================  =====================  =======================================
-Width                            343.494 um             2 x 127.494 + 88.48 = 343.468 um, up to 6,361 sites
-Height                           231.390 um             2 x 109.62 + 10 = 229.24 um, down to 849 rows, and 1.08 um at the north and south edges
+Width                            326.754 um             2 x 134.352 + 58.0 = 326.704 um, up to 6,051 sites
+Height                           220.050 um             2 x 103.95 + 10 = 217.90 um, down to 807 rows, and 1.08 um at the north and south edges
+Area                             71,903 um2             locked limit 72,500 um2
 Aspect                           1.48:1                 required about 1.5:1
-North to south slice             9.94 um                at most 10 um, north slices one M4 track low
-Codebook                         141.8 to 225.8 um      centre line + 5 + 20 (pin band) + 1.08
-North of the codebook            5.6 um                 result, AHB-Lite slave, crossing
+North to south slice             9.95 um                at most 10 um, slices on the M4 tracks
+North pair                       133.3 to 217.3 um      north slices' pins + 1.08
+South pair                       2.7 to 86.7 um         south slices' pins - 1.08 - 84
 ===============================  =====================  =======================================
 
-The core stops 1.08 um short of the north and south edges, so that the
-grid's rails and straps stay clear of the pins there. The slice's width
-formula does not count this margin, so the die comes to 1.48:1.
+The engine's rows are rounded down, so that the slices and the gap between
+them never take more than 10 um. Every slice is moved onto the engine's
+M4 tracks, so that its M4 pins lie on them: the south slices start at
+1.104 um, and the north slices end one track below the core's top edge.
+The gap comes to 9.948 um. The core stops 1.08 um short of the north and south edges, so
+that the grid's rails and straps stay clear of the pins there. The slice's
+width formula does not count this margin, so the die comes to 1.48:1.
 
 The engine's signal pins are on M3 and M5, two tracks apart (0.072 um on
 M3, 0.096 um on M5), because pins on adjacent tracks left spacing faults in
-a trial route (engine_place_2). The north pins keep 1 um from the SRAMs'
-sides, where the SRAMs block M1 to M4. The following table gives the pin
-bands, with the spans taken from the engine's abstract.
+a trial route (engine_place_2). They stand over the pin channels and keep
+1 um from the SRAMs' sides, where the SRAMs block M1 to M4. The following
+table gives the pin bands, with the spans taken from the engine's abstract.
 
 =====================  ==================  =========================================  =====
 Band                   Span (x)            Ports                                      Pins
 =====================  ==================  =========================================  =====
-South, spine           151.7 to 197.1 um   code and query streams (446), core clock   448
+South, channel         153.5 to 173.3 um   code and query streams (446), core clock   448
                                            and reset
-North, west channel    146.3 to 154.0 um   AHB-Lite (98), fabric clock and reset      100
-North, east channel    189.5 to 197.2 um   result stream (67), scan and test (42)     109
+North, west half       153.2 to 163.3 um   AHB-Lite (98), fabric clock and reset      100
+North, east half       163.4 to 173.5 um   result stream (67), scan and test (42)     109
 =====================  ==================  =========================================  =====
 
 10.3 Drop budget
@@ -708,10 +743,10 @@ measured figures.
 =============  ======  ================  ==================
 Level          Share   Measured          Run
 =============  ======  ================  ==================
-Slice, VDD     1.0%    0.82% (5.8 mV)    release_3
-Slice, VSS     1.0%    0.82% (5.7 mV)    release_3
-Engine, VDD    2.0%    1.35% (9.4 mV)    release_3
-Engine, VSS    2.0%    1.08% (7.6 mV)    release_3
+Slice, VDD     1.0%    0.77% (5.4 mV)    release_5
+Slice, VSS     1.0%    0.68% (4.8 mV)    release_5
+Engine, VDD    2.0%    0.92% (6.4 mV)    release_5
+Engine, VSS    2.0%    1.08% (7.5 mV)    release_5
 =============  ======  ================  ==================
 
 On the earlier grid, with whole M6 straps as the slices' supply pins, the
@@ -741,12 +776,18 @@ orientation. The pitch is a 27th of the distance between the centres of the
 west and the east slices in the engine. That distance is the engine's die
 width less one slice width, a whole number of 0.054 um sites, so its 27th
 lies on the 2 nm grid and its half on the 1 nm grid. The slice computes it
-from its own width and the 88.48 um spine as the engine's floorplan does.
-A site is drawn only where it lies wholly on its M6 strap; the straps span
-the core, which is centred in the slice, so the sites stay inside the slice
-and symmetric whatever its width. In the release layout the pitch is
-8.000 um (216.000 um between the slice columns). VDD has 300 sites in 15
-columns and VSS 320 in 16, because the outermost columns fall on VSS.
+from its own width and the spine's width, which both levels take from one
+file of outline figures, as the engine's floorplan does. A site is drawn
+only where it lies wholly on its M6 strap, so the sites stay inside the
+slice whatever its width. Every site lies on the lattice, so the sites land
+in every orientation even where a strap ends short of the lattice's
+outermost step. In the release layout the pitch is 7.126 um (192.402 um
+between the slice columns). VSS has 342 sites in 18 columns, from 8.5
+pitches west to 8.5 pitches east of the centre line. VDD has 342 sites in
+18 columns, from 9 pitches west to 8 pitches east, because the VDD straps
+on M6 end 1.7 um short of the step at 9 pitches east. Release 1.2 had a
+pitch of 8.000 um (216.000 um between the columns), with 300 VDD sites and
+320 VSS sites.
 The slice's own drop analysis feeds the slice at the same sites.
 
 10.5 Engine grid
@@ -799,37 +840,39 @@ The tree builder is asked for at most 30 ps of skew at both levels, with a
 BUFx12f root buffer and BUFx4 to BUFx12f in the tree. The SRAM clock pins
 are taken off while the tree is built. Each SRAM then gets a leaf buffer of
 its own at its clock pin, driven one tree level above the leaf buffer of
-its nearest register. Sign-off bounds the skew of the port registers at
+its nearest register on the same clock port (``core_clk``). Sign-off bounds the skew of the port registers at
 5% of the period (45.5 ps at 909 ps). The following table gives the
-sign-off figures of run release_3.
+sign-off figures of run release_5, with those of release 1.2 (release_3)
+in brackets.
 
-==============================  ================  ================
-Figure                          Slice             Engine
-==============================  ================  ================
-Latency at SS                   185 ps            306 ps
-Latency at FF                   108 ps            179 ps
-Skew                            33.6 ps           22.3 ps
-Port register skew              18.5 ps           17.9 ps
-Clock slew at the registers     27.3 ps           22.3 ps
-==============================  ================  ================
+==============================  ====================  ====================
+Figure                          Slice                 Engine
+==============================  ====================  ====================
+Latency at SS                   186 ps (185)          285 ps (306)
+Latency at FF                   109 ps (108)          171 ps (179)
+Skew                            31.9 ps (33.6)        19.5 ps (22.3)
+Port register skew              15.6 ps (18.5)        10.4 ps (17.9)
+Clock slew at the registers     26.4 ps (27.3)        28.7 ps (22.3)
+==============================  ====================  ====================
 
-The slice's tree came out of the builder with 18.3 ps of skew on placed
-wires. Sign-off reads 33.6 ps over both corners with the derates, which
+The slice's tree came out of the builder with 18.6 ps of skew on placed
+wires. Sign-off reads 31.9 ps over both corners with the derates, which
 is over the builder's 30 ps aim and is paid for in the hold cells of
-section 10.7; the port registers keep 18.5 ps against the 45.5 ps bound.
+section 10.7; the port registers keep 15.6 ps against the 45.5 ps bound.
 
 The engine balances its trees to the slices. The slices' clock pins are fed
 from the port through one buffer, and buffers at the root of the engine's
 tree delay it until its registers are clocked no more than 8 ps before the
 slices' registers at SS. The reference is the slice pin's arrival plus the
-insertion delay that the slice's SS view gives (167.5 ps), 303.8 ps on
-placed wires in release_3, where the balance brought the engine's
-registers from 225.0 ps to 303.7 ps. The fabric tree is delayed to the core
+insertion delay that the slice's SS view gives (162.0 ps), 279.4 ps on
+placed wires in release_5, where the balance brought the engine's
+registers from 204.4 ps to 282.9 ps (release_3: 225.0 to 303.7 ps). The fabric tree is delayed to the core
 tree's latency in the same way, because both clocks come in phase from the
 tester in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
 (engine_clock). The balance is not repeated at FF; the flat timing of both
-levels at FF, with the derates, covers the ports there (33.3 ps of hold
-into the slices and 52.9 ps out of them).
+levels at FF, with the derates, covers the ports there (28.3 ps of hold
+into the slices and 46.2 ps out of them in release_5, 33.3 and 52.9 ps in
+release_3).
 
 In the slice, hold is repaired with 10 ps in hand at the clock stage and
 14 ps on global routes into the SRAMs, whose inputs read up to 14 ps worse
@@ -867,28 +910,30 @@ top's own, about 107,000 in all. Synthesis gives 22,688 and 15,676. The
 layout adds the clock trees, hold cells, setup and slew repair, port
 buffers and the scan enable trees, none of which the estimate holds. The
 following table gives the planned size from the breakdown of the release
-layouts (release_3, run record cells_2).
+layouts (release_5), with release 1.2's (release_3) beside it.
 
-===========================  ==========  ==========
-Kind                         Slice       Top
-===========================  ==========  ==========
-Synthesized                  22,688      15,676
-Clock tree                   324         343
-Hold cells                   1,072       2,158
-Setup repair                 797         973
-Slew and capacitance         186         152
-Scan enable tree             195         211
-Port buffers                 326         593
-Removed by repair            -114        -4
-Standard cells               25,474      20,102
-With the SRAMs and slices    25,482      20,110
-===========================  ==========  ==========
+===========================  ==========  ==========  ==========  ==========
+Kind                         Slice       Top         Slice 1.2   Top 1.2
+===========================  ==========  ==========  ==========  ==========
+Synthesized                  22,688      15,676      22,688      15,676
+Clock tree                   315         251         324         343
+Hold cells                   1,199       1,768       1,072       2,158
+Setup repair                 915         1,212       797         973
+Slew and capacitance         223         419         186         152
+Scan enable tree             192         257         195         211
+Port buffers                 326         515         326         593
+Removed by repair            -137        -4          -114        -4
+Standard cells               25,721      20,094      25,474      20,102
+With the SRAMs and slices    25,729      20,102      25,482      20,110
+===========================  ==========  ==========  ==========  ==========
 
-Four slices and the top come to 121,998 cells as placed, 14.0% over the
-estimate and within the 15% that the targets check allows. The function
-is neither padded nor cut. Of the top's hold cells, 306 stand before the
-slices' inputs, where the slices' timing views ask more hold than the flat
-timing of both levels finds (32.5 ps of hold into the slices at FF).
+Four slices and the top come to 122,978 cells as placed, 14.9% over the
+estimate and 72 cells within the 15% that the targets check allows. The
+function is neither padded nor cut. The slice's wider, lower outline
+costs it 247 cells, most of them hold cells into registers and setup
+repairs on the allocation loop. Of the top's hold cells, 12 stand before
+the slices' inputs, where the slices' timing views ask more hold than the
+flat timing of both levels finds, against 306 in release 1.2.
 
 11. Verification
 ================
