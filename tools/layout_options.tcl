@@ -14,3 +14,8 @@ set ::layout_options(tree_skew) {-max_skew 30}
 
 # Extraction for timing views and reports.
 set ::layout_options(extraction) {-for_timing}
+
+# Gate inputs that carry one signal are timed one by one, as sign-off's
+# timer and sta time them, so that repairs and reports read what sign-off
+# reads. The tool's own default takes them to switch together.
+set_joint_inputs 0

@@ -7,6 +7,7 @@ THREADS ?= 8
 
 SYNTHESIS_TOOL   := gatesyn
 LAYOUT_TOOL      := laypnr
+LAYOUT_OPTIONS   := tools/layout_options.tcl
 EQUIVALENCE_TOOL := eqcheck
 SIMULATION_TOOL  := poppy
 
