@@ -248,7 +248,7 @@ handoff_libs = $(foreach vt,L SL,$(foreach group,INVBUF_$(vt)VT_$(1)_nldm_220122
 define handoff_check
 	HANDOFF_LIBS_SS="$(call handoff_libs,SS)" HANDOFF_LIBS_TT="$(call handoff_libs,TT)" HANDOFF_LIBS_FF="$(call handoff_libs,FF)" \
 	HANDOFF_LEFS="$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x128.lef" \
-	HANDOFF_LAYOUT="$(LAYOUT_TOOL) -no_splash -threads 1 -exit" scripts/handoff_check.sh \
+	HANDOFF_LAYOUT="$(LAYOUT_TOOL) -no_splash -threads 1 -exit" HANDOFF_LAYOUT_OPTIONS=$(abspath $(LAYOUT_OPTIONS)) scripts/handoff_check.sh \
 	    $(HANDOFF)/$(1) $(2) $(3) $(HANDOFF_SDC)/$(1) \
 	    $(if $(filter pqs_engine_eco,$(1)),$(ECO_ENGINE_VIEWS),build/$(1))/final \
 	    $(if $(filter pqs_engine,$(1)),$(HANDOFF)/pqs_slice,$(if $(filter pqs_engine_eco,$(1)),$(HANDOFF)/pqs_slice_eco))

@@ -4,8 +4,9 @@
 # ==========================================================================
 # handoff_check.sh HANDOFF_LEVEL MODE CHECK_DIR RESOLVED_DIR FLOW_FINAL [BLOCK_HANDOFF]
 # HANDOFF_LIBS_SS, _TT and _FF name the kit's Liberty files, HANDOFF_LEFS
-# its LEF files, and HANDOFF_LAYOUT the layout tool's command up to the
-# script. CHECK_SDC_DIR may name another folder of SDC files in place of
+# its LEF files, HANDOFF_LAYOUT the layout tool's command up to the script
+# and HANDOFF_LAYOUT_OPTIONS the flow's file of layout tool options.
+# CHECK_SDC_DIR may name another folder of SDC files in place of
 # the hand-off's sdc folder.
 set -uo pipefail
 name=$1

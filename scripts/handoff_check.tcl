@@ -16,6 +16,9 @@ proc listed_files {list} {
     return $files
 }
 
+# The layout tool times with the flow's own options.
+if {$layout} { source $::env(HANDOFF_LAYOUT_OPTIONS) }
+
 # Views
 if {$layout} {
     foreach file [listed_files lef.txt] { read_lef $file }
