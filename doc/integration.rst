@@ -19,8 +19,8 @@ The following table gives the outline of both levels.
 ================  =====================  =====================
 Figure            ``pqs_engine``         ``pqs_slice``
 ================  =====================  =====================
-Die               343.494 x 231.390 um   127.494 x 109.620 um
-Aspect            1.48:1                 1.16:1
+Die               326.754 x 220.050 um   134.352 x 103.950 um
+Aspect            1.48:1                 1.29:1
 Signal layers     M2 to M7               M2 to M6
 Signal pins       657                    328
 Supply pins       M9 straps              M6 pin sites
@@ -35,7 +35,8 @@ Babol-PQS specification, section 10.
 =======
 
 The engine's signal pins are M3 and M5 pins on its south and north edges,
-two tracks apart, within the spine and above its two pin channels. The
+two tracks apart, above the pin channels of the spine's two codebook
+pairs. The
 abstract ``pqs_engine.lef`` of the hand-off views is the authority for every
 pin's place and layer, and the interface specification gives each port's
 use. The following table gives the pins by interface, with the span that
@@ -45,15 +46,15 @@ outside the engine.
 ======================  =====  =====  ==================  ======  =====================
 Interface               Pins   Edge   Span (x)            Layers  Budget outside
 ======================  =====  =====  ==================  ======  =====================
-Code stream             315    south  174.3 to 197.1 um   M3, M5  455 ps
-Query stream            131    south  151.7 to 175.1 um   M3, M5  365 ps
-``core_clk``            1      south  185.7 um            M3
-``core_rst_n``          1      south  153.5 um            M5
-Result stream           67     north  190.4 to 197.2 um   M3, M5  410 ps
-Scan and test           42     north  189.5 to 196.3 um   M3, M5  300 ps on the chains
-AHB-Lite                98     north  146.3 to 154.0 um   M3, M5  1,000 ps on ``fabric_clk``
-``fabric_clk``          1      north  148.7 um            M5
-``fabric_rst_n``        1      north  153.2 um            M5
+Code stream             315    south  153.5 to 173.3 um   M3, M5  455 ps
+Query stream            131    south  159.5 to 169.9 um   M3, M5  365 ps
+``core_clk``            1      south  155.1 um            M3
+``core_rst_n``          1      south  162.0 um            M5
+Result stream           67     north  163.4 to 172.4 um   M3, M5  410 ps
+Scan and test           42     north  164.0 to 173.5 um   M3, M5  300 ps on the chains
+AHB-Lite                98     north  153.2 to 163.3 um   M3, M5  1,000 ps on ``fabric_clk``
+``fabric_clk``          1      north  156.6 um            M3
+``fabric_rst_n``        1      north  162.5 um            M5
 ======================  =====  =====  ==================  ======  =====================
 
 Budgets are the input and output delays of the chip's side, counted from
@@ -70,9 +71,9 @@ side.
 
 The engine's supply pins are its M9 straps, 1.6 um wide and running over
 the die's height from 1.07 um. VDD straps are centred at 6.0 um and every
-8.0 um after (43 straps), VSS straps at 2.0 um and every 8.0 um after (43
+8.0 um after (40 straps), VSS straps at 2.0 um and every 8.0 um after (41
 straps). The slices' supply pins are 0.544 um pin sites on their M6 straps
-where the engine's M7 straps land, 300 for VDD and 320 for VSS in each
+where the engine's M7 straps land, 342 for VDD and 342 for VSS in each
 slice.
 
 3.2 Grid
@@ -80,9 +81,9 @@ slice.
 
 The engine's grid has rails on M1 and M2 and straps on M5 and M6 every
 5.4 um in the spine, as the slices have. Upright M7 straps of 0.544 um run
-over the whole die on the slices' lattice, every 8.000 um for each net
-(a 27th of the 216.000 um between the two columns of slice centres),
-starting with a VSS strap at 3.747 um, and meet the slices' pin sites and
+over the whole die on the slices' lattice, every 7.126 um for each net
+(a 27th of the 192.402 um between the two columns of slice centres),
+starting with a VDD strap at 3.042 um, and meet the slices' pin sites and
 the spine's M6 straps. Level M8 and upright
 M9 straps of 1.6 um, every 8.0 um for each net, carry the current across
 the die; M8 and M9 hold no signal. The Babol-PQS specification, sections
@@ -101,8 +102,8 @@ the die's lower left corner.
 ======  ==============================  ==============================  =====
 Net     Columns (x)                     Rows (y)                        Bumps
 ======  ==============================  ==============================  =====
-VDD     9.747 um, then every 43.2 um    18.495 um, then every 43.2 um   40
-VSS     31.347 um, then every 43.2 um   40.095 um, then every 43.2 um   40
+VDD     12.177 um, then every 43.2 um   12.825 um, then every 43.2 um   40
+VSS     33.777 um, then every 43.2 um   34.425 um, then every 43.2 um   35
 ======  ==============================  ==============================  =====
 
 The chip must place its bumps on this pattern, or give the engine a
@@ -118,20 +119,20 @@ The static drop limit of 3% per rail is split as 1.0% inside each slice and
 its pin sites, and the engine figure with the engine fed at the bumps
 above, each slice counted at its own measured power. The SRAMs are counted
 at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro. The
-following table gives the figures of the release run (release_3).
+following table gives the figures of the release run (release_5).
 
 =============  ======  ================
 Level          Share   Measured
 =============  ======  ================
-Slice, VDD     1.0%    0.82% (5.8 mV)
-Slice, VSS     1.0%    0.82% (5.7 mV)
-Engine, VDD    2.0%    1.35% (9.4 mV)
-Engine, VSS    2.0%    1.08% (7.6 mV)
+Slice, VDD     1.0%    0.77% (5.4 mV)
+Slice, VSS     1.0%    0.68% (4.8 mV)
+Engine, VDD    2.0%    0.92% (6.4 mV)
+Engine, VSS    2.0%    1.08% (7.5 mV)
 =============  ======  ================
 
-The engine's worst points lie in the 5.6 um strip between the codebook
-SRAMs and the north edge, above the SRAMs' clock leaves. The drops of the
-two levels add to at most 2.17%.
+The engine's worst points lie at the clock leaf of codebook SRAM 2, in the
+strip between the south pair and the south edge. The drops of the two
+levels add to at most 1.76% on either rail (VSS).
 
 4. Clocks
 =========
@@ -151,23 +152,24 @@ engine's registers. The chip's tree must therefore clock the registers at
 the far end of each port at that insertion delay. The Liberty views give the
 tree delay of each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and they are the authority for the chip's tree
-builder. The following table gives the sign-off figures of run release_3.
+builder. The following table gives the sign-off figures of run release_5.
 
 ==============  =====  =========================  ==========================
 Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
 ==============  =====  =========================  ==========================
-``core_clk``    south  306 / 220 / 179 ps         17.9 ps (at most 45.5 ps)
-``fabric_clk``  north  306 / 229 / 185 ps         1.5 ps (at most 100 ps)
+``core_clk``    south  279 / 210 / 170 ps         10.4 ps (at most 45.5 ps)
+``fabric_clk``  north  285 / 212 / 171 ps         4.1 ps (at most 100 ps)
 ==============  =====  =========================  ==========================
 
-Over both clocks and modes the skew is 22.3 ps and the clock slew at the
-registers 22.3 ps. The two clocks are asynchronous in ``func``. In
+Over both clocks and modes the skew is 19.5 ps and the clock slew at the
+registers 28.7 ps. The two clocks are asynchronous in ``func``. In
 ``shift`` both pins must be driven from one source at 100 MHz. The chains
 step between flops of the two clocks without a lockup latch. In ``shift``
-at FF the paths from ``core_clk`` to ``fabric_clk`` flops keep 20.3 ps of
-hold and those the other way 39.5 ps (the layout tool's extraction of the
+at FF the paths from ``core_clk`` to ``fabric_clk`` flops keep 11.5 ps of
+hold and those the other way 61.1 ps (the layout tool's extraction of the
 release layout), so at the pins ``fabric_clk`` may lag ``core_clk`` by at
-most 20 ps and lead it by at most 39 ps.
+most 11 ps and lead it by at most 61 ps. Release 1.2 kept 20.3 and
+39.5 ps.
 
 5. Resets
 =========
@@ -254,7 +256,7 @@ Engine, 4 chains           bits 3:0           1,081, 1,082, 1,082, 1,082
 Slice i, chain j           bit 4 + 4i + j     1,776 each
 =========================  =================  ===============================
 
-The lengths are those of the scan shift check of run release_3, which
+The lengths are those of the scan shift check of run release_5, which
 shifts every chain of the routed netlists. The chains are ordered by clock
 leaf after the tree, so the order of flops along a chain is that of the
 delivered netlist.
@@ -293,13 +295,13 @@ RTL                             frozen at commit db78d6d        the base with th
                                                                 ``eco/``, applied to a copy
 Hand-off folder                 ``build/handoff/pqs_engine``,   ``build/handoff/pqs_engine_eco``,
                                 ``build/handoff/pqs_slice``     ``build/handoff/pqs_slice_eco``
-Slice layout                    the base flow                   the base with 261 cells added,
-                                                                67 removed, none moved
-Slice setup / hold at sign-off  +47.8 / +7.4 ps                 +38.0 / +7.5 ps
-Slice power (workload)          50.5 mW                         50.7 mW
+Slice layout                    the base flow                   the base with 260 cells added,
+                                                                64 removed, none moved
+Slice setup / hold at sign-off  +49.2 / +8.6 ps                 +25.1 / +8.6 ps
+Slice power (workload)          50.7 mW                         51.0 mW
 Slice lookups per cycle         6.527                           6.568
-Slice sign-off                  PASS (release_3)                PASS (release_3)
-Engine sign-off                 PASS (release_3)                PASS (release_3)
+Slice sign-off                  PASS (release_5)                PASS (release_5)
+Engine sign-off                 PASS (release_5)                PASS (release_5)
 ==============================  ==============================  ==================================
 
 Results of both revisions hold the same distances. The order of the IDs
@@ -347,11 +349,14 @@ and no procedure, and each port's delay is given against the register
 clock pin whose arrival is the mean of that corner. ``make handoff-check``
 reads each file on the hand-off netlist and SPEF in a folder of its own,
 with only the kit's views. In ``func`` the slacks of sta there equal the
-flow's final report within 1 ps (release_3). The layout tool's timer takes
-gate inputs that carry one signal to switch together, and sta times each
-input alone, so where such a gate lies on a worst hold path the two can
-differ by more: 1.4 ps at the engine's FF hold in release_2 (run
-record handoff_check_1). In ``shift`` sta holds the clock gates' test
+flow's final report within 1 ps, except the slice's setup at SS in
+release_5 (40.956 ps in sta, 39.6 ps in the flow). The layout tool's timer
+took gate inputs that carry one signal to switch together, and sta times
+each input alone, so where such a gate lay on a worst path the two could
+differ by more: 1.4 ps at the engine's FF hold in release_2 and 1.36 ps at
+the slice's SS setup in release_5 (run records handoff_check_1 and
+handoff_check_2). The flow now times such inputs one by one, as sign-off
+does. In ``shift`` sta holds the clock gates' test
 enable at 1 and then passes no clock through them, so the shift slacks are
 compared in a session of the layout tool in the same folder instead. sta
 reads the shift files with no warning.
@@ -359,8 +364,15 @@ reads the shift files with no warning.
 10. Open items
 ==============
 
-Every level of both revisions passes sign-off, and the project's own
-checks pass (release_3). The following item is open.
+Every level of both revisions passes sign-off in release_5, and the
+project's own checks pass, except the standalone check of the slice's
+functional hand-off constraints at SS (section 9). The following items are
+open.
 
 - The chains change clock without a lockup latch, so the two shift clocks
   must keep the phase of section 4.
+- 12 of the engine's hold cells stand before the slices' inputs, where the
+  slices' timing views ask more hold than the flat timing of both levels
+  finds (306 in release 1.2).
+- The slice's clock skew at sign-off (31.9 ps) is over the tree builder's
+  30 ps aim. No limit is broken.

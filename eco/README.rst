@@ -89,21 +89,22 @@ base reruns the plan and the layout ECO.
 3. Results
 ==========
 
-The following table gives the figures of the ECO on the final base, from
-run release_3 (the ECO script's own figures and sign-off's).
+The following table gives the figures of the ECO on the final base of
+release 2.0, from run release_5 (the ECO script's own figures and
+sign-off's), with those of release 1.2 (release_3).
 
-====================================  ==================
-Figure                                Value
-====================================  ==================
-Cells added                           261
-Cells removed                         67
-Cells moved                           0
-Cells swapped to SLVT                 1,074
-Nets routed again                     640
-Router violations, antenna faults     0, 0
-Sign-off setup / hold slack           +38.0 / +7.5 ps
-Power (workload scan), static drop    50.7 mW, 0.82%
-====================================  ==================
+====================================  ==================  ==================
+Figure                                Release 2.0         Release 1.2
+====================================  ==================  ==================
+Cells added                           260                 261
+Cells removed                         64                  67
+Cells moved                           0                   0
+Cells swapped to SLVT                 1,357               1,074
+Nets routed again                     638                 640
+Router violations, antenna faults     0, 0                0, 0
+Sign-off setup / hold slack           +25.1 / +8.6 ps     +38.0 / +7.5 ps
+Power (workload scan), static drop    51.0 mW, 0.77%      50.7 mW, 0.82%
+====================================  ==================  ==================
 
 The ECO netlist is proved equal to the patched RTL, and the base netlist
 against the same RTL fails as it must. Every run of the slice testbench in

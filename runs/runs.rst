@@ -56,6 +56,16 @@ release_4            965d63b  slice   sign-off, PASS          0 (+47.8)         
 release_4            965d63b  slice   ECO, sign-off PASS      0 (+38.0)           0      +7.5 FF   -         0      4,563
 release_4            965d63b  engine  sign-off, PASS          0 (+46.2)           0      +9.2 FF   0         0      3,096
 release_4            965d63b  engine  ECO, sign-off PASS      0 (+46.2)           0      +9.2 FF   0         0      3,096
+area_1               3a9356a  slice   placement               0 (+67.8)           0      +26.6     -         -      4,492
+area_1               3a9356a  slice   detailed route          0 (+39.6)           0      +26.1     0         0      4,632
+area_1               3a9356a  engine  placement               0 (+65.4)           0      +11.4     -         -      2,946
+area_1               3a9356a  engine  detailed route          0 (+40.0)           0      +22.1     3         0      3,129
+area_1               3a9356a  slice   sign-off, PASS          0 (+49.2)           0      +8.6 FF   0         0      4,565
+area_1               3a9356a  engine  sign-off, 3 not run     0 (+46.3)           0      +8.7 FF   3         0      3,072
+release_5            3a9356a  slice   sign-off, PASS          0 (+49.2)           0      +8.6 FF   0         0      4,565
+release_5            3a9356a  slice   ECO, sign-off PASS      0 (+25.1)           0      +8.6 FF   -         0      4,582
+release_5            3a9356a  engine  sign-off, PASS          0 (+46.3)           0      +8.7 FF   3         0      3,072
+release_5            3a9356a  engine  ECO, sign-off PASS      0 (+46.3)           0      +8.7 FF   3         0      3,072
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
