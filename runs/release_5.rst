@@ -141,7 +141,10 @@ reset pin to ``query_tready``, with 4.5 ns to spare.
    SIGNOFF PASS pqs_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS pqs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The engine's two release runs had not ended when this record was written.
+The engine's two release runs were stopped in their DRC step, 50 minutes
+in, when the machine ran short of memory beside the next clean build; this
+run had already missed the hand-off check. The 26 and 27 checks that they had
+finished by then had passed.
 
 7. Result
 =========
