@@ -119,7 +119,7 @@ The static drop limit of 3% per rail is split as 1.0% inside each slice and
 its pin sites, and the engine figure with the engine fed at the bumps
 above, each slice counted at its own measured power. The SRAMs are counted
 at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro. The
-following table gives the figures of the release run (release_5).
+following table gives the figures of the release run (release_6).
 
 =============  ======  ================
 Level          Share   Measured
@@ -127,12 +127,13 @@ Level          Share   Measured
 Slice, VDD     1.0%    0.77% (5.4 mV)
 Slice, VSS     1.0%    0.68% (4.8 mV)
 Engine, VDD    2.0%    0.92% (6.4 mV)
-Engine, VSS    2.0%    1.08% (7.5 mV)
+Engine, VSS    2.0%    1.08% (7.6 mV)
 =============  ======  ================
 
-The engine's worst points lie at the clock leaf of codebook SRAM 2, in the
-strip between the south pair and the south edge. The drops of the two
-levels add to at most 1.76% on either rail (VSS).
+The engine's worst VSS point lies at the clock leaf of codebook SRAM 2, in
+the strip between the south pair and the south edge, and its worst VDD
+point in the south channel. The drops of the two levels add to at most
+1.76% on either rail (VSS).
 
 4. Clocks
 =========
@@ -152,23 +153,23 @@ engine's registers. The chip's tree must therefore clock the registers at
 the far end of each port at that insertion delay. The Liberty views give the
 tree delay of each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and they are the authority for the chip's tree
-builder. The following table gives the sign-off figures of run release_5.
+builder. The following table gives the sign-off figures of run release_6.
 
 ==============  =====  =========================  ==========================
 Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
 ==============  =====  =========================  ==========================
-``core_clk``    south  279 / 210 / 170 ps         10.4 ps (at most 45.5 ps)
-``fabric_clk``  north  285 / 212 / 171 ps         4.1 ps (at most 100 ps)
+``core_clk``    south  280 / 210 / 171 ps         15.8 ps (at most 45.5 ps)
+``fabric_clk``  north  279 / 209 / 169 ps         1.8 ps (at most 100 ps)
 ==============  =====  =========================  ==========================
 
-Over both clocks and modes the skew is 19.5 ps and the clock slew at the
-registers 28.7 ps. The two clocks are asynchronous in ``func``. In
+Over both clocks and modes the skew is 24.4 ps and the clock slew at the
+registers 28.3 ps. The two clocks are asynchronous in ``func``. In
 ``shift`` both pins must be driven from one source at 100 MHz. The chains
 step between flops of the two clocks without a lockup latch. In ``shift``
-at FF the paths from ``core_clk`` to ``fabric_clk`` flops keep 11.5 ps of
-hold and those the other way 61.1 ps (the layout tool's extraction of the
+at FF the paths from ``core_clk`` to ``fabric_clk`` flops keep 11.7 ps of
+hold and those the other way 56.8 ps (the layout tool's extraction of the
 release layout), so at the pins ``fabric_clk`` may lag ``core_clk`` by at
-most 11 ps and lead it by at most 61 ps. Release 1.2 kept 20.3 and
+most 11 ps and lead it by at most 56 ps. Release 1.2 kept 20.3 and
 39.5 ps.
 
 5. Resets
@@ -256,7 +257,7 @@ Engine, 4 chains           bits 3:0           1,081, 1,082, 1,082, 1,082
 Slice i, chain j           bit 4 + 4i + j     1,776 each
 =========================  =================  ===============================
 
-The lengths are those of the scan shift check of run release_5, which
+The lengths are those of the scan shift check of run release_6, which
 shifts every chain of the routed netlists. The chains are ordered by clock
 leaf after the tree, so the order of flops along a chain is that of the
 delivered netlist.
@@ -295,13 +296,13 @@ RTL                             frozen at commit db78d6d        the base with th
                                                                 ``eco/``, applied to a copy
 Hand-off folder                 ``build/handoff/pqs_engine``,   ``build/handoff/pqs_engine_eco``,
                                 ``build/handoff/pqs_slice``     ``build/handoff/pqs_slice_eco``
-Slice layout                    the base flow                   the base with 260 cells added,
-                                                                64 removed, none moved
-Slice setup / hold at sign-off  +49.2 / +8.6 ps                 +25.1 / +8.6 ps
-Slice power (workload)          50.7 mW                         51.0 mW
+Slice layout                    the base flow                   the base with 261 cells added,
+                                                                66 removed, none moved
+Slice setup / hold at sign-off  +39.6 / +9.9 ps                 +32.9 / +9.9 ps
+Slice power (workload)          50.7 mW                         50.9 mW
 Slice lookups per cycle         6.527                           6.568
-Slice sign-off                  PASS (release_5)                PASS (release_5)
-Engine sign-off                 PASS (release_5)                PASS (release_5)
+Slice sign-off                  PASS (release_6)                PASS (release_6)
+Engine sign-off                 PASS (release_6)                PASS (release_6)
 ==============================  ==============================  ==================================
 
 Results of both revisions hold the same distances. The order of the IDs
@@ -349,14 +350,13 @@ and no procedure, and each port's delay is given against the register
 clock pin whose arrival is the mean of that corner. ``make handoff-check``
 reads each file on the hand-off netlist and SPEF in a folder of its own,
 with only the kit's views. In ``func`` the slacks of sta there equal the
-flow's final report within 1 ps, except the slice's setup at SS in
-release_5 (40.956 ps in sta, 39.6 ps in the flow). The layout tool's timer
-took gate inputs that carry one signal to switch together, and sta times
-each input alone, so where such a gate lay on a worst path the two could
-differ by more: 1.4 ps at the engine's FF hold in release_2 and 1.36 ps at
-the slice's SS setup in release_5 (run records handoff_check_1 and
-handoff_check_2). The flow now times such inputs one by one, as sign-off
-does. In ``shift`` sta holds the clock gates' test
+flow's final report within 1 ps at every level of both revisions
+(release_6, at most 0.16 ps apart). The layout tool's timer took gate
+inputs that carry one signal to switch together, and sta times each input
+alone, so where such a gate lay on a worst path the two differed by more:
+1.4 ps at the engine's FF hold in release_2 and 1.36 ps at the slice's SS
+setup in release_5 (run records handoff_check_1 and handoff_check_2). The
+flow now times such inputs one by one, as sign-off does. In ``shift`` sta holds the clock gates' test
 enable at 1 and then passes no clock through them, so the shift slacks are
 compared in a session of the layout tool in the same folder instead. sta
 reads the shift files with no warning.
@@ -364,15 +364,11 @@ reads the shift files with no warning.
 10. Open items
 ==============
 
-Every level of both revisions passes sign-off in release_5, and the
-project's own checks pass, except the standalone check of the slice's
-functional hand-off constraints at SS (section 9). The following items are
-open.
+Every level of both revisions passes sign-off in release_6, and the
+project's own checks pass. The following items are open.
 
 - The chains change clock without a lockup latch, so the two shift clocks
   must keep the phase of section 4.
-- 12 of the engine's hold cells stand before the slices' inputs, where the
+- 16 of the engine's hold cells stand before the slices' inputs, where the
   slices' timing views ask more hold than the flat timing of both levels
   finds (306 in release 1.2).
-- The slice's clock skew at sign-off (31.9 ps) is over the tree builder's
-  30 ps aim. No limit is broken.

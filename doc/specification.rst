@@ -619,9 +619,9 @@ Figure                          Value                      Source
 ==============================  =========================  =================
 Die                             134.352 x 103.950 um       slice abstract
 Core                            132.192 x 101.790 um       377 rows of 2,448 sites
-Core area                       13,456 um2                 release_5
+Core area                       13,456 um2                 release_6
 Aspect                          1.29:1
-Utilization (cells and banks)   55.9%                      release_5
+Utilization (cells and banks)   55.7%                      release_6
 ==============================  =========================  =================
 
 Along the core width, the 16.2 um pin corner and the four banks of a row
@@ -743,10 +743,10 @@ measured figures.
 =============  ======  ================  ==================
 Level          Share   Measured          Run
 =============  ======  ================  ==================
-Slice, VDD     1.0%    0.77% (5.4 mV)    release_5
-Slice, VSS     1.0%    0.68% (4.8 mV)    release_5
-Engine, VDD    2.0%    0.92% (6.4 mV)    release_5
-Engine, VSS    2.0%    1.08% (7.5 mV)    release_5
+Slice, VDD     1.0%    0.77% (5.4 mV)    release_6
+Slice, VSS     1.0%    0.68% (4.8 mV)    release_6
+Engine, VDD    2.0%    0.92% (6.4 mV)    release_6
+Engine, VSS    2.0%    1.08% (7.6 mV)    release_6
 =============  ======  ================  ==================
 
 On the earlier grid, with whole M6 straps as the slices' supply pins, the
@@ -842,36 +842,39 @@ are taken off while the tree is built. Each SRAM then gets a leaf buffer of
 its own at its clock pin, driven one tree level above the leaf buffer of
 its nearest register on the same clock port (``core_clk``). Sign-off bounds the skew of the port registers at
 5% of the period (45.5 ps at 909 ps). The following table gives the
-sign-off figures of run release_5, with those of release 1.2 (release_3)
+sign-off figures of run release_6, with those of release 1.2 (release_3)
 in brackets.
 
 ==============================  ====================  ====================
 Figure                          Slice                 Engine
 ==============================  ====================  ====================
-Latency at SS                   186 ps (185)          285 ps (306)
-Latency at FF                   109 ps (108)          171 ps (179)
-Skew                            31.9 ps (33.6)        19.5 ps (22.3)
-Port register skew              15.6 ps (18.5)        10.4 ps (17.9)
-Clock slew at the registers     26.4 ps (27.3)        28.7 ps (22.3)
+Latency at SS                   187 ps (185)          280 ps (306)
+Latency at FF                   110 ps (108)          171 ps (179)
+Skew                            17.2 ps (33.6)        24.4 ps (22.3)
+Port register skew              8.9 ps (18.5)         15.9 ps (17.9)
+Clock slew at the registers     26.5 ps (27.3)        28.3 ps (22.3)
 ==============================  ====================  ====================
 
-The slice's tree came out of the builder with 18.6 ps of skew on placed
-wires. Sign-off reads 31.9 ps over both corners with the derates, which
-is over the builder's 30 ps aim and is paid for in the hold cells of
-section 10.7; the port registers keep 15.6 ps against the 45.5 ps bound.
+The slice's tree came out of the builder with 14.0 ps of skew on placed
+wires. Sign-off reads 17.2 ps over both corners with the derates, within
+the builder's 30 ps aim, and the port registers keep 8.9 ps against the
+45.5 ps bound. Release 1.2 read 33.6 ps, over the aim, and the first
+build of the new outline 31.9 ps (release_5); the tree of release_6 was
+built and repaired with the layout tool timing gate inputs that carry one
+signal one by one, as sign-off does.
 
 The engine balances its trees to the slices. The slices' clock pins are fed
 from the port through one buffer, and buffers at the root of the engine's
 tree delay it until its registers are clocked no more than 8 ps before the
 slices' registers at SS. The reference is the slice pin's arrival plus the
-insertion delay that the slice's SS view gives (162.0 ps), 279.4 ps on
-placed wires in release_5, where the balance brought the engine's
-registers from 204.4 ps to 282.9 ps (release_3: 225.0 to 303.7 ps). The fabric tree is delayed to the core
+insertion delay that the slice's SS view gives (159.6 ps), 274.1 ps on
+placed wires in release_6, where the balance brought the engine's
+registers from 217.8 ps to 280.8 ps (release_3: 225.0 to 303.7 ps). The fabric tree is delayed to the core
 tree's latency in the same way, because both clocks come in phase from the
 tester in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
 (engine_clock). The balance is not repeated at FF; the flat timing of both
-levels at FF, with the derates, covers the ports there (28.3 ps of hold
-into the slices and 46.2 ps out of them in release_5, 33.3 and 52.9 ps in
+levels at FF, with the derates, covers the ports there (25.9 ps of hold
+into the slices and 47.3 ps out of them in release_6, 33.3 and 52.9 ps in
 release_3).
 
 In the slice, hold is repaired with 10 ps in hand at the clock stage and
@@ -910,30 +913,30 @@ top's own, about 107,000 in all. Synthesis gives 22,688 and 15,676. The
 layout adds the clock trees, hold cells, setup and slew repair, port
 buffers and the scan enable trees, none of which the estimate holds. The
 following table gives the planned size from the breakdown of the release
-layouts (release_5), with release 1.2's (release_3) beside it.
+layouts (release_6), with release 1.2's (release_3) beside it.
 
 ===========================  ==========  ==========  ==========  ==========
 Kind                         Slice       Top         Slice 1.2   Top 1.2
 ===========================  ==========  ==========  ==========  ==========
 Synthesized                  22,688      15,676      22,688      15,676
-Clock tree                   315         251         324         343
-Hold cells                   1,199       1,768       1,072       2,158
-Setup repair                 915         1,212       797         973
-Slew and capacitance         223         419         186         152
-Scan enable tree             192         257         195         211
-Port buffers                 326         515         326         593
-Removed by repair            -137        -4          -114        -4
-Standard cells               25,721      20,094      25,474      20,102
-With the SRAMs and slices    25,729      20,102      25,482      20,110
+Clock tree                   297         272         324         343
+Hold cells                   1,229       1,965       1,072       2,158
+Setup repair                 856         1,215       797         973
+Slew and capacitance         207         402         186         152
+Scan enable tree             183         256         195         211
+Port buffers                 326         513         326         593
+Removed by repair            -117        -4          -114        -4
+Standard cells               25,669      20,295      25,474      20,102
+With the SRAMs and slices    25,677      20,303      25,482      20,110
 ===========================  ==========  ==========  ==========  ==========
 
-Four slices and the top come to 122,978 cells as placed, 14.9% over the
-estimate and 72 cells within the 15% that the targets check allows. The
+Four slices and the top come to 122,971 cells as placed, 14.9% over the
+estimate and 79 cells within the 15% that the targets check allows. The
 function is neither padded nor cut. The slice's wider, lower outline
-costs it 247 cells, most of them hold cells into registers and setup
-repairs on the allocation loop. Of the top's hold cells, 12 stand before
-the slices' inputs, where the slices' timing views ask more hold than the
-flat timing of both levels finds, against 306 in release 1.2.
+costs it 195 cells, most of them hold cells into registers. Of the top's
+hold cells, 16 stand before the slices' inputs, where the slices' timing
+views ask more hold than the flat timing of both levels finds, against
+306 in release 1.2.
 
 11. Verification
 ================

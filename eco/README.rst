@@ -90,20 +90,20 @@ base reruns the plan and the layout ECO.
 ==========
 
 The following table gives the figures of the ECO on the final base of
-release 2.0, from run release_5 (the ECO script's own figures and
+release 2.0, from run release_6 (the ECO script's own figures and
 sign-off's), with those of release 1.2 (release_3).
 
 ====================================  ==================  ==================
 Figure                                Release 2.0         Release 1.2
 ====================================  ==================  ==================
-Cells added                           260                 261
-Cells removed                         64                  67
+Cells added                           261                 261
+Cells removed                         66                  67
 Cells moved                           0                   0
-Cells swapped to SLVT                 1,357               1,074
+Cells swapped to SLVT                 1,489               1,074
 Nets routed again                     638                 640
 Router violations, antenna faults     0, 0                0, 0
-Sign-off setup / hold slack           +25.1 / +8.6 ps     +38.0 / +7.5 ps
-Power (workload scan), static drop    51.0 mW, 0.77%      50.7 mW, 0.82%
+Sign-off setup / hold slack           +32.9 / +9.9 ps     +38.0 / +7.5 ps
+Power (workload scan), static drop    50.9 mW, 0.77%      50.7 mW, 0.82%
 ====================================  ==================  ==================
 
 The ECO netlist is proved equal to the patched RTL, and the base netlist

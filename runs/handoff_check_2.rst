@@ -59,3 +59,23 @@ every stage's timing, so the whole design is built again from a clean
 checkout. In the working build the slice routed at +32.4 ps of setup and
 +27.7 ps of hold (flow figures, against +39.6 and +26.1 ps before) with
 52 fewer cells, and the engine at +41.8 and +25.6 ps with 201 more.
+
+4. Result
+=========
+
+In run release_6 (commit 7437830), built from a clean checkout with the
+changed flow, every level, mode and corner of the check is within 1 ps of
+the flow, at most 0.16 ps apart:
+
+.. code-block:: text
+
+   handoff_check: func ss setup slack 32.494 ps (sta), final report 32.4 ps, within 1 ps    (pqs_slice)
+   handoff_check: func ff hold slack 9.981 ps (sta), final report 10.0 ps, within 1 ps      (pqs_slice)
+   handoff_check: func ss setup slack 41.879 ps (sta), final report 41.8 ps, within 1 ps    (pqs_engine)
+   handoff_check: func ff hold slack 10.391 ps (sta), final report 10.4 ps, within 1 ps     (pqs_engine)
+   handoff_check: func ss setup slack 23.057 ps (sta), final report 22.9 ps, within 1 ps    (pqs_slice_eco)
+
+The pending row was removed. Sign-off's own figures moved with the flow:
+the slice's setup at SS reads +39.6 ps (+49.2 ps in release_5), because
+the flow's setup repair now stops where sign-off would read that slack,
+and its skew 17.2 ps (31.9 ps).

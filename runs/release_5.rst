@@ -77,20 +77,20 @@ The first path of sign-off's own reports at each level, setup at SS and
 hold at FF in each mode, is summarized below (times in ps). The ECO
 revision's engine has the base engine's paths.
 
-===========  =====================================  =====================================  ======
-Level, mode  Setup at SS                            Hold at FF                             Slack
-===========  =====================================  =====================================  ======
-slice func   ``g_lane[2].shadow_count[16]`` to      ``g_lane[7].shadow_count[38]`` to      +49.2
-             ``g_lane[5].loop_shadow_request``      ``g_lane[2].shadow_count[10]/SI``      +8.6
-slice shift  ``core_rst`` port to                   as in func                             +7,121
-             ``g_lane[2].loop_count[38]``                                                  +8.6
-slice ECO    ``g_lane[7].loop_shadow_request`` to   as in the base                         +25.1
-             ``u_allocator.loop_bank_pointer[0]``                                          +8.6
-engine func  ``u_distance_3.pair_sum[0][0]`` to     ``ahb_hwdata[12]`` port to             +46.3
-             ``u_distance_3.distance[16]``          ``u_ahb_slave.line_data[108]``         +8.7
-engine       ``core_rst_n`` port to                 as in func                             +4,513
-shift        ``query_tready`` port                                                         +8.7
-===========  =====================================  =====================================  ======
+============  =====================================  =====================================  ======
+Level, mode   Setup at SS                            Hold at FF                             Slack
+============  =====================================  =====================================  ======
+slice func    ``g_lane[2].shadow_count[16]`` to      ``g_lane[7].shadow_count[38]`` to      +49.2
+              ``g_lane[5].loop_shadow_request``      ``g_lane[2].shadow_count[10]/SI``      +8.6
+slice shift   ``core_rst`` port to                   as in func                             +7,121
+              ``g_lane[2].loop_count[38]``                                                  +8.6
+slice ECO     ``g_lane[7].loop_shadow_request`` to   as in the base                         +25.1
+              ``u_allocator.loop_bank_pointer[0]``                                          +8.6
+engine func   ``u_distance_3.pair_sum[0][0]`` to     ``ahb_hwdata[12]`` port to             +46.3
+              ``u_distance_3.distance[16]``          ``u_ahb_slave.line_data[108]``         +8.7
+engine shift  ``core_rst_n`` port to                 as in func                             +4,513
+              ``query_tready`` port                                                         +8.7
+============  =====================================  =====================================  ======
 
 The slice's setup is limited by the allocation loop: 22 stages from the
 launch pin, and a launch flop behind a clock gate that is clocked 34 ps

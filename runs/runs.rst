@@ -66,6 +66,11 @@ release_5            3a9356a  slice   sign-off, PASS          0 (+49.2)         
 release_5            3a9356a  slice   ECO, sign-off PASS      0 (+25.1)           0      +8.6 FF   -         0      4,582
 release_5            3a9356a  engine  sign-off, PASS          0 (+46.3)           0      +8.7 FF   3         0      3,072
 release_5            3a9356a  engine  ECO, sign-off PASS      0 (+46.3)           0      +8.7 FF   3         0      3,072
+release_5            3a9356a  all     own checks, FAIL        -                   -      -         -         -      -
+release_6            7437830  slice   sign-off, PASS          0 (+39.6)           0      +9.9 FF   0         0      4,542
+release_6            7437830  slice   ECO, sign-off PASS      0 (+32.9)           0      +9.9 FF   -         0      4,559
+release_6            7437830  engine  sign-off, PASS          0 (+39.3)           0      +9.7 FF   5         0      3,124
+release_6            7437830  engine  ECO, sign-off PASS      0 (+39.3)           0      +9.7 FF   5         0      3,124
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
