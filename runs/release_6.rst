@@ -207,17 +207,19 @@ after the sign-off runs of section 2.
 
    SIGNOFF PASS pqs_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS pqs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pqs_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The release runs of ``pqs_engine`` and ``pqs_engine_eco`` were started
-after the engine's sign-off runs and had not ended when this record was
-written.
+The release run of ``pqs_engine`` was started after the engine's sign-off
+run, held to seven cores, and was in its DRC step, about a third of the
+way through the die's windows, when this record was written; every check
+that it had finished by then had passed. Its result is not recorded.
 
 7. Continuous integration
 =========================
 
-CI runs on the landing of the commit that records this run; its result is
-given by the landing, not here. The CI flow of this commit was not run
-by hand.
+``.ci/run`` passed on commit 3032e34, which records this run and carries
+its code unchanged, in a fresh clone with an empty HOME (5 passed,
+0 failed, 11 minutes beside the engine release runs).
 
 8. Pictures
 ===========
