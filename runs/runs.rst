@@ -71,6 +71,10 @@ release_6            7437830  slice   sign-off, PASS          0 (+39.6)         
 release_6            7437830  slice   ECO, sign-off PASS      0 (+32.9)           0      +9.9 FF   -         0      4,559
 release_6            7437830  engine  sign-off, PASS          0 (+39.3)           0      +9.7 FF   5         0      3,124
 release_6            7437830  engine  ECO, sign-off PASS      0 (+39.3)           0      +9.7 FF   5         0      3,124
+release_7            e231257  slice   sign-off, PASS          0 (+39.6)           0      +9.9 FF   0         0      4,542
+release_7            e231257  slice   ECO, sign-off PASS      0 (+32.9)           0      +9.9 FF   -         0      4,559
+release_7            e231257  engine  sign-off, PASS          0 (+39.3)           0      +9.7 FF   5         0      3,124
+release_7            e231257  engine  ECO, sign-off PASS      0 (+39.3)           0      +9.7 FF   5         0      3,124
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
