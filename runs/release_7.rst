@@ -100,8 +100,9 @@ record that the make had written, and every one passed.
 
 The release runs used at most 23.5 GB at once.
 
-6. Not run
-==========
+6. Continuous integration
+=========================
 
-CI (``.ci/run``) was not run on commit e231257; it passed on commit
-3032e34, whose code is that of this run.
+``.ci/run`` passed on commit 09172e6, which records this run and carries
+its code unchanged, in a fresh clone with an empty HOME (5 passed,
+0 failed, 7 minutes, with no other job on the machine).
