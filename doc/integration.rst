@@ -119,7 +119,7 @@ The static drop limit of 3% per rail is split as 1.0% inside each slice and
 its pin sites, and the engine figure with the engine fed at the bumps
 above, each slice counted at its own measured power. The SRAMs are counted
 at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro. The
-following table gives the figures of the release run (release_6).
+following table gives the figures of the release run (release_7).
 
 =============  ======  ================
 Level          Share   Measured
@@ -153,7 +153,7 @@ engine's registers. The chip's tree must therefore clock the registers at
 the far end of each port at that insertion delay. The Liberty views give the
 tree delay of each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and they are the authority for the chip's tree
-builder. The following table gives the sign-off figures of run release_6.
+builder. The following table gives the sign-off figures of run release_7.
 
 ==============  =====  =========================  ==========================
 Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
@@ -257,7 +257,7 @@ Engine, 4 chains           bits 3:0           1,081, 1,082, 1,082, 1,082
 Slice i, chain j           bit 4 + 4i + j     1,776 each
 =========================  =================  ===============================
 
-The lengths are those of the scan shift check of run release_6, which
+The lengths are those of the scan shift check of run release_7, which
 shifts every chain of the routed netlists. The chains are ordered by clock
 leaf after the tree, so the order of flops along a chain is that of the
 delivered netlist.
@@ -301,8 +301,8 @@ Slice layout                    the base flow                   the base with 26
 Slice setup / hold at sign-off  +39.6 / +9.9 ps                 +32.9 / +9.9 ps
 Slice power (workload)          50.7 mW                         50.9 mW
 Slice lookups per cycle         6.527                           6.568
-Slice sign-off                  PASS (release_6)                PASS (release_6)
-Engine sign-off                 PASS (release_6)                PASS (release_6)
+Slice sign-off                  PASS (release_7)                PASS (release_7)
+Engine sign-off                 PASS (release_7)                PASS (release_7)
 ==============================  ==============================  ==================================
 
 Results of both revisions hold the same distances. The order of the IDs
@@ -351,7 +351,7 @@ clock pin whose arrival is the mean of that corner. ``make handoff-check``
 reads each file on the hand-off netlist and SPEF in a folder of its own,
 with only the kit's views. In ``func`` the slacks of sta there equal the
 flow's final report within 1 ps at every level of both revisions
-(release_6, at most 0.16 ps apart). The layout tool's timer took gate
+(release_7, at most 0.16 ps apart). The layout tool's timer took gate
 inputs that carry one signal to switch together, and sta times each input
 alone, so where such a gate lay on a worst path the two differed by more:
 1.4 ps at the engine's FF hold in release_2 and 1.36 ps at the slice's SS
@@ -364,7 +364,7 @@ reads the shift files with no warning.
 10. Open items
 ==============
 
-Every level of both revisions passes sign-off in release_6, and the
+Every level of both revisions passes sign-off in release_7, and the
 project's own checks pass. The following items are open.
 
 - The chains change clock without a lockup latch, so the two shift clocks
