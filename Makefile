@@ -31,10 +31,11 @@ define stream
 	@tail -1 $(5).log
 endef
 
-# $(call picture,LEFS,DEF,PNG)
+# $(call picture,LEFS,DEF,PNG[,SCRIPT]): the routed layout, or with
+# flow/placement_picture.tcl the cells coloured by unit.
 define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
-	    openroad -no_splash -exit flow/picture.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	    openroad -no_splash -exit $(or $(4),flow/picture.tcl) > $(3).log 2>&1 || { rm -f $(3); tail -20 $(3).log; exit 1; }
 endef
 
 # --------------------------------------------------------------------------
@@ -78,7 +79,7 @@ slice-abstract:  $(SLICE)/abstract/pqs_slice.lef
 slice-clock:     $(SLICE)/clock/clock.odb
 slice-route:     $(SLICE)/route/route.odb
 slice-final:     $(SLICE)/final/final.odb
-slice-gds:       $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png
+slice-gds:       $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/final/pqs_slice_place.png
 
 $(SLICE)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
@@ -139,6 +140,9 @@ $(SLICE)/final/pqs_slice.gds: $(SLICE)/final/final.odb flow/lib/stream.py
 
 $(SLICE)/final/pqs_slice.png: $(SLICE)/final/final.odb flow/picture.tcl
 	$(call picture,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef,$(SLICE)/final/final.def,$@)
+
+$(SLICE)/final/pqs_slice_place.png: $(SLICE)/final/final.odb flow/placement_picture.tcl
+	$(call picture,$(CELL_LEFS) $(PLATFORM)/lef/fakeram7_128x64.lef,$(SLICE)/final/final.def,$@,flow/placement_picture.tcl)
 
 # The engine sees the slice through views of the final layout, which carry
 # its tree's latency and clock pin load. Each corner is written in a
@@ -208,7 +212,7 @@ engine-place:     $(ENGINE)/place/place.odb
 engine-clock:     $(ENGINE)/clock/clock.odb
 engine-route:     $(ENGINE)/route/route.odb
 engine-final:     $(ENGINE)/final/final.odb
-engine-gds:       $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png
+engine-gds:       $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png $(ENGINE)/final/pqs_engine_place.png
 
 # The slice is a black box to synthesis; its ports are timed at 40% and
 # 60% of the period, near the split that the slice's own budgets use.
@@ -274,6 +278,9 @@ $(ENGINE)/final/pqs_engine.gds: $(ENGINE)/final/final.odb $(SLICE)/final/pqs_sli
 
 $(ENGINE)/final/pqs_engine.png: $(ENGINE)/final/final.odb flow/picture.tcl
 	$(call picture,$(ENGINE_LEFS),$(ENGINE)/final/final.def,$@)
+
+$(ENGINE)/final/pqs_engine_place.png: $(ENGINE)/final/final.odb flow/placement_picture.tcl
+	$(call picture,$(ENGINE_LEFS),$(ENGINE)/final/final.def,$@,flow/placement_picture.tcl)
 
 # The slices are compared at their pins, as black boxes.
 .PHONY: engine-equivalence
@@ -419,10 +426,10 @@ signoff:
 	$(MAKE) -k -j4 handoff-check eco-lef-check || failed="$$failed handoff-check,eco-lef-check"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
-signoff-slice: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/abstract/pqs_slice.lef
+signoff-slice: $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/final/pqs_slice_place.png $(SLICE)/abstract/pqs_slice.lef
 	signoff run signoff/pqs_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pqs_slice
 
-signoff-engine: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png
+signoff-engine: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png $(ENGINE)/final/pqs_engine_place.png
 	signoff run signoff/pqs_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pqs_engine
 
 # A check that has no target here fails, as a check that can't run must.
