@@ -61,6 +61,7 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_128x64.sv",
+      "tb/pqs_slice_tb_model.sv",
       "tb/pqs_engine_tb_pkg.sv",
       "tb/pqs_engine_tb.sv"
     ],
@@ -78,7 +79,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=core_reset +seed=7",
-      "+test=fabric_reset +seed=7"
+      "+test=fabric_reset +seed=7",
+      "+test=allocation"
     ]
   },
   "spec": "doc/specification.rst",

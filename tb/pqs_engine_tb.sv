@@ -8,6 +8,7 @@ module pqs_engine_tb;
   timeprecision 1ps;
 
   import pqs_engine_tb_pkg::*;
+  import pqs_slice_tb_model::slice_model;
 
   // ==========================================================================
   // Ports of the design
@@ -616,6 +617,7 @@ module pqs_engine_tb;
           result_gap_cycles    = 0;
           result_ready_dropped = 1'b0;
         end
+        scan_model_result(result_tdata);
         result_beat(result_tdata, result_tlast);
         result_beats++;
         if (result_tlast === 1'b1) begin
@@ -636,6 +638,397 @@ module pqs_engine_tb;
       core_assert_count++;
     end
   end
+
+  // ==========================================================================
+  // Cycle model of the scan path, for the allocation run
+  // ==========================================================================
+
+  // The run "allocation" follows every vector from the code port to its
+  // slice and through that slice's lanes, cycle by cycle, from the engine's
+  // ports alone: the code intake, the distributor, and per slice the link,
+  // intake queue, shadows, lanes, allocator and completion pick of the
+  // Babol-PQS specification (sections 3, 4.2, 4.3, 4.6 and 8), with the
+  // slice's cycle count taken from the registered reset copy (sections 4.7
+  // and 7.2). The latencies that the specification leaves to the
+  // implementation are those of the RTL: the two-beat code intake and the
+  // registered link choice, vec_ready from the queue's fill, and five
+  // cycles from a lane's last grant to its completion register. The model
+  // predicts code_tready in every cycle of the scan and the order of the
+  // result's IDs among equal distances, which follows the grants of every
+  // lane (sections 4.6 and 6). The ECO pointer rule is chosen with +eco.
+  // The reference model defines every grant of every cycle (section 11),
+  // and the engine leaves the slices' trace port open (Babol-PQS interface
+  // specification, section 6), so the grants show only through this timing
+  // and order.
+
+  localparam int SCAN_LANES = 8;
+
+  bit           scan_model_on     = 1'b0;
+  bit           scan_model_eco    = 1'b0;
+  slice_model   scan_slice [4];
+  longint       scan_cycle        = 0;
+  bit           scan_slice_reset  = 1'b1;
+
+  // Code intake
+  bit           scan_state        = 1'b0;
+  bit           scan_ready_q      = 1'b0;
+  bit           scan_closed       = 1'b0;
+  int           scan_count        = 0;
+  bit           scan_write_slot   = 1'b0;
+  bit           scan_read_slot    = 1'b0;
+  code_beat_t   scan_entry [2];
+  bit           scan_entry_low [2];
+  bit           scan_entry_high [2];
+
+  // Distributor
+  logic [1:0]   scan_pointer      = 2'd0;
+  bit           scan_low_sent     = 1'b0;
+  bit           scan_list_done    = 1'b0;
+  logic [3:0]   scan_vec_valid    = 4'd0;
+  logic [127:0] scan_vec_codes [4];
+  logic [23:0]  scan_vec_id [4];
+  logic [3:0]   scan_vec_ready    = 4'd0;
+
+  // Completion registers and pick, per slice and lane
+  longint       scan_done_at [4][SCAN_LANES];
+  int           scan_done_vector [4][SCAN_LANES];
+  int           scan_done_pointer [4];
+  int           scan_inserted [4][$];
+
+  // Checks of the list in progress
+  bit           scan_diverged     = 1'b0;
+  int           scan_lists        = 0;
+  int           scan_ready_checks = 0;
+  int           scan_result_index = 0;
+  int           scan_result_checks = 0;
+  logic [23:0]  scan_expected_id [$];
+  int           scan_expected_slice [$];
+
+  function automatic void scan_model_reset_slices();
+    for (int i = 0; i < 4; i++) begin
+      scan_slice[i].reset();
+      scan_done_pointer[i] = 0;
+      for (int l = 0; l < SCAN_LANES; l++) begin
+        scan_done_at[i][l]     = -1;
+        scan_done_vector[i][l] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void scan_model_init();
+    for (int i = 0; i < 4; i++) begin
+      scan_slice[i]     = new(SCAN_LANES, scan_model_eco);
+      scan_vec_codes[i] = '0;
+      scan_vec_id[i]    = '0;
+      scan_inserted[i].delete();
+    end
+    for (int n = 0; n < 2; n++) begin
+      scan_entry[n]      = '0;
+      scan_entry_low[n]  = 1'b0;
+      scan_entry_high[n] = 1'b0;
+    end
+    scan_model_reset_slices();
+  endfunction
+
+  // First set bit of request in rotating order from start
+  function automatic logic [3:0] scan_first_from(logic [3:0] request, logic [1:0] start);
+    for (int k = 0; k < 4; k++) begin
+      if (request[2'(start + 2'(k))]) begin
+        return 4'b1 << 2'(start + 2'(k));
+      end
+    end
+    return 4'd0;
+  endfunction
+
+  function automatic int scan_index_of(logic [3:0] link);
+    for (int i = 0; i < 4; i++) begin
+      if (link[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A new list: the scan starts in the first cycle of a high code_tready
+  function automatic void scan_model_open_list();
+    scan_state        = 1'b1;
+    scan_ready_q      = 1'b1;
+    scan_diverged     = 1'b0;
+    scan_result_index = 0;
+    scan_expected_id.delete();
+    scan_expected_slice.delete();
+    for (int i = 0; i < 4; i++) begin
+      scan_inserted[i].delete();
+    end
+    scan_lists++;
+  endfunction
+
+  // One cycle of the model, at the rising edge that ends it
+  function automatic void scan_model_step();
+    bit           engine_reset;
+    bit           ready_port;
+    bit           take;
+    bit           head_valid;
+    code_beat_t   head;
+    bit           head_low;
+    bit           head_high;
+    logic [3:0]   available;
+    logic [3:0]   first_link;
+    logic [3:0]   second_link;
+    logic [3:0]   take_low;
+    logic [3:0]   take_high;
+    logic [3:0]   last_link;
+    bit           need_low;
+    bit           need_high;
+    bit           sent_low;
+    bit           sent_high;
+    bit           head_pop;
+    bit           list_end;
+    bit           scan_next;
+    bit           closed_next;
+    int           count_next;
+    logic [3:0]   transfer;
+    logic [3:0]   vec_valid_next;
+    logic [3:0]   vec_ready_next;
+    int           saved_vector [SCAN_LANES];
+    int           saved_total [SCAN_LANES];
+    int           index;
+    int           pick;
+
+    engine_reset = (core_edges < 4) || core_reset_now;
+    ready_port   = code_tready === 1'b1;
+    transfer     = scan_vec_valid & scan_vec_ready;
+
+    // ------------------------------------------------------------------
+    // Code intake and distributor
+    // ------------------------------------------------------------------
+    if (engine_reset) begin
+      take           = 1'b0;
+      scan_state     = 1'b0;
+      scan_ready_q   = 1'b0;
+      scan_closed    = 1'b0;
+      scan_count     = 0;
+      scan_write_slot = 1'b0;
+      scan_read_slot = 1'b0;
+      scan_pointer   = 2'd0;
+      scan_low_sent  = 1'b0;
+      scan_list_done = 1'b0;
+      vec_valid_next = 4'd0;
+    end else begin
+      if (!scan_state && !scan_ready_q && ready_port && scan_count == 0 && scan_vec_valid == 4'd0) begin
+        scan_model_open_list();
+      end
+      if (scan_state && !scan_diverged) begin
+        scan_ready_checks++;
+        if (ready_port != scan_ready_q) begin
+          fail($sformatf("allocation: code_tready %b in scan cycle %0d of list %0d, the cycle model gives %b",
+                         code_tready, scan_cycle, scan_lists, scan_ready_q));
+          scan_diverged = 1'b1;
+        end
+      end
+      take = (code_tvalid === 1'b1) && scan_ready_q;
+
+      head_valid = scan_count != 0;
+      head       = scan_entry[scan_read_slot];
+      head_low   = scan_entry_low[scan_read_slot];
+      head_high  = scan_entry_high[scan_read_slot];
+
+      available   = ~scan_vec_valid | scan_vec_ready;
+      first_link  = scan_first_from(available, scan_pointer);
+      second_link = scan_first_from(available & ~first_link, scan_pointer);
+      need_low    = head_valid && head_low && !scan_low_sent;
+      need_high   = head_valid && head_high;
+      take_low    = need_low ? first_link : 4'd0;
+      take_high   = !need_high ? 4'd0 : (need_low ? second_link : first_link);
+      sent_low    = take_low != 4'd0;
+      sent_high   = take_high != 4'd0;
+      head_pop    = head_valid && (sent_low || !need_low) && (sent_high || !need_high);
+      last_link   = sent_high ? take_high : take_low;
+      list_end    = scan_state && scan_list_done && scan_vec_valid == 4'd0;
+
+      count_next  = scan_count + int'(take) - int'(head_pop);
+      scan_next   = scan_state && !list_end;
+      closed_next = scan_next && (scan_closed || (take && code_tlast === 1'b1));
+
+      for (int i = 0; i < 4; i++) begin
+        if (take_low[i] || take_high[i]) begin
+          vec_valid_next[i] = 1'b1;
+        end else if (scan_vec_ready[i]) begin
+          vec_valid_next[i] = 1'b0;
+        end else begin
+          vec_valid_next[i] = scan_vec_valid[i];
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------
+    // Slices: link, intake, lanes and allocator, then the completion pick
+    // ------------------------------------------------------------------
+    if (scan_slice_reset) begin
+      scan_model_reset_slices();
+      vec_ready_next = 4'd0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int l = 0; l < SCAN_LANES; l++) begin
+          saved_vector[l] = scan_slice[i].lane_vector[l];
+          saved_total[l]  = scan_slice[i].lane_active[l] ? scan_slice[i].lane_total(l) : 0;
+        end
+        index = -1;
+        if (transfer[i]) begin
+          index = scan_slice[i].add_vector(scan_vec_codes[i], scan_vec_id[i]);
+        end
+        scan_slice[i].step(transfer[i], index);
+        vec_ready_next[i] = (scan_slice[i].queue.size() + int'(scan_vec_ready[i])) <= 3;
+
+        // One completion a cycle, the first valid one from the pointer
+        pick = -1;
+        for (int k = 0; k < SCAN_LANES; k++) begin
+          int l;
+          l = (scan_done_pointer[i] + k) % SCAN_LANES;
+          if (scan_done_at[i][l] >= 0 && scan_done_at[i][l] <= scan_cycle) begin
+            pick = l;
+            break;
+          end
+        end
+        if (pick >= 0) begin
+          scan_inserted[i].push_back(scan_done_vector[i][pick]);
+          scan_done_at[i][pick] = -1;
+          scan_done_pointer[i]  = (pick + 1) % SCAN_LANES;
+        end
+
+        // A last grant in this cycle reaches the completion register five
+        // cycles later, through stages 3 to 5
+        for (int l = 0; l < SCAN_LANES; l++) begin
+          if (scan_slice[i].lane_grant[l] >= 0 && saved_total[l] == 1) begin
+            if (scan_done_at[i][l] >= 0) begin
+              fail($sformatf("allocation: slice %0d lane %0d completes again before its last completion was taken", i, l));
+            end
+            scan_done_at[i][l]     = scan_cycle + 5;
+            scan_done_vector[i][l] = saved_vector[l];
+          end
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------
+    // Registers at the end of the cycle
+    // ------------------------------------------------------------------
+    if (!engine_reset) begin
+      if (take) begin
+        scan_entry[scan_write_slot].data  = code_tdata;
+        scan_entry[scan_write_slot].keep  = code_tkeep;
+        scan_entry[scan_write_slot].user  = code_tuser;
+        scan_entry[scan_write_slot].last  = code_tlast;
+        scan_entry_low[scan_write_slot]   = !(code_tkeep == 32'h0 && code_tlast === 1'b1);
+        scan_entry_high[scan_write_slot]  = code_tkeep == 32'hFFFF_FFFF;
+        scan_write_slot = !scan_write_slot;
+      end
+      if (head_pop) begin
+        scan_read_slot = !scan_read_slot;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (take_low[i] || take_high[i]) begin
+          scan_vec_codes[i] = take_high[i] ? head.data[255:128] : head.data[127:0];
+          scan_vec_id[i]    = take_high[i] ? head.user + 24'd1 : head.user;
+        end
+      end
+      if (last_link != 4'd0) begin
+        scan_pointer = 2'(scan_index_of(last_link) + 1);
+      end
+      scan_low_sent  = !head_pop && (scan_low_sent || sent_low);
+      scan_list_done = scan_state && (scan_list_done || (head_pop && head.last));
+      scan_ready_q   = scan_next && !closed_next && count_next <= 1;
+      scan_closed    = closed_next;
+      scan_count     = count_next;
+      scan_state     = scan_next;
+    end
+    scan_vec_valid   = vec_valid_next;
+    scan_vec_ready   = vec_ready_next;
+    scan_slice_reset = (core_edges < 4) || core_reset_now;
+    scan_cycle++;
+  endfunction
+
+  always @(posedge core_clk) begin : scan_model
+    if (scan_model_on) begin
+      scan_model_step();
+    end
+  end
+
+  // Expected result of the list: each slice's list holds its 32 nearest in
+  // order of insertion among equal distances, and the merge takes the
+  // lowest slice among equal heads
+  function automatic void scan_model_expect();
+    int          distance [4][$];
+    logic [23:0] id [4][$];
+    int          head [4];
+    int          total;
+    int          best;
+    int          d;
+    int          place;
+    for (int i = 0; i < 4; i++) begin
+      distance[i].delete();
+      id[i].delete();
+      foreach (scan_inserted[i][n]) begin
+        d = vector_distance(scan_slice[i].vector_codes[scan_inserted[i][n]]);
+        place = distance[i].size();
+        while (place > 0 && distance[i][place-1] > d) begin
+          place--;
+        end
+        if (place < 32) begin
+          distance[i].insert(place, d);
+          id[i].insert(place, scan_slice[i].vector_id[scan_inserted[i][n]]);
+          if (distance[i].size() > 32) begin
+            void'(distance[i].pop_back());
+            void'(id[i].pop_back());
+          end
+        end
+      end
+      head[i] = 0;
+    end
+    total = 0;
+    for (int i = 0; i < 4; i++) begin
+      total += distance[i].size();
+    end
+    total = min_int(32, total);
+    scan_expected_id.delete();
+    scan_expected_slice.delete();
+    for (int n = 0; n < total; n++) begin
+      best = -1;
+      for (int i = 0; i < 4; i++) begin
+        if (head[i] < distance[i].size() &&
+            (best < 0 || distance[i][head[i]] < distance[best][head[best]])) begin
+          best = i;
+        end
+      end
+      scan_expected_id.push_back(id[best][head[best]]);
+      scan_expected_slice.push_back(best);
+      head[best]++;
+    end
+  endfunction
+
+  function automatic void scan_model_result(logic [63:0] data);
+    if (!scan_model_on || scan_diverged || scan_lists == 0) begin
+      return;
+    end
+    if (scan_result_index == 0) begin
+      scan_model_expect();
+    end
+    if (data[44]) begin
+      return;
+    end
+    if (scan_result_index >= scan_expected_id.size()) begin
+      fail($sformatf("allocation: list %0d: result entry %0d beyond the %0d of the cycle model",
+                     scan_lists, scan_result_index, scan_expected_id.size()));
+      scan_diverged = 1'b1;
+    end else if (data[43:20] !== scan_expected_id[scan_result_index]) begin
+      fail($sformatf("allocation: list %0d: result entry %0d has ID %06h, the cycle model gives %06h from slice %0d",
+                     scan_lists, scan_result_index, data[43:20], scan_expected_id[scan_result_index],
+                     scan_expected_slice[scan_result_index]));
+      scan_diverged = 1'b1;
+    end
+    scan_result_index++;
+    scan_result_checks++;
+  endfunction
 
   // ==========================================================================
   // AHB-Lite response monitor
@@ -2964,6 +3357,112 @@ module pqs_engine_tb;
   endtask
 
   // ==========================================================================
+  // Run: allocation
+  // ==========================================================================
+
+  // Centroids 0 to 7, one in each bank, share one line in each SRAM, and so
+  // do centroids 8 to 15, so that a vector's distance depends only on which
+  // of the two groups its codes come from. Among equal distances the result
+  // shows the order in which a slice completed its vectors (sections 4.6
+  // and 6), and the cycle model checks that order and code_tready.
+  task automatic load_tied_centroids();
+    bit aborted;
+    logic [127:0] line [2][4];
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        line[g][k] = random128();
+      end
+    end
+    ahb_requests.delete();
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_line_write(k, c, line[c / 8][k]);
+      end
+    end
+    ahb_align();
+    ahb_run(aborted);
+    for (int i = 0; i < ahb_responses.size(); i++) begin
+      if (!ahb_responses[i].done || ahb_responses[i].error) begin
+        fail($sformatf("allocation: write to %04h answered ERROR", ahb_requests[i].address));
+      end
+    end
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        codebook_model[k][c] = line[c / 8][k];
+        line_known[k][c]     = 1'b1;
+      end
+    end
+    refresh_pool();
+  endtask
+
+  // Codes of one vector from the centroid group at base: every code in
+  // hot_bank, or in random banks when hot_bank is negative
+  function automatic logic [127:0] allocation_codes(int base, int hot_bank);
+    logic [127:0] codes;
+    for (int s = 0; s < 16; s++) begin
+      codes[8*s +: 8] = 8'(base + ((hot_bank >= 0) ? hot_bank : random_below(8)));
+    end
+    return codes;
+  endfunction
+
+  // While every link is free the distributor sends vector k to slice k mod 4
+  // (section 3), so the vectors at positions of near_slice take the smaller
+  // distance and that slice's completion order leads the result. With
+  // near_slice negative every vector has the same distance.
+  task automatic allocation_list(string name, int vectors, int hot_bank, int near_slice, int gap_percent);
+    logic [511:0] query;
+    logic [127:0] codes [2];
+    int near_base;
+    int group_distance [2];
+    do begin
+      query = random_query();
+      compute_table(query, shift_model);
+      group_distance[0] = vector_distance({16{8'h00}});
+      group_distance[1] = vector_distance({16{8'h08}});
+    end while (group_distance[0] == group_distance[1]);
+    near_base = (group_distance[0] < group_distance[1]) ? 0 : 8;
+    list_begin(0, name);
+    for (int v = 0; v < vectors; v += 2) begin
+      for (int h = 0; h < 2; h++) begin
+        codes[h] = allocation_codes((near_slice < 0 || (v + h) % 4 == near_slice) ? near_base : 8 - near_base,
+                                    hot_bank);
+      end
+      list_add_beat(0, 32'hFFFF_FFFF, v + 2 >= vectors, codes[0], codes[1]);
+    end
+    list_end(0);
+    run_list(query, 0, gap_percent, 0);
+  endtask
+
+  task automatic test_allocation();
+    string rule;
+    load_tied_centroids();
+
+    // All lanes of a slice wait for one bank, whose pointer alone orders them
+    for (int b = 0; b < 8; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        allocation_list($sformatf("allocation, every code in bank %0d, slice %0d near", b, (b + 2 * n) % 4),
+                        96, b, (b + 2 * n) % 4, 0);
+      end
+    end
+
+    // Random banks, each slice's order in turn, then everything tied
+    for (int n = 0; n < 8; n++) begin
+      allocation_list($sformatf("allocation, random banks, slice %0d near", n % 4), 64, -1, n % 4,
+                      (n < 4) ? 0 : 30);
+    end
+    allocation_list("allocation, 32 tied vectors", 32, -1, -1, 0);
+    allocation_list("allocation, long list", 2000, -1, -1, 0);
+    allocation_list("allocation, long list with gaps", 600, -1, -1, 20);
+
+    rule = scan_model_eco ? "ECO" : "base";
+    $display("allocation: %0d lists, code_tready checked in %0d scan cycles, %0d result IDs in order, %s pointer rule",
+             scan_lists, scan_ready_checks, scan_result_checks, rule);
+    if (scan_lists != 27) begin
+      fail($sformatf("allocation: the cycle model saw %0d lists, 27 were sent", scan_lists));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -3043,6 +3542,14 @@ module pqs_engine_tb;
     end
   end
 
+  initial begin : run_allocation
+    wait (run_started);
+    if (test_name == "allocation") begin
+      test_allocation();
+      run_finished = 1'b1;
+    end
+  end
+
   initial begin : main
     realtime start_time;
     realtime end_time;
@@ -3057,12 +3564,18 @@ module pqs_engine_tb;
     end
     wait (clocks_set);
     result_ready_mode = READY_HIGH;
+    if (test_name == "allocation") begin
+      scan_model_eco = $test$plusargs("eco");
+      scan_model_init();
+      scan_model_on = 1'b1;
+    end
     power_up((test_name == "both_resets") ? 4 : 10);
     start_time = $realtime;
 
     if (test_name == "workload" || test_name == "lists" || test_name == "collector" ||
         test_name == "build_hold" || test_name == "core_reset" || test_name == "fabric_reset" ||
-        test_name == "both_resets" || test_name == "backpressure" || test_name == "errors") begin
+        test_name == "both_resets" || test_name == "backpressure" || test_name == "errors" ||
+        test_name == "allocation") begin
       run_started = 1'b1;
       wait (run_finished);
     end else begin
