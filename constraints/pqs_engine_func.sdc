@@ -44,12 +44,19 @@ set_input_delay  {*}$fabric_outside -min 0    $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 
-# Scan chain ports carry nothing in functional mode; a third of the period
-# keeps their wires through the spine in bounds.
-set_input_delay  {*}$core_outside -max 300 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Scan chain ports carry nothing in functional mode. A third of the core
+# period keeps their wires through the spine in bounds. Chain 3 holds the
+# fabric flops and is timed against fabric_clk, the others against core_clk.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay  {*}$core_outside   -max 300 $core_scan_inputs
+set_input_delay  {*}$core_outside   -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside   -max 300 $core_scan_outputs
+set_output_delay {*}$core_outside   -min 0   $core_scan_outputs
+set_input_delay  {*}$fabric_outside -max 300 [get_ports {scan_in[3]}]
+set_input_delay  {*}$fabric_outside -min 0   [get_ports {scan_in[3]}]
+set_output_delay {*}$fabric_outside -max 300 [get_ports {scan_out[3]}]
+set_output_delay {*}$fabric_outside -min 0   [get_ports {scan_out[3]}]
 
 # --------------------------------------------------------------------------
 # Asynchronous reset inputs

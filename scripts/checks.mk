@@ -44,13 +44,22 @@ check-scan-slice: $(CHECKS)/cells/models.done
 	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv $(SLICE_NETLIST) tests/scan/scan_shift_tb.sv,,$$(cat $(SCAN_DIR)/slice.args),$(SCAN_DIR)/slice.log)
 	@grep '^SCAN chain' $(SCAN_DIR)/slice.log
 
-# The engine's chains through the slices run inside the slice netlist.
+# The engine's chains through the slices run inside the slice netlist. Each
+# shift runs with fabric_clk in phase with core_clk, 2 ns late and 2 ns
+# early, the skew that the shift constraints allow between the clock pins.
+SCAN_LAGS_NS ?= 0 2 -2
+
+define scan_engine_shift
+	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv $(SLICE_NETLIST) $(ENGINE_NETLIST) tests/scan/scan_shift_tb.sv,SCAN_ENGINE,$$(cat $(SCAN_DIR)/engine.args) +fabric_lag_ns=$(1),$(SCAN_DIR)/engine_lag_$(1).log)
+	@grep -h '^SCAN' $(SCAN_DIR)/engine_lag_$(1).log
+
+endef
+
 check-scan-engine: $(CHECKS)/cells/models.done
 	@test -f $(SLICE_NETLIST) || { echo "check-scan: FAIL no netlist $(SLICE_NETLIST)"; exit 1; }
 	@test -f $(ENGINE_NETLIST) || { echo "check-scan: FAIL no netlist $(ENGINE_NETLIST)"; exit 1; }
 	tclsh scripts/scan_chains.tcl pqs_engine $(SCAN_DIR)/engine.args $(ENGINE_NETLIST) $(SLICE_NETLIST)
-	$(call check_simulate,scan_shift_tb,tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv $(SLICE_NETLIST) $(ENGINE_NETLIST) tests/scan/scan_shift_tb.sv,SCAN_ENGINE,$$(cat $(SCAN_DIR)/engine.args),$(SCAN_DIR)/engine.log)
-	@grep '^SCAN chain' $(SCAN_DIR)/engine.log
+	$(foreach lag,$(SCAN_LAGS_NS),$(call scan_engine_shift,$(lag)))
 
 # Both must fail: two neighbours on a chain with their SI nets swapped (the
 # trace finds a flop on no chain), and one flop whose SE is tied low (the

@@ -117,11 +117,10 @@ proc scan_clock_root {inst} {
 }
 
 # Stitches the scan flops into chains by place: a serpentine over horizontal
-# stripes, cut into equal parts. Flops are grouped by clock first, so that a
-# chain changes clock at most twice, and flops of another clock than the
-# ports' stand inside their chain, never next to a scan port: a port path
-# from such a flop would be a functional crossing.
-proc scan_stitch {chains scan_in scan_out {port_clock core_clk} {stripe_um 5.4}} {
+# stripes, cut into equal parts. chain_clocks names the clock of each chain,
+# and the flops of a clock are shared out over that clock's chains alone, so
+# that no chain changes clock and the shift clocks may arrive skewed.
+proc scan_stitch {scan_in scan_out chain_clocks {stripe_um 5.4}} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set stripe [expr {round($stripe_um * $unit)}]
@@ -136,39 +135,43 @@ proc scan_stitch {chains scan_in scan_out {port_clock core_clk} {stripe_um 5.4}}
     }
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -index 0 $flops]
 
-    set total [llength $flops]
-    if {$total < $chains} { error "scan: $total scan flops for $chains chains" }
     set lengths {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last [expr {($chain + 1) * $total / $chains - 1}]
-        set own {}
-        set other {}
-        foreach entry [lrange $flops $first $last] {
-            if {[lindex $entry 0] eq $port_clock} { lappend own $entry } else { lappend other $entry }
-        }
-        set half [expr {[llength $own] / 2}]
-        set ordered [concat [lrange $own 0 [expr {$half - 1}]] $other [lrange $own $half end]]
-        if {[llength $other] && [llength $own] < 2} { error "scan: chain $chain has no $port_clock flop to end on" }
+    set stitched 0
+    foreach clock [lsort -unique $chain_clocks] {
+        set members [lsearch -all -inline -exact -index 0 $flops $clock]
+        set chains [lsearch -all -exact $chain_clocks $clock]
+        set total [llength $members]
+        if {$total < [llength $chains]} { error "scan: $total $clock scan flops for [llength $chains] chains" }
+        set parts [llength $chains]
+        set index 0
+        foreach chain $chains {
+            set first [expr {$index * $total / $parts}]
+            set last [expr {($index + 1) * $total / $parts - 1}]
+            incr index
 
-        set previous [scan_port_net [lindex $scan_in $chain]]
-        foreach entry $ordered {
-            set inst [lindex $entry 3]
-            set si [$inst findITerm SI]
-            $si disconnect
-            $si connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-                [$inst findITerm QN] connect $previous
+            set previous [scan_port_net [lindex $scan_in $chain]]
+            foreach entry [lrange $members $first $last] {
+                set inst [lindex $entry 3]
+                set si [$inst findITerm SI]
+                $si disconnect
+                $si connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+                    [$inst findITerm QN] connect $previous
+                }
             }
+            scan_drive_port [lindex $scan_out $chain] $previous
+            dict set lengths $chain [expr {$last - $first + 1}]
+            incr stitched [expr {$last - $first + 1}]
         }
-        scan_drive_port [lindex $scan_out $chain] $previous
-        lappend lengths [expr {$last - $first + 1}]
     }
-    puts "scan: $total flops in $chains chains of [join $lengths {, }]"
+    if {$stitched != [llength $flops]} {
+        error "scan: [expr {[llength $flops] - $stitched}] scan flops on a clock that no chain takes"
+    }
+    set lengths [lmap chain [lsort -integer [dict keys $lengths]] { dict get $lengths $chain }]
+    puts "scan: [llength $flops] flops in [llength $chain_clocks] chains of [join $lengths {, }]"
     return $lengths
 }
 

@@ -144,10 +144,10 @@ set_propagated_clock [all_clocks]
 # sides of every slice port are clocked together.
 lassign [clock_balance_blocks $slices core_clk $slice_build/abstract/pqs_slice_ss.lib SS BUFx12f_ASAP7_75t_L] core_latency
 
-# In shift both clocks come in phase from the tester and are timed together,
-# so the fabric tree is delayed to the core tree's latency. Left early, the
-# fabric registers that feed the codebook and the core side of the crossing
-# missed hold in shift by up to 250 ps.
+# The fabric tree is delayed to the core tree's latency. The chains of
+# release 2.0 changed clock and needed it in shift. It is kept because the
+# fabric port timing and the AHB-Lite side of the timing views then stay as
+# they were.
 clock_delay_tree fabric_clk fabric_clk $core_latency SS BUFx12f_ASAP7_75t_L
 
 read_sdc $func_sdc

@@ -13,7 +13,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 set density [flow_setting PLACE_DENSITY 0.60]
 global_placement -timing_driven -density $density -random_seed 1
 
-scan_stitch 4 {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+# The fabric flops form chain 3 alone, so that no chain changes clock
+# and the two shift clocks may reach the engine up to 2 ns apart.
+scan_stitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {core_clk core_clk core_clk fabric_clk}
 global_placement -incremental -density $density -random_seed 1
 file mkdir $build/place
 write_db $build/place/global.odb

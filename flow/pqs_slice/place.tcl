@@ -19,7 +19,7 @@ set density [flow_setting PLACE_DENSITY 0.66]
 # from the plain netlist.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -random_seed 1
 
-scan_stitch 4 {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+scan_stitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {core_clk core_clk core_clk core_clk}
 global_placement -incremental -density $density -random_seed 1
 file mkdir $build/place
 write_db $build/place/global.odb

@@ -20,7 +20,8 @@ module scan_shift_tb;
   // ------------------------------------------------------------------------
   // Ports
   // ------------------------------------------------------------------------
-  logic                core_clk = 1'b0;
+  logic                tester_clk = 1'b0;
+  logic                core_clk;
   logic                scan_en;
   logic [CHAINS-1:0]   scan_in;
   wire  [CHAINS-1:0]   scan_out;
@@ -58,8 +59,19 @@ module scan_shift_tb;
   wire                 ahb_hresp;
   wire  [31:0]         ahb_hrdata;
 
-  // The tester drives both clocks in phase from one source in shift.
-  assign fabric_clk = core_clk;
+  // Both shift clocks come from one tester clock, each through a delay of
+  // its own, so that fabric_clk lags core_clk by +fabric_lag_ns or leads it.
+  real fabric_lag_ns = 0.0;
+
+  initial begin
+    core_clk = 1'b0;
+    fabric_clk = 1'b0;
+    void'($value$plusargs("fabric_lag_ns=%f", fabric_lag_ns));
+    $display("SCAN fabric_clk lags core_clk by %0.3f ns", fabric_lag_ns);
+  end
+
+  always @(tester_clk) core_clk <= #(fabric_lag_ns < 0.0 ? -fabric_lag_ns : 0.0) tester_clk;
+  always @(tester_clk) fabric_clk <= #(fabric_lag_ns > 0.0 ? fabric_lag_ns : 0.0) tester_clk;
 
   pqs_engine dut (.*);
 
@@ -109,6 +121,8 @@ module scan_shift_tb;
   wire  [7:0]          trace_valid;
   wire  [23:0]         trace_lane;
 
+  assign core_clk = tester_clk;
+
   pqs_slice dut (.*);
 
   initial begin
@@ -126,7 +140,7 @@ module scan_shift_tb;
   end
 `endif
 
-  always #(PERIOD_NS / 2) core_clk = ~core_clk;
+  always #(PERIOD_NS / 2) tester_clk = ~tester_clk;
 
   // ------------------------------------------------------------------------
   // Chains from the trace
@@ -155,7 +169,9 @@ module scan_shift_tb;
   // Every chain gets its own random bit stream. The bit driven before edge n
   // must appear at scan_out before edge n + length, inverted once for each
   // inversion on the path. Earlier outputs still hold the unknown power-up
-  // state and are not compared.
+  // state and are not compared. Inputs change on the tester clock's falling
+  // edge and outputs are strobed 1 ns before its rising edge, ahead of the
+  // rising edge of both shift clocks whichever of them lags.
   bit pattern [CHAINS][$];
   int checked [CHAINS];
   int errors  [CHAINS];
@@ -178,7 +194,7 @@ module scan_shift_tb;
     end
 
     for (int n = 0; n < cycles; n++) begin
-      @(negedge core_clk);
+      @(negedge tester_clk);
       for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern[chain][n];
       #(PERIOD_NS / 2 - 1.0);
       for (int chain = 0; chain < CHAINS; chain++) begin
