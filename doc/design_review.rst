@@ -16,7 +16,8 @@ round C1 to C5. The changes that the specification makes to the plan were
 reviewed in the same way, and gave S1 onwards, and the rework of the grid,
 the hold repair and the slice's port budgets gave L1 onwards. The area
 recovery of release 2.0, which splits the codebook into two pairs and
-narrows the spine, gave A1 onwards. The cover
+narrows the spine, gave A1 onwards, and the chains of one clock each of
+release 2.1 gave T1 onwards. The cover
 column names the testbench run (``slice:NAME`` or ``engine:NAME``, the
 ``+test=`` plusarg) or the layout run that covers the finding.
 
@@ -259,8 +260,8 @@ lists the faults shown and what was done.
    * - L5
      - minor
      - The chains mix core_clk and fabric_clk flops with no lockup latch, so shift relies on the tester launching both clocks in phase; a 10 ps skew between the two tester channels would break the fabric-to-core steps.
-     - Open: the integration notes state the phase that the tester must keep, from the shift hold measured at the crossings of the chains. A lockup latch at each change of clock, or a chain of its own for the fabric flops, would remove the condition.
-     - check-scan (in phase); integration notes, section on test
+     - Fixed in release 2.1: the fabric flops form chain 3 alone, so no chain changes clock, and the shift constraints carry 2 ns between the two clocks (section 7, T1 to T5).
+     - check-scan at 0 and plus and minus 2 ns; slack in shift at SS and FF in release_8
 
 The following cases were worked as well and held: the lattice arithmetic
 on the 2 nm grid for any whole-site slice width, all four orientations,
@@ -333,3 +334,55 @@ could not settle, for want of figures, the reset gating of ``code_tready``
 and ``result_tvalid`` at opposite edges, the codebook read from the south
 pair to the crossing, and the fill of each spine region; sign-off's port
 budgets and slack cover the first two in the release run.
+
+7. Review of the scan chains by clock
+=====================================
+
+The chains of release 2.1 (specification, sections 7.5 and 10.6, and the
+integration notes, sections 2, 4 and 6), in which every chain holds flops
+of one clock and the two shift clocks may arrive up to 2 ns apart, were
+reviewed in the same way, from the requirements and the plan alone. The
+following table lists the faults shown and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - T1
+     - serious
+     - ``scan_en`` is held by case analysis in both modes, so its edges are never timed. With ``fabric_clk`` 2 ns late, a fall 0.5 ns after the ``core_clk`` edge, within the 2.5 ns that the notes gave every port, reaches the fabric flops before their edge, and chain 3 loses a bit.
+     - The integration notes give ``scan_en`` a window of its own, 4 to 6 ns after a rising edge of ``core_clk`` at the pins. Its tree reaches the flops 0.06 to 0.61 ns after the pin at SS, so the change stays at least 1.4 ns clear of every edge of either clock at any skew up to 2 ns. Not timed by sign-off, because ``scan_en`` is constant in both modes that the specification gives.
+     - scan enable tree delay from sta on the release layout (``runs/scan_skew_1.rst``)
+   * - T2
+     - serious
+     - Capture with both clocks pulsed is a race across the domains: with ``fabric_clk`` 2 ns early a core flop fed from a holding register takes the new value, and 2 ns late the old one, so the expected response depends on the unknown skew.
+     - Open for the chip's test program: capture is not one of the two modes of the specification. The integration notes state that a capture pulses the two clocks in separate cycles, or masks every flop whose D input comes from the other domain.
+     - none in the project; integration notes, section 6
+   * - T3
+     - minor
+     - No single drive and strobe time serves every scan port at an unknown skew, because chain 3's ports are timed against ``fabric_clk`` and the others against ``core_clk``, each with 2.5 ns outside.
+     - No change: the shift limits give every port a hold bound of 0 ps outside, so a chain's ports can only be timed against the chain's own clock. Chain 3 belongs to the fabric test domain, and the chip drives and strobes it from that domain, as the integration notes state.
+     - port budgets in shift in release_8
+   * - T4
+     - minor
+     - Every path between the clocks that is still timed in ``shift`` ends at a scan input, and none exists, so the 2 ns uncertainty constrains nothing in the new layout.
+     - The plan now says so. The uncertainty holds the chain structure: on the layout of release 2.0 the same constraints fail at its 12 clock changes and at ``scan_out[3]`` by up to 1.99 ns.
+     - ``runs/scan_skew_1.rst`` (release 2.0 layout, release_8)
+   * - T5
+     - minor
+     - The chain lengths, the skewed shift and sign-off came from different runs, and the cell count stood 79 cells inside the 15% window before the chains were stitched again.
+     - Every figure of release 2.1 comes from run release_8, one clean ``make signoff``.
+     - release_8
+
+The following cases were worked as well and held: shift at 2 ns of skew in
+either direction with every chain on one clock, the D-pin exceptions in
+``shift`` (no shift path ends at a D pin, the clock gates are held open and
+the synchronizers feed only D inputs), both resets and ``test_mode``, the
+slices' chains, the chain lengths (3 x 1,316 + 379) and a load of 1,776
+shifts set by the slices, the 42 scan and test pins, and the fabric tree's
+delay, which is kept at a cost of 11 buffers.

@@ -61,7 +61,9 @@ Budgets are the input and output delays of the chip's side, counted from
 the engine's mean clock arrival (section 4), with 0 ps as the hold bound.
 In ``func`` the reset pins have no clock at the boundary (section 5). In
 scan shift every port, the reset pins included, has 2.5 ns on the chip's
-side.
+side. Chain 3 (``scan_in[3]``, ``scan_out[3]``) holds the fabric flops, so
+its budgets count from ``fabric_clk`` in both modes, and those of every
+other chain from ``core_clk``.
 
 3. Power
 ========
@@ -143,8 +145,11 @@ pin. From there one buffer among the slices' clock pins feeds all four
 slices, and buffers at the root of the engine's own tree delay it by the
 slices' insertion delay, so that the registers on both sides of every slice
 port are clocked together. ``fabric_clk`` enters on the north edge, and its
-tree is delayed to the latency of the core tree, because in scan shift both
-clocks come in phase from the tester and are timed together. Each codebook
+tree is delayed to the latency of the core tree with 11 buffers at its
+root. Release 2.0 needed that delay because its chains changed clock and
+both shift clocks had to arrive in phase. No chain changes clock since
+release 2.1, and the delay is kept so that the fabric port timing and the
+AHB-Lite side of the timing views stay as they were. Each codebook
 SRAM has a leaf buffer of its own at its clock pin, driven one tree level
 above the leaf of its nearest core register.
 
@@ -164,13 +169,13 @@ Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
 
 Over both clocks and modes the skew is 24.4 ps and the clock slew at the
 registers 28.3 ps. The two clocks are asynchronous in ``func``. In
-``shift`` both pins must be driven from one source at 100 MHz. The chains
-step between flops of the two clocks without a lockup latch. In ``shift``
-at FF the paths from ``core_clk`` to ``fabric_clk`` flops keep 11.7 ps of
-hold and those the other way 56.8 ps (the layout tool's extraction of the
-release layout), so at the pins ``fabric_clk`` may lag ``core_clk`` by at
-most 11 ps and lead it by at most 56 ps. Release 1.2 kept 20.3 and
-39.5 ps.
+``shift`` both run at 100 MHz and may reach the engine's pins up to 2 ns
+apart, in either order. Every chain holds flops of one clock (section 6),
+and the shift constraints add the 2 ns to the uncertainty of every path
+between the clocks. In release 2.1 no path that sign-off times in
+``shift`` joins the two clocks, so a chain step or a port that changed
+clock would fail sign-off. The chains of release 2.0 changed clock 12
+times, and there ``fabric_clk`` could lag ``core_clk`` by at most 11 ps.
 
 5. Resets
 =========
@@ -248,19 +253,38 @@ Port                Width  Use
 
 In ``func`` both ``scan_en`` and ``test_mode`` must be held at 0. In
 ``shift`` both are 1, both clocks run at 100 MHz, and the tester has 2.5 ns
-on each side of every port. The following table gives the chains.
+on each side of every port. The two shift clocks may reach the pins up to
+2 ns apart in either order. Each chain holds the flops of one clock, and its
+ports are timed against that clock. The following table gives the chains.
 
-=========================  =================  ===============================
-Chains                     Ports              Flops
-=========================  =================  ===============================
-Engine, 4 chains           bits 3:0           1,081, 1,082, 1,082, 1,082
-Slice i, chain j           bit 4 + 4i + j     1,776 each
-=========================  =================  ===============================
+=========================  =================  ==============  ====================
+Chains                     Ports              Clock           Flops
+=========================  =================  ==============  ====================
+Engine, chains 0 to 2      bits 2:0           ``core_clk``    1,316 each
+Engine, chain 3            bit 3              ``fabric_clk``  379
+Slice i, chain j           bit 4 + 4i + j     ``core_clk``    1,776 each
+=========================  =================  ==============  ====================
 
-The lengths are those of the scan shift check of run release_7, which
-shifts every chain of the routed netlists. The chains are ordered by clock
-leaf after the tree, so the order of flops along a chain is that of the
-delivered netlist.
+The lengths are those of the scan shift check of run release_8, which
+shifts every chain of the routed netlists three times: with the clocks in
+phase, with ``fabric_clk`` 2 ns late and with it 2 ns early. The chains
+hold no lockup latch, because none of them changes clock. They are ordered
+by clock leaf after the tree, so the order of flops along a chain is that
+of the delivered netlist. Chain 3 belongs to the fabric test domain, and
+the chip drives and strobes its ports against ``fabric_clk``.
+
+The test program must keep two further rules, which no timing of the
+engine covers because ``scan_en`` is constant in both modes:
+
+- ``scan_en`` changes between 4 and 6 ns after a rising edge of
+  ``core_clk`` at the engine's pins. Its tree reaches the flops 0.06 to
+  0.61 ns after the pin at SS, so the change stays at least 1.4 ns clear of
+  every edge of either clock at up to 2 ns of skew.
+- A capture pulses ``core_clk`` and ``fabric_clk`` in separate cycles, or
+  masks the flops whose D input comes from the other domain (the
+  crossing's holding registers, read data and synchronizers). With both
+  pulsed together at an unknown skew, the captured value at the crossing
+  depends on the skew.
 
 ASAP7 scan flops have only an inverted output, so each chain inverts at
 every flop. The test program takes each chain's polarity from the delivered
@@ -367,8 +391,6 @@ reads the shift files with no warning.
 Every level of both revisions passes sign-off in release_7, and the
 project's own checks pass. The following items are open.
 
-- The chains change clock without a lockup latch, so the two shift clocks
-  must keep the phase of section 4.
 - 16 of the engine's hold cells stand before the slices' inputs, where the
   slices' timing views ask more hold than the flat timing of both levels
   finds (306 in release 1.2).

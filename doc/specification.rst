@@ -520,7 +520,30 @@ flop, and the shift simulation expects that.
 
 The slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The engine
 has four chains of its own on ``scan_in[3:0]`` and ``scan_out[3:0]``, and chain j
-of slice i on bit 4 + 4i + j.
+of slice i on bit 4 + 4i + j. Every chain holds flops of one clock. The
+engine's chain 3 holds its 379 ``fabric_clk`` scan flops and nothing else,
+and chains 0 to 2 share its ``core_clk`` scan flops. The slices' chains are
+all ``core_clk``.
+
+In ``shift`` the two clocks may reach the engine's pins up to 2 ns apart in
+either order (a fifth of the 10 ns period), because on the chip they come
+through separate trees and test clock multiplexers. No chain changes clock,
+so a chain shifts correctly at any skew between the two clocks, and each
+chain's ports are timed against its own clock. The shift constraints add
+the 2 ns to the uncertainty between the two clocks, for setup and hold in
+both directions, so that a chain step or a port that changed clock would
+fail sign-off's timing.
+
+A path between the domains that ends at a flop's D pin carries nothing in
+``shift``, because every scan flop then takes its scan input. Those paths,
+the synchronizers' first stages and the codebook SRAMs' inputs keep a bound
+of one shift period and no hold check in ``shift``, in the same way as the
+crossing in ``func``. No other path joins the two clocks in ``shift``.
+
+A lockup latch at each change of clock was the other choice. It would have
+kept chain 3 as long as the others, but the longest chains are the slices'
+1,776 flops, so the shorter chain costs no test time, and the engine needs
+no latch cell, no latch timing and no new test port.
 
 8. ECO revision
 ===============
@@ -870,9 +893,12 @@ slices' registers at SS. The reference is the slice pin's arrival plus the
 insertion delay that the slice's SS view gives (159.6 ps), 274.1 ps on
 placed wires in release_6, where the balance brought the engine's
 registers from 217.8 ps to 280.8 ps (release_3: 225.0 to 303.7 ps). The fabric tree is delayed to the core
-tree's latency in the same way, because both clocks come in phase from the
-tester in scan shift. Left at 110 ps, it missed hold in shift by 253 ps
-(engine_clock). The balance is not repeated at FF; the flat timing of both
+tree's latency in the same way. That delay was first needed because the
+chains of release 2.0 changed clock and both shift clocks had to arrive in
+phase (left at 110 ps, the tree missed hold in shift by 253 ps,
+engine_clock). Since release 2.1 no chain changes clock, and the delay is
+kept because it leaves the fabric port timing and the hand-off views of the
+AHB-Lite side as they were, for 11 root buffers. The balance is not repeated at FF; the flat timing of both
 levels at FF, with the derates, covers the ports there (25.9 ps of hold
 into the slices and 47.3 ps out of them in release_6, 33.3 and 52.9 ps in
 release_3).
