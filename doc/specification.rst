@@ -155,6 +155,30 @@ been transferred, the top sends a one-cycle ``ctl_end`` to every slice and
 enters DRAIN. The number of vectors in the list is counted and given in the
 result (section 6).
 
+The timing of the code path is the implementation's, and the interface
+leaves it free. Because every grant shows in ``code_tready`` and in the
+order of equal distances, the engine testbench checks both against a cycle
+model that uses the following latencies.
+
+==========================  ==================================================
+Step                        Timing
+==========================  ==================================================
+``code_tready``             registered, high in a cycle of SCAN when the
+                            two-entry code buffer held at most one beat at the
+                            end of the previous cycle and no beat with
+                            ``code_tlast`` has been accepted
+Link choice                 the oldest held beat offers its low vector, then
+                            its high vector, each to the next free link in
+                            rotating order from one past the link last used;
+                            a link is free when its ``vec_valid`` is low or
+                            its ``vec_ready`` is high
+``vec_ready``               registered, high when the slice's intake queue at
+                            the end of the previous cycle held at most two
+                            vectors, or three when ``vec_ready`` was low
+Completion                  a vector's completion register is valid from the
+                            fifth cycle after its last grant
+==========================  ==================================================
+
 4. Scan slice
 =============
 
