@@ -60,7 +60,7 @@ set_output_delay {*}$fabric_outside -min 0    $fabric_outputs
 # changes clock.
 set core_data_pins   [get_pins -of_objects [all_registers -clock core_clk]   -filter "lib_pin_name == D"]
 set fabric_data_pins [get_pins -of_objects [all_registers -clock fabric_clk] -filter "lib_pin_name == D"]
-set codebook_pins    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == input"]
+set codebook_pins    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "lib_pin_name =~ wd_in*"]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_data_pins ;# functional crossing, D unused in shift
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_data_pins ;# functional crossing, D unused in shift
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $codebook_pins  ;# codebook write data, reloaded after test
