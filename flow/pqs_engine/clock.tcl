@@ -173,13 +173,13 @@ check_placement -verbose
 report_clock_skew
 flow_check_rules $build/clock clock
 
-# Scan shift times both clocks together, so the fabric registers that feed
-# the codebook SRAMs need hold buffers that the functional mode, with no
-# hold check across the clocks, never asks for. The shift constraints
-# replace the functional ones for this repair alone. Paths between two
-# registers of one clock, and the data ports' paths, have the same hold
-# check in both modes and were repaired above; the crossings and the reset
-# pins are repaired here.
+# The reset pins bypass their synchronizers in shift and have a hold check
+# there alone, so the shift constraints replace the functional ones for
+# this repair. Paths between two registers of one clock, and the data
+# ports' paths, have the same hold check in both modes and were repaired
+# above. The crossing's paths have no hold check in shift since the chains
+# keep to one clock, and release 2.0 spent about 1,000 buffers on them here
+# and in the route stage.
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 set core_registers [all_registers -clock core_clk]

@@ -44,16 +44,13 @@ repair_timing -setup -skip_pin_swap
 # global routes did (release_3, first run: -1.6 ps).
 repair_hold 10
 
-# Shift times both clocks together, and its crossing paths have no hold
-# check in the functional mode. They are repaired again under the shift
-# constraints, because the clock stage repairs them on placement estimates,
-# from which the ready synchronizer's hold fell by 28 ps once routed. The
-# shift constraints replace the functional ones here. Paths between two
-# registers of one clock, and the data ports' paths, have the same hold
-# check in both modes and were repaired above; repaired again here, with
-# the shift mode's long period, they took buffers on paths that are
-# critical in the functional mode. The crossings and the reset pins, which
-# have a hold check in shift alone, are repaired here.
+# The reset pins' paths have a hold check in shift alone. They are repaired
+# again under the shift constraints, because the clock stage repairs them
+# on placement estimates. The shift constraints replace the functional ones
+# here. Paths between two registers of one clock, and the data ports'
+# paths, have the same hold check in both modes and were repaired above;
+# repaired again here, with the shift mode's long period, they took buffers
+# on paths that are critical in the functional mode.
 read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 set core_registers [all_registers -clock core_clk]
