@@ -75,6 +75,12 @@ release_7            e231257  slice   sign-off, PASS          0 (+39.6)         
 release_7            e231257  slice   ECO, sign-off PASS      0 (+32.9)           0      +9.9 FF   -         0      4,559
 release_7            e231257  engine  sign-off, PASS          0 (+39.3)           0      +9.7 FF   5         0      3,124
 release_7            e231257  engine  ECO, sign-off PASS      0 (+39.3)           0      +9.7 FF   5         0      3,124
+scan_skew_1          1637e08  engine  timing, 2.0 with 2 ns   0 (+39.3)           0      -1987 FF  5         -      3,124
+mutants_1            437ea50  both    bench and mutants       -                   -      -         -         -      -
+release_8            0866894  slice   sign-off, PASS          0 (+39.6)           0      +9.9 FF   0         0      4,542
+release_8            0866894  slice   ECO, sign-off PASS      0 (+32.9)           0      +9.9 FF   -         0      4,559
+release_8            0866894  engine  sign-off, PASS          0 (+38.4)           0      +6.1 FF   1         0      3,010
+release_8            0866894  engine  ECO, sign-off PASS      0 (+38.5)           0      +6.1 FF   1         0      3,010
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the

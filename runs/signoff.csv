@@ -3,36 +3,36 @@ pqs_engine,bench_cycles,44998
 pqs_engine,bench_engine_vectors_per_cycle,1.6327
 pqs_engine,bench_workload_scan_end_ns,40800
 pqs_engine,bench_workload_scan_start_ns,31678.2
-pqs_engine,cell_area_um2,3123.84
+pqs_engine,cell_area_um2,3010.14
 pqs_engine,core_area_um2,71196.4
 pqs_engine,die_area_um2,71902.2
-pqs_engine,excepted_endpoints,1230
-pqs_engine,exceptions,12
-pqs_engine,hold_slack_ns,0.009661
-pqs_engine,max_delays_ns,2.909
+pqs_engine,excepted_endpoints,2404
+pqs_engine,exceptions,18
+pqs_engine,hold_slack_ns,0.00613
+pqs_engine,max_delays_ns,12.909
 pqs_engine,period_ns,0.909
-pqs_engine,power_mw,241.344
-pqs_engine,setup_slack_ns,0.039313
+pqs_engine,power_mw,241.011
+pqs_engine,setup_slack_ns,0.038447
 pqs_engine,synth_cells,15676
 pqs_engine,timed_endpoints,20756
-pqs_engine,wire_length_um,223192
+pqs_engine,wire_length_um,220179
 pqs_engine_eco,bench_cycles,44943
 pqs_engine_eco,bench_engine_vectors_per_cycle,1.6417
 pqs_engine_eco,bench_workload_scan_end_ns,40750
 pqs_engine_eco,bench_workload_scan_start_ns,31678.2
-pqs_engine_eco,cell_area_um2,3123.84
+pqs_engine_eco,cell_area_um2,3010.14
 pqs_engine_eco,core_area_um2,71196.4
 pqs_engine_eco,die_area_um2,71902.2
-pqs_engine_eco,excepted_endpoints,1230
-pqs_engine_eco,exceptions,12
-pqs_engine_eco,hold_slack_ns,0.009661
-pqs_engine_eco,max_delays_ns,2.909
+pqs_engine_eco,excepted_endpoints,2404
+pqs_engine_eco,exceptions,18
+pqs_engine_eco,hold_slack_ns,0.00613
+pqs_engine_eco,max_delays_ns,12.909
 pqs_engine_eco,period_ns,0.909
-pqs_engine_eco,power_mw,242.354
-pqs_engine_eco,setup_slack_ns,0.039313
+pqs_engine_eco,power_mw,242.021
+pqs_engine_eco,setup_slack_ns,0.038458
 pqs_engine_eco,synth_cells,15676
 pqs_engine_eco,timed_endpoints,20756
-pqs_engine_eco,wire_length_um,223192
+pqs_engine_eco,wire_length_um,220179
 pqs_slice,bench_cycles,11127
 pqs_slice,bench_slice_lookups_per_cycle,6.5268
 pqs_slice,bench_workload_scan_end_ns,10070
