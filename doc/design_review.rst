@@ -356,7 +356,7 @@ following table lists the faults shown and what was done.
    * - T1
      - serious
      - ``scan_en`` is held by case analysis in both modes, so its edges are never timed. With ``fabric_clk`` 2 ns late, a fall 0.5 ns after the ``core_clk`` edge, within the 2.5 ns that the notes gave every port, reaches the fabric flops before their edge, and chain 3 loses a bit.
-     - The integration notes give ``scan_en`` a window of its own, 4 to 6 ns after a rising edge of ``core_clk`` at the pins. Its tree reaches the flops 0.06 to 0.61 ns after the pin at SS, so the change stays at least 1.4 ns clear of every edge of either clock at any skew up to 2 ns. Not timed by sign-off, because ``scan_en`` is constant in both modes that the specification gives.
+     - The integration notes give ``scan_en`` a window of its own, 4 to 6 ns after a rising edge of ``core_clk`` at the pins. Its trees reach the flops 0.02 to 0.99 ns after the pin at SS, through the slices' own trees included, so the change stays at least 1 ns clear of every edge of either clock at any skew up to 2 ns. Not timed by sign-off, because ``scan_en`` is constant in both modes that the specification gives.
      - scan enable tree delay from sta on the release layout (``runs/scan_skew_1.rst``)
    * - T2
      - serious

@@ -121,21 +121,20 @@ The static drop limit of 3% per rail is split as 1.0% inside each slice and
 its pin sites, and the engine figure with the engine fed at the bumps
 above, each slice counted at its own measured power. The SRAMs are counted
 at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro. The
-following table gives the figures of the release run (release_7).
+following table gives the figures of the release run (release_8).
 
 =============  ======  ================
 Level          Share   Measured
 =============  ======  ================
 Slice, VDD     1.0%    0.77% (5.4 mV)
 Slice, VSS     1.0%    0.68% (4.8 mV)
-Engine, VDD    2.0%    0.92% (6.4 mV)
+Engine, VDD    2.0%    0.95% (6.6 mV)
 Engine, VSS    2.0%    1.08% (7.6 mV)
 =============  ======  ================
 
-The engine's worst VSS point lies at the clock leaf of codebook SRAM 2, in
-the strip between the south pair and the south edge, and its worst VDD
-point in the south channel. The drops of the two levels add to at most
-1.76% on either rail (VSS).
+The engine's worst points of both rails lie in the strip between the
+south codebook pair and the south edge, at x = 153.7 um. The drops of the
+two levels add to at most 1.76% on either rail (VSS).
 
 4. Clocks
 =========
@@ -158,17 +157,17 @@ engine's registers. The chip's tree must therefore clock the registers at
 the far end of each port at that insertion delay. The Liberty views give the
 tree delay of each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and they are the authority for the chip's tree
-builder. The following table gives the sign-off figures of run release_7.
+builder. The following table gives the sign-off figures of run release_8.
 
 ==============  =====  =========================  ==========================
 Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
 ==============  =====  =========================  ==========================
-``core_clk``    south  280 / 210 / 171 ps         15.8 ps (at most 45.5 ps)
-``fabric_clk``  north  279 / 209 / 169 ps         1.8 ps (at most 100 ps)
+``core_clk``    south  285 / 216 / 178 ps         8.9 ps (at most 45.5 ps)
+``fabric_clk``  north  273 / 205 / 166 ps         2.0 ps (at most 100 ps)
 ==============  =====  =========================  ==========================
 
-Over both clocks and modes the skew is 24.4 ps and the clock slew at the
-registers 28.3 ps. The two clocks are asynchronous in ``func``. In
+Over both clocks and modes the skew is 18.5 ps and the clock slew at the
+registers 27.9 ps. The two clocks are asynchronous in ``func``. In
 ``shift`` both run at 100 MHz and may reach the engine's pins up to 2 ns
 apart, in either order. Every chain holds flops of one clock (section 6),
 and the shift constraints add the 2 ns to the uncertainty of every path
@@ -277,9 +276,10 @@ The test program must keep two further rules, which no timing of the
 engine covers because ``scan_en`` is constant in both modes:
 
 - ``scan_en`` changes between 4 and 6 ns after a rising edge of
-  ``core_clk`` at the engine's pins. Its tree reaches the flops 0.06 to
-  0.61 ns after the pin at SS, so the change stays at least 1.4 ns clear of
-  every edge of either clock at up to 2 ns of skew.
+  ``core_clk`` at the engine's pins. Its trees reach the flops 0.02 to
+  0.99 ns after the pin at SS, through the slices' own trees included, so
+  the change stays at least 1 ns clear of every edge of either clock at up
+  to 2 ns of skew.
 - A capture pulses ``core_clk`` and ``fabric_clk`` in separate cycles, or
   masks the flops whose D input comes from the other domain (the
   crossing's holding registers, read data and synchronizers). With both
@@ -325,8 +325,8 @@ Slice layout                    the base flow                   the base with 26
 Slice setup / hold at sign-off  +39.6 / +9.9 ps                 +32.9 / +9.9 ps
 Slice power (workload)          50.7 mW                         50.9 mW
 Slice lookups per cycle         6.527                           6.568
-Slice sign-off                  PASS (release_7)                PASS (release_7)
-Engine sign-off                 PASS (release_7)                PASS (release_7)
+Slice sign-off                  PASS (release_8)                PASS (release_8)
+Engine sign-off                 PASS (release_8)                PASS (release_8)
 ==============================  ==============================  ==================================
 
 Results of both revisions hold the same distances. The order of the IDs
@@ -375,7 +375,7 @@ clock pin whose arrival is the mean of that corner. ``make handoff-check``
 reads each file on the hand-off netlist and SPEF in a folder of its own,
 with only the kit's views. In ``func`` the slacks of sta there equal the
 flow's final report within 1 ps at every level of both revisions
-(release_7, at most 0.16 ps apart). The layout tool's timer took gate
+(release_8, at most 0.16 ps apart). The layout tool's timer took gate
 inputs that carry one signal to switch together, and sta times each input
 alone, so where such a gate lay on a worst path the two differed by more:
 1.4 ps at the engine's FF hold in release_2 and 1.36 ps at the slice's SS
@@ -388,7 +388,7 @@ reads the shift files with no warning.
 10. Open items
 ==============
 
-Every level of both revisions passes sign-off in release_7, and the
+Every level of both revisions passes sign-off in release_8, and the
 project's own checks pass. The following items are open.
 
 - 16 of the engine's hold cells stand before the slices' inputs, where the

@@ -963,30 +963,34 @@ top's own, about 107,000 in all. Synthesis gives 22,688 and 15,676. The
 layout adds the clock trees, hold cells, setup and slew repair, port
 buffers and the scan enable trees, none of which the estimate holds. The
 following table gives the planned size from the breakdown of the release
-layouts (release_6), with release 1.2's (release_3) beside it.
+layouts (release_8, whose slice is that of release_6), with the top of
+release 2.0 (release_7) and release 1.2 (release_3) beside it.
 
-===========================  ==========  ==========  ==========  ==========
-Kind                         Slice       Top         Slice 1.2   Top 1.2
-===========================  ==========  ==========  ==========  ==========
-Synthesized                  22,688      15,676      22,688      15,676
-Clock tree                   297         272         324         343
-Hold cells                   1,229       1,965       1,072       2,158
-Setup repair                 856         1,215       797         973
-Slew and capacitance         207         402         186         152
-Scan enable tree             183         256         195         211
-Port buffers                 326         513         326         593
-Removed by repair            -117        -4          -114        -4
-Standard cells               25,669      20,295      25,474      20,102
-With the SRAMs and slices    25,677      20,303      25,482      20,110
-===========================  ==========  ==========  ==========  ==========
+===========================  ==========  ==========  ==========  ==========  ==========
+Kind                         Slice       Top         Top 2.0     Slice 1.2   Top 1.2
+===========================  ==========  ==========  ==========  ==========  ==========
+Synthesized                  22,688      15,676      15,676      22,688      15,676
+Clock tree                   297         253         272         324         343
+Hold cells                   1,229       917         1,965       1,072       2,158
+Setup repair                 856         1,197       1,215       797         973
+Slew and capacitance         207         406         402         186         152
+Scan enable tree             183         257         256         195         211
+Port buffers                 326         521         513         326         593
+Removed by repair            -117        -4          -4          -114        -4
+Standard cells               25,669      19,223      20,295      25,474      20,102
+With the SRAMs and slices    25,677      19,231      20,303      25,482      20,110
+===========================  ==========  ==========  ==========  ==========  ==========
 
-Four slices and the top come to 122,971 cells as placed, 14.9% over the
-estimate and 79 cells within the 15% that the targets check allows. The
-function is neither padded nor cut. The slice's wider, lower outline
-costs it 195 cells, most of them hold cells into registers. Of the top's
-hold cells, 16 stand before the slices' inputs, where the slices' timing
-views ask more hold than the flat timing of both levels finds, against
-306 in release 1.2.
+Four slices and the top come to 121,899 cells as placed, 13.9% over the
+estimate and 1,151 cells within the 15% that the targets check allows.
+The function is neither padded nor cut. The slice's wider, lower outline
+costs it 195 cells, most of them hold cells into registers. The top of
+release 2.1 has 1,048 fewer hold cells than that of release 2.0, because
+the crossing's paths that end at a D pin, and the codebook's write data,
+no longer have a hold check in ``shift``, where they carry no data
+(section 7.5). Of the top's hold cells, 3 stand before the slices' inputs,
+where the slices' timing views ask more hold than the flat timing of both
+levels finds, against 16 in release 2.0 and 306 in release 1.2.
 
 11. Verification
 ================
