@@ -59,7 +59,9 @@ scan_out           out  20     north               as scan_in
 =================  ===  =====  ======  ==========  =============================================
 
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are accepted and have no
-effect. In functional use ``scan_en`` and ``test_mode`` are held low.
+effect. In functional use ``scan_en`` and ``test_mode`` are held low. Bit 3 of
+``scan_in`` and ``scan_out`` carries the chain of the ``fabric_clk`` flops,
+and every other bit a chain of ``core_clk`` flops.
 
 2. Streams
 ==========
