@@ -130,7 +130,20 @@ All of them ran in the make and passed:
 6. Release runs
 ===============
 
-RELEASE_PLACEHOLDER
+``signoff run --release`` on the release_8 build passed at all four
+levels, every record check matching ``runs/signoff.csv``. The engines ran
+side by side at 7 cores each (43 minutes), then the slices (22 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS pqs_engine: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS pqs_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS pqs_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS pqs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed on commit 90041c6 in a fresh clone with an empty
+HOME, beside the engines' release runs: 5 passed, 0 failed, 898 s. The
+commits after 0866894 change comments, documents and records only.
 
 7. Not run
 ==========
