@@ -85,3 +85,10 @@ min = 1.6
 [[goal]]
 figure = "die_area_um2"
 max = 72500
+
+# Power recovery: the engine's power on the scan workload at the signed-off
+# period, at most 12% below release 2.1's 241.0 mW, since the table build,
+# the codebook's one user at speed, ends before a list is scanned
+[[goal]]
+figure = "power_mw"
+max = 212

@@ -36,3 +36,9 @@ min = 6.4
 [[goal]]
 figure = "die_area_um2"
 max = 15300
+
+# Power recovery: the slice's power on the scan workload at the signed-off
+# period, at most 10% below release 2.1's 50.7 mW
+[[goal]]
+figure = "power_mw"
+max = 45.6
