@@ -67,18 +67,18 @@ Power by unit, in mW, without the fixed macro power:
 Unit                  Cells   Flops     Gates     Logic     Tree      Macros    Total
 ====================  ======  ========  ========  ========  ========  ========  ========
 table SRAM                35     0.000     0.000     0.003     0.000    24.775    24.778
-lane                   10869     1.617     0.000     1.206     0.000     0.000     2.823
+lane                   11069     1.617     0.187     1.206     0.000     0.000     3.009
 clock tree               297     0.000     0.000     0.000     2.484     0.000     2.484
-bank read               1927     0.920     0.000     0.549     0.000     0.000     1.469
-crossbar                1604     0.344     0.000     0.452     0.000     0.000     0.796
-top registers            513     0.002     0.574     0.000     0.000     0.000     0.575
-intake                  1425     0.444     0.000     0.106     0.000     0.000     0.550
+bank read               1959     0.920     0.134     0.549     0.000     0.000     1.603
+crossbar                1636     0.344     0.090     0.452     0.000     0.000     0.886
+intake                  1483     0.444     0.089     0.106     0.000     0.000     0.639
+topk                    5704     0.123     0.061     0.289     0.000     0.000     0.473
 allocator                410     0.381     0.000     0.046     0.000     0.000     0.427
-topk                    5600     0.123     0.000     0.289     0.000     0.000     0.412
 other                   1411     0.000     0.000     0.172     0.000     0.000     0.172
-completion               313     0.059     0.000     0.048     0.000     0.000     0.107
+completion               317     0.059     0.012     0.048     0.000     0.000     0.118
 hold                    1229     0.000     0.000     0.000     0.080     0.000     0.080
 control                   44     0.003     0.000     0.004     0.000     0.000     0.007
+top registers             83     0.002     0.002     0.000     0.000     0.000     0.004
 ====================  ======  ========  ========  ========  ========  ========  ========
 
 Clock gating by unit over the workload window. A gate's enable rate is
@@ -138,15 +138,15 @@ clock tree               235     0.000     0.000     0.000     1.947     0.000  
 code intake             1977     0.980     0.000     0.771     0.000     0.000     1.751
 merge                   2421     0.812     0.000     0.002     0.000     0.000     0.814
 other                   1640     0.000     0.000     0.205     0.000     0.000     0.205
-query store             1253     0.189     0.000     0.001     0.000     0.000     0.190
+query store             1285     0.189     0.014     0.001     0.000     0.000     0.204
 result out               479     0.133     0.000     0.000     0.000     0.000     0.133
-ahb slave               1056     0.122     0.000     0.001     0.000     0.000     0.123
-top registers            170     0.040     0.052     0.000     0.000     0.000     0.092
+ahb slave               1069     0.122     0.003     0.001     0.000     0.000     0.125
 crossing core            434     0.068     0.000     0.001     0.000     0.000     0.068
 hold                     917     0.000     0.000     0.000     0.057     0.000     0.057
 build control            139     0.050     0.000     0.000     0.000     0.000     0.050
-table broadcast          287     0.015     0.000     0.000     0.000     0.000     0.016
-distance units          5000     0.004     0.000     0.005     0.000     0.000     0.008
+distance units          5078     0.004     0.034     0.005     0.000     0.000     0.042
+top registers             42     0.040     0.000     0.000     0.000     0.000     0.040
+table broadcast          292     0.015     0.002     0.000     0.000     0.000     0.018
 registers                 31     0.007     0.000     0.000     0.000     0.000     0.007
 sequencer                 22     0.006     0.000     0.000     0.000     0.000     0.006
 core reset sync            3     0.003     0.000     0.000     0.000     0.000     0.003

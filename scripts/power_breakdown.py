@@ -207,7 +207,8 @@ def main():
         elif kind == "clock gate":
             sinks = gate_sinks(instances, loads, instances[name][1].get("GCLK", ""))
             sink_units = collections.Counter(unit_of(sink) for sink in sinks)
-            unit = unit_of(name) or (sink_units.most_common(1)[0][0] if sink_units else None) or "other"
+            unit = sink_units.most_common(1)[0][0] if sink_units else "other"
+            unit = unit or "other"
         else:
             unit = unit_of(name) or "other"
         units[unit]["cells"] += 1
