@@ -17,10 +17,11 @@ define check_simulate
 endef
 
 # $(call check_simulate_rtl,TOP,FILES,DEFINES,PLUSARGS,LOG): the same for
-# RTL, whose assertions stay on.
+# RTL, whose assertions stay on. The cell models serve the clock gates that
+# the RTL instantiates.
 define check_simulate_rtl
 	mkdir -p $(dir $(5))
-	$(SIMULATION_TOOL) sim --top $(1) --threads $(CHECK_THREADS) $(addprefix -D ,$(3)) \
-	    $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+	$(SIMULATION_TOOL) sim --top $(1) --threads $(CHECK_THREADS) -nospecify $(addprefix -D ,$(3)) \
+	    $(foreach model,$(CELL_MODELS),-v $(model)) $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 	test "$$(grep '^BENCH ' $(5) | tail -1)" = "BENCH PASS" || { tail -20 $(5); exit 1; }
 endef

@@ -61,6 +61,9 @@ set_design_rules -same_polarity
 # with ICGx1 every set was split into gates of five to seven registers,
 # 947 in a slice, and the tree builder put a buffer under each.
 set gating_options [list -cells ICGx4_ASAP7_75t_[lindex [setting SYNTH_VT L] 0]]
+if {[setting SYNTH_GATING_MAX_BITS] ne ""} {
+    lappend gating_options -max_bits [setting SYNTH_GATING_MAX_BITS]
+}
 if {[setting SYNTH_GATING_EXCEPT] ne ""} {
     lappend gating_options -except [setting SYNTH_GATING_EXCEPT]
 }

@@ -14,12 +14,13 @@ SIMULATION_TOOL  := poppy
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-# $(call synthesize,TOP,OUT,FILES,SDC,MACROS,PARAMETERS,BLACKBOXES,GATING_EXCEPT,VT)
+# $(call synthesize,TOP,OUT,FILES,SDC,MACROS,PARAMETERS,BLACKBOXES,GATING_EXCEPT,VT,GATING_MAX_BITS)
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_MACROS='$(5)' SYNTH_PARAMETERS='$(6)' SYNTH_BLACKBOXES='$(7)' \
-	SYNTH_GATING_EXCEPT='$(8)' SYNTH_VT='$(9)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_GATING_EXCEPT='$(8)' SYNTH_VT='$(9)' SYNTH_GATING_MAX_BITS='$(10)' \
+	SYNTH_THREADS=$(THREADS) \
 	$(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 endef
 
