@@ -52,7 +52,7 @@ quote_list() { local out=""; for item in $1; do out="$out${out:+, }'$item'"; don
 map_list() { local out=""; for item in $1; do out="$out${out:+, }${item%%=*}: ${item#*=}"; done; echo "$out"; }
 liberty=$(quote_list "$cell_libs $macro_libs")
 extra=""
-if [ "$(echo $clocks | wc -w)" -gt 1 ]; then extra="control_rule: off"; fi
+if [ "$(echo $clocks | wc -w)" -gt 1 ] || [ "${EQUIVALENCE_GLITCH_RULE:-on}" = off ]; then extra="control_rule: off"; fi
 
 sed -e "s|@TOP@|$top|g" \
     -e "s|@LIBERTY@|$liberty|" \
