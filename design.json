@@ -1,6 +1,7 @@
 {
   "top": "pqs_engine",
   "files": [
+    "rtl/common/pqs_clock_gate.sv",
     "rtl/common/pqs_codebook_ram.sv",
     "rtl/common/pqs_reset_sync.sv",
     "rtl/common/pqs_sync.sv",

@@ -1,6 +1,7 @@
 {
   "top": "pqs_engine",
   "files": [
+    "build/eco/rtl/common/pqs_clock_gate.sv",
     "build/eco/rtl/common/pqs_codebook_ram.sv",
     "build/eco/rtl/common/pqs_reset_sync.sv",
     "build/eco/rtl/common/pqs_sync.sv",

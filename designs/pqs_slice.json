@@ -1,6 +1,7 @@
 {
   "top": "pqs_slice",
   "files": [
+    "rtl/common/pqs_clock_gate.sv",
     "rtl/common/pqs_table_ram.sv",
     "rtl/slice/pqs_allocator.sv",
     "rtl/slice/pqs_bank_pointer_next.sv",

@@ -1,6 +1,7 @@
 {
   "top": "pqs_slice",
   "files": [
+    "build/eco/rtl/common/pqs_clock_gate.sv",
     "build/eco/rtl/common/pqs_table_ram.sv",
     "build/eco/rtl/slice/pqs_allocator.sv",
     "build/eco/rtl/slice/pqs_bank_pointer_next.sv",

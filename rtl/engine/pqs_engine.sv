@@ -212,39 +212,43 @@ module pqs_engine (
   // Write data comes straight from the held line, which stays stable while
   // the request is high.
   pqs_codebook_ram u_codebook_0 (
-    .clk   (core_clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (hold_data),
-    .rdata (sram_rd[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (sram_ce[0]),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (hold_data),
+    .rdata       (sram_rd[0])
   );
 
   pqs_codebook_ram u_codebook_1 (
-    .clk   (core_clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (hold_data),
-    .rdata (sram_rd[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (sram_ce[1]),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (hold_data),
+    .rdata       (sram_rd[1])
   );
 
   pqs_codebook_ram u_codebook_2 (
-    .clk   (core_clk),
-    .ce    (sram_ce[2]),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (hold_data),
-    .rdata (sram_rd[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (sram_ce[2]),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (hold_data),
+    .rdata       (sram_rd[2])
   );
 
   pqs_codebook_ram u_codebook_3 (
-    .clk   (core_clk),
-    .ce    (sram_ce[3]),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (hold_data),
-    .rdata (sram_rd[3])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (sram_ce[3]),
+    .we          (sram_we),
+    .addr        (sram_addr),
+    .wdata       (hold_data),
+    .rdata       (sram_rd[3])
   );
 
   pqs_distance_unit u_distance_0 (

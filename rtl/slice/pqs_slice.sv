@@ -193,75 +193,83 @@ module pqs_slice #(
 
   // Table banks
   pqs_table_ram u_bank_0 (
-    .clk        (core_clk),
-    .enable     (ram_enable[0]),
-    .write      (ram_write[0]),
-    .address    (ram_address[0]),
-    .write_data (table_data),
-    .read_data  (ram_data[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[0]),
+    .write       (ram_write[0]),
+    .address     (ram_address[0]),
+    .write_data  (table_data),
+    .read_data   (ram_data[0])
   );
 
   pqs_table_ram u_bank_1 (
-    .clk        (core_clk),
-    .enable     (ram_enable[1]),
-    .write      (ram_write[1]),
-    .address    (ram_address[1]),
-    .write_data (table_data),
-    .read_data  (ram_data[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[1]),
+    .write       (ram_write[1]),
+    .address     (ram_address[1]),
+    .write_data  (table_data),
+    .read_data   (ram_data[1])
   );
 
   pqs_table_ram u_bank_2 (
-    .clk        (core_clk),
-    .enable     (ram_enable[2]),
-    .write      (ram_write[2]),
-    .address    (ram_address[2]),
-    .write_data (table_data),
-    .read_data  (ram_data[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[2]),
+    .write       (ram_write[2]),
+    .address     (ram_address[2]),
+    .write_data  (table_data),
+    .read_data   (ram_data[2])
   );
 
   pqs_table_ram u_bank_3 (
-    .clk        (core_clk),
-    .enable     (ram_enable[3]),
-    .write      (ram_write[3]),
-    .address    (ram_address[3]),
-    .write_data (table_data),
-    .read_data  (ram_data[3])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[3]),
+    .write       (ram_write[3]),
+    .address     (ram_address[3]),
+    .write_data  (table_data),
+    .read_data   (ram_data[3])
   );
 
   pqs_table_ram u_bank_4 (
-    .clk        (core_clk),
-    .enable     (ram_enable[4]),
-    .write      (ram_write[4]),
-    .address    (ram_address[4]),
-    .write_data (table_data),
-    .read_data  (ram_data[4])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[4]),
+    .write       (ram_write[4]),
+    .address     (ram_address[4]),
+    .write_data  (table_data),
+    .read_data   (ram_data[4])
   );
 
   pqs_table_ram u_bank_5 (
-    .clk        (core_clk),
-    .enable     (ram_enable[5]),
-    .write      (ram_write[5]),
-    .address    (ram_address[5]),
-    .write_data (table_data),
-    .read_data  (ram_data[5])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[5]),
+    .write       (ram_write[5]),
+    .address     (ram_address[5]),
+    .write_data  (table_data),
+    .read_data   (ram_data[5])
   );
 
   pqs_table_ram u_bank_6 (
-    .clk        (core_clk),
-    .enable     (ram_enable[6]),
-    .write      (ram_write[6]),
-    .address    (ram_address[6]),
-    .write_data (table_data),
-    .read_data  (ram_data[6])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[6]),
+    .write       (ram_write[6]),
+    .address     (ram_address[6]),
+    .write_data  (table_data),
+    .read_data   (ram_data[6])
   );
 
   pqs_table_ram u_bank_7 (
-    .clk        (core_clk),
-    .enable     (ram_enable[7]),
-    .write      (ram_write[7]),
-    .address    (ram_address[7]),
-    .write_data (table_data),
-    .read_data  (ram_data[7])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable[7]),
+    .write       (ram_write[7]),
+    .address     (ram_address[7]),
+    .write_data  (table_data),
+    .read_data   (ram_data[7])
   );
 
   // --------------------------------------------------------------------------
