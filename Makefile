@@ -53,6 +53,11 @@ ENGINE_SDC := constraints/pqs_engine_common.sdc constraints/pqs_engine_func.sdc 
 SYNTH_VT ?= L
 SLICE_PARAMETERS ?=
 
+# Registers behind one clock gate in the slice, above the largest set of one
+# enable (192), so that each enable has one gate and a tree behind it and
+# fewer gates take the free-running clock
+SLICE_GATING_MAX_BITS ?= 256
+
 # Cell Liberty files of the slow corner, for the equivalence check
 slow_libs = $(foreach vt,$(1),$(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 
@@ -82,10 +87,10 @@ slice-final:     $(SLICE)/final/final.odb
 slice-gds:       $(SLICE)/final/pqs_slice.gds $(SLICE)/final/pqs_slice.png $(SLICE)/final/pqs_slice_place.png
 
 $(SLICE)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
+	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_GATING_MAX_BITS) $(SLICE_PARAMETERS)
 
 $(SLICE)/synth/pqs_slice.v: $(SLICE)/synth/inputs.sha
-	$(call synthesize,pqs_slice,$(SLICE)/synth,$(SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,$(SLICE_PARAMETERS),,*loop_*,$(SYNTH_VT))
+	$(call synthesize,pqs_slice,$(SLICE)/synth,$(SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,$(SLICE_PARAMETERS),,*loop_*,$(SYNTH_VT),$(SLICE_GATING_MAX_BITS))
 	@grep -E '^(cells|registers|area)' $(SLICE)/synth/results.txt
 
 $(SLICE)/floorplan/inputs.sha: $(SLICE)/synth/pqs_slice.v FORCE
@@ -161,7 +166,7 @@ slice-lanes: $(SLICE)/lanes/6/pqs_slice.v $(SLICE)/lanes/7/pqs_slice.v $(SLICE)/
 	@for lanes in 6 7 8; do printf 'LANES=%s ' $$lanes; grep -E '^(cells|area)' $(SLICE)/lanes/$$lanes/results.txt | tr '\n' ' '; echo; done
 
 $(SLICE)/lanes/%/pqs_slice.v: $(SLICE)/synth/inputs.sha
-	$(call synthesize,pqs_slice,$(SLICE)/lanes/$*,$(SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,LANES=$*,,*loop_*,$(SYNTH_VT))
+	$(call synthesize,pqs_slice,$(SLICE)/lanes/$*,$(SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,LANES=$*,,*loop_*,$(SYNTH_VT),$(SLICE_GATING_MAX_BITS))
 
 # --------------------------------------------------------------------------
 # Slice checks

@@ -49,10 +49,10 @@ eco-bench: $(ECO_RTL_DIR)/rtl/patched
 eco-synth: $(ECO_SLICE)/synth/pqs_slice.v
 
 $(ECO_SLICE)/synth/inputs.sha: $(ECO_RTL_DIR)/rtl/patched FORCE
-	@$(STAMP) $@ $(ECO_SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_PARAMETERS)
+	@$(STAMP) $@ $(ECO_SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VT) $(SLICE_GATING_MAX_BITS) $(SLICE_PARAMETERS)
 
 $(ECO_SLICE)/synth/pqs_slice.v: $(ECO_SLICE)/synth/inputs.sha
-	$(call synthesize,pqs_slice,$(ECO_SLICE)/synth,$(ECO_SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,$(SLICE_PARAMETERS),,*loop_*,$(SYNTH_VT))
+	$(call synthesize,pqs_slice,$(ECO_SLICE)/synth,$(ECO_SLICE_RTL),constraints/pqs_slice_func.sdc,fakeram7_128x64,$(SLICE_PARAMETERS),,*loop_*,$(SYNTH_VT),$(SLICE_GATING_MAX_BITS))
 	@grep -E '^(cells|registers|area)' $(ECO_SLICE)/synth/results.txt
 
 # --------------------------------------------------------------------------
@@ -119,8 +119,9 @@ $(ECO_SLICE)/final/pqs_slice.png: $(ECO_SLICE)/final/final.odb flow/picture.tcl
 # against the same RTL must fail.
 .PHONY: eco-equivalence eco-equivalence-fault
 eco-equivalence: $(ECO_SLICE)/final/final.odb
-	$(call equivalence,$(ECO_SLICE)/equivalence,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/final/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
+	$(call equivalence_patched,$(ECO_SLICE)/equivalence,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/final/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
 
+eco-equivalence-fault: EQUIVALENCE_GLITCH_RULE = off
 eco-equivalence-fault: $(ECO_SLICE)/base/final.odb $(ECO_RTL_DIR)/rtl/patched
 	$(call equivalence_fails,$(ECO_SLICE)/equivalence_fault,pqs_slice,$(ECO_SLICE_RTL),$(ECO_SLICE)/base/final.v,$(PLATFORM_LIBS)/fakeram7_128x64.lib,$(ECO_LIBS),core_clk,scan_en=0,scan_out,$(ECO_SLICE)/base/hints)
 

@@ -71,146 +71,150 @@ workload = "test=workload,eco"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M6",    3.042,   99.177], ["M6",   10.168,   99.177], ["M6",   17.294,   99.177], ["M6",   24.420,   99.177], ["M6",   31.546,   99.177],
-    ["M6",   38.672,   99.177], ["M6",   45.798,   99.177], ["M6",   52.924,   99.177], ["M6",   60.050,   99.177], ["M6",   67.176,   99.177],
-    ["M6",   74.302,   99.177], ["M6",   81.428,   99.177], ["M6",   88.554,   99.177], ["M6",   95.680,   99.177], ["M6",  102.806,   99.177],
-    ["M6",  109.932,   99.177], ["M6",  117.058,   99.177], ["M6",  124.184,   99.177], ["M6",    3.042,   93.777], ["M6",   10.168,   93.777],
-    ["M6",   17.294,   93.777], ["M6",   24.420,   93.777], ["M6",   31.546,   93.777], ["M6",   38.672,   93.777], ["M6",   45.798,   93.777],
-    ["M6",   52.924,   93.777], ["M6",   60.050,   93.777], ["M6",   67.176,   93.777], ["M6",   74.302,   93.777], ["M6",   81.428,   93.777],
-    ["M6",   88.554,   93.777], ["M6",   95.680,   93.777], ["M6",  102.806,   93.777], ["M6",  109.932,   93.777], ["M6",  117.058,   93.777],
-    ["M6",  124.184,   93.777], ["M6",    3.042,   88.377], ["M6",   10.168,   88.377], ["M6",   17.294,   88.377], ["M6",   24.420,   88.377],
-    ["M6",   31.546,   88.377], ["M6",   38.672,   88.377], ["M6",   45.798,   88.377], ["M6",   52.924,   88.377], ["M6",   60.050,   88.377],
-    ["M6",   67.176,   88.377], ["M6",   74.302,   88.377], ["M6",   81.428,   88.377], ["M6",   88.554,   88.377], ["M6",   95.680,   88.377],
-    ["M6",  102.806,   88.377], ["M6",  109.932,   88.377], ["M6",  117.058,   88.377], ["M6",  124.184,   88.377], ["M6",    3.042,   82.977],
-    ["M6",   10.168,   82.977], ["M6",   17.294,   82.977], ["M6",   24.420,   82.977], ["M6",   31.546,   82.977], ["M6",   38.672,   82.977],
-    ["M6",   45.798,   82.977], ["M6",   52.924,   82.977], ["M6",   60.050,   82.977], ["M6",   67.176,   82.977], ["M6",   74.302,   82.977],
-    ["M6",   81.428,   82.977], ["M6",   88.554,   82.977], ["M6",   95.680,   82.977], ["M6",  102.806,   82.977], ["M6",  109.932,   82.977],
-    ["M6",  117.058,   82.977], ["M6",  124.184,   82.977], ["M6",    3.042,   77.577], ["M6",   10.168,   77.577], ["M6",   17.294,   77.577],
-    ["M6",   24.420,   77.577], ["M6",   31.546,   77.577], ["M6",   38.672,   77.577], ["M6",   45.798,   77.577], ["M6",   52.924,   77.577],
-    ["M6",   60.050,   77.577], ["M6",   67.176,   77.577], ["M6",   74.302,   77.577], ["M6",   81.428,   77.577], ["M6",   88.554,   77.577],
-    ["M6",   95.680,   77.577], ["M6",  102.806,   77.577], ["M6",  109.932,   77.577], ["M6",  117.058,   77.577], ["M6",  124.184,   77.577],
-    ["M6",    3.042,   72.177], ["M6",   10.168,   72.177], ["M6",   17.294,   72.177], ["M6",   24.420,   72.177], ["M6",   31.546,   72.177],
-    ["M6",   38.672,   72.177], ["M6",   45.798,   72.177], ["M6",   52.924,   72.177], ["M6",   60.050,   72.177], ["M6",   67.176,   72.177],
-    ["M6",   74.302,   72.177], ["M6",   81.428,   72.177], ["M6",   88.554,   72.177], ["M6",   95.680,   72.177], ["M6",  102.806,   72.177],
-    ["M6",  109.932,   72.177], ["M6",  117.058,   72.177], ["M6",  124.184,   72.177], ["M6",    3.042,   66.777], ["M6",   10.168,   66.777],
-    ["M6",   17.294,   66.777], ["M6",   24.420,   66.777], ["M6",   31.546,   66.777], ["M6",   38.672,   66.777], ["M6",   45.798,   66.777],
-    ["M6",   52.924,   66.777], ["M6",   60.050,   66.777], ["M6",   67.176,   66.777], ["M6",   74.302,   66.777], ["M6",   81.428,   66.777],
-    ["M6",   88.554,   66.777], ["M6",   95.680,   66.777], ["M6",  102.806,   66.777], ["M6",  109.932,   66.777], ["M6",  117.058,   66.777],
-    ["M6",  124.184,   66.777], ["M6",    3.042,   61.377], ["M6",   10.168,   61.377], ["M6",   17.294,   61.377], ["M6",   24.420,   61.377],
-    ["M6",   31.546,   61.377], ["M6",   38.672,   61.377], ["M6",   45.798,   61.377], ["M6",   52.924,   61.377], ["M6",   60.050,   61.377],
-    ["M6",   67.176,   61.377], ["M6",   74.302,   61.377], ["M6",   81.428,   61.377], ["M6",   88.554,   61.377], ["M6",   95.680,   61.377],
-    ["M6",  102.806,   61.377], ["M6",  109.932,   61.377], ["M6",  117.058,   61.377], ["M6",  124.184,   61.377], ["M6",    3.042,   55.977],
-    ["M6",   10.168,   55.977], ["M6",   17.294,   55.977], ["M6",   24.420,   55.977], ["M6",   31.546,   55.977], ["M6",   38.672,   55.977],
-    ["M6",   45.798,   55.977], ["M6",   52.924,   55.977], ["M6",   60.050,   55.977], ["M6",   67.176,   55.977], ["M6",   74.302,   55.977],
-    ["M6",   81.428,   55.977], ["M6",   88.554,   55.977], ["M6",   95.680,   55.977], ["M6",  102.806,   55.977], ["M6",  109.932,   55.977],
-    ["M6",  117.058,   55.977], ["M6",  124.184,   55.977], ["M6",    3.042,   50.577], ["M6",   10.168,   50.577], ["M6",   17.294,   50.577],
-    ["M6",   24.420,   50.577], ["M6",   31.546,   50.577], ["M6",   38.672,   50.577], ["M6",   45.798,   50.577], ["M6",   52.924,   50.577],
-    ["M6",   60.050,   50.577], ["M6",   67.176,   50.577], ["M6",   74.302,   50.577], ["M6",   81.428,   50.577], ["M6",   88.554,   50.577],
-    ["M6",   95.680,   50.577], ["M6",  102.806,   50.577], ["M6",  109.932,   50.577], ["M6",  117.058,   50.577], ["M6",  124.184,   50.577],
-    ["M6",    3.042,   45.177], ["M6",   10.168,   45.177], ["M6",   17.294,   45.177], ["M6",   24.420,   45.177], ["M6",   31.546,   45.177],
-    ["M6",   38.672,   45.177], ["M6",   45.798,   45.177], ["M6",   52.924,   45.177], ["M6",   60.050,   45.177], ["M6",   67.176,   45.177],
-    ["M6",   74.302,   45.177], ["M6",   81.428,   45.177], ["M6",   88.554,   45.177], ["M6",   95.680,   45.177], ["M6",  102.806,   45.177],
-    ["M6",  109.932,   45.177], ["M6",  117.058,   45.177], ["M6",  124.184,   45.177], ["M6",    3.042,   39.777], ["M6",   10.168,   39.777],
-    ["M6",   17.294,   39.777], ["M6",   24.420,   39.777], ["M6",   31.546,   39.777], ["M6",   38.672,   39.777], ["M6",   45.798,   39.777],
-    ["M6",   52.924,   39.777], ["M6",   60.050,   39.777], ["M6",   67.176,   39.777], ["M6",   74.302,   39.777], ["M6",   81.428,   39.777],
-    ["M6",   88.554,   39.777], ["M6",   95.680,   39.777], ["M6",  102.806,   39.777], ["M6",  109.932,   39.777], ["M6",  117.058,   39.777],
-    ["M6",  124.184,   39.777], ["M6",    3.042,   34.377], ["M6",   10.168,   34.377], ["M6",   17.294,   34.377], ["M6",   24.420,   34.377],
-    ["M6",   31.546,   34.377], ["M6",   38.672,   34.377], ["M6",   45.798,   34.377], ["M6",   52.924,   34.377], ["M6",   60.050,   34.377],
-    ["M6",   67.176,   34.377], ["M6",   74.302,   34.377], ["M6",   81.428,   34.377], ["M6",   88.554,   34.377], ["M6",   95.680,   34.377],
-    ["M6",  102.806,   34.377], ["M6",  109.932,   34.377], ["M6",  117.058,   34.377], ["M6",  124.184,   34.377], ["M6",    3.042,   28.977],
-    ["M6",   10.168,   28.977], ["M6",   17.294,   28.977], ["M6",   24.420,   28.977], ["M6",   31.546,   28.977], ["M6",   38.672,   28.977],
-    ["M6",   45.798,   28.977], ["M6",   52.924,   28.977], ["M6",   60.050,   28.977], ["M6",   67.176,   28.977], ["M6",   74.302,   28.977],
-    ["M6",   81.428,   28.977], ["M6",   88.554,   28.977], ["M6",   95.680,   28.977], ["M6",  102.806,   28.977], ["M6",  109.932,   28.977],
-    ["M6",  117.058,   28.977], ["M6",  124.184,   28.977], ["M6",    3.042,   23.577], ["M6",   10.168,   23.577], ["M6",   17.294,   23.577],
-    ["M6",   24.420,   23.577], ["M6",   31.546,   23.577], ["M6",   38.672,   23.577], ["M6",   45.798,   23.577], ["M6",   52.924,   23.577],
-    ["M6",   60.050,   23.577], ["M6",   67.176,   23.577], ["M6",   74.302,   23.577], ["M6",   81.428,   23.577], ["M6",   88.554,   23.577],
-    ["M6",   95.680,   23.577], ["M6",  102.806,   23.577], ["M6",  109.932,   23.577], ["M6",  117.058,   23.577], ["M6",  124.184,   23.577],
-    ["M6",    3.042,   18.177], ["M6",   10.168,   18.177], ["M6",   17.294,   18.177], ["M6",   24.420,   18.177], ["M6",   31.546,   18.177],
-    ["M6",   38.672,   18.177], ["M6",   45.798,   18.177], ["M6",   52.924,   18.177], ["M6",   60.050,   18.177], ["M6",   67.176,   18.177],
-    ["M6",   74.302,   18.177], ["M6",   81.428,   18.177], ["M6",   88.554,   18.177], ["M6",   95.680,   18.177], ["M6",  102.806,   18.177],
-    ["M6",  109.932,   18.177], ["M6",  117.058,   18.177], ["M6",  124.184,   18.177], ["M6",    3.042,   12.777], ["M6",   10.168,   12.777],
-    ["M6",   17.294,   12.777], ["M6",   24.420,   12.777], ["M6",   31.546,   12.777], ["M6",   38.672,   12.777], ["M6",   45.798,   12.777],
-    ["M6",   52.924,   12.777], ["M6",   60.050,   12.777], ["M6",   67.176,   12.777], ["M6",   74.302,   12.777], ["M6",   81.428,   12.777],
-    ["M6",   88.554,   12.777], ["M6",   95.680,   12.777], ["M6",  102.806,   12.777], ["M6",  109.932,   12.777], ["M6",  117.058,   12.777],
-    ["M6",  124.184,   12.777], ["M6",    3.042,    7.377], ["M6",   10.168,    7.377], ["M6",   17.294,    7.377], ["M6",   24.420,    7.377],
-    ["M6",   31.546,    7.377], ["M6",   38.672,    7.377], ["M6",   45.798,    7.377], ["M6",   52.924,    7.377], ["M6",   60.050,    7.377],
-    ["M6",   67.176,    7.377], ["M6",   74.302,    7.377], ["M6",   81.428,    7.377], ["M6",   88.554,    7.377], ["M6",   95.680,    7.377],
-    ["M6",  102.806,    7.377], ["M6",  109.932,    7.377], ["M6",  117.058,    7.377], ["M6",  124.184,    7.377], ["M6",    3.042,    1.977],
-    ["M6",   10.168,    1.977], ["M6",   17.294,    1.977], ["M6",   24.420,    1.977], ["M6",   31.546,    1.977], ["M6",   38.672,    1.977],
-    ["M6",   45.798,    1.977], ["M6",   52.924,    1.977], ["M6",   60.050,    1.977], ["M6",   67.176,    1.977], ["M6",   74.302,    1.977],
-    ["M6",   81.428,    1.977], ["M6",   88.554,    1.977], ["M6",   95.680,    1.977], ["M6",  102.806,    1.977], ["M6",  109.932,    1.977],
-    ["M6",  117.058,    1.977], ["M6",  124.184,    1.977],
+    ["M6",    2.916,   99.177], ["M6",   10.014,   99.177], ["M6",   17.112,   99.177], ["M6",   24.210,   99.177], ["M6",   31.308,   99.177],
+    ["M6",   38.406,   99.177], ["M6",   45.504,   99.177], ["M6",   52.602,   99.177], ["M6",   59.700,   99.177], ["M6",   66.798,   99.177],
+    ["M6",   73.896,   99.177], ["M6",   80.994,   99.177], ["M6",   88.092,   99.177], ["M6",   95.190,   99.177], ["M6",  102.288,   99.177],
+    ["M6",  109.386,   99.177], ["M6",  116.484,   99.177], ["M6",  123.582,   99.177], ["M6",  130.680,   99.177], ["M6",    2.916,   93.777],
+    ["M6",   10.014,   93.777], ["M6",   17.112,   93.777], ["M6",   24.210,   93.777], ["M6",   31.308,   93.777], ["M6",   38.406,   93.777],
+    ["M6",   45.504,   93.777], ["M6",   52.602,   93.777], ["M6",   59.700,   93.777], ["M6",   66.798,   93.777], ["M6",   73.896,   93.777],
+    ["M6",   80.994,   93.777], ["M6",   88.092,   93.777], ["M6",   95.190,   93.777], ["M6",  102.288,   93.777], ["M6",  109.386,   93.777],
+    ["M6",  116.484,   93.777], ["M6",  123.582,   93.777], ["M6",  130.680,   93.777], ["M6",    2.916,   88.377], ["M6",   10.014,   88.377],
+    ["M6",   17.112,   88.377], ["M6",   24.210,   88.377], ["M6",   31.308,   88.377], ["M6",   38.406,   88.377], ["M6",   45.504,   88.377],
+    ["M6",   52.602,   88.377], ["M6",   59.700,   88.377], ["M6",   66.798,   88.377], ["M6",   73.896,   88.377], ["M6",   80.994,   88.377],
+    ["M6",   88.092,   88.377], ["M6",   95.190,   88.377], ["M6",  102.288,   88.377], ["M6",  109.386,   88.377], ["M6",  116.484,   88.377],
+    ["M6",  123.582,   88.377], ["M6",  130.680,   88.377], ["M6",    2.916,   82.977], ["M6",   10.014,   82.977], ["M6",   17.112,   82.977],
+    ["M6",   24.210,   82.977], ["M6",   31.308,   82.977], ["M6",   38.406,   82.977], ["M6",   45.504,   82.977], ["M6",   52.602,   82.977],
+    ["M6",   59.700,   82.977], ["M6",   66.798,   82.977], ["M6",   73.896,   82.977], ["M6",   80.994,   82.977], ["M6",   88.092,   82.977],
+    ["M6",   95.190,   82.977], ["M6",  102.288,   82.977], ["M6",  109.386,   82.977], ["M6",  116.484,   82.977], ["M6",  123.582,   82.977],
+    ["M6",  130.680,   82.977], ["M6",    2.916,   77.577], ["M6",   10.014,   77.577], ["M6",   17.112,   77.577], ["M6",   24.210,   77.577],
+    ["M6",   31.308,   77.577], ["M6",   38.406,   77.577], ["M6",   45.504,   77.577], ["M6",   52.602,   77.577], ["M6",   59.700,   77.577],
+    ["M6",   66.798,   77.577], ["M6",   73.896,   77.577], ["M6",   80.994,   77.577], ["M6",   88.092,   77.577], ["M6",   95.190,   77.577],
+    ["M6",  102.288,   77.577], ["M6",  109.386,   77.577], ["M6",  116.484,   77.577], ["M6",  123.582,   77.577], ["M6",  130.680,   77.577],
+    ["M6",    2.916,   72.177], ["M6",   10.014,   72.177], ["M6",   17.112,   72.177], ["M6",   24.210,   72.177], ["M6",   31.308,   72.177],
+    ["M6",   38.406,   72.177], ["M6",   45.504,   72.177], ["M6",   52.602,   72.177], ["M6",   59.700,   72.177], ["M6",   66.798,   72.177],
+    ["M6",   73.896,   72.177], ["M6",   80.994,   72.177], ["M6",   88.092,   72.177], ["M6",   95.190,   72.177], ["M6",  102.288,   72.177],
+    ["M6",  109.386,   72.177], ["M6",  116.484,   72.177], ["M6",  123.582,   72.177], ["M6",  130.680,   72.177], ["M6",    2.916,   66.777],
+    ["M6",   10.014,   66.777], ["M6",   17.112,   66.777], ["M6",   24.210,   66.777], ["M6",   31.308,   66.777], ["M6",   38.406,   66.777],
+    ["M6",   45.504,   66.777], ["M6",   52.602,   66.777], ["M6",   59.700,   66.777], ["M6",   66.798,   66.777], ["M6",   73.896,   66.777],
+    ["M6",   80.994,   66.777], ["M6",   88.092,   66.777], ["M6",   95.190,   66.777], ["M6",  102.288,   66.777], ["M6",  109.386,   66.777],
+    ["M6",  116.484,   66.777], ["M6",  123.582,   66.777], ["M6",  130.680,   66.777], ["M6",    2.916,   61.377], ["M6",   10.014,   61.377],
+    ["M6",   17.112,   61.377], ["M6",   24.210,   61.377], ["M6",   31.308,   61.377], ["M6",   38.406,   61.377], ["M6",   45.504,   61.377],
+    ["M6",   52.602,   61.377], ["M6",   59.700,   61.377], ["M6",   66.798,   61.377], ["M6",   73.896,   61.377], ["M6",   80.994,   61.377],
+    ["M6",   88.092,   61.377], ["M6",   95.190,   61.377], ["M6",  102.288,   61.377], ["M6",  109.386,   61.377], ["M6",  116.484,   61.377],
+    ["M6",  123.582,   61.377], ["M6",  130.680,   61.377], ["M6",    2.916,   55.977], ["M6",   10.014,   55.977], ["M6",   17.112,   55.977],
+    ["M6",   24.210,   55.977], ["M6",   31.308,   55.977], ["M6",   38.406,   55.977], ["M6",   45.504,   55.977], ["M6",   52.602,   55.977],
+    ["M6",   59.700,   55.977], ["M6",   66.798,   55.977], ["M6",   73.896,   55.977], ["M6",   80.994,   55.977], ["M6",   88.092,   55.977],
+    ["M6",   95.190,   55.977], ["M6",  102.288,   55.977], ["M6",  109.386,   55.977], ["M6",  116.484,   55.977], ["M6",  123.582,   55.977],
+    ["M6",  130.680,   55.977], ["M6",    2.916,   50.577], ["M6",   10.014,   50.577], ["M6",   17.112,   50.577], ["M6",   24.210,   50.577],
+    ["M6",   31.308,   50.577], ["M6",   38.406,   50.577], ["M6",   45.504,   50.577], ["M6",   52.602,   50.577], ["M6",   59.700,   50.577],
+    ["M6",   66.798,   50.577], ["M6",   73.896,   50.577], ["M6",   80.994,   50.577], ["M6",   88.092,   50.577], ["M6",   95.190,   50.577],
+    ["M6",  102.288,   50.577], ["M6",  109.386,   50.577], ["M6",  116.484,   50.577], ["M6",  123.582,   50.577], ["M6",  130.680,   50.577],
+    ["M6",    2.916,   45.177], ["M6",   10.014,   45.177], ["M6",   17.112,   45.177], ["M6",   24.210,   45.177], ["M6",   31.308,   45.177],
+    ["M6",   38.406,   45.177], ["M6",   45.504,   45.177], ["M6",   52.602,   45.177], ["M6",   59.700,   45.177], ["M6",   66.798,   45.177],
+    ["M6",   73.896,   45.177], ["M6",   80.994,   45.177], ["M6",   88.092,   45.177], ["M6",   95.190,   45.177], ["M6",  102.288,   45.177],
+    ["M6",  109.386,   45.177], ["M6",  116.484,   45.177], ["M6",  123.582,   45.177], ["M6",  130.680,   45.177], ["M6",    2.916,   39.777],
+    ["M6",   10.014,   39.777], ["M6",   17.112,   39.777], ["M6",   24.210,   39.777], ["M6",   31.308,   39.777], ["M6",   38.406,   39.777],
+    ["M6",   45.504,   39.777], ["M6",   52.602,   39.777], ["M6",   59.700,   39.777], ["M6",   66.798,   39.777], ["M6",   73.896,   39.777],
+    ["M6",   80.994,   39.777], ["M6",   88.092,   39.777], ["M6",   95.190,   39.777], ["M6",  102.288,   39.777], ["M6",  109.386,   39.777],
+    ["M6",  116.484,   39.777], ["M6",  123.582,   39.777], ["M6",  130.680,   39.777], ["M6",    2.916,   34.377], ["M6",   10.014,   34.377],
+    ["M6",   17.112,   34.377], ["M6",   24.210,   34.377], ["M6",   31.308,   34.377], ["M6",   38.406,   34.377], ["M6",   45.504,   34.377],
+    ["M6",   52.602,   34.377], ["M6",   59.700,   34.377], ["M6",   66.798,   34.377], ["M6",   73.896,   34.377], ["M6",   80.994,   34.377],
+    ["M6",   88.092,   34.377], ["M6",   95.190,   34.377], ["M6",  102.288,   34.377], ["M6",  109.386,   34.377], ["M6",  116.484,   34.377],
+    ["M6",  123.582,   34.377], ["M6",  130.680,   34.377], ["M6",    2.916,   28.977], ["M6",   10.014,   28.977], ["M6",   17.112,   28.977],
+    ["M6",   24.210,   28.977], ["M6",   31.308,   28.977], ["M6",   38.406,   28.977], ["M6",   45.504,   28.977], ["M6",   52.602,   28.977],
+    ["M6",   59.700,   28.977], ["M6",   66.798,   28.977], ["M6",   73.896,   28.977], ["M6",   80.994,   28.977], ["M6",   88.092,   28.977],
+    ["M6",   95.190,   28.977], ["M6",  102.288,   28.977], ["M6",  109.386,   28.977], ["M6",  116.484,   28.977], ["M6",  123.582,   28.977],
+    ["M6",  130.680,   28.977], ["M6",    2.916,   23.577], ["M6",   10.014,   23.577], ["M6",   17.112,   23.577], ["M6",   24.210,   23.577],
+    ["M6",   31.308,   23.577], ["M6",   38.406,   23.577], ["M6",   45.504,   23.577], ["M6",   52.602,   23.577], ["M6",   59.700,   23.577],
+    ["M6",   66.798,   23.577], ["M6",   73.896,   23.577], ["M6",   80.994,   23.577], ["M6",   88.092,   23.577], ["M6",   95.190,   23.577],
+    ["M6",  102.288,   23.577], ["M6",  109.386,   23.577], ["M6",  116.484,   23.577], ["M6",  123.582,   23.577], ["M6",  130.680,   23.577],
+    ["M6",    2.916,   18.177], ["M6",   10.014,   18.177], ["M6",   17.112,   18.177], ["M6",   24.210,   18.177], ["M6",   31.308,   18.177],
+    ["M6",   38.406,   18.177], ["M6",   45.504,   18.177], ["M6",   52.602,   18.177], ["M6",   59.700,   18.177], ["M6",   66.798,   18.177],
+    ["M6",   73.896,   18.177], ["M6",   80.994,   18.177], ["M6",   88.092,   18.177], ["M6",   95.190,   18.177], ["M6",  102.288,   18.177],
+    ["M6",  109.386,   18.177], ["M6",  116.484,   18.177], ["M6",  123.582,   18.177], ["M6",  130.680,   18.177], ["M6",    2.916,   12.777],
+    ["M6",   10.014,   12.777], ["M6",   17.112,   12.777], ["M6",   24.210,   12.777], ["M6",   31.308,   12.777], ["M6",   38.406,   12.777],
+    ["M6",   45.504,   12.777], ["M6",   52.602,   12.777], ["M6",   59.700,   12.777], ["M6",   66.798,   12.777], ["M6",   73.896,   12.777],
+    ["M6",   80.994,   12.777], ["M6",   88.092,   12.777], ["M6",   95.190,   12.777], ["M6",  102.288,   12.777], ["M6",  109.386,   12.777],
+    ["M6",  116.484,   12.777], ["M6",  123.582,   12.777], ["M6",  130.680,   12.777], ["M6",    2.916,    7.377], ["M6",   10.014,    7.377],
+    ["M6",   17.112,    7.377], ["M6",   24.210,    7.377], ["M6",   31.308,    7.377], ["M6",   38.406,    7.377], ["M6",   45.504,    7.377],
+    ["M6",   52.602,    7.377], ["M6",   59.700,    7.377], ["M6",   66.798,    7.377], ["M6",   73.896,    7.377], ["M6",   80.994,    7.377],
+    ["M6",   88.092,    7.377], ["M6",   95.190,    7.377], ["M6",  102.288,    7.377], ["M6",  109.386,    7.377], ["M6",  116.484,    7.377],
+    ["M6",  123.582,    7.377], ["M6",  130.680,    7.377], ["M6",    2.916,    1.977], ["M6",   10.014,    1.977], ["M6",   17.112,    1.977],
+    ["M6",   24.210,    1.977], ["M6",   31.308,    1.977], ["M6",   38.406,    1.977], ["M6",   45.504,    1.977], ["M6",   52.602,    1.977],
+    ["M6",   59.700,    1.977], ["M6",   66.798,    1.977], ["M6",   73.896,    1.977], ["M6",   80.994,    1.977], ["M6",   88.092,    1.977],
+    ["M6",   95.190,    1.977], ["M6",  102.288,    1.977], ["M6",  109.386,    1.977], ["M6",  116.484,    1.977], ["M6",  123.582,    1.977],
+    ["M6",  130.680,    1.977],
 ]
 sources.VSS = [
-    ["M6",    6.605,   98.793], ["M6",   13.731,   98.793], ["M6",   20.857,   98.793], ["M6",   27.983,   98.793], ["M6",   35.109,   98.793],
-    ["M6",   42.235,   98.793], ["M6",   49.361,   98.793], ["M6",   56.487,   98.793], ["M6",   63.613,   98.793], ["M6",   70.739,   98.793],
-    ["M6",   77.865,   98.793], ["M6",   84.991,   98.793], ["M6",   92.117,   98.793], ["M6",   99.243,   98.793], ["M6",  106.369,   98.793],
-    ["M6",  113.495,   98.793], ["M6",  120.621,   98.793], ["M6",  127.747,   98.793], ["M6",    6.605,   93.393], ["M6",   13.731,   93.393],
-    ["M6",   20.857,   93.393], ["M6",   27.983,   93.393], ["M6",   35.109,   93.393], ["M6",   42.235,   93.393], ["M6",   49.361,   93.393],
-    ["M6",   56.487,   93.393], ["M6",   63.613,   93.393], ["M6",   70.739,   93.393], ["M6",   77.865,   93.393], ["M6",   84.991,   93.393],
-    ["M6",   92.117,   93.393], ["M6",   99.243,   93.393], ["M6",  106.369,   93.393], ["M6",  113.495,   93.393], ["M6",  120.621,   93.393],
-    ["M6",  127.747,   93.393], ["M6",    6.605,   87.993], ["M6",   13.731,   87.993], ["M6",   20.857,   87.993], ["M6",   27.983,   87.993],
-    ["M6",   35.109,   87.993], ["M6",   42.235,   87.993], ["M6",   49.361,   87.993], ["M6",   56.487,   87.993], ["M6",   63.613,   87.993],
-    ["M6",   70.739,   87.993], ["M6",   77.865,   87.993], ["M6",   84.991,   87.993], ["M6",   92.117,   87.993], ["M6",   99.243,   87.993],
-    ["M6",  106.369,   87.993], ["M6",  113.495,   87.993], ["M6",  120.621,   87.993], ["M6",  127.747,   87.993], ["M6",    6.605,   82.593],
-    ["M6",   13.731,   82.593], ["M6",   20.857,   82.593], ["M6",   27.983,   82.593], ["M6",   35.109,   82.593], ["M6",   42.235,   82.593],
-    ["M6",   49.361,   82.593], ["M6",   56.487,   82.593], ["M6",   63.613,   82.593], ["M6",   70.739,   82.593], ["M6",   77.865,   82.593],
-    ["M6",   84.991,   82.593], ["M6",   92.117,   82.593], ["M6",   99.243,   82.593], ["M6",  106.369,   82.593], ["M6",  113.495,   82.593],
-    ["M6",  120.621,   82.593], ["M6",  127.747,   82.593], ["M6",    6.605,   77.193], ["M6",   13.731,   77.193], ["M6",   20.857,   77.193],
-    ["M6",   27.983,   77.193], ["M6",   35.109,   77.193], ["M6",   42.235,   77.193], ["M6",   49.361,   77.193], ["M6",   56.487,   77.193],
-    ["M6",   63.613,   77.193], ["M6",   70.739,   77.193], ["M6",   77.865,   77.193], ["M6",   84.991,   77.193], ["M6",   92.117,   77.193],
-    ["M6",   99.243,   77.193], ["M6",  106.369,   77.193], ["M6",  113.495,   77.193], ["M6",  120.621,   77.193], ["M6",  127.747,   77.193],
-    ["M6",    6.605,   71.793], ["M6",   13.731,   71.793], ["M6",   20.857,   71.793], ["M6",   27.983,   71.793], ["M6",   35.109,   71.793],
-    ["M6",   42.235,   71.793], ["M6",   49.361,   71.793], ["M6",   56.487,   71.793], ["M6",   63.613,   71.793], ["M6",   70.739,   71.793],
-    ["M6",   77.865,   71.793], ["M6",   84.991,   71.793], ["M6",   92.117,   71.793], ["M6",   99.243,   71.793], ["M6",  106.369,   71.793],
-    ["M6",  113.495,   71.793], ["M6",  120.621,   71.793], ["M6",  127.747,   71.793], ["M6",    6.605,   66.393], ["M6",   13.731,   66.393],
-    ["M6",   20.857,   66.393], ["M6",   27.983,   66.393], ["M6",   35.109,   66.393], ["M6",   42.235,   66.393], ["M6",   49.361,   66.393],
-    ["M6",   56.487,   66.393], ["M6",   63.613,   66.393], ["M6",   70.739,   66.393], ["M6",   77.865,   66.393], ["M6",   84.991,   66.393],
-    ["M6",   92.117,   66.393], ["M6",   99.243,   66.393], ["M6",  106.369,   66.393], ["M6",  113.495,   66.393], ["M6",  120.621,   66.393],
-    ["M6",  127.747,   66.393], ["M6",    6.605,   60.993], ["M6",   13.731,   60.993], ["M6",   20.857,   60.993], ["M6",   27.983,   60.993],
-    ["M6",   35.109,   60.993], ["M6",   42.235,   60.993], ["M6",   49.361,   60.993], ["M6",   56.487,   60.993], ["M6",   63.613,   60.993],
-    ["M6",   70.739,   60.993], ["M6",   77.865,   60.993], ["M6",   84.991,   60.993], ["M6",   92.117,   60.993], ["M6",   99.243,   60.993],
-    ["M6",  106.369,   60.993], ["M6",  113.495,   60.993], ["M6",  120.621,   60.993], ["M6",  127.747,   60.993], ["M6",    6.605,   55.593],
-    ["M6",   13.731,   55.593], ["M6",   20.857,   55.593], ["M6",   27.983,   55.593], ["M6",   35.109,   55.593], ["M6",   42.235,   55.593],
-    ["M6",   49.361,   55.593], ["M6",   56.487,   55.593], ["M6",   63.613,   55.593], ["M6",   70.739,   55.593], ["M6",   77.865,   55.593],
-    ["M6",   84.991,   55.593], ["M6",   92.117,   55.593], ["M6",   99.243,   55.593], ["M6",  106.369,   55.593], ["M6",  113.495,   55.593],
-    ["M6",  120.621,   55.593], ["M6",  127.747,   55.593], ["M6",    6.605,   50.193], ["M6",   13.731,   50.193], ["M6",   20.857,   50.193],
-    ["M6",   27.983,   50.193], ["M6",   35.109,   50.193], ["M6",   42.235,   50.193], ["M6",   49.361,   50.193], ["M6",   56.487,   50.193],
-    ["M6",   63.613,   50.193], ["M6",   70.739,   50.193], ["M6",   77.865,   50.193], ["M6",   84.991,   50.193], ["M6",   92.117,   50.193],
-    ["M6",   99.243,   50.193], ["M6",  106.369,   50.193], ["M6",  113.495,   50.193], ["M6",  120.621,   50.193], ["M6",  127.747,   50.193],
-    ["M6",    6.605,   44.793], ["M6",   13.731,   44.793], ["M6",   20.857,   44.793], ["M6",   27.983,   44.793], ["M6",   35.109,   44.793],
-    ["M6",   42.235,   44.793], ["M6",   49.361,   44.793], ["M6",   56.487,   44.793], ["M6",   63.613,   44.793], ["M6",   70.739,   44.793],
-    ["M6",   77.865,   44.793], ["M6",   84.991,   44.793], ["M6",   92.117,   44.793], ["M6",   99.243,   44.793], ["M6",  106.369,   44.793],
-    ["M6",  113.495,   44.793], ["M6",  120.621,   44.793], ["M6",  127.747,   44.793], ["M6",    6.605,   39.393], ["M6",   13.731,   39.393],
-    ["M6",   20.857,   39.393], ["M6",   27.983,   39.393], ["M6",   35.109,   39.393], ["M6",   42.235,   39.393], ["M6",   49.361,   39.393],
-    ["M6",   56.487,   39.393], ["M6",   63.613,   39.393], ["M6",   70.739,   39.393], ["M6",   77.865,   39.393], ["M6",   84.991,   39.393],
-    ["M6",   92.117,   39.393], ["M6",   99.243,   39.393], ["M6",  106.369,   39.393], ["M6",  113.495,   39.393], ["M6",  120.621,   39.393],
-    ["M6",  127.747,   39.393], ["M6",    6.605,   33.993], ["M6",   13.731,   33.993], ["M6",   20.857,   33.993], ["M6",   27.983,   33.993],
-    ["M6",   35.109,   33.993], ["M6",   42.235,   33.993], ["M6",   49.361,   33.993], ["M6",   56.487,   33.993], ["M6",   63.613,   33.993],
-    ["M6",   70.739,   33.993], ["M6",   77.865,   33.993], ["M6",   84.991,   33.993], ["M6",   92.117,   33.993], ["M6",   99.243,   33.993],
-    ["M6",  106.369,   33.993], ["M6",  113.495,   33.993], ["M6",  120.621,   33.993], ["M6",  127.747,   33.993], ["M6",    6.605,   28.593],
-    ["M6",   13.731,   28.593], ["M6",   20.857,   28.593], ["M6",   27.983,   28.593], ["M6",   35.109,   28.593], ["M6",   42.235,   28.593],
-    ["M6",   49.361,   28.593], ["M6",   56.487,   28.593], ["M6",   63.613,   28.593], ["M6",   70.739,   28.593], ["M6",   77.865,   28.593],
-    ["M6",   84.991,   28.593], ["M6",   92.117,   28.593], ["M6",   99.243,   28.593], ["M6",  106.369,   28.593], ["M6",  113.495,   28.593],
-    ["M6",  120.621,   28.593], ["M6",  127.747,   28.593], ["M6",    6.605,   23.193], ["M6",   13.731,   23.193], ["M6",   20.857,   23.193],
-    ["M6",   27.983,   23.193], ["M6",   35.109,   23.193], ["M6",   42.235,   23.193], ["M6",   49.361,   23.193], ["M6",   56.487,   23.193],
-    ["M6",   63.613,   23.193], ["M6",   70.739,   23.193], ["M6",   77.865,   23.193], ["M6",   84.991,   23.193], ["M6",   92.117,   23.193],
-    ["M6",   99.243,   23.193], ["M6",  106.369,   23.193], ["M6",  113.495,   23.193], ["M6",  120.621,   23.193], ["M6",  127.747,   23.193],
-    ["M6",    6.605,   17.793], ["M6",   13.731,   17.793], ["M6",   20.857,   17.793], ["M6",   27.983,   17.793], ["M6",   35.109,   17.793],
-    ["M6",   42.235,   17.793], ["M6",   49.361,   17.793], ["M6",   56.487,   17.793], ["M6",   63.613,   17.793], ["M6",   70.739,   17.793],
-    ["M6",   77.865,   17.793], ["M6",   84.991,   17.793], ["M6",   92.117,   17.793], ["M6",   99.243,   17.793], ["M6",  106.369,   17.793],
-    ["M6",  113.495,   17.793], ["M6",  120.621,   17.793], ["M6",  127.747,   17.793], ["M6",    6.605,   12.393], ["M6",   13.731,   12.393],
-    ["M6",   20.857,   12.393], ["M6",   27.983,   12.393], ["M6",   35.109,   12.393], ["M6",   42.235,   12.393], ["M6",   49.361,   12.393],
-    ["M6",   56.487,   12.393], ["M6",   63.613,   12.393], ["M6",   70.739,   12.393], ["M6",   77.865,   12.393], ["M6",   84.991,   12.393],
-    ["M6",   92.117,   12.393], ["M6",   99.243,   12.393], ["M6",  106.369,   12.393], ["M6",  113.495,   12.393], ["M6",  120.621,   12.393],
-    ["M6",  127.747,   12.393], ["M6",    6.605,    6.993], ["M6",   13.731,    6.993], ["M6",   20.857,    6.993], ["M6",   27.983,    6.993],
-    ["M6",   35.109,    6.993], ["M6",   42.235,    6.993], ["M6",   49.361,    6.993], ["M6",   56.487,    6.993], ["M6",   63.613,    6.993],
-    ["M6",   70.739,    6.993], ["M6",   77.865,    6.993], ["M6",   84.991,    6.993], ["M6",   92.117,    6.993], ["M6",   99.243,    6.993],
-    ["M6",  106.369,    6.993], ["M6",  113.495,    6.993], ["M6",  120.621,    6.993], ["M6",  127.747,    6.993], ["M6",    6.605,    1.593],
-    ["M6",   13.731,    1.593], ["M6",   20.857,    1.593], ["M6",   27.983,    1.593], ["M6",   35.109,    1.593], ["M6",   42.235,    1.593],
-    ["M6",   49.361,    1.593], ["M6",   56.487,    1.593], ["M6",   63.613,    1.593], ["M6",   70.739,    1.593], ["M6",   77.865,    1.593],
-    ["M6",   84.991,    1.593], ["M6",   92.117,    1.593], ["M6",   99.243,    1.593], ["M6",  106.369,    1.593], ["M6",  113.495,    1.593],
-    ["M6",  120.621,    1.593], ["M6",  127.747,    1.593],
+    ["M6",    6.465,   98.793], ["M6",   13.563,   98.793], ["M6",   20.661,   98.793], ["M6",   27.759,   98.793], ["M6",   34.857,   98.793],
+    ["M6",   41.955,   98.793], ["M6",   49.053,   98.793], ["M6",   56.151,   98.793], ["M6",   63.249,   98.793], ["M6",   70.347,   98.793],
+    ["M6",   77.445,   98.793], ["M6",   84.543,   98.793], ["M6",   91.641,   98.793], ["M6",   98.739,   98.793], ["M6",  105.837,   98.793],
+    ["M6",  112.935,   98.793], ["M6",  120.033,   98.793], ["M6",  127.131,   98.793], ["M6",    6.465,   93.393], ["M6",   13.563,   93.393],
+    ["M6",   20.661,   93.393], ["M6",   27.759,   93.393], ["M6",   34.857,   93.393], ["M6",   41.955,   93.393], ["M6",   49.053,   93.393],
+    ["M6",   56.151,   93.393], ["M6",   63.249,   93.393], ["M6",   70.347,   93.393], ["M6",   77.445,   93.393], ["M6",   84.543,   93.393],
+    ["M6",   91.641,   93.393], ["M6",   98.739,   93.393], ["M6",  105.837,   93.393], ["M6",  112.935,   93.393], ["M6",  120.033,   93.393],
+    ["M6",  127.131,   93.393], ["M6",    6.465,   87.993], ["M6",   13.563,   87.993], ["M6",   20.661,   87.993], ["M6",   27.759,   87.993],
+    ["M6",   34.857,   87.993], ["M6",   41.955,   87.993], ["M6",   49.053,   87.993], ["M6",   56.151,   87.993], ["M6",   63.249,   87.993],
+    ["M6",   70.347,   87.993], ["M6",   77.445,   87.993], ["M6",   84.543,   87.993], ["M6",   91.641,   87.993], ["M6",   98.739,   87.993],
+    ["M6",  105.837,   87.993], ["M6",  112.935,   87.993], ["M6",  120.033,   87.993], ["M6",  127.131,   87.993], ["M6",    6.465,   82.593],
+    ["M6",   13.563,   82.593], ["M6",   20.661,   82.593], ["M6",   27.759,   82.593], ["M6",   34.857,   82.593], ["M6",   41.955,   82.593],
+    ["M6",   49.053,   82.593], ["M6",   56.151,   82.593], ["M6",   63.249,   82.593], ["M6",   70.347,   82.593], ["M6",   77.445,   82.593],
+    ["M6",   84.543,   82.593], ["M6",   91.641,   82.593], ["M6",   98.739,   82.593], ["M6",  105.837,   82.593], ["M6",  112.935,   82.593],
+    ["M6",  120.033,   82.593], ["M6",  127.131,   82.593], ["M6",    6.465,   77.193], ["M6",   13.563,   77.193], ["M6",   20.661,   77.193],
+    ["M6",   27.759,   77.193], ["M6",   34.857,   77.193], ["M6",   41.955,   77.193], ["M6",   49.053,   77.193], ["M6",   56.151,   77.193],
+    ["M6",   63.249,   77.193], ["M6",   70.347,   77.193], ["M6",   77.445,   77.193], ["M6",   84.543,   77.193], ["M6",   91.641,   77.193],
+    ["M6",   98.739,   77.193], ["M6",  105.837,   77.193], ["M6",  112.935,   77.193], ["M6",  120.033,   77.193], ["M6",  127.131,   77.193],
+    ["M6",    6.465,   71.793], ["M6",   13.563,   71.793], ["M6",   20.661,   71.793], ["M6",   27.759,   71.793], ["M6",   34.857,   71.793],
+    ["M6",   41.955,   71.793], ["M6",   49.053,   71.793], ["M6",   56.151,   71.793], ["M6",   63.249,   71.793], ["M6",   70.347,   71.793],
+    ["M6",   77.445,   71.793], ["M6",   84.543,   71.793], ["M6",   91.641,   71.793], ["M6",   98.739,   71.793], ["M6",  105.837,   71.793],
+    ["M6",  112.935,   71.793], ["M6",  120.033,   71.793], ["M6",  127.131,   71.793], ["M6",    6.465,   66.393], ["M6",   13.563,   66.393],
+    ["M6",   20.661,   66.393], ["M6",   27.759,   66.393], ["M6",   34.857,   66.393], ["M6",   41.955,   66.393], ["M6",   49.053,   66.393],
+    ["M6",   56.151,   66.393], ["M6",   63.249,   66.393], ["M6",   70.347,   66.393], ["M6",   77.445,   66.393], ["M6",   84.543,   66.393],
+    ["M6",   91.641,   66.393], ["M6",   98.739,   66.393], ["M6",  105.837,   66.393], ["M6",  112.935,   66.393], ["M6",  120.033,   66.393],
+    ["M6",  127.131,   66.393], ["M6",    6.465,   60.993], ["M6",   13.563,   60.993], ["M6",   20.661,   60.993], ["M6",   27.759,   60.993],
+    ["M6",   34.857,   60.993], ["M6",   41.955,   60.993], ["M6",   49.053,   60.993], ["M6",   56.151,   60.993], ["M6",   63.249,   60.993],
+    ["M6",   70.347,   60.993], ["M6",   77.445,   60.993], ["M6",   84.543,   60.993], ["M6",   91.641,   60.993], ["M6",   98.739,   60.993],
+    ["M6",  105.837,   60.993], ["M6",  112.935,   60.993], ["M6",  120.033,   60.993], ["M6",  127.131,   60.993], ["M6",    6.465,   55.593],
+    ["M6",   13.563,   55.593], ["M6",   20.661,   55.593], ["M6",   27.759,   55.593], ["M6",   34.857,   55.593], ["M6",   41.955,   55.593],
+    ["M6",   49.053,   55.593], ["M6",   56.151,   55.593], ["M6",   63.249,   55.593], ["M6",   70.347,   55.593], ["M6",   77.445,   55.593],
+    ["M6",   84.543,   55.593], ["M6",   91.641,   55.593], ["M6",   98.739,   55.593], ["M6",  105.837,   55.593], ["M6",  112.935,   55.593],
+    ["M6",  120.033,   55.593], ["M6",  127.131,   55.593], ["M6",    6.465,   50.193], ["M6",   13.563,   50.193], ["M6",   20.661,   50.193],
+    ["M6",   27.759,   50.193], ["M6",   34.857,   50.193], ["M6",   41.955,   50.193], ["M6",   49.053,   50.193], ["M6",   56.151,   50.193],
+    ["M6",   63.249,   50.193], ["M6",   70.347,   50.193], ["M6",   77.445,   50.193], ["M6",   84.543,   50.193], ["M6",   91.641,   50.193],
+    ["M6",   98.739,   50.193], ["M6",  105.837,   50.193], ["M6",  112.935,   50.193], ["M6",  120.033,   50.193], ["M6",  127.131,   50.193],
+    ["M6",    6.465,   44.793], ["M6",   13.563,   44.793], ["M6",   20.661,   44.793], ["M6",   27.759,   44.793], ["M6",   34.857,   44.793],
+    ["M6",   41.955,   44.793], ["M6",   49.053,   44.793], ["M6",   56.151,   44.793], ["M6",   63.249,   44.793], ["M6",   70.347,   44.793],
+    ["M6",   77.445,   44.793], ["M6",   84.543,   44.793], ["M6",   91.641,   44.793], ["M6",   98.739,   44.793], ["M6",  105.837,   44.793],
+    ["M6",  112.935,   44.793], ["M6",  120.033,   44.793], ["M6",  127.131,   44.793], ["M6",    6.465,   39.393], ["M6",   13.563,   39.393],
+    ["M6",   20.661,   39.393], ["M6",   27.759,   39.393], ["M6",   34.857,   39.393], ["M6",   41.955,   39.393], ["M6",   49.053,   39.393],
+    ["M6",   56.151,   39.393], ["M6",   63.249,   39.393], ["M6",   70.347,   39.393], ["M6",   77.445,   39.393], ["M6",   84.543,   39.393],
+    ["M6",   91.641,   39.393], ["M6",   98.739,   39.393], ["M6",  105.837,   39.393], ["M6",  112.935,   39.393], ["M6",  120.033,   39.393],
+    ["M6",  127.131,   39.393], ["M6",    6.465,   33.993], ["M6",   13.563,   33.993], ["M6",   20.661,   33.993], ["M6",   27.759,   33.993],
+    ["M6",   34.857,   33.993], ["M6",   41.955,   33.993], ["M6",   49.053,   33.993], ["M6",   56.151,   33.993], ["M6",   63.249,   33.993],
+    ["M6",   70.347,   33.993], ["M6",   77.445,   33.993], ["M6",   84.543,   33.993], ["M6",   91.641,   33.993], ["M6",   98.739,   33.993],
+    ["M6",  105.837,   33.993], ["M6",  112.935,   33.993], ["M6",  120.033,   33.993], ["M6",  127.131,   33.993], ["M6",    6.465,   28.593],
+    ["M6",   13.563,   28.593], ["M6",   20.661,   28.593], ["M6",   27.759,   28.593], ["M6",   34.857,   28.593], ["M6",   41.955,   28.593],
+    ["M6",   49.053,   28.593], ["M6",   56.151,   28.593], ["M6",   63.249,   28.593], ["M6",   70.347,   28.593], ["M6",   77.445,   28.593],
+    ["M6",   84.543,   28.593], ["M6",   91.641,   28.593], ["M6",   98.739,   28.593], ["M6",  105.837,   28.593], ["M6",  112.935,   28.593],
+    ["M6",  120.033,   28.593], ["M6",  127.131,   28.593], ["M6",    6.465,   23.193], ["M6",   13.563,   23.193], ["M6",   20.661,   23.193],
+    ["M6",   27.759,   23.193], ["M6",   34.857,   23.193], ["M6",   41.955,   23.193], ["M6",   49.053,   23.193], ["M6",   56.151,   23.193],
+    ["M6",   63.249,   23.193], ["M6",   70.347,   23.193], ["M6",   77.445,   23.193], ["M6",   84.543,   23.193], ["M6",   91.641,   23.193],
+    ["M6",   98.739,   23.193], ["M6",  105.837,   23.193], ["M6",  112.935,   23.193], ["M6",  120.033,   23.193], ["M6",  127.131,   23.193],
+    ["M6",    6.465,   17.793], ["M6",   13.563,   17.793], ["M6",   20.661,   17.793], ["M6",   27.759,   17.793], ["M6",   34.857,   17.793],
+    ["M6",   41.955,   17.793], ["M6",   49.053,   17.793], ["M6",   56.151,   17.793], ["M6",   63.249,   17.793], ["M6",   70.347,   17.793],
+    ["M6",   77.445,   17.793], ["M6",   84.543,   17.793], ["M6",   91.641,   17.793], ["M6",   98.739,   17.793], ["M6",  105.837,   17.793],
+    ["M6",  112.935,   17.793], ["M6",  120.033,   17.793], ["M6",  127.131,   17.793], ["M6",    6.465,   12.393], ["M6",   13.563,   12.393],
+    ["M6",   20.661,   12.393], ["M6",   27.759,   12.393], ["M6",   34.857,   12.393], ["M6",   41.955,   12.393], ["M6",   49.053,   12.393],
+    ["M6",   56.151,   12.393], ["M6",   63.249,   12.393], ["M6",   70.347,   12.393], ["M6",   77.445,   12.393], ["M6",   84.543,   12.393],
+    ["M6",   91.641,   12.393], ["M6",   98.739,   12.393], ["M6",  105.837,   12.393], ["M6",  112.935,   12.393], ["M6",  120.033,   12.393],
+    ["M6",  127.131,   12.393], ["M6",    6.465,    6.993], ["M6",   13.563,    6.993], ["M6",   20.661,    6.993], ["M6",   27.759,    6.993],
+    ["M6",   34.857,    6.993], ["M6",   41.955,    6.993], ["M6",   49.053,    6.993], ["M6",   56.151,    6.993], ["M6",   63.249,    6.993],
+    ["M6",   70.347,    6.993], ["M6",   77.445,    6.993], ["M6",   84.543,    6.993], ["M6",   91.641,    6.993], ["M6",   98.739,    6.993],
+    ["M6",  105.837,    6.993], ["M6",  112.935,    6.993], ["M6",  120.033,    6.993], ["M6",  127.131,    6.993], ["M6",    6.465,    1.593],
+    ["M6",   13.563,    1.593], ["M6",   20.661,    1.593], ["M6",   27.759,    1.593], ["M6",   34.857,    1.593], ["M6",   41.955,    1.593],
+    ["M6",   49.053,    1.593], ["M6",   56.151,    1.593], ["M6",   63.249,    1.593], ["M6",   70.347,    1.593], ["M6",   77.445,    1.593],
+    ["M6",   84.543,    1.593], ["M6",   91.641,    1.593], ["M6",   98.739,    1.593], ["M6",  105.837,    1.593], ["M6",  112.935,    1.593],
+    ["M6",  120.033,    1.593], ["M6",  127.131,    1.593],
 ]
 
 # The ECO is a change of the routed base slice. Its outline, pins, ports

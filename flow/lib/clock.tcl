@@ -4,19 +4,35 @@
 
 # Takes the clock pin of every instance of a master off its net, and returns
 # {instance pin port} for clock_attach_leaves, where port is the clock port
-# that the pin was on
+# that the pin was on. Where the macro has a clock gate of its own, the
+# gate's clock pin is taken instead, and the gate stays with the macro.
 proc clock_detach {master_pattern pin} {
     set detached {}
     foreach inst [macro_instances $master_pattern] {
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set gate [clock_gate_driver $net]
+        if {$gate ne ""} {
+            set iterm [$gate findITerm CLK]
+            set net [$iterm getNet]
+        }
         set port [clock_source_port $net]
         if {$port eq ""} { error "clock: [$inst getName]/$pin is not clocked from a port through buffers" }
         $iterm disconnect
-        lappend detached [list [$inst getName] $pin $port]
+        lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $port]
     }
     return $detached
+}
+
+# Clock gate that drives a net, or ""
+proc clock_gate_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }
 
 # Clock port that drives a net through buffers alone, or "" where a clock
@@ -96,4 +112,41 @@ proc clock_attach_leaves {detached {levels 0}} {
         $iterm connect $net
         puts "clock: $name/$pin on its own [[$leaf_buffer getMaster] getName] from [$parent getName], beside a register [format %.1f [expr {$distance / double($unit)}]] um away"
     }
+}
+
+# Puts one buffer of the given cell behind each clock gate whose registers
+# match a pattern, so that they are clocked that buffer's delay late, and
+# returns the number of gates
+proc clock_delay_gates {patterns cell} {
+    set block [ord::get_db_block]
+    set delayed 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set out [[$gate findITerm GCLK] getNet]
+        if {$out eq "NULL"} continue
+        set registers [clock_registers_below $out]
+        set found 0
+        foreach pattern $patterns {
+            if {[lsearch -glob $registers $pattern] >= 0} { set found 1 }
+        }
+        if {!$found} continue
+        insert_buffer -net [$out getName] -buffer_cell $cell -buffer_name [$gate getName]_late
+        incr delayed
+    }
+    return $delayed
+}
+
+# Names of the instances that a clock net reaches through buffers
+proc clock_registers_below {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend names {*}[clock_registers_below [[$inst findITerm Y] getNet]]
+        } else {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
 }

@@ -120,11 +120,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
-# The slices' and the codebook's clock pins are taken off while the trees
-# are built, so that neither gets a macro tree of its own. Each codebook
-# SRAM then hangs one level above the leaf of its nearest register, which
-# clocks it ahead of the registers that feed it and spares hold buffers on
-# its inputs, as in the slice.
+# The slices' clock pins and the codebook gates' clock pins are taken off
+# while the trees are built, so that neither gets a macro tree of its own.
+# Each codebook gate then hangs two levels above the leaf of its nearest
+# register, one for the gate's own delay, which clocks the SRAM ahead of
+# the registers that feed it and spares hold buffers on its inputs, as in
+# the slice.
 set slices [clock_detach pqs_slice core_clk]
 set codebook [clock_detach $codebook_ram clk]
 
@@ -132,7 +133,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}$::layout_options(tree_skew)
-clock_attach_leaves $codebook [flow_setting CLOCK_CODEBOOK_LEVELS 1]
+clock_attach_leaves $codebook [flow_setting CLOCK_CODEBOOK_LEVELS 2]
 
 set ::clock_tree_built 1
 read_sdc $func_sdc

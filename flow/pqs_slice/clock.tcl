@@ -10,12 +10,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHLx* DLLx*
 # --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
-# The banks' clock pins are taken off while the tree is built. Left on, they
-# get a macro tree of their own that clocks them well ahead of the address
-# and data registers, which then need a chain of hold buffers on every pin.
-# After the tree each bank hangs one level above the leaf of its nearest
-# register: on the leaf's own parent it came out up to 53 ps behind the
-# registers that feed it, against a hold time of 50 ps at its inputs.
+# The clock pins of the banks' clock gates are taken off while the tree is
+# built. Left on, the banks get a macro tree of their own that clocks them
+# well ahead of the address and data registers, which then need a chain of
+# hold buffers on every pin. After the tree each gate hangs two levels above
+# the leaf of its nearest register, one for the gate's own delay: a bank on
+# the leaf's own parent came out up to 53 ps behind the registers that feed
+# it, against a hold time of 50 ps at its inputs.
 set banks [clock_detach $bank_ram clk]
 
 # The tree is routed on M4 to M6; its wires are priced on M5, whose
@@ -24,7 +25,13 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}$::layout_options(tree_skew)
-clock_attach_leaves $banks [flow_setting CLOCK_BANK_LEVELS 1]
+clock_attach_leaves $banks [flow_setting CLOCK_BANK_LEVELS 2]
+
+# The lanes copy their shadows whole, over paths of one inverter. The
+# shadows' gates get one buffer more, so that each copy meets hold by that
+# buffer's delay instead of a delay cell on every bit.
+set delayed [clock_delay_gates {*.shadow_codes* *.shadow_id*} BUFx4_ASAP7_75t_L]
+puts "clock: $delayed gates of copied registers one buffer late"
 
 # Port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
