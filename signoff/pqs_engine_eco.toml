@@ -36,143 +36,143 @@ workload = "test=workload"
 from_ns = "workload_scan_start_ns"
 to_ns = "workload_scan_end_ns"
 sources.VDD = [
-    ["M9",    6.000,    6.425], ["M9",    6.000,    9.625], ["M9",    6.000,   12.825], ["M9",    6.000,   16.025], ["M9",    6.000,   19.225],
-    ["M9",   14.000,    6.425], ["M9",   14.000,    9.625], ["M9",   14.000,   12.825], ["M9",   14.000,   16.025], ["M9",   14.000,   19.225],
-    ["M9",    6.000,   49.625], ["M9",    6.000,   52.825], ["M9",    6.000,   56.025], ["M9",    6.000,   59.225], ["M9",    6.000,   62.425],
-    ["M9",   14.000,   49.625], ["M9",   14.000,   52.825], ["M9",   14.000,   56.025], ["M9",   14.000,   59.225], ["M9",   14.000,   62.425],
-    ["M9",    6.000,   92.825], ["M9",    6.000,   96.025], ["M9",    6.000,   99.225], ["M9",    6.000,  102.425], ["M9",    6.000,  105.625],
-    ["M9",   14.000,   92.825], ["M9",   14.000,   96.025], ["M9",   14.000,   99.225], ["M9",   14.000,  102.425], ["M9",   14.000,  105.625],
-    ["M9",    6.000,  136.025], ["M9",    6.000,  139.225], ["M9",    6.000,  142.425], ["M9",    6.000,  145.625], ["M9",    6.000,  148.825],
-    ["M9",   14.000,  136.025], ["M9",   14.000,  139.225], ["M9",   14.000,  142.425], ["M9",   14.000,  145.625], ["M9",   14.000,  148.825],
-    ["M9",    6.000,  179.225], ["M9",    6.000,  182.425], ["M9",    6.000,  185.625], ["M9",    6.000,  188.825], ["M9",    6.000,  192.025],
-    ["M9",   14.000,  179.225], ["M9",   14.000,  182.425], ["M9",   14.000,  185.625], ["M9",   14.000,  188.825], ["M9",   14.000,  192.025],
-    ["M9",   54.000,    6.425], ["M9",   54.000,    9.625], ["M9",   54.000,   12.825], ["M9",   54.000,   16.025], ["M9",   54.000,   19.225],
-    ["M9",   62.000,    6.425], ["M9",   62.000,    9.625], ["M9",   62.000,   12.825], ["M9",   62.000,   16.025], ["M9",   62.000,   19.225],
-    ["M9",   54.000,   49.625], ["M9",   54.000,   52.825], ["M9",   54.000,   56.025], ["M9",   54.000,   59.225], ["M9",   54.000,   62.425],
-    ["M9",   62.000,   49.625], ["M9",   62.000,   52.825], ["M9",   62.000,   56.025], ["M9",   62.000,   59.225], ["M9",   62.000,   62.425],
-    ["M9",   54.000,   92.825], ["M9",   54.000,   96.025], ["M9",   54.000,   99.225], ["M9",   54.000,  102.425], ["M9",   54.000,  105.625],
-    ["M9",   62.000,   92.825], ["M9",   62.000,   96.025], ["M9",   62.000,   99.225], ["M9",   62.000,  102.425], ["M9",   62.000,  105.625],
-    ["M9",   54.000,  136.025], ["M9",   54.000,  139.225], ["M9",   54.000,  142.425], ["M9",   54.000,  145.625], ["M9",   54.000,  148.825],
-    ["M9",   62.000,  136.025], ["M9",   62.000,  139.225], ["M9",   62.000,  142.425], ["M9",   62.000,  145.625], ["M9",   62.000,  148.825],
-    ["M9",   54.000,  179.225], ["M9",   54.000,  182.425], ["M9",   54.000,  185.625], ["M9",   54.000,  188.825], ["M9",   54.000,  192.025],
-    ["M9",   62.000,  179.225], ["M9",   62.000,  182.425], ["M9",   62.000,  185.625], ["M9",   62.000,  188.825], ["M9",   62.000,  192.025],
-    ["M9",   94.000,    6.425], ["M9",   94.000,    9.625], ["M9",   94.000,   12.825], ["M9",   94.000,   16.025], ["M9",   94.000,   19.225],
-    ["M9",  102.000,    6.425], ["M9",  102.000,    9.625], ["M9",  102.000,   12.825], ["M9",  102.000,   16.025], ["M9",  102.000,   19.225],
-    ["M9",   94.000,   49.625], ["M9",   94.000,   52.825], ["M9",   94.000,   56.025], ["M9",   94.000,   59.225], ["M9",   94.000,   62.425],
-    ["M9",  102.000,   49.625], ["M9",  102.000,   52.825], ["M9",  102.000,   56.025], ["M9",  102.000,   59.225], ["M9",  102.000,   62.425],
-    ["M9",   94.000,   92.825], ["M9",   94.000,   96.025], ["M9",   94.000,   99.225], ["M9",   94.000,  102.425], ["M9",   94.000,  105.625],
-    ["M9",  102.000,   92.825], ["M9",  102.000,   96.025], ["M9",  102.000,   99.225], ["M9",  102.000,  102.425], ["M9",  102.000,  105.625],
-    ["M9",   94.000,  136.025], ["M9",   94.000,  139.225], ["M9",   94.000,  142.425], ["M9",   94.000,  145.625], ["M9",   94.000,  148.825],
-    ["M9",  102.000,  136.025], ["M9",  102.000,  139.225], ["M9",  102.000,  142.425], ["M9",  102.000,  145.625], ["M9",  102.000,  148.825],
-    ["M9",   94.000,  179.225], ["M9",   94.000,  182.425], ["M9",   94.000,  185.625], ["M9",   94.000,  188.825], ["M9",   94.000,  192.025],
-    ["M9",  102.000,  179.225], ["M9",  102.000,  182.425], ["M9",  102.000,  185.625], ["M9",  102.000,  188.825], ["M9",  102.000,  192.025],
-    ["M9",  142.000,    6.425], ["M9",  142.000,    9.625], ["M9",  142.000,   12.825], ["M9",  142.000,   16.025], ["M9",  142.000,   19.225],
-    ["M9",  142.000,   49.625], ["M9",  142.000,   52.825], ["M9",  142.000,   56.025], ["M9",  142.000,   59.225], ["M9",  142.000,   62.425],
-    ["M9",  142.000,   92.825], ["M9",  142.000,   96.025], ["M9",  142.000,   99.225], ["M9",  142.000,  102.425], ["M9",  142.000,  105.625],
-    ["M9",  142.000,  136.025], ["M9",  142.000,  139.225], ["M9",  142.000,  142.425], ["M9",  142.000,  145.625], ["M9",  142.000,  148.825],
-    ["M9",  142.000,  179.225], ["M9",  142.000,  182.425], ["M9",  142.000,  185.625], ["M9",  142.000,  188.825], ["M9",  142.000,  192.025],
-    ["M9",  182.000,    6.425], ["M9",  182.000,    9.625], ["M9",  182.000,   12.825], ["M9",  182.000,   16.025], ["M9",  182.000,   19.225],
-    ["M9",  190.000,    6.425], ["M9",  190.000,    9.625], ["M9",  190.000,   12.825], ["M9",  190.000,   16.025], ["M9",  190.000,   19.225],
-    ["M9",  182.000,   49.625], ["M9",  182.000,   52.825], ["M9",  182.000,   56.025], ["M9",  182.000,   59.225], ["M9",  182.000,   62.425],
-    ["M9",  190.000,   49.625], ["M9",  190.000,   52.825], ["M9",  190.000,   56.025], ["M9",  190.000,   59.225], ["M9",  190.000,   62.425],
-    ["M9",  182.000,   92.825], ["M9",  182.000,   96.025], ["M9",  182.000,   99.225], ["M9",  182.000,  102.425], ["M9",  182.000,  105.625],
-    ["M9",  190.000,   92.825], ["M9",  190.000,   96.025], ["M9",  190.000,   99.225], ["M9",  190.000,  102.425], ["M9",  190.000,  105.625],
-    ["M9",  182.000,  136.025], ["M9",  182.000,  139.225], ["M9",  182.000,  142.425], ["M9",  182.000,  145.625], ["M9",  182.000,  148.825],
-    ["M9",  190.000,  136.025], ["M9",  190.000,  139.225], ["M9",  190.000,  142.425], ["M9",  190.000,  145.625], ["M9",  190.000,  148.825],
-    ["M9",  182.000,  179.225], ["M9",  182.000,  182.425], ["M9",  182.000,  185.625], ["M9",  182.000,  188.825], ["M9",  182.000,  192.025],
-    ["M9",  190.000,  179.225], ["M9",  190.000,  182.425], ["M9",  190.000,  185.625], ["M9",  190.000,  188.825], ["M9",  190.000,  192.025],
-    ["M9",  222.000,    6.425], ["M9",  222.000,    9.625], ["M9",  222.000,   12.825], ["M9",  222.000,   16.025], ["M9",  222.000,   19.225],
-    ["M9",  230.000,    6.425], ["M9",  230.000,    9.625], ["M9",  230.000,   12.825], ["M9",  230.000,   16.025], ["M9",  230.000,   19.225],
-    ["M9",  222.000,   49.625], ["M9",  222.000,   52.825], ["M9",  222.000,   56.025], ["M9",  222.000,   59.225], ["M9",  222.000,   62.425],
-    ["M9",  230.000,   49.625], ["M9",  230.000,   52.825], ["M9",  230.000,   56.025], ["M9",  230.000,   59.225], ["M9",  230.000,   62.425],
-    ["M9",  222.000,   92.825], ["M9",  222.000,   96.025], ["M9",  222.000,   99.225], ["M9",  222.000,  102.425], ["M9",  222.000,  105.625],
-    ["M9",  230.000,   92.825], ["M9",  230.000,   96.025], ["M9",  230.000,   99.225], ["M9",  230.000,  102.425], ["M9",  230.000,  105.625],
-    ["M9",  222.000,  136.025], ["M9",  222.000,  139.225], ["M9",  222.000,  142.425], ["M9",  222.000,  145.625], ["M9",  222.000,  148.825],
-    ["M9",  230.000,  136.025], ["M9",  230.000,  139.225], ["M9",  230.000,  142.425], ["M9",  230.000,  145.625], ["M9",  230.000,  148.825],
-    ["M9",  222.000,  179.225], ["M9",  222.000,  182.425], ["M9",  222.000,  185.625], ["M9",  222.000,  188.825], ["M9",  222.000,  192.025],
-    ["M9",  230.000,  179.225], ["M9",  230.000,  182.425], ["M9",  230.000,  185.625], ["M9",  230.000,  188.825], ["M9",  230.000,  192.025],
-    ["M9",  270.000,    6.425], ["M9",  270.000,    9.625], ["M9",  270.000,   12.825], ["M9",  270.000,   16.025], ["M9",  270.000,   19.225],
-    ["M9",  278.000,    6.425], ["M9",  278.000,    9.625], ["M9",  278.000,   12.825], ["M9",  278.000,   16.025], ["M9",  278.000,   19.225],
-    ["M9",  270.000,   49.625], ["M9",  270.000,   52.825], ["M9",  270.000,   56.025], ["M9",  270.000,   59.225], ["M9",  270.000,   62.425],
-    ["M9",  278.000,   49.625], ["M9",  278.000,   52.825], ["M9",  278.000,   56.025], ["M9",  278.000,   59.225], ["M9",  278.000,   62.425],
-    ["M9",  270.000,   92.825], ["M9",  270.000,   96.025], ["M9",  270.000,   99.225], ["M9",  270.000,  102.425], ["M9",  270.000,  105.625],
-    ["M9",  278.000,   92.825], ["M9",  278.000,   96.025], ["M9",  278.000,   99.225], ["M9",  278.000,  102.425], ["M9",  278.000,  105.625],
-    ["M9",  270.000,  136.025], ["M9",  270.000,  139.225], ["M9",  270.000,  142.425], ["M9",  270.000,  145.625], ["M9",  270.000,  148.825],
-    ["M9",  278.000,  136.025], ["M9",  278.000,  139.225], ["M9",  278.000,  142.425], ["M9",  278.000,  145.625], ["M9",  278.000,  148.825],
-    ["M9",  270.000,  179.225], ["M9",  270.000,  182.425], ["M9",  270.000,  185.625], ["M9",  270.000,  188.825], ["M9",  270.000,  192.025],
-    ["M9",  278.000,  179.225], ["M9",  278.000,  182.425], ["M9",  278.000,  185.625], ["M9",  278.000,  188.825], ["M9",  278.000,  192.025],
-    ["M9",  310.000,    6.425], ["M9",  310.000,    9.625], ["M9",  310.000,   12.825], ["M9",  310.000,   16.025], ["M9",  310.000,   19.225],
-    ["M9",  318.000,    6.425], ["M9",  318.000,    9.625], ["M9",  318.000,   12.825], ["M9",  318.000,   16.025], ["M9",  318.000,   19.225],
-    ["M9",  310.000,   49.625], ["M9",  310.000,   52.825], ["M9",  310.000,   56.025], ["M9",  310.000,   59.225], ["M9",  310.000,   62.425],
-    ["M9",  318.000,   49.625], ["M9",  318.000,   52.825], ["M9",  318.000,   56.025], ["M9",  318.000,   59.225], ["M9",  318.000,   62.425],
-    ["M9",  310.000,   92.825], ["M9",  310.000,   96.025], ["M9",  310.000,   99.225], ["M9",  310.000,  102.425], ["M9",  310.000,  105.625],
-    ["M9",  318.000,   92.825], ["M9",  318.000,   96.025], ["M9",  318.000,   99.225], ["M9",  318.000,  102.425], ["M9",  318.000,  105.625],
-    ["M9",  310.000,  136.025], ["M9",  310.000,  139.225], ["M9",  310.000,  142.425], ["M9",  310.000,  145.625], ["M9",  310.000,  148.825],
-    ["M9",  318.000,  136.025], ["M9",  318.000,  139.225], ["M9",  318.000,  142.425], ["M9",  318.000,  145.625], ["M9",  318.000,  148.825],
-    ["M9",  310.000,  179.225], ["M9",  310.000,  182.425], ["M9",  310.000,  185.625], ["M9",  310.000,  188.825], ["M9",  310.000,  192.025],
-    ["M9",  318.000,  179.225], ["M9",  318.000,  182.425], ["M9",  318.000,  185.625], ["M9",  318.000,  188.825], ["M9",  318.000,  192.025],
+    ["M9",    6.000,    5.885], ["M9",    6.000,    9.085], ["M9",    6.000,   12.285], ["M9",    6.000,   15.485], ["M9",    6.000,   18.685],
+    ["M9",   14.000,    5.885], ["M9",   14.000,    9.085], ["M9",   14.000,   12.285], ["M9",   14.000,   15.485], ["M9",   14.000,   18.685],
+    ["M9",    6.000,   49.085], ["M9",    6.000,   52.285], ["M9",    6.000,   55.485], ["M9",    6.000,   58.685], ["M9",    6.000,   61.885],
+    ["M9",   14.000,   49.085], ["M9",   14.000,   52.285], ["M9",   14.000,   55.485], ["M9",   14.000,   58.685], ["M9",   14.000,   61.885],
+    ["M9",    6.000,   92.285], ["M9",    6.000,   95.485], ["M9",    6.000,   98.685], ["M9",    6.000,  101.885], ["M9",    6.000,  105.085],
+    ["M9",   14.000,   92.285], ["M9",   14.000,   95.485], ["M9",   14.000,   98.685], ["M9",   14.000,  101.885], ["M9",   14.000,  105.085],
+    ["M9",    6.000,  135.485], ["M9",    6.000,  138.685], ["M9",    6.000,  141.885], ["M9",    6.000,  145.085], ["M9",    6.000,  148.285],
+    ["M9",   14.000,  135.485], ["M9",   14.000,  138.685], ["M9",   14.000,  141.885], ["M9",   14.000,  145.085], ["M9",   14.000,  148.285],
+    ["M9",    6.000,  178.685], ["M9",    6.000,  181.885], ["M9",    6.000,  185.085], ["M9",    6.000,  188.285], ["M9",    6.000,  191.485],
+    ["M9",   14.000,  178.685], ["M9",   14.000,  181.885], ["M9",   14.000,  185.085], ["M9",   14.000,  188.285], ["M9",   14.000,  191.485],
+    ["M9",   54.000,    5.885], ["M9",   54.000,    9.085], ["M9",   54.000,   12.285], ["M9",   54.000,   15.485], ["M9",   54.000,   18.685],
+    ["M9",   54.000,   49.085], ["M9",   54.000,   52.285], ["M9",   54.000,   55.485], ["M9",   54.000,   58.685], ["M9",   54.000,   61.885],
+    ["M9",   54.000,   92.285], ["M9",   54.000,   95.485], ["M9",   54.000,   98.685], ["M9",   54.000,  101.885], ["M9",   54.000,  105.085],
+    ["M9",   54.000,  135.485], ["M9",   54.000,  138.685], ["M9",   54.000,  141.885], ["M9",   54.000,  145.085], ["M9",   54.000,  148.285],
+    ["M9",   54.000,  178.685], ["M9",   54.000,  181.885], ["M9",   54.000,  185.085], ["M9",   54.000,  188.285], ["M9",   54.000,  191.485],
+    ["M9",   94.000,    5.885], ["M9",   94.000,    9.085], ["M9",   94.000,   12.285], ["M9",   94.000,   15.485], ["M9",   94.000,   18.685],
+    ["M9",  102.000,    5.885], ["M9",  102.000,    9.085], ["M9",  102.000,   12.285], ["M9",  102.000,   15.485], ["M9",  102.000,   18.685],
+    ["M9",   94.000,   49.085], ["M9",   94.000,   52.285], ["M9",   94.000,   55.485], ["M9",   94.000,   58.685], ["M9",   94.000,   61.885],
+    ["M9",  102.000,   49.085], ["M9",  102.000,   52.285], ["M9",  102.000,   55.485], ["M9",  102.000,   58.685], ["M9",  102.000,   61.885],
+    ["M9",   94.000,   92.285], ["M9",   94.000,   95.485], ["M9",   94.000,   98.685], ["M9",   94.000,  101.885], ["M9",   94.000,  105.085],
+    ["M9",  102.000,   92.285], ["M9",  102.000,   95.485], ["M9",  102.000,   98.685], ["M9",  102.000,  101.885], ["M9",  102.000,  105.085],
+    ["M9",   94.000,  135.485], ["M9",   94.000,  138.685], ["M9",   94.000,  141.885], ["M9",   94.000,  145.085], ["M9",   94.000,  148.285],
+    ["M9",  102.000,  135.485], ["M9",  102.000,  138.685], ["M9",  102.000,  141.885], ["M9",  102.000,  145.085], ["M9",  102.000,  148.285],
+    ["M9",   94.000,  178.685], ["M9",   94.000,  181.885], ["M9",   94.000,  185.085], ["M9",   94.000,  188.285], ["M9",   94.000,  191.485],
+    ["M9",  102.000,  178.685], ["M9",  102.000,  181.885], ["M9",  102.000,  185.085], ["M9",  102.000,  188.285], ["M9",  102.000,  191.485],
+    ["M9",  134.000,    5.885], ["M9",  134.000,    9.085], ["M9",  134.000,   12.285], ["M9",  134.000,   15.485], ["M9",  134.000,   18.685],
+    ["M9",  142.000,    5.885], ["M9",  142.000,    9.085], ["M9",  142.000,   12.285], ["M9",  142.000,   15.485], ["M9",  142.000,   18.685],
+    ["M9",  134.000,   49.085], ["M9",  134.000,   52.285], ["M9",  134.000,   55.485], ["M9",  134.000,   58.685], ["M9",  134.000,   61.885],
+    ["M9",  142.000,   49.085], ["M9",  142.000,   52.285], ["M9",  142.000,   55.485], ["M9",  142.000,   58.685], ["M9",  142.000,   61.885],
+    ["M9",  134.000,   92.285], ["M9",  134.000,   95.485], ["M9",  134.000,   98.685], ["M9",  134.000,  101.885], ["M9",  134.000,  105.085],
+    ["M9",  142.000,   92.285], ["M9",  142.000,   95.485], ["M9",  142.000,   98.685], ["M9",  142.000,  101.885], ["M9",  142.000,  105.085],
+    ["M9",  134.000,  135.485], ["M9",  134.000,  138.685], ["M9",  134.000,  141.885], ["M9",  134.000,  145.085], ["M9",  134.000,  148.285],
+    ["M9",  142.000,  135.485], ["M9",  142.000,  138.685], ["M9",  142.000,  141.885], ["M9",  142.000,  145.085], ["M9",  142.000,  148.285],
+    ["M9",  134.000,  178.685], ["M9",  134.000,  181.885], ["M9",  134.000,  185.085], ["M9",  134.000,  188.285], ["M9",  134.000,  191.485],
+    ["M9",  142.000,  178.685], ["M9",  142.000,  181.885], ["M9",  142.000,  185.085], ["M9",  142.000,  188.285], ["M9",  142.000,  191.485],
+    ["M9",  182.000,    5.885], ["M9",  182.000,    9.085], ["M9",  182.000,   12.285], ["M9",  182.000,   15.485], ["M9",  182.000,   18.685],
+    ["M9",  190.000,    5.885], ["M9",  190.000,    9.085], ["M9",  190.000,   12.285], ["M9",  190.000,   15.485], ["M9",  190.000,   18.685],
+    ["M9",  182.000,   49.085], ["M9",  182.000,   52.285], ["M9",  182.000,   55.485], ["M9",  182.000,   58.685], ["M9",  182.000,   61.885],
+    ["M9",  190.000,   49.085], ["M9",  190.000,   52.285], ["M9",  190.000,   55.485], ["M9",  190.000,   58.685], ["M9",  190.000,   61.885],
+    ["M9",  182.000,   92.285], ["M9",  182.000,   95.485], ["M9",  182.000,   98.685], ["M9",  182.000,  101.885], ["M9",  182.000,  105.085],
+    ["M9",  190.000,   92.285], ["M9",  190.000,   95.485], ["M9",  190.000,   98.685], ["M9",  190.000,  101.885], ["M9",  190.000,  105.085],
+    ["M9",  182.000,  135.485], ["M9",  182.000,  138.685], ["M9",  182.000,  141.885], ["M9",  182.000,  145.085], ["M9",  182.000,  148.285],
+    ["M9",  190.000,  135.485], ["M9",  190.000,  138.685], ["M9",  190.000,  141.885], ["M9",  190.000,  145.085], ["M9",  190.000,  148.285],
+    ["M9",  182.000,  178.685], ["M9",  182.000,  181.885], ["M9",  182.000,  185.085], ["M9",  182.000,  188.285], ["M9",  182.000,  191.485],
+    ["M9",  190.000,  178.685], ["M9",  190.000,  181.885], ["M9",  190.000,  185.085], ["M9",  190.000,  188.285], ["M9",  190.000,  191.485],
+    ["M9",  222.000,    5.885], ["M9",  222.000,    9.085], ["M9",  222.000,   12.285], ["M9",  222.000,   15.485], ["M9",  222.000,   18.685],
+    ["M9",  230.000,    5.885], ["M9",  230.000,    9.085], ["M9",  230.000,   12.285], ["M9",  230.000,   15.485], ["M9",  230.000,   18.685],
+    ["M9",  222.000,   49.085], ["M9",  222.000,   52.285], ["M9",  222.000,   55.485], ["M9",  222.000,   58.685], ["M9",  222.000,   61.885],
+    ["M9",  230.000,   49.085], ["M9",  230.000,   52.285], ["M9",  230.000,   55.485], ["M9",  230.000,   58.685], ["M9",  230.000,   61.885],
+    ["M9",  222.000,   92.285], ["M9",  222.000,   95.485], ["M9",  222.000,   98.685], ["M9",  222.000,  101.885], ["M9",  222.000,  105.085],
+    ["M9",  230.000,   92.285], ["M9",  230.000,   95.485], ["M9",  230.000,   98.685], ["M9",  230.000,  101.885], ["M9",  230.000,  105.085],
+    ["M9",  222.000,  135.485], ["M9",  222.000,  138.685], ["M9",  222.000,  141.885], ["M9",  222.000,  145.085], ["M9",  222.000,  148.285],
+    ["M9",  230.000,  135.485], ["M9",  230.000,  138.685], ["M9",  230.000,  141.885], ["M9",  230.000,  145.085], ["M9",  230.000,  148.285],
+    ["M9",  222.000,  178.685], ["M9",  222.000,  181.885], ["M9",  222.000,  185.085], ["M9",  222.000,  188.285], ["M9",  222.000,  191.485],
+    ["M9",  230.000,  178.685], ["M9",  230.000,  181.885], ["M9",  230.000,  185.085], ["M9",  230.000,  188.285], ["M9",  230.000,  191.485],
+    ["M9",  270.000,    5.885], ["M9",  270.000,    9.085], ["M9",  270.000,   12.285], ["M9",  270.000,   15.485], ["M9",  270.000,   18.685],
+    ["M9",  270.000,   49.085], ["M9",  270.000,   52.285], ["M9",  270.000,   55.485], ["M9",  270.000,   58.685], ["M9",  270.000,   61.885],
+    ["M9",  270.000,   92.285], ["M9",  270.000,   95.485], ["M9",  270.000,   98.685], ["M9",  270.000,  101.885], ["M9",  270.000,  105.085],
+    ["M9",  270.000,  135.485], ["M9",  270.000,  138.685], ["M9",  270.000,  141.885], ["M9",  270.000,  145.085], ["M9",  270.000,  148.285],
+    ["M9",  270.000,  178.685], ["M9",  270.000,  181.885], ["M9",  270.000,  185.085], ["M9",  270.000,  188.285], ["M9",  270.000,  191.485],
+    ["M9",  310.000,    5.885], ["M9",  310.000,    9.085], ["M9",  310.000,   12.285], ["M9",  310.000,   15.485], ["M9",  310.000,   18.685],
+    ["M9",  318.000,    5.885], ["M9",  318.000,    9.085], ["M9",  318.000,   12.285], ["M9",  318.000,   15.485], ["M9",  318.000,   18.685],
+    ["M9",  310.000,   49.085], ["M9",  310.000,   52.285], ["M9",  310.000,   55.485], ["M9",  310.000,   58.685], ["M9",  310.000,   61.885],
+    ["M9",  318.000,   49.085], ["M9",  318.000,   52.285], ["M9",  318.000,   55.485], ["M9",  318.000,   58.685], ["M9",  318.000,   61.885],
+    ["M9",  310.000,   92.285], ["M9",  310.000,   95.485], ["M9",  310.000,   98.685], ["M9",  310.000,  101.885], ["M9",  310.000,  105.085],
+    ["M9",  318.000,   92.285], ["M9",  318.000,   95.485], ["M9",  318.000,   98.685], ["M9",  318.000,  101.885], ["M9",  318.000,  105.085],
+    ["M9",  310.000,  135.485], ["M9",  310.000,  138.685], ["M9",  310.000,  141.885], ["M9",  310.000,  145.085], ["M9",  310.000,  148.285],
+    ["M9",  318.000,  135.485], ["M9",  318.000,  138.685], ["M9",  318.000,  141.885], ["M9",  318.000,  145.085], ["M9",  318.000,  148.285],
+    ["M9",  310.000,  178.685], ["M9",  310.000,  181.885], ["M9",  310.000,  185.085], ["M9",  310.000,  188.285], ["M9",  310.000,  191.485],
+    ["M9",  318.000,  178.685], ["M9",  318.000,  181.885], ["M9",  318.000,  185.085], ["M9",  318.000,  188.285], ["M9",  318.000,  191.485],
 ]
 sources.VSS = [
-    ["M9",   34.000,   28.025], ["M9",   34.000,   31.225], ["M9",   34.000,   34.425], ["M9",   34.000,   37.625], ["M9",   34.000,   40.825],
-    ["M9",   34.000,   71.225], ["M9",   34.000,   74.425], ["M9",   34.000,   77.625], ["M9",   34.000,   80.825], ["M9",   34.000,   84.025],
-    ["M9",   34.000,  114.425], ["M9",   34.000,  117.625], ["M9",   34.000,  120.825], ["M9",   34.000,  124.025], ["M9",   34.000,  127.225],
-    ["M9",   34.000,  157.625], ["M9",   34.000,  160.825], ["M9",   34.000,  164.025], ["M9",   34.000,  167.225], ["M9",   34.000,  170.425],
-    ["M9",   34.000,  200.825], ["M9",   34.000,  204.025], ["M9",   34.000,  207.225], ["M9",   34.000,  210.425], ["M9",   34.000,  213.625],
-    ["M9",   74.000,   28.025], ["M9",   74.000,   31.225], ["M9",   74.000,   34.425], ["M9",   74.000,   37.625], ["M9",   74.000,   40.825],
-    ["M9",   82.000,   28.025], ["M9",   82.000,   31.225], ["M9",   82.000,   34.425], ["M9",   82.000,   37.625], ["M9",   82.000,   40.825],
-    ["M9",   74.000,   71.225], ["M9",   74.000,   74.425], ["M9",   74.000,   77.625], ["M9",   74.000,   80.825], ["M9",   74.000,   84.025],
-    ["M9",   82.000,   71.225], ["M9",   82.000,   74.425], ["M9",   82.000,   77.625], ["M9",   82.000,   80.825], ["M9",   82.000,   84.025],
-    ["M9",   74.000,  114.425], ["M9",   74.000,  117.625], ["M9",   74.000,  120.825], ["M9",   74.000,  124.025], ["M9",   74.000,  127.225],
-    ["M9",   82.000,  114.425], ["M9",   82.000,  117.625], ["M9",   82.000,  120.825], ["M9",   82.000,  124.025], ["M9",   82.000,  127.225],
-    ["M9",   74.000,  157.625], ["M9",   74.000,  160.825], ["M9",   74.000,  164.025], ["M9",   74.000,  167.225], ["M9",   74.000,  170.425],
-    ["M9",   82.000,  157.625], ["M9",   82.000,  160.825], ["M9",   82.000,  164.025], ["M9",   82.000,  167.225], ["M9",   82.000,  170.425],
-    ["M9",   74.000,  200.825], ["M9",   74.000,  204.025], ["M9",   74.000,  207.225], ["M9",   74.000,  210.425], ["M9",   74.000,  213.625],
-    ["M9",   82.000,  200.825], ["M9",   82.000,  204.025], ["M9",   82.000,  207.225], ["M9",   82.000,  210.425], ["M9",   82.000,  213.625],
-    ["M9",  114.000,   28.025], ["M9",  114.000,   31.225], ["M9",  114.000,   34.425], ["M9",  114.000,   37.625], ["M9",  114.000,   40.825],
-    ["M9",  122.000,   28.025], ["M9",  122.000,   31.225], ["M9",  122.000,   34.425], ["M9",  122.000,   37.625], ["M9",  122.000,   40.825],
-    ["M9",  114.000,   71.225], ["M9",  114.000,   74.425], ["M9",  114.000,   77.625], ["M9",  114.000,   80.825], ["M9",  114.000,   84.025],
-    ["M9",  122.000,   71.225], ["M9",  122.000,   74.425], ["M9",  122.000,   77.625], ["M9",  122.000,   80.825], ["M9",  122.000,   84.025],
-    ["M9",  114.000,  114.425], ["M9",  114.000,  117.625], ["M9",  114.000,  120.825], ["M9",  114.000,  124.025], ["M9",  114.000,  127.225],
-    ["M9",  122.000,  114.425], ["M9",  122.000,  117.625], ["M9",  122.000,  120.825], ["M9",  122.000,  124.025], ["M9",  122.000,  127.225],
-    ["M9",  114.000,  157.625], ["M9",  114.000,  160.825], ["M9",  114.000,  164.025], ["M9",  114.000,  167.225], ["M9",  114.000,  170.425],
-    ["M9",  122.000,  157.625], ["M9",  122.000,  160.825], ["M9",  122.000,  164.025], ["M9",  122.000,  167.225], ["M9",  122.000,  170.425],
-    ["M9",  114.000,  200.825], ["M9",  114.000,  204.025], ["M9",  114.000,  207.225], ["M9",  114.000,  210.425], ["M9",  114.000,  213.625],
-    ["M9",  122.000,  200.825], ["M9",  122.000,  204.025], ["M9",  122.000,  207.225], ["M9",  122.000,  210.425], ["M9",  122.000,  213.625],
-    ["M9",  162.000,   28.025], ["M9",  162.000,   31.225], ["M9",  162.000,   34.425], ["M9",  162.000,   37.625], ["M9",  162.000,   40.825],
-    ["M9",  170.000,   28.025], ["M9",  170.000,   31.225], ["M9",  170.000,   34.425], ["M9",  170.000,   37.625], ["M9",  170.000,   40.825],
-    ["M9",  162.000,   71.225], ["M9",  162.000,   74.425], ["M9",  162.000,   77.625], ["M9",  162.000,   80.825], ["M9",  162.000,   84.025],
-    ["M9",  170.000,   71.225], ["M9",  170.000,   74.425], ["M9",  170.000,   77.625], ["M9",  170.000,   80.825], ["M9",  170.000,   84.025],
-    ["M9",  162.000,  114.425], ["M9",  162.000,  117.625], ["M9",  162.000,  120.825], ["M9",  162.000,  124.025], ["M9",  162.000,  127.225],
-    ["M9",  170.000,  114.425], ["M9",  170.000,  117.625], ["M9",  170.000,  120.825], ["M9",  170.000,  124.025], ["M9",  170.000,  127.225],
-    ["M9",  162.000,  157.625], ["M9",  162.000,  160.825], ["M9",  162.000,  164.025], ["M9",  162.000,  167.225], ["M9",  162.000,  170.425],
-    ["M9",  170.000,  157.625], ["M9",  170.000,  160.825], ["M9",  170.000,  164.025], ["M9",  170.000,  167.225], ["M9",  170.000,  170.425],
-    ["M9",  162.000,  200.825], ["M9",  162.000,  204.025], ["M9",  162.000,  207.225], ["M9",  162.000,  210.425], ["M9",  162.000,  213.625],
-    ["M9",  170.000,  200.825], ["M9",  170.000,  204.025], ["M9",  170.000,  207.225], ["M9",  170.000,  210.425], ["M9",  170.000,  213.625],
-    ["M9",  202.000,   28.025], ["M9",  202.000,   31.225], ["M9",  202.000,   34.425], ["M9",  202.000,   37.625], ["M9",  202.000,   40.825],
-    ["M9",  210.000,   28.025], ["M9",  210.000,   31.225], ["M9",  210.000,   34.425], ["M9",  210.000,   37.625], ["M9",  210.000,   40.825],
-    ["M9",  202.000,   71.225], ["M9",  202.000,   74.425], ["M9",  202.000,   77.625], ["M9",  202.000,   80.825], ["M9",  202.000,   84.025],
-    ["M9",  210.000,   71.225], ["M9",  210.000,   74.425], ["M9",  210.000,   77.625], ["M9",  210.000,   80.825], ["M9",  210.000,   84.025],
-    ["M9",  202.000,  114.425], ["M9",  202.000,  117.625], ["M9",  202.000,  120.825], ["M9",  202.000,  124.025], ["M9",  202.000,  127.225],
-    ["M9",  210.000,  114.425], ["M9",  210.000,  117.625], ["M9",  210.000,  120.825], ["M9",  210.000,  124.025], ["M9",  210.000,  127.225],
-    ["M9",  202.000,  157.625], ["M9",  202.000,  160.825], ["M9",  202.000,  164.025], ["M9",  202.000,  167.225], ["M9",  202.000,  170.425],
-    ["M9",  210.000,  157.625], ["M9",  210.000,  160.825], ["M9",  210.000,  164.025], ["M9",  210.000,  167.225], ["M9",  210.000,  170.425],
-    ["M9",  202.000,  200.825], ["M9",  202.000,  204.025], ["M9",  202.000,  207.225], ["M9",  202.000,  210.425], ["M9",  202.000,  213.625],
-    ["M9",  210.000,  200.825], ["M9",  210.000,  204.025], ["M9",  210.000,  207.225], ["M9",  210.000,  210.425], ["M9",  210.000,  213.625],
-    ["M9",  250.000,   28.025], ["M9",  250.000,   31.225], ["M9",  250.000,   34.425], ["M9",  250.000,   37.625], ["M9",  250.000,   40.825],
-    ["M9",  250.000,   71.225], ["M9",  250.000,   74.425], ["M9",  250.000,   77.625], ["M9",  250.000,   80.825], ["M9",  250.000,   84.025],
-    ["M9",  250.000,  114.425], ["M9",  250.000,  117.625], ["M9",  250.000,  120.825], ["M9",  250.000,  124.025], ["M9",  250.000,  127.225],
-    ["M9",  250.000,  157.625], ["M9",  250.000,  160.825], ["M9",  250.000,  164.025], ["M9",  250.000,  167.225], ["M9",  250.000,  170.425],
-    ["M9",  250.000,  200.825], ["M9",  250.000,  204.025], ["M9",  250.000,  207.225], ["M9",  250.000,  210.425], ["M9",  250.000,  213.625],
-    ["M9",  290.000,   28.025], ["M9",  290.000,   31.225], ["M9",  290.000,   34.425], ["M9",  290.000,   37.625], ["M9",  290.000,   40.825],
-    ["M9",  298.000,   28.025], ["M9",  298.000,   31.225], ["M9",  298.000,   34.425], ["M9",  298.000,   37.625], ["M9",  298.000,   40.825],
-    ["M9",  290.000,   71.225], ["M9",  290.000,   74.425], ["M9",  290.000,   77.625], ["M9",  290.000,   80.825], ["M9",  290.000,   84.025],
-    ["M9",  298.000,   71.225], ["M9",  298.000,   74.425], ["M9",  298.000,   77.625], ["M9",  298.000,   80.825], ["M9",  298.000,   84.025],
-    ["M9",  290.000,  114.425], ["M9",  290.000,  117.625], ["M9",  290.000,  120.825], ["M9",  290.000,  124.025], ["M9",  290.000,  127.225],
-    ["M9",  298.000,  114.425], ["M9",  298.000,  117.625], ["M9",  298.000,  120.825], ["M9",  298.000,  124.025], ["M9",  298.000,  127.225],
-    ["M9",  290.000,  157.625], ["M9",  290.000,  160.825], ["M9",  290.000,  164.025], ["M9",  290.000,  167.225], ["M9",  290.000,  170.425],
-    ["M9",  298.000,  157.625], ["M9",  298.000,  160.825], ["M9",  298.000,  164.025], ["M9",  298.000,  167.225], ["M9",  298.000,  170.425],
-    ["M9",  290.000,  200.825], ["M9",  290.000,  204.025], ["M9",  290.000,  207.225], ["M9",  290.000,  210.425], ["M9",  290.000,  213.625],
-    ["M9",  298.000,  200.825], ["M9",  298.000,  204.025], ["M9",  298.000,  207.225], ["M9",  298.000,  210.425], ["M9",  298.000,  213.625],
+    ["M9",   26.000,   27.485], ["M9",   26.000,   30.685], ["M9",   26.000,   33.885], ["M9",   26.000,   37.085], ["M9",   26.000,   40.285],
+    ["M9",   34.000,   27.485], ["M9",   34.000,   30.685], ["M9",   34.000,   33.885], ["M9",   34.000,   37.085], ["M9",   34.000,   40.285],
+    ["M9",   26.000,   70.685], ["M9",   26.000,   73.885], ["M9",   26.000,   77.085], ["M9",   26.000,   80.285], ["M9",   26.000,   83.485],
+    ["M9",   34.000,   70.685], ["M9",   34.000,   73.885], ["M9",   34.000,   77.085], ["M9",   34.000,   80.285], ["M9",   34.000,   83.485],
+    ["M9",   26.000,  113.885], ["M9",   26.000,  117.085], ["M9",   26.000,  120.285], ["M9",   26.000,  123.485], ["M9",   26.000,  126.685],
+    ["M9",   34.000,  113.885], ["M9",   34.000,  117.085], ["M9",   34.000,  120.285], ["M9",   34.000,  123.485], ["M9",   34.000,  126.685],
+    ["M9",   26.000,  157.085], ["M9",   26.000,  160.285], ["M9",   26.000,  163.485], ["M9",   26.000,  166.685], ["M9",   26.000,  169.885],
+    ["M9",   34.000,  157.085], ["M9",   34.000,  160.285], ["M9",   34.000,  163.485], ["M9",   34.000,  166.685], ["M9",   34.000,  169.885],
+    ["M9",   26.000,  200.285], ["M9",   26.000,  203.485], ["M9",   26.000,  206.685], ["M9",   26.000,  209.885], ["M9",   26.000,  213.085],
+    ["M9",   34.000,  200.285], ["M9",   34.000,  203.485], ["M9",   34.000,  206.685], ["M9",   34.000,  209.885], ["M9",   34.000,  213.085],
+    ["M9",   74.000,   27.485], ["M9",   74.000,   30.685], ["M9",   74.000,   33.885], ["M9",   74.000,   37.085], ["M9",   74.000,   40.285],
+    ["M9",   82.000,   27.485], ["M9",   82.000,   30.685], ["M9",   82.000,   33.885], ["M9",   82.000,   37.085], ["M9",   82.000,   40.285],
+    ["M9",   74.000,   70.685], ["M9",   74.000,   73.885], ["M9",   74.000,   77.085], ["M9",   74.000,   80.285], ["M9",   74.000,   83.485],
+    ["M9",   82.000,   70.685], ["M9",   82.000,   73.885], ["M9",   82.000,   77.085], ["M9",   82.000,   80.285], ["M9",   82.000,   83.485],
+    ["M9",   74.000,  113.885], ["M9",   74.000,  117.085], ["M9",   74.000,  120.285], ["M9",   74.000,  123.485], ["M9",   74.000,  126.685],
+    ["M9",   82.000,  113.885], ["M9",   82.000,  117.085], ["M9",   82.000,  120.285], ["M9",   82.000,  123.485], ["M9",   82.000,  126.685],
+    ["M9",   74.000,  157.085], ["M9",   74.000,  160.285], ["M9",   74.000,  163.485], ["M9",   74.000,  166.685], ["M9",   74.000,  169.885],
+    ["M9",   82.000,  157.085], ["M9",   82.000,  160.285], ["M9",   82.000,  163.485], ["M9",   82.000,  166.685], ["M9",   82.000,  169.885],
+    ["M9",   74.000,  200.285], ["M9",   74.000,  203.485], ["M9",   74.000,  206.685], ["M9",   74.000,  209.885], ["M9",   74.000,  213.085],
+    ["M9",   82.000,  200.285], ["M9",   82.000,  203.485], ["M9",   82.000,  206.685], ["M9",   82.000,  209.885], ["M9",   82.000,  213.085],
+    ["M9",  114.000,   27.485], ["M9",  114.000,   30.685], ["M9",  114.000,   33.885], ["M9",  114.000,   37.085], ["M9",  114.000,   40.285],
+    ["M9",  122.000,   27.485], ["M9",  122.000,   30.685], ["M9",  122.000,   33.885], ["M9",  122.000,   37.085], ["M9",  122.000,   40.285],
+    ["M9",  114.000,   70.685], ["M9",  114.000,   73.885], ["M9",  114.000,   77.085], ["M9",  114.000,   80.285], ["M9",  114.000,   83.485],
+    ["M9",  122.000,   70.685], ["M9",  122.000,   73.885], ["M9",  122.000,   77.085], ["M9",  122.000,   80.285], ["M9",  122.000,   83.485],
+    ["M9",  114.000,  113.885], ["M9",  114.000,  117.085], ["M9",  114.000,  120.285], ["M9",  114.000,  123.485], ["M9",  114.000,  126.685],
+    ["M9",  122.000,  113.885], ["M9",  122.000,  117.085], ["M9",  122.000,  120.285], ["M9",  122.000,  123.485], ["M9",  122.000,  126.685],
+    ["M9",  114.000,  157.085], ["M9",  114.000,  160.285], ["M9",  114.000,  163.485], ["M9",  114.000,  166.685], ["M9",  114.000,  169.885],
+    ["M9",  122.000,  157.085], ["M9",  122.000,  160.285], ["M9",  122.000,  163.485], ["M9",  122.000,  166.685], ["M9",  122.000,  169.885],
+    ["M9",  114.000,  200.285], ["M9",  114.000,  203.485], ["M9",  114.000,  206.685], ["M9",  114.000,  209.885], ["M9",  114.000,  213.085],
+    ["M9",  122.000,  200.285], ["M9",  122.000,  203.485], ["M9",  122.000,  206.685], ["M9",  122.000,  209.885], ["M9",  122.000,  213.085],
+    ["M9",  162.000,   27.485], ["M9",  162.000,   30.685], ["M9",  162.000,   33.885], ["M9",  162.000,   37.085], ["M9",  162.000,   40.285],
+    ["M9",  162.000,   70.685], ["M9",  162.000,   73.885], ["M9",  162.000,   77.085], ["M9",  162.000,   80.285], ["M9",  162.000,   83.485],
+    ["M9",  162.000,  113.885], ["M9",  162.000,  117.085], ["M9",  162.000,  120.285], ["M9",  162.000,  123.485], ["M9",  162.000,  126.685],
+    ["M9",  162.000,  157.085], ["M9",  162.000,  160.285], ["M9",  162.000,  163.485], ["M9",  162.000,  166.685], ["M9",  162.000,  169.885],
+    ["M9",  162.000,  200.285], ["M9",  162.000,  203.485], ["M9",  162.000,  206.685], ["M9",  162.000,  209.885], ["M9",  162.000,  213.085],
+    ["M9",  202.000,   27.485], ["M9",  202.000,   30.685], ["M9",  202.000,   33.885], ["M9",  202.000,   37.085], ["M9",  202.000,   40.285],
+    ["M9",  210.000,   27.485], ["M9",  210.000,   30.685], ["M9",  210.000,   33.885], ["M9",  210.000,   37.085], ["M9",  210.000,   40.285],
+    ["M9",  202.000,   70.685], ["M9",  202.000,   73.885], ["M9",  202.000,   77.085], ["M9",  202.000,   80.285], ["M9",  202.000,   83.485],
+    ["M9",  210.000,   70.685], ["M9",  210.000,   73.885], ["M9",  210.000,   77.085], ["M9",  210.000,   80.285], ["M9",  210.000,   83.485],
+    ["M9",  202.000,  113.885], ["M9",  202.000,  117.085], ["M9",  202.000,  120.285], ["M9",  202.000,  123.485], ["M9",  202.000,  126.685],
+    ["M9",  210.000,  113.885], ["M9",  210.000,  117.085], ["M9",  210.000,  120.285], ["M9",  210.000,  123.485], ["M9",  210.000,  126.685],
+    ["M9",  202.000,  157.085], ["M9",  202.000,  160.285], ["M9",  202.000,  163.485], ["M9",  202.000,  166.685], ["M9",  202.000,  169.885],
+    ["M9",  210.000,  157.085], ["M9",  210.000,  160.285], ["M9",  210.000,  163.485], ["M9",  210.000,  166.685], ["M9",  210.000,  169.885],
+    ["M9",  202.000,  200.285], ["M9",  202.000,  203.485], ["M9",  202.000,  206.685], ["M9",  202.000,  209.885], ["M9",  202.000,  213.085],
+    ["M9",  210.000,  200.285], ["M9",  210.000,  203.485], ["M9",  210.000,  206.685], ["M9",  210.000,  209.885], ["M9",  210.000,  213.085],
+    ["M9",  242.000,   27.485], ["M9",  242.000,   30.685], ["M9",  242.000,   33.885], ["M9",  242.000,   37.085], ["M9",  242.000,   40.285],
+    ["M9",  250.000,   27.485], ["M9",  250.000,   30.685], ["M9",  250.000,   33.885], ["M9",  250.000,   37.085], ["M9",  250.000,   40.285],
+    ["M9",  242.000,   70.685], ["M9",  242.000,   73.885], ["M9",  242.000,   77.085], ["M9",  242.000,   80.285], ["M9",  242.000,   83.485],
+    ["M9",  250.000,   70.685], ["M9",  250.000,   73.885], ["M9",  250.000,   77.085], ["M9",  250.000,   80.285], ["M9",  250.000,   83.485],
+    ["M9",  242.000,  113.885], ["M9",  242.000,  117.085], ["M9",  242.000,  120.285], ["M9",  242.000,  123.485], ["M9",  242.000,  126.685],
+    ["M9",  250.000,  113.885], ["M9",  250.000,  117.085], ["M9",  250.000,  120.285], ["M9",  250.000,  123.485], ["M9",  250.000,  126.685],
+    ["M9",  242.000,  157.085], ["M9",  242.000,  160.285], ["M9",  242.000,  163.485], ["M9",  242.000,  166.685], ["M9",  242.000,  169.885],
+    ["M9",  250.000,  157.085], ["M9",  250.000,  160.285], ["M9",  250.000,  163.485], ["M9",  250.000,  166.685], ["M9",  250.000,  169.885],
+    ["M9",  242.000,  200.285], ["M9",  242.000,  203.485], ["M9",  242.000,  206.685], ["M9",  242.000,  209.885], ["M9",  242.000,  213.085],
+    ["M9",  250.000,  200.285], ["M9",  250.000,  203.485], ["M9",  250.000,  206.685], ["M9",  250.000,  209.885], ["M9",  250.000,  213.085],
+    ["M9",  290.000,   27.485], ["M9",  290.000,   30.685], ["M9",  290.000,   33.885], ["M9",  290.000,   37.085], ["M9",  290.000,   40.285],
+    ["M9",  298.000,   27.485], ["M9",  298.000,   30.685], ["M9",  298.000,   33.885], ["M9",  298.000,   37.085], ["M9",  298.000,   40.285],
+    ["M9",  290.000,   70.685], ["M9",  290.000,   73.885], ["M9",  290.000,   77.085], ["M9",  290.000,   80.285], ["M9",  290.000,   83.485],
+    ["M9",  298.000,   70.685], ["M9",  298.000,   73.885], ["M9",  298.000,   77.085], ["M9",  298.000,   80.285], ["M9",  298.000,   83.485],
+    ["M9",  290.000,  113.885], ["M9",  290.000,  117.085], ["M9",  290.000,  120.285], ["M9",  290.000,  123.485], ["M9",  290.000,  126.685],
+    ["M9",  298.000,  113.885], ["M9",  298.000,  117.085], ["M9",  298.000,  120.285], ["M9",  298.000,  123.485], ["M9",  298.000,  126.685],
+    ["M9",  290.000,  157.085], ["M9",  290.000,  160.285], ["M9",  290.000,  163.485], ["M9",  290.000,  166.685], ["M9",  290.000,  169.885],
+    ["M9",  298.000,  157.085], ["M9",  298.000,  160.285], ["M9",  298.000,  163.485], ["M9",  298.000,  166.685], ["M9",  298.000,  169.885],
+    ["M9",  290.000,  200.285], ["M9",  290.000,  203.485], ["M9",  290.000,  206.685], ["M9",  290.000,  209.885], ["M9",  290.000,  213.085],
+    ["M9",  298.000,  200.285], ["M9",  298.000,  203.485], ["M9",  298.000,  206.685], ["M9",  298.000,  209.885], ["M9",  298.000,  213.085],
 ]
 
 # Codebook SRAM, typical view only
