@@ -7,6 +7,7 @@
 include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include tests/proofs/proofs.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help FORCE
