@@ -276,7 +276,8 @@ check_antennas
 # The pointers now close the allocation loop, on registers whose clock
 # arrives up to 50 ps before the lanes'. Logic cells on every path within
 # the margin take the SLVT cell of the same footprint, which keeps their
-# wires. Registers and the clock tree keep their cells.
+# wires. Registers and the clock tree, with the delay buffers behind the
+# shadows' gates, keep their cells.
 extract_parasitics {*}$::layout_options(extraction) -ext_model_file $::platform_dir/rcx_patterns.rules
 set margin [flow_setting ECO_SETUP_MARGIN 25]
 set swapped {}
@@ -287,7 +288,7 @@ for {set round 0} {$round < 20} {incr round} {
         foreach pin [[$end path] pins] {
             set inst [$pin instance]
             set cell [get_property $inst ref_name]
-            if {[regexp {^(SDF|DFF|ICG|TAP)} $cell] || [string match clk* [get_full_name $inst]]} continue
+            if {[regexp {^(SDF|DFF|ICG|TAP)} $cell] || [regexp {^clk|_late} [get_full_name $inst]]} continue
             if {![regsub {_ASAP7_75t_L$} $cell _ASAP7_75t_SL fast]} continue
             replace_cell $inst [lindex [get_lib_cells */$fast] 0]
             dict set swapped [get_full_name $inst] 1
