@@ -386,3 +386,53 @@ the synchronizers feed only D inputs), both resets and ``test_mode``, the
 slices' chains, the chain lengths (3 x 1,316 + 379) and a load of 1,776
 shifts set by the slices, the 42 scan and test pins, and the fabric tree's
 delay, which is kept at a cost of 11 buffers.
+
+8. Review of the SRAM clock gates
+=================================
+
+The power changes of release 3.0 (specification, sections 7.5 and 10.6),
+with every SRAM clocked through a gate on its chip enable and up to 64
+slice registers behind one inserted gate, were reviewed in the same way,
+from the requirements and the plan alone. The reviewer was asked to look at
+glitches on the gated SRAM clocks, the gate enable's timing against the
+SRAMs' setup, mode changes between ``func`` and ``shift``, table writes
+during a build, and the ECO's bank pointers. The following table lists the
+faults shown and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - P1
+     - serious
+     - The plan still took every SRAM clock pin off the tree and gave it a leaf buffer of its own on ``core_clk``. Done as written, that bypasses all 36 gates, so every SRAM is clocked in every cycle again and the routed netlist no longer matches the RTL.
+     - The flow already takes the gate's clock pin off the tree and leaves the net from gate to SRAM as synthesis wrote it. The plan now says so (section 10.6).
+     - sign-off's rtl and equiv checks on the final netlists, which compare every SRAM clock pin with the RTL; the gated clocks' enable rates in the power record
+   * - P2
+     - minor
+     - The gate's delay lies on the SRAM's clock branch alone, so the SRAM clock loses the one tree level of lead that the plan gave it. Hold at the SRAM inputs at FF and setup on the read data at SS each lose that delay. A missed hold on ``ce_in`` at the last read of a burst would leave the old word on ``rd_out``.
+     - Each gate now hangs two tree levels above the leaf of its nearest register, one for its own delay. Hold into the SRAMs is repaired with 10 and 14 ps in hand as before.
+     - hold at FF into every SRAM input and setup at SS from ``rd_out`` in the slice trial with this flow (``runs/power_2.rst``: +19.8 and +447.9 ps on placed wires) and in sign-off's slack check
+   * - P3
+     - minor
+     - The completion ID's gate takes its enable from the lane's grant in the same cycle, and a gate with a tree behind it is clocked earlier than a register, so the grant path to that enable loses the tree's delay, which the allocation loop budget does not hold.
+     - No change. The gate enables are timed like registers in ``func``; on the trial's final layout the worst gate enable kept 44.6 ps of setup at SS, the same as the allocation loop.
+     - sign-off's slack check (gating checks) in func at SS
+
+The following cases were worked as well and held: an enable or
+``scan_en`` that changes near a clock edge (the gate's latch is closed
+while the clock is high, and ``scan_en`` is constant in both modes), the
+SRAM contents in ``shift`` (written at random as with a free clock, and
+rebuilt for every query or reloaded after test), each reset alone and
+power-up, table writes during a build (four clean pulses a burst, never a
+read and a write in one cycle), codebook reads during a build and fabric
+accesses outside one, read data held between accesses (qualified by its
+valid flag), the first access after each reset, the ECO's pointer rule
+(no path to any SRAM gate), equivalence before the tree, the throughput,
+and the enable rates of 82% and 0%. Faults on the gates' own pins cannot
+all be observed through the chains, and no fault coverage target is set.

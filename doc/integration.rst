@@ -148,9 +148,12 @@ tree is delayed to the latency of the core tree with 11 buffers at its
 root. Release 2.0 needed that delay because its chains changed clock and
 both shift clocks had to arrive in phase. No chain changes clock since
 release 2.1, and the delay is kept so that the fabric port timing and the
-AHB-Lite side of the timing views stay as they were. Each codebook
-SRAM has a leaf buffer of its own at its clock pin, driven one tree level
-above the leaf of its nearest core register.
+AHB-Lite side of the timing views stay as they were. Every SRAM, in the
+slices and in the spine, is clocked through a clock gate of its own that
+opens only for a read or a write (Babol-PQS specification, section 7.5).
+Each codebook gate has a leaf buffer of its own at its clock pin, driven two
+tree levels above the leaf of its nearest core register. In ``shift`` the
+gates are held open by ``scan_en``, so every SRAM clock runs, as before.
 
 The port budgets of section 2 count from the mean clock arrival at the
 engine's registers. The chip's tree must therefore clock the registers at

@@ -534,8 +534,37 @@ flops of the reset synchronizers and of the crossing's synchronizers. Synthesis 
 registers that have a load enable (queue, shadows, lane codes, completion
 registers, the top-k list, the query store and the crossing's holding
 registers), and their test enable is connected to ``scan_en``. The allocation
-loop registers are excluded from clock gating (section 5). The RTL holds no
-clock gate of its own.
+loop registers are excluded from clock gating (section 5). In the slice all
+registers of one enable share one gate, up to 192 of them, and the layout
+builds a tree behind the gate, so that fewer gates take the free-running
+clock. The engine's gates take about 15 registers each and drive them
+directly. The shadows' gates in the slice get one buffer more behind them,
+because each lane copies its shadow over paths of one inverter, and that
+buffer's delay meets the copy's hold in place of a delay cell on every bit.
+
+Each SRAM is clocked through a clock gate of its own, an ``ICGx4`` cell in
+the wrapper ``pqs_clock_gate``. The gate's enable is the SRAM's chip enable,
+and its test enable is ``scan_en``. A table bank's chip enable is the
+registered read valid of the bank or a table write to it, and a codebook
+SRAM's is the registered ``sram_ce`` of the build control, high for a build
+read or a fabric access. Both come from registers, so the gate's enable has
+the whole cycle less the gate's setup time. An SRAM therefore sees a clock
+edge only in a cycle in which it reads or writes, and the read data stays
+as the last access left it, as it does with a free clock and the chip
+enable low. These are the only clock gates in the RTL.
+
+The following table gives the share of cycles in which each SRAM is clocked
+on the workload over its scan window (run named in section 10.8).
+
+===================  ===========  ==========================================
+SRAM                 Clocked      Cycles
+===================  ===========  ==========================================
+Table bank           82%          each bank read (6.53 lookups over 8 banks)
+Codebook SRAM        0%           no build or fabric access during a scan
+===================  ===========  ==========================================
+
+In ``func`` the gates' enable setup and hold are timed like a register's. In
+``shift`` the test enable holds every gate open, so every SRAM clock runs.
 
 In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In
 ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
@@ -884,10 +913,14 @@ slice to the nearest bump of the net (engine_signoff_1).
 ---------------------------------------
 
 The tree builder is asked for at most 30 ps of skew at both levels, with a
-BUFx12f root buffer and BUFx4 to BUFx12f in the tree. The SRAM clock pins
-are taken off while the tree is built. Each SRAM then gets a leaf buffer of
-its own at its clock pin, driven one tree level above the leaf buffer of
-its nearest register on the same clock port (``core_clk``). Sign-off bounds the skew of the port registers at
+BUFx12f root buffer and BUFx4 to BUFx12f in the tree. The clock pins of the
+SRAMs' clock gates are taken off while the tree is built, and the net from
+each gate to its SRAM is left as synthesis wrote it, so every SRAM clock
+pin stays behind its gate. Each gate then gets a leaf buffer of its own at
+its clock pin, driven two tree levels above the leaf buffer of its nearest
+register on the same clock port (``core_clk``). One level makes up for the
+gate's own delay, and the other clocks the SRAM ahead of the registers that
+feed it. Sign-off bounds the skew of the port registers at
 5% of the period (45.5 ps at 909 ps). The following table gives the
 sign-off figures of run release_6, with those of release 1.2 (release_3)
 in brackets.
@@ -936,8 +969,8 @@ padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
 other repairs do not use. The
 chains are stitched by place after the first placement and ordered again
 by clock leaf after the tree, so that a shift crosses few leaves. The
-SRAMs' clock pins hang one tree level above the leaf of their nearest
-register, which clocks them ahead of the registers that feed them.
+SRAMs' clock gates hang two tree levels above the leaf of their nearest
+register, which clocks the SRAMs ahead of the registers that feed them.
 
 Both ends of every slice port are registered, and the engine's register sits
 in the spine next to the slice pins, so the engine's half of a port path

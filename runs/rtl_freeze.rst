@@ -49,3 +49,29 @@ the testbench simulator supports. The synthesized logic is not affected.
 The engine's testbench now holds every assertion off until the first rise
 of ``core_rst_n`` (commit 93b05ec), and the gate-level runs pass
 (release_2).
+
+4. Changes after the freeze
+===========================
+
+Release 3.0 changes the frozen RTL for power, with its reason in the power
+record of release 2.1 (``runs/power_1.rst``, run release_8). The ECO patch
+in ``eco/`` applies to the changed RTL unchanged. The following table lists
+each change and its share of the power of release 2.1 that it addresses.
+
+=====================================  ==========================================  ==========================
+Change                                 Reason                                      Share of release 2.1
+=====================================  ==========================================  ==========================
+Clock gate wrapper ``pqs_clock_gate``  one kit clock gate cell, test enable         \-
+(new file)                             on its own pin
+Table bank wrapper ``pqs_table_ram``   the bank's clock pin took every edge, 18%    23.67 of 50.68 mW a slice
+clocked through a gate on its chip     of them in cycles without a read or write    (macro clock pins)
+enable, test enable ``scan_en``
+Codebook wrapper ``pqs_codebook_ram``  the codebook's clock pins took every edge,   11.84 of the engine's own
+clocked through a gate on its chip     with no access during a scan                 38.3 mW (macro clock pins)
+enable, test enable ``scan_en``
+``pqs_slice`` and ``pqs_engine``       ``scan_en`` reaches the wrappers             \-
+connect ``scan_en`` to the wrappers
+=====================================  ==========================================  ==========================
+
+The measured gain of each change is in the record of the change
+(``runs/power_2.rst``).
