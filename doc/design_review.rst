@@ -397,7 +397,9 @@ from the requirements and the plan alone. The reviewer was asked to look at
 glitches on the gated SRAM clocks, the gate enable's timing against the
 SRAMs' setup, mode changes between ``func`` and ``shift``, table writes
 during a build, and the ECO's bank pointers. The following table lists the
-faults shown and what was done.
+faults shown and what was done. The released flow went further than the
+reviewed plan and puts all slice registers of one enable behind one gate,
+up to 192; P3 is worked for that grouping below.
 
 .. list-table::
    :header-rows: 1
@@ -417,12 +419,12 @@ faults shown and what was done.
      - minor
      - The gate's delay lies on the SRAM's clock branch alone, so the SRAM clock loses the one tree level of lead that the plan gave it. Hold at the SRAM inputs at FF and setup on the read data at SS each lose that delay. A missed hold on ``ce_in`` at the last read of a burst would leave the old word on ``rd_out``.
      - Each gate now hangs two tree levels above the leaf of its nearest register, one for its own delay. Hold into the SRAMs is repaired with 10 and 14 ps in hand as before.
-     - hold at FF into every SRAM input and setup at SS from ``rd_out`` in the slice trial with this flow (``runs/power_2.rst``: +19.8 and +447.9 ps on placed wires) and in sign-off's slack check
+     - sign-off's slack check of release_10; on the release slice's clock stage, read by the layout tool's timer on placed wires, hold at FF into every SRAM input +20.2 ps and setup at SS from ``rd_out`` +466.1 ps
    * - P3
      - minor
      - The completion ID's gate takes its enable from the lane's grant in the same cycle, and a gate with a tree behind it is clocked earlier than a register, so the grant path to that enable loses the tree's delay, which the allocation loop budget does not hold.
-     - No change. The gate enables are timed like registers in ``func``; on the trial's final layout the worst gate enable kept 44.6 ps of setup at SS, the same as the allocation loop.
-     - sign-off's slack check (gating checks) in func at SS
+     - No change. The gate enables are timed like registers in ``func``. On the final slice of release_10, read by the layout tool's timer on placed wires, the worst gate enable keeps 60.9 ps of setup at SS, more than the allocation loop's 42.0 ps at sign-off.
+     - sign-off's slack check (gating checks) in func at SS, release_10
 
 The following cases were worked as well and held: an enable or
 ``scan_en`` that changes near a clock edge (the gate's latch is closed

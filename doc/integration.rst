@@ -121,20 +121,39 @@ The static drop limit of 3% per rail is split as 1.0% inside each slice and
 its pin sites, and the engine figure with the engine fed at the bumps
 above, each slice counted at its own measured power. The SRAMs are counted
 at 2.0 mW for each 128 x 64 macro and 4.5 mW for each 256 x 128 macro. The
-following table gives the figures of the release run (release_8).
+following table gives the figures of the release run (release_10).
 
 =============  ======  ================
 Level          Share   Measured
 =============  ======  ================
-Slice, VDD     1.0%    0.77% (5.4 mV)
-Slice, VSS     1.0%    0.68% (4.8 mV)
-Engine, VDD    2.0%    0.95% (6.6 mV)
-Engine, VSS    2.0%    1.08% (7.6 mV)
+Slice, VDD     1.0%    0.69% (4.8 mV)
+Slice, VSS     1.0%    0.66% (4.7 mV)
+Engine, VDD    2.0%    1.00% (7.0 mV)
+Engine, VSS    2.0%    1.09% (7.6 mV)
 =============  ======  ================
 
 The engine's worst points of both rails lie in the strip between the
-south codebook pair and the south edge, at x = 153.7 um. The drops of the
-two levels add to at most 1.76% on either rail (VSS).
+south codebook pair and the south edge, at x = 153.3 um. The drops of the
+two levels add to at most 1.75% on either rail (VSS).
+
+3.5 Power
+---------
+
+Sign-off's power on the scan workload at 909 ps, at the typical corner,
+is given in the following table for run release_10. The SRAMs count with
+their fixed 2.0 and 4.5 mW and their views' pin power, so the figures are
+estimates (section 7).
+
+==================  ==============  ==============  ==================
+Level               Base            ECO             Energy per vector
+==================  ==============  ==============  ==================
+Slice               45.21 mW        45.56 mW        100.7 pJ
+Engine              207.59 mW       209.01 mW       115.6 pJ
+==================  ==============  ==============  ==================
+
+Every SRAM is clocked only in cycles in which it reads or writes. A
+codebook access from the fabric during a scan clocks the codebook SRAMs
+for that access alone.
 
 4. Clocks
 =========
@@ -160,17 +179,17 @@ engine's registers. The chip's tree must therefore clock the registers at
 the far end of each port at that insertion delay. The Liberty views give the
 tree delay of each clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and they are the authority for the chip's tree
-builder. The following table gives the sign-off figures of run release_8.
+builder. The following table gives the sign-off figures of run release_10.
 
 ==============  =====  =========================  ==========================
 Clock           Edge   Insertion, SS / TT / FF    Port register skew at SS
 ==============  =====  =========================  ==========================
-``core_clk``    south  285 / 216 / 178 ps         8.9 ps (at most 45.5 ps)
-``fabric_clk``  north  273 / 205 / 166 ps         2.0 ps (at most 100 ps)
+``core_clk``    south  296 / 223 / 182 ps         8.6 ps (at most 45.5 ps)
+``fabric_clk``  north  300 / 224 / 181 ps         2.4 ps (at most 100 ps)
 ==============  =====  =========================  ==========================
 
-Over both clocks and modes the skew is 18.5 ps and the clock slew at the
-registers 27.9 ps. The two clocks are asynchronous in ``func``. In
+Over both clocks and modes the skew is 21.3 ps and the clock slew at the
+registers 26.4 ps. The two clocks are asynchronous in ``func``. In
 ``shift`` both run at 100 MHz and may reach the engine's pins up to 2 ns
 apart, in either order. Every chain holds flops of one clock (section 6),
 and the shift constraints add the 2 ns to the uncertainty of every path
@@ -267,7 +286,7 @@ Engine, chain 3            bit 3              ``fabric_clk``  379
 Slice i, chain j           bit 4 + 4i + j     ``core_clk``    1,776 each
 =========================  =================  ==============  ====================
 
-The lengths are those of the scan shift check of run release_8, which
+The lengths are those of the scan shift check of run release_10, which
 shifts every chain of the routed netlists three times: with the clocks in
 phase, with ``fabric_clk`` 2 ns late and with it 2 ns early. The chains
 hold no lockup latch, because none of them changes clock. They are ordered
@@ -319,17 +338,18 @@ compares them.
 ==============================  ==============================  ==================================
 Item                            Base                            ECO
 ==============================  ==============================  ==================================
-RTL                             frozen at commit db78d6d        the base with the patch in
-                                                                ``eco/``, applied to a copy
+RTL                             frozen at commit db78d6d, with   the base with the patch in
+                                the SRAM clock gates of         ``eco/``, applied to a copy
+                                release 3.0
 Hand-off folder                 ``build/handoff/pqs_engine``,   ``build/handoff/pqs_engine_eco``,
                                 ``build/handoff/pqs_slice``     ``build/handoff/pqs_slice_eco``
-Slice layout                    the base flow                   the base with 261 cells added,
-                                                                66 removed, none moved
-Slice setup / hold at sign-off  +39.6 / +9.9 ps                 +32.9 / +9.9 ps
-Slice power (workload)          50.7 mW                         50.9 mW
+Slice layout                    the base flow                   the base with 239 cells added,
+                                                                64 removed, none moved
+Slice setup / hold at sign-off  +42.0 / +7.7 ps                 +35.5 / +7.7 ps
+Slice power (workload)          45.21 mW                        45.56 mW
 Slice lookups per cycle         6.527                           6.568
-Slice sign-off                  PASS (release_8)                PASS (release_8)
-Engine sign-off                 PASS (release_8)                PASS (release_8)
+Slice sign-off                  PASS (release_10)               PASS (release_10)
+Engine sign-off                 PASS (release_10)               PASS (release_10)
 ==============================  ==============================  ==================================
 
 Results of both revisions hold the same distances. The order of the IDs
@@ -378,7 +398,7 @@ clock pin whose arrival is the mean of that corner. ``make handoff-check``
 reads each file on the hand-off netlist and SPEF in a folder of its own,
 with only the kit's views. In ``func`` the slacks of sta there equal the
 flow's final report within 1 ps at every level of both revisions
-(release_8, at most 0.16 ps apart). The layout tool's timer took gate
+(release_10, at most 0.11 ps apart). The layout tool's timer took gate
 inputs that carry one signal to switch together, and sta times each input
 alone, so where such a gate lay on a worst path the two differed by more:
 1.4 ps at the engine's FF hold in release_2 and 1.36 ps at the slice's SS
@@ -391,9 +411,10 @@ reads the shift files with no warning.
 10. Open items
 ==============
 
-Every level of both revisions passes sign-off in release_8, and the
+Every level of both revisions passes sign-off in release_10, and the
 project's own checks pass. The following items are open.
 
-- 16 of the engine's hold cells stand before the slices' inputs, where the
-  slices' timing views ask more hold than the flat timing of both levels
-  finds (306 in release 1.2).
+- The ECO slice draws 45.56 mW against the goal of 45.6 mW. A change of
+  the workload or of the ECO that adds 0.04 mW misses it.
+- The SRAM figures, power included, rest on typical-only views (section
+  7).

@@ -992,38 +992,69 @@ engine's ports through buffers alone and have no such budget.
 --------------------
 
 The requirements estimate about 23,000 cells a slice and 15,000 of the
-top's own, about 107,000 in all. Synthesis gives 22,688 and 15,676. The
+top's own, about 107,000 in all. Synthesis gives 22,641 and 15,638. The
 layout adds the clock trees, hold cells, setup and slew repair, port
 buffers and the scan enable trees, none of which the estimate holds. The
 following table gives the planned size from the breakdown of the release
-layouts (release_8, whose slice is that of release_6), with the top of
-release 2.0 (release_7) and release 1.2 (release_3) beside it.
+layouts of release 3.0 (release_10), with release 2.1 (release_8) beside
+it.
 
-===========================  ==========  ==========  ==========  ==========  ==========
-Kind                         Slice       Top         Top 2.0     Slice 1.2   Top 1.2
-===========================  ==========  ==========  ==========  ==========  ==========
-Synthesized                  22,688      15,676      15,676      22,688      15,676
-Clock tree                   297         253         272         324         343
-Hold cells                   1,229       917         1,965       1,072       2,158
-Setup repair                 856         1,197       1,215       797         973
-Slew and capacitance         207         406         402         186         152
-Scan enable tree             183         257         256         195         211
-Port buffers                 326         521         513         326         593
-Removed by repair            -117        -4          -4          -114        -4
-Standard cells               25,669      19,223      20,295      25,474      20,102
-With the SRAMs and slices    25,677      19,231      20,303      25,482      20,110
-===========================  ==========  ==========  ==========  ==========  ==========
+===========================  ==========  ==========  ==========  ==========
+Kind                         Slice       Top         Slice 2.1   Top 2.1
+===========================  ==========  ==========  ==========  ==========
+Synthesized                  22,641      15,638      22,688      15,676
+Clock tree                   353         249         297         253
+Hold cells                   897         1,273       1,229       917
+Setup repair                 917         1,211       856         1,197
+Slew and capacitance         237         436         207         406
+Scan enable tree             189         237         183         257
+Port buffers                 326         607         326         521
+Removed by repair            -177        -4          -117        -4
+Standard cells               25,383      19,647      25,669      19,223
+With the SRAMs and slices    25,391      19,655      25,677      19,231
+===========================  ==========  ==========  ==========  ==========
 
-Four slices and the top come to 121,899 cells as placed, 13.9% over the
-estimate and 1,151 cells within the 15% that the targets check allows.
-The function is neither padded nor cut. The slice's wider, lower outline
-costs it 195 cells, most of them hold cells into registers. The top of
-release 2.1 has 1,048 fewer hold cells than that of release 2.0, because
-the crossing's paths that end at a D pin, and the codebook's write data,
-no longer have a hold check in ``shift``, where they carry no data
-(section 7.5). Of the top's hold cells, 3 stand before the slices' inputs,
-where the slices' timing views ask more hold than the flat timing of both
-levels finds, against 16 in release 2.0 and 306 in release 1.2.
+Four slices and the top come to 121,179 cells as placed, 13.3% over the
+estimate and 1,871 cells within the 15% that the targets check allows.
+The function is neither padded nor cut. The slice's clock tree holds the
+eight buffers behind the shadows' gates (section 7.5), which took the
+lanes' copies from about 600 hold cells to 13 in the trials of the change,
+so the slice has 332 fewer hold cells than in release 2.1. The top has 356
+more, mostly on its code, query and AHB-Lite inputs, whose minimum input
+delay is 0. Their cause was not traced further; the top's core tree
+now arrives at 295.7 ps at SS against 285 ps in release 2.1. No hold cell stands before the slices' inputs (3 in release 2.1,
+306 in release 1.2).
+
+10.8 Power
+----------
+
+Sign-off measures power on the testbench's workload, the scan of a list at
+909 ps, at the typical corner, with the SRAMs at their fixed 2.0 and 4.5 mW
+plus their views' pin power. The slice's goal is 45.6 mW and the engine's
+212 mW, for both revisions. The following table gives the figures of
+release 3.0 (run release_10) against release 2.1 (run release_8). The
+energy per vector is the workload's energy over the vectors of its window,
+4,096 at the slice and 16,384 at the engine.
+
+===================================  ==============  ==============
+Figure                               Release 3.0     Release 2.1
+===================================  ==============  ==============
+Slice power                          45.21 mW        50.68 mW
+ECO slice power                      45.56 mW        50.93 mW
+Engine power                         207.59 mW       241.01 mW
+ECO engine power                     209.01 mW      242.02 mW
+Slice energy per vector              100.7 pJ        112.9 pJ
+Engine energy per vector             115.6 pJ        134.2 pJ
+Table SRAM clock pins, a slice       19.32 mW        23.67 mW
+Codebook SRAM clock pins             0.00 mW         11.84 mW
+Slice clock group (sign-off)         1.89 mW         3.06 mW
+===================================  ==============  ==============
+
+The table SRAMs are clocked in 82% of the window's cycles, and the
+codebook SRAMs in none. In the slice one gate for each enable leaves 115
+gates on the free-running clock instead of 435, and the free tree fell
+from 148 to 83 buffers. The tables by group and unit are in the power
+records of both releases (``runs/power_1.rst``, ``runs/power_2.rst``).
 
 11. Verification
 ================

@@ -81,6 +81,15 @@ release_8            0866894  slice   sign-off, PASS          0 (+39.6)         
 release_8            0866894  slice   ECO, sign-off PASS      0 (+32.9)           0      +9.9 FF   -         0      4,559
 release_8            0866894  engine  sign-off, PASS          0 (+38.4)           0      +6.1 FF   1         0      3,010
 release_8            0866894  engine  ECO, sign-off PASS      0 (+38.5)           0      +6.1 FF   1         0      3,010
+power_1              0866894  both    power of release_8      -                   -      -         -         -      -
+power_2 (trial A)    8714f9a  slice   GDS, power check        0 (+37.2)           0      +9.7 FF   -         -      4,651
+power_2 (trial B)    8714f9a  slice   GDS, power check        0 (+44.7)           0      +10.0 FF  -         -      4,600
+power_2 (trial W)    5a0611c  slice   sign-off, record only   0 (+42.0)           0      +7.7 FF   3         0      4,458
+release_9            58b4329  slice   ECO, sign-off FAIL      -                   -      -         -         -      -
+release_10           9bc0ce4  slice   sign-off, PASS          0 (+42.0)           0      +7.7 FF   3         0      4,458
+release_10           9bc0ce4  slice   ECO, sign-off PASS      0 (+35.5)           0      +7.7 FF   -         0      4,473
+release_10           9bc0ce4  engine  sign-off, PASS          0 (+36.5)           0      +8.9 FF   1         0      3,043
+release_10           9bc0ce4  engine  ECO, sign-off PASS      0 (+36.5)           0      +8.9 FF   1         0      3,043
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
