@@ -922,26 +922,25 @@ register on the same clock port (``core_clk``). One level makes up for the
 gate's own delay, and the other clocks the SRAM ahead of the registers that
 feed it. Sign-off bounds the skew of the port registers at
 5% of the period (45.5 ps at 909 ps). The following table gives the
-sign-off figures of run release_6, with those of release 1.2 (release_3)
-in brackets.
+sign-off figures of run release_10, with those of release 2.1 (release_8,
+whose slice is that of release_6) in brackets.
 
 ==============================  ====================  ====================
 Figure                          Slice                 Engine
 ==============================  ====================  ====================
-Latency at SS                   187 ps (185)          280 ps (306)
-Latency at FF                   110 ps (108)          171 ps (179)
-Skew                            17.2 ps (33.6)        24.4 ps (22.3)
-Port register skew              8.9 ps (18.5)         15.9 ps (17.9)
-Clock slew at the registers     26.5 ps (27.3)        28.3 ps (22.3)
+Latency at SS                   197 ps (187)          296 ps (285)
+Latency at FF                   117 ps (110)          182 ps (178)
+Skew                            35.9 ps (17.2)        21.3 ps (18.5)
+Port register skew              14.6 ps (8.9)         9.6 ps (8.9)
+Clock slew at the registers     28.1 ps (26.5)        26.4 ps (27.9)
 ==============================  ====================  ====================
 
-The slice's tree came out of the builder with 14.0 ps of skew on placed
-wires. Sign-off reads 17.2 ps over both corners with the derates, within
-the builder's 30 ps aim, and the port registers keep 8.9 ps against the
-45.5 ps bound. Release 1.2 read 33.6 ps, over the aim, and the first
-build of the new outline 31.9 ps (release_5); the tree of release_6 was
-built and repaired with the layout tool timing gate inputs that carry one
-signal one by one, as sign-off does.
+The slice's skew of 35.9 ps lies over the builder's 30 ps aim, which is
+no limit. The shadows' registers are clocked one buffer late on purpose
+(section 7.5), and the registers behind a gate with a tree of its own
+arrive later than the free ones. The port registers keep 14.6 ps against
+the 45.5 ps bound. In release 2.1 the slice read 17.2 ps, and release 1.2
+33.6 ps.
 
 The engine balances its trees to the slices. The slices' clock pins are fed
 from the port through one buffer, and buffers at the root of the engine's
