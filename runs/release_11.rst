@@ -67,7 +67,22 @@ The project's own checks passed in the make with the figures of
 release_10: flat timing setup +28.2 ps (SS) and hold +7.6 ps (FF), scan
 shift through every chain, reset, targets, hand-off and abstracts.
 
-4. Not run
+4. CI
+=====
+
+``.ci/run`` ran in a fresh clone of commit becebc9, which adds only these
+records to 886c58e, with an empty ``HOME``.
+
+.. code-block:: text
+
+   PASS  model  (1 s)
+   PASS  slice_function  (119 s)
+   PASS  slice_flow  (145 s)
+   PASS  engine_function  (298 s)
+   PASS  engine_early  (34 s)
+   5 passed, 0 failed
+
+5. Not run
 ==========
 
 Nothing of the make or of the release runs was skipped. The layout
