@@ -14,13 +14,14 @@ hardened ``pqs_slice`` instances inside it. The chip places the engine as a
 macro from its abstract and times it from its Liberty views. Nothing inside
 the engine is changed at chip level.
 
-The following table gives the outline of both levels.
+The following table gives the outline of both levels in the release layout
+(run release_10).
 
 ================  =====================  =====================
 Figure            ``pqs_engine``         ``pqs_slice``
 ================  =====================  =====================
-Die               326.754 x 220.050 um   134.352 x 103.950 um
-Aspect            1.48:1                 1.29:1
+Die               325.242 x 218.970 um   133.596 x 103.410 um
+Aspect            1.49:1                 1.29:1
 Signal layers     M2 to M7               M2 to M6
 Signal pins       657                    328
 Supply pins       M9 straps              M6 pin sites
@@ -40,20 +41,20 @@ pairs. The
 abstract ``pqs_engine.lef`` of the hand-off views is the authority for every
 pin's place and layer, and the interface specification gives each port's
 use. The following table gives the pins by interface, with the span that
-the abstract shows and the budget that the functional constraints leave
-outside the engine.
+the abstract of run release_10 shows and the budget that the functional
+constraints leave outside the engine.
 
 ======================  =====  =====  ==================  ======  =====================
 Interface               Pins   Edge   Span (x)            Layers  Budget outside
 ======================  =====  =====  ==================  ======  =====================
-Code stream             315    south  153.5 to 173.3 um   M3, M5  455 ps
-Query stream            131    south  159.5 to 169.9 um   M3, M5  365 ps
-``core_clk``            1      south  155.1 um            M3
-``core_rst_n``          1      south  162.0 um            M5
-Result stream           67     north  163.4 to 172.4 um   M3, M5  410 ps
-Scan and test           42     north  164.0 to 173.5 um   M3, M5  300 ps on the chains
-AHB-Lite                98     north  153.2 to 163.3 um   M3, M5  1,000 ps on ``fabric_clk``
-``fabric_clk``          1      north  156.6 um            M3
+Code stream             315    south  152.8 to 172.6 um   M3, M5  455 ps
+Query stream            131    south  153.6 to 170.0 um   M3, M5  365 ps
+``core_clk``            1      south  152.8 um            M3
+``core_rst_n``          1      south  163.3 um            M3
+Result stream           67     north  163.2 to 170.4 um   M3, M5  410 ps
+Scan and test           42     north  162.6 to 172.8 um   M3, M5  300 ps on the chains
+AHB-Lite                98     north  152.4 to 162.6 um   M3, M5  1,000 ps on ``fabric_clk``
+``fabric_clk``          1      north  159.7 um            M5
 ``fabric_rst_n``        1      north  162.5 um            M5
 ======================  =====  =====  ==================  ======  =====================
 
@@ -75,7 +76,7 @@ The engine's supply pins are its M9 straps, 1.6 um wide and running over
 the die's height from 1.07 um. VDD straps are centred at 6.0 um and every
 8.0 um after (40 straps), VSS straps at 2.0 um and every 8.0 um after (41
 straps). The slices' supply pins are 0.544 um pin sites on their M6 straps
-where the engine's M7 straps land, 342 for VDD and 342 for VSS in each
+where the engine's M7 straps land, 361 for VDD and 342 for VSS in each
 slice.
 
 3.2 Grid
@@ -83,9 +84,9 @@ slice.
 
 The engine's grid has rails on M1 and M2 and straps on M5 and M6 every
 5.4 um in the spine, as the slices have. Upright M7 straps of 0.544 um run
-over the whole die on the slices' lattice, every 7.126 um for each net
-(a 27th of the 192.402 um between the two columns of slice centres),
-starting with a VDD strap at 3.042 um, and meet the slices' pin sites and
+over the whole die on the slices' lattice, every 7.098 um for each net
+(a 27th of the 191.646 um between the two columns of slice centres),
+starting with a VDD strap at 2.916 um, and meet the slices' pin sites and
 the spine's M6 straps. Level M8 and upright
 M9 straps of 1.6 um, every 8.0 um for each net, carry the current across
 the die; M8 and M9 hold no signal. The Babol-PQS specification, sections
@@ -98,14 +99,14 @@ The engine was analysed with flip-chip bumps of 16 um on a 43.2 um grid
 for each net, centred on the die. The VSS grid is shifted against the VDD
 grid by half a pitch in x and in y, so the nearest bumps of the two nets
 stand 30.5 um apart. Each bump feeds every M9 strap of its net under its
-pad. The following table gives the pad centres in engine coordinates from
-the die's lower left corner.
+pad. The following table gives the pad centres of run release_10 in engine
+coordinates from the die's lower left corner.
 
 ======  ==============================  ==============================  =====
 Net     Columns (x)                     Rows (y)                        Bumps
 ======  ==============================  ==============================  =====
-VDD     12.177 um, then every 43.2 um   12.825 um, then every 43.2 um   40
-VSS     33.777 um, then every 43.2 um   34.425 um, then every 43.2 um   35
+VDD     11.421 um, then every 43.2 um   12.285 um, then every 43.2 um   40
+VSS     33.021 um, then every 43.2 um   33.885 um, then every 43.2 um   35
 ======  ==============================  ==============================  =====
 
 The chip must place its bumps on this pattern, or give the engine a
@@ -227,8 +228,8 @@ the next query, SHIFT returns to 2 and the sticky error bits clear. The
 core's ready level to the crossing stays low for at least 16 core cycles and
 rises only once the fabric side has seen it low. Until then AHB-Lite
 accesses end with ERROR (interface specification, section 3.1). A codebook
-line that was open is reported lost by an ERROR on the next codebook write,
-and software must write it again.
+line that was open is reported lost by an ERROR (interface specification,
+section 3.2), and software must write it again.
 
 A fabric reset alone clears the slave's open codebook line, and the slave
 answers OKAY with ``ahb_hreadyout`` high. A crossing request already raised

@@ -158,8 +158,8 @@ An access gets ERROR, with no effect, when
 - ``ahb_hsize`` is not 2 (32 bits) or ``ahb_haddr[1:0]`` is not 0, or
 - the core's ready level is low (specification, section 7.4), whatever the
   access, or
-- it is a codebook write that names another line than the open one, or the
-  first codebook write after a core reset cleared an open line (section 3.2).
+- it is a codebook write that names another line than the open one, or one
+  that takes the report of a lost line (section 3.2).
 
 3.2 Codebook writes
 -------------------
@@ -180,15 +180,18 @@ codebook write of another size than 32 bits       ERROR, open line cleared
 
 The words may come in any order, and a word written twice keeps the later
 value. A word that does not complete the line stays in the slave and ends
-with OKAY at once. The write that completes the line starts a crossing
-request at the third rising edge of ``fabric_clk`` after its address phase,
-or as soon as an earlier request has been acknowledged and withdrawn. An
-ERROR of a register access does not disturb the open line. The data phase of the write that completes the line ends only when the
-line has been written to the SRAM. Either reset clears the open line, and so
-does a low core ready level. When a low ready level clears a line that held at
+with OKAY after one wait state. The write that completes the line starts a
+crossing request at the third rising edge of ``fabric_clk`` after its
+address phase, or as soon as an earlier request has been acknowledged and
+withdrawn. An ERROR of a register access does not disturb the open line. The
+data phase of the write that completes the line ends only when the line has
+been written to the SRAM. Either reset clears the open line, and so does a
+low core ready level. When a low ready level clears a line that held at
 least one valid word, the next codebook write gets ERROR and has no effect,
-so that software learns that the line was lost. Reads and register accesses
-do not disturb the open line.
+so that software learns that the line was lost. This is the next codebook
+write taken after the line was cleared, even one that gets ERROR for another
+reason as well. A fabric reset clears the report. Reads and register
+accesses do not disturb the open line.
 
 3.3 Codebook reads
 ------------------
@@ -202,9 +205,10 @@ yet hold the open line's words.
 
 Codebook line writes (the word that completes a line), codebook reads and
 writes to CONTROL are held in wait states from the query's first beat until
-the end of its table build. Words that only fill the open line are not held. A build always
-uses the codebook and SHIFT as they were before its first beat. Reads of
-CONTROL, ERROR and STATUS and writes to ERROR are not held.
+the end of its table build. Words that only fill the open line are not held.
+A build always uses the codebook and SHIFT as they were before its first
+beat. Reads of CONTROL, ERROR and STATUS and writes to ERROR and STATUS are
+not held.
 
 4. Register and memory map
 ==========================
@@ -281,11 +285,12 @@ Port                                ``core_rst_n`` asserted     ``fabric_rst_n``
 ``ahb_hreadyout``, ``ahb_hresp``    ERROR for core accesses     1, OKAY
 ==================================  ==========================  ==========================
 
-After ``core_rst_n`` alone the engine is in IDLE and takes a query in the first
-cycle after the internal reset ends. After ``fabric_rst_n`` alone the slave
-takes an address phase in the first cycle after the internal reset ends. Such
-an access waits, if needed, until a request raised before the reset has
-completed.
+After ``core_rst_n`` alone the engine is in IDLE and takes a query in the
+first cycle after the internal reset ends. It keeps nothing of a query or
+list that the reset cut, so both sources start afresh after the reset. After
+``fabric_rst_n`` alone the slave takes an address phase in the first cycle
+after the internal reset ends. Such an access waits, if needed, until a
+request raised before the reset has completed.
 
 6. Slice ports
 ==============

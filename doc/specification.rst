@@ -169,9 +169,9 @@ Step                        Timing
                             ``code_tlast`` has been accepted
 Link choice                 the oldest held beat offers its low vector, then
                             its high vector, each to the next free link in
-                            rotating order from one past the link last used;
-                            a link is free when its ``vec_valid`` is low or
-                            its ``vec_ready`` is high
+                            rotating order from one past the link last used
+                            (link 3 after reset); a link is free when its
+                            ``vec_valid`` is low or its ``vec_ready`` is high
 ``vec_ready``               registered, high when the slice's intake queue at
                             the end of the previous cycle held at most two
                             vectors, or three when ``vec_ready`` was low
@@ -331,18 +331,20 @@ distances, the entry inserted earlier therefore stays ahead.
 vector received before it has been inserted into the list or rejected: the
 queue and the shadows are empty, every lane is EMPTY, and no entry is left
 in stages 3 to 6. The latency of stages 4 to 6 is the implementation's, so
-``ctl_idle`` rises between the 5th and the 64th cycle after the last grant
-or after ``ctl_end``, whichever is later. After reset ``ctl_idle`` is high,
-the list is empty and ``res_count`` is 0.
+``ctl_idle`` rises no earlier than the 5th cycle after the last grant and
+the 2nd cycle after ``ctl_end``, and no later than the 64th cycle after the
+later of the two. After reset ``ctl_idle`` is high, the list is empty and
+``res_count`` is 0.
 
 While ``ctl_idle`` is high, ``res_count`` gives the number of entries in the
 list, and the list is presented on the ``res_`` stream from entry 0 to the
 last, with ``res_last`` on the last. The stream follows the valid and ready
 rules of the links: once ``res_valid`` is high it stays high, with the same
-entry, until the transfer. ``res_valid`` is low while ``ctl_idle`` is low,
-when the list is empty, and after the last entry has been read. The entries
-are consumed by the read-out, so a list can be read once. ``res_count`` is
-kept until the next ``ctl_start``.
+entry, until the transfer. ``ctl_start`` abandons a read-out in progress, a
+held entry included: ``res_valid`` is low from the next cycle. ``res_valid``
+is low while ``ctl_idle`` is low, when the list is empty, and after the last
+entry has been read. The entries are consumed by the read-out, so a list can
+be read once. ``res_count`` is kept until the next ``ctl_start``.
 
 The slice's ``core_rst`` is driven from a register in the top's spine and
 takes effect at the next rising edge, so one cycle of it resets the slice.
@@ -452,9 +454,9 @@ domain's reset on ``core_rst``.
 - After the reset the core side of the crossing holds its ready level low
   until the fabric side has seen it low (section 7.4). While that level is low
   the AHB-Lite slave answers ERROR to every access that needs the core side,
-  and clears its request and its open codebook line. If a line was open, the
-  next codebook write gets ERROR too, so that software learns that the line
-  was lost and writes it again.
+  and clears its request and its open codebook line. A line that held a
+  valid word is reported lost by an ERROR (interface specification, section
+  3.2), and software writes it again.
 
 ``fabric_rst_n`` alone:
 
@@ -667,12 +669,12 @@ area.
 =================================  ==============  ==========================
 Figure                             Value           Source
 =================================  ==============  ==========================
-Synthesized cells, LANES = 8       3,565 um2       synthesis with ICGx4 gates
-Same, every flop as its scan twin  4,220 um2       floorplan of the frozen netlist
+Synthesized cells, LANES = 8       3,629 um2       synthesis with ICGx4 gates
+Same, every flop as its scan twin  4,146 um2       floorplan of the frozen netlist
 Growth to the routed layout        1.10            cells_2 (4,613 / 4,220)
-Cells counted                      4,642 um2       4,220 x 1.10
+Cells counted                      4,561 um2       4,146 x 1.10
 Eight banks of 16.72 x 21.60 um    2,889 um2       kit LEF
-Core at 56%                        13,449 um2      (4,642 + 2,889) / 0.56
+Core at 56%                        13,304 um2      (4,561 + 2,889) / 0.56
 =================================  ==============  ==========================
 
 The slice's proportions come from the engine (section 10.2). The engine's
@@ -681,29 +683,30 @@ its width holds two slices and the 58.0 um spine. A slice of height H is
 therefore 0.75 (2H + 10) - 29.0 um wide. This makes the slice wider than
 tall, so the bank rows run along its long north and south edges, and the
 pins sit on the short edge that faces the spine. The core lies 1.08 um
-inside each edge. With the core area above this gives H = 103.9 um and a
-width of 134.4 um. A codebook SRAM must also fit beside the slice beyond
+inside each edge. With the core area above this gives H = 103.4 um and a
+width of 133.6 um. A codebook SRAM must also fit beside the slice beyond
 its pin band, with 1.08 um on each side, which needs H of at least
 16.2 + 84 + 2 x 1.08 = 102.4 um and does not bind.
 
 The slice's floorplan rounds the core up to whole rows (0.270 um) and
 sites (0.054 um), and repeats the calculation from the netlist at every
-run. The following table gives the outline of the release layout.
+run. The following table gives the outline of the release layout (run
+release_10).
 
 ==============================  =========================  =================
 Figure                          Value                      Source
 ==============================  =========================  =================
-Die                             134.352 x 103.950 um       slice abstract
-Core                            132.192 x 101.790 um       377 rows of 2,448 sites
-Core area                       13,456 um2                 release_6
+Die                             133.596 x 103.410 um       slice abstract
+Core                            131.436 x 101.250 um       375 rows of 2,434 sites
+Core area                       13,308 um2                 release_10
 Aspect                          1.29:1
-Utilization (cells and banks)   55.7%                      release_6
+Utilization (cells and banks)   55.7%                      release_10
 ==============================  =========================  =================
 
 Along the core width, the 16.2 um pin corner and the four banks of a row
-leave 49.1 um. This gives 12.28 um between an outer bank and its neighbour
-and 24.56 um in the middle channel. The two rows take 43.2 um of the core
-height and leave 58.6 um between them.
+leave 48.4 um. This gives 12.09 um between an outer bank and its neighbour
+and 24.18 um in the middle channel. The two rows take 43.2 um of the core
+height and leave 58.0 um between them.
 
 The 328 signal pins are M4 pins on the east edge, one M4 track (0.048 um)
 apart. They need 15.74 um, and the band is 16.2 um, ending 1.08 um below
@@ -769,41 +772,43 @@ about 208 um to the south pair. The holding registers are clocked by
 constraints' maximum delay (section 7.4).
 
 The die follows from the slice abstract and the spine. The following table
-gives its figures in die coordinates.
+gives its figures in die coordinates for the release layout (run
+release_10).
 
 ===============================  =====================  =======================================
 Figure                           Value                  Derivation
 ===============================  =====================  =======================================
-Width                            326.754 um             2 x 134.352 + 58.0 = 326.704 um, up to 6,051 sites
-Height                           220.050 um             2 x 103.95 + 10 = 217.90 um, down to 807 rows, and 1.08 um at the north and south edges
-Area                             71,903 um2             locked limit 72,500 um2
-Aspect                           1.48:1                 required about 1.5:1
-North to south slice             9.95 um                at most 10 um, slices on the M4 tracks
-North pair                       133.3 to 217.3 um      north slices' pins + 1.08
-South pair                       2.7 to 86.7 um         south slices' pins - 1.08 - 84
+Width                            325.242 um             2 x 133.596 + 58.0 = 325.192 um, up to 6,023 sites
+Height                           218.970 um             2 x 103.41 + 10 = 216.82 um, down to 803 rows, and 1.08 um at the north and south edges
+Area                             71,218 um2             locked limit 72,500 um2
+Aspect                           1.49:1                 required about 1.5:1
+North to south slice             9.92 um                at most 10 um, slices on the M4 tracks
+North pair                       132.8 to 216.8 um      north slices' pins + 1.08
+South pair                       2.2 to 86.2 um         south slices' pins - 1.08 - 84
 ===============================  =====================  =======================================
 
 The engine's rows are rounded down, so that the slices and the gap between
 them never take more than 10 um. Every slice is moved onto the engine's
 M4 tracks, so that its M4 pins lie on them: the south slices start at
 1.104 um, and the north slices end one track below the core's top edge.
-The gap comes to 9.948 um. The core stops 1.08 um short of the north and south edges, so
+The gap comes to 9.924 um. The core stops 1.08 um short of the north and south edges, so
 that the grid's rails and straps stay clear of the pins there. The slice's
-width formula does not count this margin, so the die comes to 1.48:1.
+width formula does not count this margin, so the die comes to 1.49:1.
 
 The engine's signal pins are on M3 and M5, two tracks apart (0.072 um on
 M3, 0.096 um on M5), because pins on adjacent tracks left spacing faults in
 a trial route (engine_place_2). They stand over the pin channels and keep
 1 um from the SRAMs' sides, where the SRAMs block M1 to M4. The following
-table gives the pin bands, with the spans taken from the engine's abstract.
+table gives the pin bands, with the spans taken from the engine's abstract
+of run release_10.
 
 =====================  ==================  =========================================  =====
 Band                   Span (x)            Ports                                      Pins
 =====================  ==================  =========================================  =====
-South, channel         153.5 to 173.3 um   code and query streams (446), core clock   448
+South, channel         152.7 to 172.6 um   code and query streams (446), core clock   448
                                            and reset
-North, west half       153.2 to 163.3 um   AHB-Lite (98), fabric clock and reset      100
-North, east half       163.4 to 173.5 um   result stream (67), scan and test (42)     109
+North, west half       152.4 to 162.6 um   AHB-Lite (98), fabric clock and reset      100
+North, east half       162.6 to 172.8 um   result stream (67), scan and test (42)     109
 =====================  ==================  =========================================  =====
 
 10.3 Drop budget
@@ -813,17 +818,8 @@ The static IR-drop limit of 3% per rail is split as 1.0% inside the slice and
 2.0% in the engine's grid. The slice's share is taken with the slice fed at
 its own supply pins, and the engine's with the engine fed at its bumps and
 each slice drawing its own measured power. The SRAMs are counted at 2.0 mW
-each (128 x 64) and 4.5 mW each (256 x 128). The following table gives the
-measured figures.
-
-=============  ======  ================  ==================
-Level          Share   Measured          Run
-=============  ======  ================  ==================
-Slice, VDD     1.0%    0.77% (5.4 mV)    release_6
-Slice, VSS     1.0%    0.68% (4.8 mV)    release_6
-Engine, VDD    2.0%    0.92% (6.4 mV)    release_6
-Engine, VSS    2.0%    1.08% (7.6 mV)    release_6
-=============  ======  ================  ==================
+each (128 x 64) and 4.5 mW each (256 x 128). The Babol-PQS integration
+notes, section 3.4, give the measured figures of run release_10.
 
 On the earlier grid, with whole M6 straps as the slices' supply pins, the
 engine read 3.13% on VDD and 8.47% on VSS (engine_signoff_1).
@@ -857,14 +853,13 @@ file of outline figures, as the engine's floorplan does. A site is drawn
 only where it lies wholly on its M6 strap, so the sites stay inside the
 slice whatever its width. Every site lies on the lattice, so the sites land
 in every orientation even where a strap ends short of the lattice's
-outermost step. In the release layout the pitch is 7.126 um (192.402 um
-between the slice columns). VSS has 342 sites in 18 columns, from 8.5
-pitches west to 8.5 pitches east of the centre line. VDD has 342 sites in
-18 columns, from 9 pitches west to 8 pitches east, because the VDD straps
-on M6 end 1.7 um short of the step at 9 pitches east. Release 1.2 had a
-pitch of 8.000 um (216.000 um between the columns), with 300 VDD sites and
-320 VSS sites.
-The slice's own drop analysis feeds the slice at the same sites.
+outermost step. In the release layout (run release_10) the pitch is
+7.098 um (191.646 um between the slice columns). VSS has 342 sites in 18
+columns, from 8.5 pitches west to 8.5 pitches east of the centre line, and
+VDD has 361 sites in 19 columns, from 9 pitches west to 9 pitches east.
+Release 1.2 had a pitch of 8.000 um (216.000 um between the columns), with
+300 VDD sites and 320 VSS sites. The slice's own drop analysis feeds the
+slice at the same sites.
 
 10.5 Engine grid
 ----------------
@@ -1041,7 +1036,7 @@ Figure                               Release 3.0     Release 2.1
 Slice power                          45.21 mW        50.68 mW
 ECO slice power                      45.56 mW        50.93 mW
 Engine power                         207.59 mW       241.01 mW
-ECO engine power                     209.01 mW      242.02 mW
+ECO engine power                     209.01 mW       242.02 mW
 Slice energy per vector              100.7 pJ        112.9 pJ
 Engine energy per vector             115.6 pJ        134.2 pJ
 Table SRAM clock pins, a slice       19.32 mW        23.67 mW
