@@ -439,6 +439,7 @@ signoff-engine: $(ENGINE)/final/pqs_engine.gds $(ENGINE)/final/pqs_engine.png $(
 	signoff run signoff/pqs_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pqs_engine
 
 # A check that has no target here fails, as a check that can't run must.
+# The ECO revision's runs follow the base's.
 signoff-checks:
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \
@@ -448,6 +449,7 @@ signoff-checks:
 	        echo "signoff-checks: no target $$check"; failed="$$failed $$check"; \
 	    fi; \
 	done; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	test -z "$$failed" || { echo "signoff-checks: failed:$$failed"; exit 1; }
 
 # ==========================================================================

@@ -31,7 +31,8 @@ $(ECO_RTL_DIR)/rtl/patched: $(ECO_RTL_DIR)/rtl/inputs.sha
 	patch -p1 -d $(ECO_RTL_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
-ECO_SLICE_RTL = $(shell python3 scripts/design_files.py designs/pqs_slice_eco.json)
+ECO_SLICE_RTL  = $(shell python3 scripts/design_files.py designs/pqs_slice_eco.json)
+ECO_ENGINE_RTL = $(shell python3 scripts/design_files.py designs/pqs_engine_eco.json)
 
 # --------------------------------------------------------------------------
 # Testbench on the patched RTL
@@ -170,6 +171,44 @@ eco-signoff-slice: $(ECO_SLICE)/final/pqs_slice.gds $(ECO_SLICE)/final/pqs_slice
 
 eco-signoff-engine: $(ECO_ENGINE)/pqs_engine.gds $(ECO_SLICE)/abstract/pqs_slice.lef
 	signoff run signoff/pqs_engine_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/pqs_engine_eco
+
+# --------------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------------
+# The checks of scripts/checks.mk on the ECO slice, alone and in the base
+# engine, whose layout the ECO revision keeps: its routed netlist, database
+# and parasitics, and the patched RTL. The reset check takes the routed
+# netlist, because the ECO writes no synthesized one. Outputs go under
+# build/checks_eco.
+.PHONY: eco-checks eco-checks-fault
+ECO_CHECKS := build/checks_eco
+
+eco_check_settings = CHECKS=$(ECO_CHECKS) \
+    SLICE_NETLIST=$(ECO_SLICE)/final/final.v \
+    SLICE_SYNTH_NETLIST=$(ECO_SLICE)/final/final.v \
+    RESET_SLICE_RTL="$(ECO_SLICE_RTL)" \
+    RESET_ENGINE_RTL="$(ECO_ENGINE_RTL)" \
+    RESET_FAULT_FILE=$(ECO_RTL_DIR)/rtl/slice/pqs_slice_intake.sv \
+    SLICE_DB=$(ECO_SLICE)/final/final.odb \
+    SLICE_DEF=$(ECO_SLICE)/final/final.def \
+    SLICE_FINAL_FIGURES=$(ECO_SLICE)/final/final.figures \
+    SLICE_PLACE_DB=$(ECO_SLICE)/final/final.odb \
+    SLICE_CHECK_STAGE=final
+
+# $(call eco_checks,CHECKS): each runs where another failed
+define eco_checks
+	@failed=""; \
+	for check in $(1); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(eco_check_settings) $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "eco-checks: failed:$$failed"; exit 1; }
+endef
+
+eco-checks: $(ECO_RTL_DIR)/rtl/patched $(ECO_SLICE)/final/final.figures
+	$(call eco_checks,$(PROJECT_CHECKS))
+
+eco-checks-fault: $(ECO_RTL_DIR)/rtl/patched $(ECO_SLICE)/final/final.figures
+	$(call eco_checks,check-scan-fault check-reset-x-fault flat-timing-fault check-targets-fault)
 
 # --------------------------------------------------------------------------
 # Hand-off views

@@ -2,7 +2,8 @@
 # check_floorplan.tcl  Floorplan and scan targets of a placed level
 # ==========================================================================
 # Run by the layout tool from the project root. CHECK_LEVEL names the level
-# (pqs_slice or pqs_engine), CHECK_DB its placed database.
+# (pqs_slice or pqs_engine), CHECK_DB its database and CHECK_STAGE (place or
+# final) the stage that wrote it.
 
 source flow/lib/views.tcl
 source flow/lib/macros.tcl
@@ -11,6 +12,7 @@ source flow/lib/reports.tcl
 set level [flow_setting CHECK_LEVEL pqs_slice]
 set db_file [flow_setting CHECK_DB build/$level/place/place.odb]
 set report_dir [flow_setting CHECK_REPORT build/$level/check]
+set stage [flow_setting CHECK_STAGE place]
 if {$level eq "pqs_slice"} {
     flow_read_views {L SL} SS {fakeram7_128x64}
 } else {
@@ -36,6 +38,7 @@ proc um {value} { expr {$value / $::unit} }
 if {$level eq "pqs_slice"} {
     # Placed; the tree, hold buffers and repairs bring the routed slice to 56%.
     set util_range      {50.0 55.0}
+    if {$stage eq "final"} { set util_range {55.0 57.0} }
     set keep_out        1.08
     set top_layer       M6
     set chains          4
@@ -55,9 +58,16 @@ if {$level eq "pqs_slice"} {
 # --------------------------------------------------------------------------
 # Utilization
 # --------------------------------------------------------------------------
+# A routed database holds fill and decoupling cells, which neither count
+# nor break a keep-out.
+proc physical_only {inst} {
+    expr {$::stage eq "final" && [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]}
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
+    if {[physical_only $inst]} continue
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
@@ -171,7 +181,7 @@ set intruders 0
 set margin [expr {round($keep_out * $unit) - 1}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [physical_only $inst]} continue
     set box [$inst getBBox]
     foreach macro $macros {
         set zone [$macro getBBox]
@@ -324,7 +334,9 @@ for {set depth 0} {[llength $frontier] && $depth < 32} {incr depth} {
 note scan_enable_sinks $enable_sinks
 note scan_enable_fanout $widest
 # The placement stage limits fanout to 48, which the scan enable tree keeps.
-if {$widest > 48} { fail "scan_en drives $widest pins from one net, more than the tree's fanout of 48" }
+# Repair after placement may join two of its nets, so a routed database is
+# left to sign-off's fanout check.
+if {$stage eq "place" && $widest > 48} { fail "scan_en drives $widest pins from one net, more than the tree's fanout of 48" }
 if {$enable_sinks < [dict size $chained]} { fail "scan_en reaches $enable_sinks pins, fewer than the [dict size $chained] scan flops" }
 
 # --------------------------------------------------------------------------

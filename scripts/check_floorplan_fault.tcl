@@ -4,8 +4,9 @@
 # Slice: mirrors one bank so that its pins face the die edge and moves one
 # port to the west edge. Engine: mirrors the south-west slice so that its
 # pins face the die edge. check_floorplan.tcl must fail on the copy.
-# DAMAGE_DB names the copy, which may be the placed database itself in a
-# scratch checkout.
+# DAMAGE_SOURCE names the slice database to damage (the placed one unless
+# set), DAMAGE_DB the copy, which may be the source itself in a scratch
+# checkout.
 
 source flow/lib/views.tcl
 source flow/lib/macros.tcl
@@ -13,7 +14,7 @@ set level [flow_setting DAMAGE_LEVEL pqs_slice]
 
 if {$level eq "pqs_slice"} {
     flow_read_views {L SL} SS {fakeram7_128x64}
-    read_db build/pqs_slice/place/place.odb
+    read_db [flow_setting DAMAGE_SOURCE build/pqs_slice/place/place.odb]
 
     set bank [lindex [macro_instances fakeram7_128x64] 0]
     $bank setPlacementStatus PLACED

@@ -117,14 +117,14 @@ check-reset-x-engine: $(CHECKS)/cells/models.done
 	@grep -H '^RESET .*samples' $(RESET_DIR)/engine_*.log
 
 # Must fail: the slice RTL with the reset of its vec_ready register removed
-RESET_FAULT_FILE := rtl/slice/pqs_slice_intake.sv
+RESET_FAULT_FILE ?= rtl/slice/pqs_slice_intake.sv
 
 check-reset-x-fault:
 	mkdir -p $(CHECKS)/reset_fault
 	sed 's/vec_ready <= 1.b0;/vec_ready <= vec_ready;/' $(RESET_FAULT_FILE) > $(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE))
 	! cmp -s $(RESET_FAULT_FILE) $(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE))
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x-slice RESET_DIR=$(CHECKS)/reset_fault \
-	    RESET_SLICE_RTL="$(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE)),$(SLICE_RTL))" \
+	    RESET_SLICE_RTL="$(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_fault/$(notdir $(RESET_FAULT_FILE)),$(RESET_SLICE_RTL))" \
 	    > $(CHECKS)/reset_fault/run.log 2>&1; then \
 	    echo "check-reset-x passed the slice without a vec_ready reset"; exit 1; \
 	fi
@@ -193,14 +193,16 @@ flat-timing-fault: flat-timing-spef
 # ==========================================================================
 # SLVT share, cell and macro counts, routed layers and the routed slice
 # utilization from the final netlists and DEFs; outline, channels, pins and
-# macro orientation from the floorplan check on the placed databases. Each
-# miss is printed with its key and figure.
+# macro orientation from the floorplan check on the placed databases, or on
+# the routed one where a slice has no placement of its own (SLICE_CHECK_STAGE
+# final, as for the ECO slice). Each miss is printed with its key and figure.
 .PHONY: check-targets check-targets-fault
 TARGETS_DIR         ?= $(CHECKS)/targets
 SLICE_DEF           ?= build/pqs_slice/final/final.def
 ENGINE_DEF          ?= build/pqs_engine/final/final.def
 SLICE_FINAL_FIGURES ?= build/pqs_slice/final/final.figures
 SLICE_PLACE_DB      ?= build/pqs_slice/place/place.odb
+SLICE_CHECK_STAGE   ?= place
 ENGINE_PLACE_DB     ?= build/pqs_engine/place/place.odb
 
 check-targets:
@@ -216,10 +218,12 @@ check-targets:
 check-targets-floorplan-%: THREADS := $(CHECK_THREADS)
 check-targets-floorplan-%:
 	@rm -f $(TARGETS_DIR)/$*/check.txt
-	$(call layout,scripts/check_floorplan.tcl,$(TARGETS_DIR)/$*_floorplan.log,CHECK_LEVEL=$* CHECK_DB=$(if $(filter pqs_slice,$*),$(SLICE_PLACE_DB),$(ENGINE_PLACE_DB)) CHECK_REPORT=$(TARGETS_DIR)/$*)
+	$(call layout,scripts/check_floorplan.tcl,$(TARGETS_DIR)/$*_floorplan.log,CHECK_LEVEL=$* CHECK_DB=$(if $(filter pqs_slice,$*),$(SLICE_PLACE_DB),$(ENGINE_PLACE_DB)) CHECK_STAGE=$(if $(filter pqs_slice,$*),$(SLICE_CHECK_STAGE),place) CHECK_REPORT=$(TARGETS_DIR)/$*)
 	@tail -n 1 $(TARGETS_DIR)/$*_floorplan.log
 
-# Must fail: the slice netlist with every second LVT cell turned SLVT
+# Both must fail: the slice netlist with every second LVT cell turned SLVT,
+# and the slice database with one bank turned and one pin moved.
+check-targets-fault: THREADS := $(CHECK_THREADS)
 check-targets-fault:
 	mkdir -p $(CHECKS)/targets_fault
 	awk '/_ASAP7_75t_L / && (count++ % 2 == 0) {sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ")} {print}' \
@@ -229,7 +233,14 @@ check-targets-fault:
 	    echo "check-targets passed a slice with half its cells SLVT"; exit 1; \
 	fi
 	grep -h 'MISS .*slvt' $(CHECKS)/targets_fault/run.log
-	@echo "check-targets failed on the damaged netlist as it must"
+	$(call layout,scripts/check_floorplan_fault.tcl,$(CHECKS)/targets_fault/damage.log,DAMAGE_SOURCE=$(SLICE_PLACE_DB) DAMAGE_DB=$(CHECKS)/targets_fault/damaged.odb)
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets-floorplan-pqs_slice \
+	    SLICE_PLACE_DB=$(CHECKS)/targets_fault/damaged.odb TARGETS_DIR=$(CHECKS)/targets_fault \
+	    > $(CHECKS)/targets_fault/floorplan.log 2>&1; then \
+	    echo "check-targets passed a slice with a bank turned"; exit 1; \
+	fi
+	grep -h '^FAIL' $(CHECKS)/targets_fault/pqs_slice/check.txt
+	@echo "check-targets failed on the damaged netlist and database as it must"
 
 # ==========================================================================
 # Hand-off constraints
