@@ -339,19 +339,29 @@ compares them.
 ==============================  ==============================  ==================================
 Item                            Base                            ECO
 ==============================  ==============================  ==================================
-RTL                             frozen at commit db78d6d, with   the base with the patch in
+RTL                             frozen at commit db78d6d, with  the base with the patch in
                                 the SRAM clock gates of         ``eco/``, applied to a copy
                                 release 3.0
 Hand-off folder                 ``build/handoff/pqs_engine``,   ``build/handoff/pqs_engine_eco``,
                                 ``build/handoff/pqs_slice``     ``build/handoff/pqs_slice_eco``
 Slice layout                    the base flow                   the base with 239 cells added,
-                                                                64 removed, none moved
+                                                                64 removed, none moved, and 853
+                                                                swapped in place to SLVT
 Slice setup / hold at sign-off  +42.0 / +7.7 ps                 +35.5 / +7.7 ps
 Slice power (workload)          45.21 mW                        45.56 mW
 Slice lookups per cycle         6.527                           6.568
-Slice sign-off                  PASS (release_10)               PASS (release_10)
-Engine sign-off                 PASS (release_10)               PASS (release_10)
+Slice sign-off                  PASS                            PASS
+Engine sign-off                 PASS                            PASS
+Scan shift, 24 chains           0 errors                        0 errors
+Reset from an unknown state     no unknown control output       no unknown control output
+Flat setup (SS) / hold (FF)     +28.2 / +7.6 ps                 +25.1 / +7.7 ps
+Targets check                   every target met                every target met
+Hand-off check                  within 0.11 ps                  within 0.11 ps
 ==============================  ==============================  ==================================
+
+Every figure and verdict of the table comes from run release_12 (commit
+8e658ca), one ``make signoff`` that ran all of these for both revisions.
+Its layouts and sign-off figures equal those of run release_10.
 
 Results of both revisions hold the same distances. The order of the IDs
 among equal distances can differ, as the interface specification allows.
@@ -412,8 +422,8 @@ reads the shift files with no warning.
 10. Open items
 ==============
 
-Every level of both revisions passes sign-off in release_10, and the
-project's own checks pass. The following items are open.
+Every level of both revisions passes sign-off in release_12, and the
+project's own checks pass on both revisions. The following items are open.
 
 - The ECO slice draws 45.56 mW against the goal of 45.6 mW. A change of
   the workload or of the ECO that adds 0.04 mW misses it.

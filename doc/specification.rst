@@ -949,10 +949,10 @@ chains of release 2.0 changed clock and both shift clocks had to arrive in
 phase (left at 110 ps, the tree missed hold in shift by 253 ps,
 engine_clock). Since release 2.1 no chain changes clock, and the delay is
 kept because it leaves the fabric port timing and the hand-off views of the
-AHB-Lite side as they were, for 11 root buffers. The balance is not repeated at FF; the flat timing of both
-levels at FF, with the derates, covers the ports there (25.9 ps of hold
-into the slices and 47.3 ps out of them in release_6, 33.3 and 52.9 ps in
-release_3).
+AHB-Lite side as they were, for 11 root buffers. The balance is not
+repeated at FF. The flat timing of both levels at FF, with the derates,
+covers the ports there for both revisions (35.9 ps of hold into the slices
+and 41.2 ps out of them in run release_12, in each revision).
 
 In the slice, hold is repaired with 10 ps in hand at the clock stage and
 14 ps on global routes into the SRAMs, whose inputs read up to 14 ps worse

@@ -80,6 +80,11 @@ Target                       Result
 ``eco-signoff-slice``        sign-off run of ``signoff/pqs_slice_eco.toml``
 ``eco-signoff-engine``       sign-off run of ``signoff/pqs_engine_eco.toml``
 ``eco``                      both sign-off runs
+``eco-checks``               the project's scan, reset, flat timing and targets
+                             checks on the ECO revision, under
+                             ``build/checks_eco``
+``eco-checks-fault``         each of those checks on damaged ECO inputs, must
+                             fail
 ===========================  ===================================================
 
 The base is never rebuilt from here. The copy under
@@ -90,21 +95,24 @@ base reruns the plan and the layout ECO.
 ==========
 
 The following table gives the figures of the ECO on the final base of
-release 2.0, from run release_6 (the ECO script's own figures and
-sign-off's), with those of release 1.2 (release_3).
+release 3.0, from run release_12 (commit 8e658ca, the same layouts as
+release_10), with those of release 2.0 (release_6) and release 1.2
+(release_3). Counts are the ECO script's own, except the release 3.0
+swaps, which are sign-off's count of base cells resized in place. The
+script counts 936 cells made SLVT there, 83 of the added cells among them.
 
-====================================  ==================  ==================
-Figure                                Release 2.0         Release 1.2
-====================================  ==================  ==================
-Cells added                           261                 261
-Cells removed                         66                  67
-Cells moved                           0                   0
-Cells swapped to SLVT                 1,489               1,074
-Nets routed again                     638                 640
-Router violations, antenna faults     0, 0                0, 0
-Sign-off setup / hold slack           +32.9 / +9.9 ps     +38.0 / +7.5 ps
-Power (workload scan), static drop    50.9 mW, 0.77%      50.7 mW, 0.82%
-====================================  ==================  ==================
+====================================  ==================  ==================  ==================
+Figure                                Release 3.0         Release 2.0         Release 1.2
+====================================  ==================  ==================  ==================
+Cells added                           239                 261                 261
+Cells removed                         64                  66                  67
+Cells moved                           0                   0                   0
+Cells swapped to SLVT                 853                 1,489               1,074
+Nets routed again                     622                 638                 640
+Router violations, antenna faults     0, 0                0, 0                0, 0
+Sign-off setup / hold slack           +35.5 / +7.7 ps     +32.9 / +9.9 ps     +38.0 / +7.5 ps
+Power (workload scan), static drop    45.6 mW, 0.69%      50.9 mW, 0.77%      50.7 mW, 0.82%
+====================================  ==================  ==================  ==================
 
 The ECO netlist is proved equal to the patched RTL, and the base netlist
 against the same RTL fails as it must. Every run of the slice testbench in
@@ -120,3 +128,13 @@ with the ECO slice's views, which have the base slice's pins and outline.
 The engine of the ECO revision passes its own sign-off run
 (``signoff/pqs_engine_eco.toml``), whose frozen table holds the outline,
 pins, SRAM placement, clock tree and top to the base engine's.
+
+The ECO plan, the equivalence run and sign-off compare the functional
+mode only, so ``make eco-checks`` runs the project's own checks on the ECO
+revision as well, and ``make signoff`` runs it after the base checks. In
+run release_12 the ECO slice shifts through its 4 chains and, in the
+engine, through all 20 chains at the three clock lags with no error, no
+control output is unknown after reset on the patched RTL and the routed
+ECO netlist, flat timing of the engine with the ECO slices passes in both
+modes at SS and FF (+25.1 ps setup, +7.7 ps hold), and every target is
+met (``runs/eco_checks_1.rst``, ``runs/release_12.rst``).

@@ -94,6 +94,14 @@ release_11           886c58e  slice   release run, PASS       0 (+42.0)         
 release_11           886c58e  slice   ECO, release run, PASS  0 (+35.5)           0      +7.7 FF   -         0      4,473
 release_11           886c58e  engine  release run, PASS       0 (+36.5)           0      +8.9 FF   1         0      3,043
 release_11           886c58e  engine  ECO, release run, PASS  0 (+36.5)           0      +8.9 FF   1         0      3,043
+release_12           8e658ca  slice   sign-off, PASS          0 (+42.0)           0      +7.7 FF   3         0      4,458
+release_12           8e658ca  slice   ECO, sign-off PASS      0 (+35.5)           0      +7.7 FF   -         0      4,473
+release_12           8e658ca  engine  sign-off, PASS          0 (+36.5)           0      +8.9 FF   1         0      3,043
+release_12           8e658ca  engine  ECO, sign-off PASS      0 (+36.5)           0      +8.9 FF   1         0      3,043
+release_12           8e658ca  slice   release run, PASS       0 (+42.0)           0      +7.7 FF   3         0      4,458
+release_12           8e658ca  slice   ECO, release run, PASS  0 (+35.5)           0      +7.7 FF   -         0      4,473
+release_12           8e658ca  engine  release run, PASS       0 (+36.5)           0      +8.9 FF   1         0      3,043
+release_12           8e658ca  engine  ECO, release run, PASS  0 (+36.5)           0      +8.9 FF   1         0      3,043
 ===================  =======  ======  ======================  ==================  =====  ========  ========  =====  ==========
 
 Placed slacks rest on ideal clocks, and hold is not repaired before the
