@@ -108,7 +108,22 @@ The release runs gave the following verdicts and times.
 
 Every record check matched ``runs/signoff.csv``.
 
-6. Not run
+6. CI
+=====
+
+``.ci/run`` ran in a fresh clone of commit 8cd940c, which adds only
+documents and these records to 8e658ca, with an empty ``HOME``.
+
+.. code-block:: text
+
+   PASS  model  (1 s)
+   PASS  slice_function  (111 s)
+   PASS  slice_flow  (115 s)
+   PASS  engine_function  (270 s)
+   PASS  engine_early  (29 s)
+   5 passed, 0 failed
+
+7. Not run
 ==========
 
 Nothing of the make was skipped. The layout pictures are not committed
